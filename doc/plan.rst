@@ -1,0 +1,325 @@
+ECMP classifier plan
+====================
+
+The ECMP classifier takes two search keys every core cycle from the parser on its west edge and returns, exactly 14 core cycles later, a hit flag, a 10-bit ECMP group and the key's tag to the member selector on its east edge. The table is a four-way cuckoo hash table of 2,048 entries in eight identical bank tiles, with a stash of ``STASH_DEPTH`` entries (8, accepted from 4 to 12) in flops beside it. A move engine inserts and deletes entries in the SRAM cycles that searches leave free. A request/acknowledge register port on the north edge, in its own clock domain, controls the engine.
+
+The design has two levels: ``bank_tile``, hardened once and placed eight times, and ``ecmp_classifier``, the top, which holds the tiles as macros.
+
+What is seen at the ports and registers is specified in the interface specification. This document gives the organization, the pipeline, the procedures and the physical plan.
+
+Table organization
+------------------
+
+Way ``w`` (0 to 3) lives in tiles ``2w`` and ``2w+1``. The way hash gives 7 bits: bit 6 picks one of the way's two tiles and bits 5 to 0 pick the bucket. Each tile holds 64 buckets of four 128-bit slots, so the table holds 8 x 64 x 4 = 2,048 entries. A bucket is split over two 64x256 SRAMs, slots 0 and 1 in SRAM A (slot 0 in bits 127 to 0) and slots 2 and 3 in SRAM B, and each search port has its own copy of both.
+
+.. list-table:: Slot layout
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 127
+     - valid
+   * - 126:103
+     - exact key (VRF, DSCP, IP protocol)
+   * - 102:55
+     - tail 1
+   * - 54:7
+     - tail 0
+   * - 6:0
+     - reserved, written as zero
+
+.. list-table:: Tail layout (48 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47
+     - valid
+   * - 46
+     - port select (0 source port, 1 destination port)
+   * - 45:30
+     - low bound
+   * - 29:14
+     - high bound
+   * - 13:10
+     - priority
+   * - 9:0
+     - ECMP group
+
+A search hits when a valid slot's key equals the exact part and at least one valid tail holds the selected L4 port inside [low, high], bounds included. If both tails of the slot match, the higher priority wins and tail 0 wins a tie. A key is stored at most once across the table and the stash, except during a relocation, when both copies are identical, so the merges take any hit.
+
+Hash functions
+~~~~~~~~~~~~~~
+
+Every hash is an H3 function of the 24-bit exact key: bit ``i`` of a hash is the parity of the key ANDed with row ``i`` of a fixed matrix. The rows come from a 32-bit xorshift sequence (``x ^= x << 13; x ^= x >> 17; x ^= x << 5``) started from 0x2545F491; row ``r`` is the low 24 bits of the value after ``r + 1`` steps. Rows 7w to 7w+6 form way ``w``'s hash, whose bit 6 selects the tile. Rows 28 to 34 form the Bloom block, rows 35 to 40, 41 to 46 and 47 to 52 the three bit positions. The first rows are 0x24B63A, 0x9A74AB and 0xE1B3AC. Each way's seven rows are linearly independent. The package shared by the tile, the move engine and the reference model holds the matrix and both functions.
+
+Because the tile is hardened once, its way comes from its ``tile_id`` pins (way = ``tile_id[2:1]``), so each search port of a tile computes all four way hashes and selects one.
+
+Bloom filter
+~~~~~~~~~~~~
+
+Each tile filters searches with a blocked Bloom filter with k = 3. The Bloom hash gives a 7-bit block (one 64-bit word of the 128x64 bitmap) and three 6-bit bit positions. Each search port has its own bitmap copy. One 256x128 counter SRAM holds a 4-bit counter for each of the 8,192 bitmap bits, 32 counters to a word: bit ``i`` of block ``b`` has its counter in word ``{b, i[5]}``, bits ``4*i[4:0]+3`` to ``4*i[4:0]``. A bitmap bit is 1 exactly when its counter is not zero. An increment saturates at 15; a decrement leaves 15 and 0 unchanged. Coinciding positions count once for each hash function. A tile keeps the bitmap equal to its counters: after every counter update it rewrites the block's bitmap word in both copies.
+
+Search pipeline
+---------------
+
+Keys and results travel west to east through the tiles as a systolic chain. Each tile registers the key at its west edge, uses it, and forwards it from that register to the next tile's west edge. Each tile merges its own result into the result arriving from its west neighbour and registers it at its east edge. A column sees a key one cycle after the column to its west and passes its result one cycle later too, so the results of all four columns line up with no extra delay. The north row holds tiles 0 to 3 (ways 0 and 1) and the south row tiles 4 to 7 (ways 2 and 3); tile ``t`` stands in column ``t mod 4``. Both rows carry both search ports.
+
+.. list-table:: Pipeline, numbered by the rising edge that registers each step; the key is launched by the parser at edge 0
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Work
+   * - 1
+     - top, west strip
+     - input registers; search flag = key valid AND lookup enable
+   * - 2 + c
+     - tile in column c
+     - key register, forwarded to column c+1
+   * - 3 + c
+     - tile
+     - four way hashes and the Bloom hash; tile-select test registered
+   * - 4 + c
+     - tile
+     - bitmap read, only for a searched key whose tile-select bit names this tile
+   * - 5 + c
+     - tile
+     - three bits tested; bucket address registered
+   * - 6 + c
+     - tile
+     - bucket read of both SRAMs of the port's copy, skipped on a Bloom miss
+   * - 7 + c
+     - tile
+     - SRAM outputs registered, with no logic between the macro and the register
+   * - 8 + c
+     - tile
+     - key and tail comparisons registered
+   * - 9 + c
+     - tile
+     - slot and tail select, merge with the west neighbour, result register
+   * - 6
+     - top, east strip
+     - key leaving column 3 registered for the stash
+   * - 7, 8
+     - top, east strip
+     - stash key and tail comparisons, then stash select
+   * - 13
+     - top, east strip
+     - both row results, the stash result, valid and tag registered
+   * - 14
+     - top, east strip
+     - final merge, output registers
+
+The latency is therefore 14 cycles, fixed: a key launched at edge ``n`` has its result launched at edge ``n + 14``. Two more stages of the 16-cycle budget stay in reserve for placed timing. Searches are never stalled and have no ready signal.
+
+Key valid always travels to the result. A separate search flag, set in the west strip when the key is valid and lookups are enabled, gates the SRAM reads and every hit, so a key that arrives while lookups are disabled returns valid with hit 0 and its tag.
+
+Held words
+~~~~~~~~~~
+
+Each search port of a tile keeps the last bitmap word and the last bucket words that it read, with their addresses and a held flag. A search whose block (or bucket) equals the held one uses the held word and leaves the SRAM copy free for a command. Any command write to that copy clears the held flag, so a held word always equals the SRAM's content. This keeps a flood of one repeated key from locking the move engine out of the copies that the key reads. A mix of keys that reads one copy in every cycle with changing addresses still takes every cycle of that copy; commands for that copy then wait, and searches are never affected (see Limitations).
+
+Table updates
+-------------
+
+The move engine sits in the east strip. It reaches the tiles over one command chain a row that runs east to west and one response chain a row that runs west to east, both registered in every tile. Column 0 ties its response input to zero, and the command output of column 0 is left open.
+
+.. list-table:: Command chain word
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - valid
+     - 1
+     - a command is present
+   * - op
+     - 3
+     - read slot 0, read keys 1, write slot 2, counter increment 3, counter decrement 4, clear 5
+   * - tile
+     - 3
+     - target tile; other tiles forward it and ignore it
+   * - addr
+     - 8
+     - bucket in bits 5 to 0
+   * - slot
+     - 2
+     - slot in the bucket
+   * - data
+     - 128
+     - slot for a write; the Bloom hash for a counter command (block in bits 6 to 0, positions 0, 1 and 2 in bits 12 to 7, 18 to 13 and 24 to 19)
+
+.. list-table:: Response chain word
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - valid
+     - 1
+     - a response is present
+   * - tile
+     - 3
+     - tile that answers
+   * - data
+     - 128
+     - read slot: the slot; read keys: slot ``s``'s valid and key in bits ``25s+24`` to ``25s``; otherwise zero
+
+A tile registers the command at its east pin, takes commands addressed to it into a queue of four, and executes them strictly in order across all its SRAMs. A command uses an SRAM copy only in a cycle in which no search reads that copy; searches always win. The counter SRAM serves only commands. Every command returns exactly one response, which also returns its credit; the engine holds four credits a tile and never sends more than the queue takes. The response chain is slotted: a tile puts its response only into a cycle whose incoming valid bit is clear, and holds it in its own register until one passes, so responses of commands in flight never collide.
+
+.. list-table:: Tile commands
+   :header-rows: 1
+
+   * - Command
+     - Work in the tile
+   * - read slot
+     - read the slot's SRAM word from whichever copy is free first; respond with the slot
+   * - read keys
+     - read SRAM A and SRAM B of the bucket from free copies; respond with four valid bits and keys
+   * - write slot
+     - read the word from a free copy, replace the slot, write the word to copy 0 and copy 1, each in a free cycle; then respond
+   * - counter increment, decrement
+     - read both counter words of the block, update the three counters, write both words back, write the new bitmap word to both copies, each in a free cycle; then respond
+   * - clear
+     - write zeros to every word of every SRAM of the tile, each copy in its free cycles; respond when all are done (256 cycles with lookups disabled)
+
+Tile ports
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Edge
+     - Meaning
+   * - ``key0_in_valid``, ``key0_in_search``, ``key0_in_exact[23:0]``, ``key0_in_src_port[15:0]``, ``key0_in_dst_port[15:0]``, ``key0_in_tag[7:0]``
+     - in
+     - west
+     - search port 0 key from the west neighbour (or the west strip)
+   * - ``key0_out_*`` (same fields)
+     - out
+     - east
+     - port 0 key from this tile's key register
+   * - ``key1_in_*``, ``key1_out_*``
+     -
+     -
+     - the same for search port 1
+   * - ``res0_in_hit``, ``res0_in_group[9:0]``
+     - in
+     - west
+     - port 0 result of the columns to the west; zero at column 0
+   * - ``res0_out_hit``, ``res0_out_group[9:0]``
+     - out
+     - east
+     - port 0 result register of this tile
+   * - ``res1_in_*``, ``res1_out_*``
+     -
+     -
+     - the same for search port 1
+   * - ``cmd_in_valid``, ``cmd_in_op[2:0]``, ``cmd_in_tile[2:0]``, ``cmd_in_addr[7:0]``, ``cmd_in_slot[1:0]``, ``cmd_in_data[127:0]``
+     - in
+     - east
+     - command chain from the east neighbour (or the engine)
+   * - ``cmd_out_*`` (same fields)
+     - out
+     - west
+     - command chain register, to the west neighbour
+   * - ``rsp_in_valid``, ``rsp_in_tile[2:0]``, ``rsp_in_data[127:0]``
+     - in
+     - west
+     - response chain from the west neighbour; zero at column 0
+   * - ``rsp_out_*`` (same fields)
+     - out
+     - east
+     - response chain register, to the east neighbour (or the engine)
+   * - ``clk_core``, ``core_reset``, ``tile_id[2:0]``
+     - in
+     - south
+     - clock, registered active-high reset, tile number (tied at the top)
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - south
+     - scan
+
+Insert
+~~~~~~
+
+The engine copies the key and both tails when it accepts a command, so the operand registers can be rewritten while it is busy. An insert first looks the key up: it sends read keys to the key's four candidate buckets and compares the stash. A present key has its slot rewritten in place (outcome updated). Otherwise the first free slot, by way and then by slot, takes the entry: a counter increment in that tile, then the slot write (outcome inserted).
+
+With the four buckets full, the engine searches a path of at most eight moves by key reads only. In each round it picks a victim slot among the buckets just read, never a slot already on the path, by a rotating choice, and reads the keys of the victim's three other candidate buckets. The path ends at the first free slot found. If the eighth victim has no free slot, it goes to the stash; with the stash full the insert fails (outcome full) and the table is left unchanged.
+
+The moves are executed from the free end backwards, so that every entry stays findable. Each victim's full slot is read before it moves. One move of entry E from slot P to slot Q is done in this order:
+
+1. Increment E's counters in Q's tile (this also writes the bitmap word to both copies).
+2. Write E into Q in both copies and wait for the acknowledgement.
+3. Wait the drain time, then overwrite P with the next entry of the path (or with the new key, at the end).
+4. Decrement E's counters in P's tile.
+
+In-order execution makes step 1 visible in both copies before step 2 is acknowledged. The drain covers a search that read Q's bitmap before step 1 and reads P's bucket after step 3. It must be at least the bitmap-to-bucket spacing (2 cycles) plus the column skew between two tiles (3 cycles); we use 8 cycles. Step 1 of the next move may be issued during the drain, because an early Bloom bit only causes a false positive. A move into the stash writes the stash entry, which the east strip compares from the next cycle, and then drains in the same way.
+
+Delete, find and clear
+~~~~~~~~~~~~~~~~~~~~~~
+
+A delete looks the key up, clears its slot (a slot write of zeros), waits for the acknowledgement and then decrements the counters; a stash entry is simply invalidated. After a delete, if the stash holds an entry, the engine tries to move its lowest valid stash entry back into a free slot of one of that entry's four candidate buckets, under the same order (increment, write, acknowledgement, drain, then invalidate the stash entry). A find looks the key up and reports where it is.
+
+A clear writes zeros to every SRAM of every tile, invalidates every stash entry and sets the occupancy and stash counts to zero. It is refused while lookups are enabled, because searches would then take the SRAM cycles and read half-cleared buckets.
+
+Estimated insert time
+~~~~~~~~~~~~~~~~~~~~~
+
+An insert of eight moves takes nine path rounds of about 16 cycles (a command to the farthest column, three key reads, responses back) and eight moves of about 25 cycles (acknowledgement, drain, command, bucket write), about 350 cycles, against the 512-cycle goal at 90% load. Waits for free cycles come on top and are measured by the testbench.
+
+Register port and clock crossing
+--------------------------------
+
+The register port is synchronous to ``clk_reg`` (250 MHz), asynchronous to ``clk_core``, and uses the four-phase handshake of the interface specification. Its input and output registers are in the register domain. The register side launches a request as a level, held together with address, write flag and data in its own registers. The level crosses into the core domain through a two-flop synchronizer, and address and data cross as qualified data. The core performs the access on the synchronized rising edge, holds the read data stable and raises its acknowledgement, which crosses back through a two-flop synchronizer. The register file is in the core domain.
+
+The core reset is also synchronized into the register domain. While the core is in reset, the register side holds its request to the core low and ignores the acknowledgement. It launches a request only once the core is out of reset and the returned acknowledgement is low. A read that was interrupted by a core reset is launched again; a write that was interrupted is acknowledged without being executed, because the register file it wrote was cleared, and the reset flag in the status register tells the host.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional mode (func)
+     - Scan shift mode (shift)
+   * - core
+     - ``clk_core``
+     - 0.909 ns, 30 ps setup and 8 ps hold uncertainty
+     - 10 ns
+   * - register port
+     - ``clk_reg``
+     - 4.0 ns, 100 ps uncertainty
+     - 10 ns
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous, active-low inputs. Each is synchronized in its own domain with asynchronous assertion and synchronous release, and is then followed by two plain flops, so that the logic only ever sees a timed reset, in assertion as in release. Logic uses synchronous resets, because the kit's scan flops have no asynchronous reset; only the reset synchronizers use resettable flops, and they stay out of the scan chains. The top sends the tiles the core reset from the first plain flop and uses the second itself; each tile registers the reset and its ``tile_id`` once at the pin, so tiles leave reset at the same edge as the west strip.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_core_n`` must stay low for at least 32 ``clk_core`` cycles and at least 4 ``clk_reg`` cycles. This covers the synchronizer and the two plain flops (4 cycles), the distribution into the tiles (1 cycle), the search pipeline (14 cycles) and, for the register-domain copy of the core reset, three register clock periods (12 ns, about 14 core cycles). ``rst_reg_n`` must stay low for at least 4 ``clk_reg`` cycles and 8 ``clk_core`` cycles, which covers its synchronizer, its plain flops and the core's view of the falling request.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every register outside the reset synchronizers is a scan flop. Each tile has four chains (``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``). The top has four chains of its own logic, and top chain k continues through chain k of tiles 0 to 7. A chain that passes from the register domain to the core domain gets a lockup latch. Clock gates are integrated clock-gating cells whose test enable is ``scan_en``, behind one wrapper, as are SRAMs and synchronizers.
+
+Floorplan
+---------
+
+Tile. About 2,500 um2 of standard cells and 8,351 um2 of macros (four 64x256 SRAMs of 33.25 x 46.8 um, two 128x64 of 16.72 x 21.6 um and one 256x128 of 16.72 x 84 um) need a core of about 20,500 um2 at 53% utilization, about 140 um wide and 148 um tall. The key and result chains run west to east through a middle band, with their pins at mid-height on the west and east edges. Port 0's two bucket SRAMs sit in the north half and port 1's in the south half, in two columns whose pins face a central compare channel (the west column is mirrored so that its pins face east). The bitmaps and the hash logic sit in the middle band on the key's path. The counter SRAM stands on the east side near the command chain, whose pins are on the east edge (command in, response out) and the west edge (command out, response in). Clock, reset, tile ID and scan pins are on the south edge. Signals route on M1 to M6. The grid has M1 and M2 rails, M5 and M6 straps over the SRAMs' M4 supply pins, and M8 and M9 straps with their pins on M9; M7 holds only the vias between M6 and M8, so that the top can route over the tiles on M7.
+
+Top. A 2:1 rectangle, long west to east, about 648 x 324 um (12 um west strip, four 140 um tiles, three 12 um channels and a 38 um east strip make 646 um). The tiles form two rows of four with 12 um channels between columns and between rows. The north row is placed R0 and the south row MX, so that both rows' south-edge pins face the centre channel. The west strip holds the input registers; the east strip holds the stash, the merge and output registers, the move engine and, at its north end, the register block. The top routes signals on M1 to M7. Over a tile only M7 is free, and it runs north to south, so every west-to-east route uses the channels, strips or margins. The clock enters at the west edge, runs east along the centre channel and drops to the tiles' clock pins in the column channels. Port budgets count from the mean clock arrival at the top's own registers, so registers on port paths stay within 30 ps of that mean.
+
+Power. Bumps at a 50 um pitch for each rail feed the top's M8 and M9 mesh, which lands on the tiles' full-length M9 straps. The 2.5% static IR limit is shared as 0.8% inside the tile and 1.7% in the top, at the SS corner.
+
+Limitations
+-----------
+
+* A search mix that reads one SRAM copy of a tile in every cycle with a changing address leaves no free cycle for that copy. Commands for it then wait, the engine stays busy and later commands are refused until traffic changes. Searches keep their results. No time-out is built.
+* The SRAM contents are undefined after a core reset; the host must clear the table before enabling lookups.
