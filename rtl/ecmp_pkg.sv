@@ -61,6 +61,21 @@ package ecmp_pkg;
   localparam logic [2:0] CMD_COUNT_DEC = 3'd4;
   localparam logic [2:0] CMD_CLEAR = 3'd5;
 
+  typedef struct packed {
+    logic                valid;
+    logic [2:0]          op;
+    logic [TILE_W-1:0]   tile;
+    logic [CMD_ADDR_W-1:0] addr;
+    logic [1:0]          slot;
+    logic [SLOT_W-1:0]   data;
+  } cmd_word_t;
+
+  typedef struct packed {
+    logic                valid;
+    logic [TILE_W-1:0]   tile;
+    logic [SLOT_W-1:0]   data;
+  } rsp_word_t;
+
   // REGISTER MAP
   localparam logic [7:0] REG_CTRL = 8'h00;
   localparam logic [7:0] REG_KEY = 8'h01;
