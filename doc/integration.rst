@@ -1,0 +1,73 @@
+ECMP classifier integration notes
+=================================
+
+The classifier sits in each pipe between the parser, which abuts its west edge, and the ECMP member selector on its east edge. It is delivered as one hard macro, ``ecmp_classifier``, with eight copies of the hardened ``bank_tile`` inside. These notes cover what the chip has to provide around it. Port behaviour is given in the interface specification.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Entry
+     - Notes
+   * - ``clk_core``
+     - 1.1 GHz (909 ps)
+     - west edge, mid-height
+     - launches and captures the key and result ports
+   * - ``clk_reg``
+     - 250 MHz
+     - north edge
+     - asynchronous to ``clk_core``; launches and captures the register port
+
+Both clocks run at 100 MHz in scan shift. Port budgets are counted from the mean clock arrival at the macro's own port registers, which are balanced within 30 ps of that mean, so the chip's tree should deliver ``clk_core`` to the parser's launching flops and the member selector's capturing flops with the same insertion delay as to the macro's clock pin.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget at the macro (functional mode)
+   * - ``key*`` inputs
+     - arrive at most 410 ps after the clock edge
+   * - ``res*`` outputs
+     - required at most 365 ps before the next edge
+   * - ``reg_*`` inputs and outputs
+     - 2.0 ns input and output delay against ``clk_reg``
+   * - ``scan_*`` (shift mode)
+     - 2.0 ns against the shift clock
+
+Every input is characterized with a ``BUFx4_ASAP7_75t_R`` driver; outputs drive 4 fF (10 fF on ``reg_*``).
+
+Resets and start-up
+-------------------
+
+``rst_core_n`` and ``rst_reg_n`` can be driven asynchronously; they are synchronized inside. ``rst_core_n`` must stay low for at least 32 ``clk_core`` cycles and 4 ``clk_reg`` cycles, ``rst_reg_n`` for at least 4 ``clk_reg`` cycles and 8 ``clk_core`` cycles.
+
+The SRAM contents are undefined after a core reset. Software brings the table up as follows:
+
+1. Leave CTRL.enable at 0 (its reset value). Keys still return results, all misses.
+2. Write COMMAND = clear and poll STATUS until busy is 0 and the outcome is cleared (about 300 core cycles).
+3. Write 1 to STATUS bit 10 to clear the reset flag.
+4. Insert the entries, then set CTRL.enable.
+
+A core reset later in operation is reported by STATUS bit 10. A register write that the reset interrupted was not performed and must be repeated.
+
+Scan
+----
+
+The macro has four scan chains, ``scan_in[k]`` to ``scan_out[k]``, each running through the top's own registers and then through chain k of tiles 0 to 7. ``scan_en`` must be held at 0 in functional mode. Clock gates open when ``scan_en`` is 1.
+
+Physical
+--------
+
+The macro is a 2:1 rectangle of about 648 x 324 um, long west to east. Signals use M1 to M7; power arrives on M8 and M9 from bumps at a 50 um pitch for each rail. The 2.5% static IR-drop budget is shared as 0.8% inside each tile and 1.7% in the top, so the chip's grid above the macro must add no drop of its own beyond the bumps.
+
+Hand-off views
+--------------
+
+``make`` builds, for the tile and for the top: GDS, LEF abstract, Liberty at the slow, typical and fast corners, the netlist, SPEF and the SDC of both modes. Timing figures that rest on the SRAMs' typical-only models are estimates, derated by 10%.
