@@ -1,0 +1,5 @@
+module wires_only (a, y);
+  input a;
+  output y;
+  assign y = a;
+endmodule
