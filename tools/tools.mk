@@ -4,6 +4,9 @@ LAYPNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 
+# The layout stages, the views and the floorplan check run in the layout tool.
+PNR ?= $(LAYPNR)
+
 # Stage hashes hold the versions, so that a new release redoes the stage.
 SYNTH_TOOL_VERSION := $(shell $(GATESYN) --version 2>&1 | head -n 1)
 EQUIV_TOOL_VERSION := $(shell $(EQCHECK) --version 2>&1 | head -n 1)
