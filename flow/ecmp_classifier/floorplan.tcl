@@ -1,0 +1,80 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source $flow_dir/ecmp_classifier/settings.tcl
+
+read_libraries SS $::env(TILE_VIEWS)/bank_tile.lef $::env(TILE_VIEWS)/bank_tile_slow.lib
+read_verilog $::env(NETLIST)
+link_design $design
+apply_cell_list
+
+# DIE AND ROWS
+initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_margin
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+
+# TILES
+lassign [master_size $tile_master] tile_width tile_height
+set column_pitch [expr {$tile_width + $channel}]
+set row_pitch [expr {$tile_height + $channel}]
+
+foreach {pattern master orientation pin_side box} $macro_plan {
+  set inst [find_one_instance *$pattern*]
+  regexp $tile_index_pattern [plain_name [$inst getName]] -> index
+  set column [expr {$index % 4}]
+  set row [expr {$index < 4 ? 1 : 0}]
+  set x [expr {$tile_west + $column * $column_pitch}]
+  set y [expr {$tile_south + $row * $row_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+check_macros
+
+# PINS
+# Keys enter at the west edge around the centre channel, port 0 to the north, with the
+# core clock and reset between them. Results leave at the east edge in the same order.
+set middle_y [expr {$die_height / 2.0}]
+set track_offset 0.012
+set track_pitch 0.048
+
+proc place_side_pins {ports x start step layer} {
+  set y $start
+  foreach port $ports {
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+    set y [expr {$y + $step}]
+  }
+}
+
+set above [snap [expr {$middle_y + 1.44}] $track_offset $track_pitch]
+set below [snap [expr {$middle_y - 1.44}] $track_offset $track_pitch]
+place_pin -pin_name clk_core -layer $pin_layer_side -location [list 0 [snap $middle_y $track_offset $track_pitch]] -force_to_die_boundary
+place_pin -pin_name rst_core_n -layer $pin_layer_side -location [list 0 [expr {[snap $middle_y $track_offset $track_pitch] - 0.48}]] -force_to_die_boundary
+place_side_pins [ports_with_prefix key0_] 0 $above $pin_pitch $pin_layer_side
+place_side_pins [lreverse [ports_with_prefix key1_]] 0 $below [expr {-$pin_pitch}] $pin_layer_side
+place_side_pins [ports_with_prefix res0_] $die_width $above $pin_pitch $pin_layer_side
+place_side_pins [lreverse [ports_with_prefix res1_]] $die_width $below [expr {-$pin_pitch}] $pin_layer_side
+
+# The register port and its clock and reset enter at the north edge over the register
+# block, at the east end. Scan enters and leaves at the south edge of the east strip.
+set east_strip [expr {$tile_west + 3 * $column_pitch + $tile_width}]
+set x [snap [expr {$east_strip + 1.0}] $track_offset $track_pitch]
+foreach port [concat clk_reg rst_reg_n [ports_with_prefix reg_]] {
+  place_pin -pin_name $port -layer $pin_layer_edge -location [list $x $die_height] -force_to_die_boundary
+  set x [expr {$x + $edge_pin_pitch}]
+}
+set x [snap [expr {$east_strip + 1.0}] $track_offset $track_pitch]
+foreach port [concat scan_en [ports_with_prefix scan_in] [ports_with_prefix scan_out]] {
+  place_pin -pin_name $port -layer $pin_layer_edge -location [list $x 0] -force_to_die_boundary
+  set x [expr {$x + 4 * $edge_pin_pitch}]
+}
+check_pins_placed
+
+# KEEP-OUTS AND TAPS
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+set_keep_outs $macro_halo_x $macro_halo_y
+
+save_stage 1_floorplan

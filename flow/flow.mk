@@ -1,0 +1,124 @@
+# LAYOUT FLOW
+# Each stage reads the database of the one before and saves its own as .odb and .def,
+# so a change reruns the flow from the first stage whose inputs changed.
+FLOW_DIR := $(BUILD)/flow
+TILE_FLOW := $(FLOW_DIR)/bank_tile
+TOP_FLOW := $(FLOW_DIR)/ecmp_classifier
+TILE_VIEWS := $(TILE_FLOW)/views
+OPENROAD ?= openroad
+FLOW_THREADS := 4
+
+FLOW_NETLIST_bank_tile ?= $(SYNTH_DIR)/bank_tile/synth.v
+FLOW_NETLIST_ecmp_classifier ?= $(SYNTH_DIR)/ecmp_classifier/synth.v
+FLOW_SDC_bank_tile ?= constraints/bank_tile.sdc
+FLOW_SDC_ecmp_classifier ?= constraints/ecmp_classifier.sdc
+FLOW_BLOCK_FILES_ecmp_classifier = $(TILE_VIEWS)/bank_tile.lef $(TILE_VIEWS)/bank_tile_slow.lib
+
+FLOW_STAGES := 1_floorplan 2_grid 3_scan 4_place
+FLOW_SCRIPT_1_floorplan := floorplan
+FLOW_SCRIPT_2_grid := grid
+FLOW_SCRIPT_3_scan := scan
+FLOW_SCRIPT_4_place := place
+FLOW_PREVIOUS_2_grid := 1_floorplan
+FLOW_PREVIOUS_3_scan := 2_grid
+FLOW_PREVIOUS_4_place := 3_scan
+
+flow_environment = PLATFORM_DIR=$(KIT_DIR) STAGE_DIR=$(FLOW_DIR)/$(1) CELLS_DIR=$(CELLS_DIR) \
+  NETLIST=$(FLOW_NETLIST_$(1)) SDC=$(FLOW_SDC_$(1)) TILE_VIEWS=$(TILE_VIEWS)
+
+# $(call flow_run,LEVEL,SCRIPT,LOG,ENVIRONMENT) runs one script of the flow at the pinned thread count.
+# PNR is the layout command, set with the other tool commands.
+define flow_run
+	@test -n "$(PNR)" || { echo "PNR, the layout command, is not set"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/$(1)
+	$(call flow_environment,$(1)) $(4) $(PNR) -no_init -threads $(FLOW_THREADS) -exit flow/$(1)/$(2).tcl \
+	  > $(FLOW_DIR)/$(1)/$(3).log 2>&1 || { tail -n 30 $(FLOW_DIR)/$(1)/$(3).log; exit 1; }
+	@grep -h '^flow:' $(FLOW_DIR)/$(1)/$(3).log || true
+endef
+
+flow_common = flow/common.tcl flow/$(1)/settings.tcl
+flow_stage_inputs = flow/$(1)/$(FLOW_SCRIPT_$(2)).tcl $(call flow_common,$(1)) $(CELLS_DIR)/dont_use.txt \
+  $(if $(FLOW_PREVIOUS_$(2)),$(FLOW_DIR)/$(1)/$(FLOW_PREVIOUS_$(2)).odb,$(FLOW_NETLIST_$(1))) \
+  $(FLOW_BLOCK_FILES_$(1)) $(if $(filter 4_place,$(2)),$(FLOW_SDC_$(1)))
+
+# STAGES
+# $(call flow_stage_rules,LEVEL,STAGE) gives a stage its input hash and its database.
+define flow_stage_rules
+$(FLOW_DIR)/$(1)/$(2).sha256: $(call flow_stage_inputs,$(1),$(2)) FORCE
+	$$(call content_hash,$(call flow_stage_inputs,$(1),$(2)),$(KIT_DIR) $(FLOW_THREADS))
+
+$(FLOW_DIR)/$(1)/$(2).odb: $(FLOW_DIR)/$(1)/$(2).sha256
+	$$(call flow_run,$(1),$(FLOW_SCRIPT_$(2)),$(2))
+endef
+
+$(foreach level,bank_tile ecmp_classifier,$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage_rules,$(level),$(stage)))))
+
+.NOTINTERMEDIATE: $(foreach level,bank_tile ecmp_classifier,$(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(level)/$(stage).odb))
+
+# TILE VIEWS
+# One session a corner, so that each view has its own corner's delays.
+$(TILE_VIEWS)/bank_tile_slow.lib $(TILE_VIEWS)/bank_tile.lef &: $(TILE_FLOW)/4_place.odb flow/bank_tile/views.tcl $(call flow_common,bank_tile) $(FLOW_SDC_bank_tile)
+	$(call flow_run,bank_tile,views,views_slow,CORNER=SS)
+
+$(TILE_VIEWS)/bank_tile_typical.lib: $(TILE_FLOW)/4_place.odb flow/bank_tile/views.tcl $(call flow_common,bank_tile) $(FLOW_SDC_bank_tile)
+	$(call flow_run,bank_tile,views,views_typical,CORNER=TT)
+
+$(TILE_VIEWS)/bank_tile_fast.lib: $(TILE_FLOW)/4_place.odb flow/bank_tile/views.tcl $(call flow_common,bank_tile) $(FLOW_SDC_bank_tile)
+	$(call flow_run,bank_tile,views,views_fast,CORNER=FF)
+
+# PICTURES
+$(FLOW_DIR)/%/placed.png: $(FLOW_DIR)/%/4_place.odb flow/image.tcl
+	PLATFORM_DIR=$(KIT_DIR) STAGE_DIR=$(FLOW_DIR)/$* IMAGE_DEF=$(FLOW_DIR)/$*/4_place.def IMAGE_FILE=$(abspath $@) \
+	  IMAGE_WIDTH=$(if $(filter bank_tile,$*),600,1000) IMAGE_DENSITY=$(if $(filter bank_tile,$*),0,1) \
+	  $(if $(filter ecmp_classifier,$*),TILE_LEF=$(TILE_VIEWS)/bank_tile.lef) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(FLOW_DIR)/$*/image.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/$*/image.log; exit 1; }
+	test -s $@
+
+# FLOORPLAN CHECK
+# $(call floorplan_check,LEVEL,DATABASE) holds a placed level to its floorplan and scan targets.
+floorplan_check = PLATFORM_DIR=$(KIT_DIR) CHECK_LEVEL=$(1) CHECK_INPUT=$(2) TILE_VIEWS=$(TILE_VIEWS) $(PNR) -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
+
+floorplan-check-tile: $(TILE_FLOW)/4_place.odb
+	$(call floorplan_check,bank_tile,$<)
+
+floorplan-check-top: $(TOP_FLOW)/4_place.odb
+	$(call floorplan_check,ecmp_classifier,$<)
+
+# The bad floorplan must fail, and for each of the faults that it holds.
+FLOORPLAN_CASE := tests/cases/floorplan_bad_tile.def
+FLOORPLAN_CASE_FAULTS := aspect utilization halo pin_side macro_orientation signal_layer supply_pins scan_flops scan_ports
+
+floorplan-check-case:
+	@mkdir -p $(FLOW_DIR)/case
+	if $(call floorplan_check,bank_tile,$(FLOORPLAN_CASE)) > $(FLOW_DIR)/case/floorplan.txt 2>&1; then \
+	  cat $(FLOW_DIR)/case/floorplan.txt; echo "$(FLOORPLAN_CASE) passed and must fail"; exit 1; \
+	fi
+	for fault in $(FLOORPLAN_CASE_FAULTS); do \
+	  grep -q "^FAIL $$fault:" $(FLOW_DIR)/case/floorplan.txt || { echo "$(FLOORPLAN_CASE) did not fail on $$fault"; exit 1; }; \
+	done
+	grep '^FAIL\|^floorplan check' $(FLOW_DIR)/case/floorplan.txt
+
+# LEVEL TARGETS
+flow-tile-floorplan: $(TILE_FLOW)/1_floorplan.odb
+flow-tile-grid: $(TILE_FLOW)/2_grid.odb
+flow-tile-scan: $(TILE_FLOW)/3_scan.odb
+flow-tile-place: $(TILE_FLOW)/4_place.odb $(TILE_FLOW)/placed.png
+flow-tile-views: $(TILE_VIEWS)/bank_tile.lef $(TILE_VIEWS)/bank_tile_slow.lib $(TILE_VIEWS)/bank_tile_typical.lib \
+  $(TILE_VIEWS)/bank_tile_fast.lib
+flow-top-floorplan: $(TOP_FLOW)/1_floorplan.odb
+flow-top-grid: $(TOP_FLOW)/2_grid.odb
+flow-top-scan: $(TOP_FLOW)/3_scan.odb
+flow-top-place: $(TOP_FLOW)/4_place.odb $(TOP_FLOW)/placed.png
+flow-place: flow-tile-place flow-tile-views flow-top-place
+floorplan-check: floorplan-check-tile floorplan-check-top
+
+ALL_TARGETS += flow-place
+CHECK_TARGETS += floorplan-check-case
+
+clean::
+	rm -rf $(FLOW_DIR)/bank_tile $(FLOW_DIR)/ecmp_classifier $(FLOW_DIR)/case
+
+.PHONY: flow-tile-floorplan flow-tile-grid flow-tile-scan flow-tile-place flow-tile-views \
+  flow-top-floorplan flow-top-grid flow-top-scan flow-top-place flow-place \
+  floorplan-check floorplan-check-tile floorplan-check-top floorplan-check-case
