@@ -1,0 +1,20 @@
+// Bloom counter SRAM of 256 words of 128 bits (32 four-bit counters), one read or write a cycle.
+module sram_counter (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data    // valid only in the cycle after a read
+);
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
