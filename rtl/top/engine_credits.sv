@@ -28,13 +28,13 @@ module engine_credits
     assign has_credit[t] = outstanding[t] != DEPTH;
 
     // ASSERTIONS
-    credit_not_below_zero: assert property (@(posedge clk) disable iff (reset)
+    credit_not_below_zero: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       issue[t] |-> outstanding[t] < DEPTH);
 
-    response_with_credit_spent: assert property (@(posedge clk) disable iff (reset)
+    response_with_credit_spent: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       returned[t] |-> outstanding[t] != 3'd0);
 
-    credit_not_above_depth: assert property (@(posedge clk) disable iff (reset)
+    credit_not_above_depth: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       outstanding[t] <= DEPTH);
   end
 

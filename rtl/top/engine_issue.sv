@@ -133,7 +133,7 @@ module engine_issue
   end
 
   // ASSERTIONS
-  single_outside_round: assert property (@(posedge clk) disable iff (reset)
+  single_outside_round: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     single_valid |-> pending == '0 && !round_load);
 
 endmodule

@@ -65,10 +65,10 @@ module engine_watch
   end
 
   // ASSERTIONS
-  start_ahead_in_range: assert property (@(posedge clk) disable iff (reset)
+  start_ahead_in_range: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     starting |-> start_ahead < 3'(TILE_QUEUE_DEPTH));
 
-  arm_while_idle: assert property (@(posedge clk) disable iff (reset)
+  arm_while_idle: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     arm |-> !armed && !starting);
 
 endmodule

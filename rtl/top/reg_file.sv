@@ -318,7 +318,7 @@ module reg_file
   end
 
   // ASSERTIONS
-  start_only_when_idle: assert property (@(posedge clk) disable iff (reset) cmd_start |-> !busy);
-  done_only_when_busy: assert property (@(posedge clk) disable iff (reset) done |-> command_busy);
+  start_only_when_idle: assert property (@(posedge clk) disable iff (reset !== 1'b0) cmd_start |-> !busy);
+  done_only_when_busy: assert property (@(posedge clk) disable iff (reset !== 1'b0) done |-> command_busy);
 
 endmodule

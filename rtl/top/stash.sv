@@ -51,7 +51,7 @@ module stash
   end
 
   // ASSERTIONS
-  stash_index_in_range: assert property (@(posedge clk) disable iff (reset)
+  stash_index_in_range: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     write_enable |-> write_index < 4'(STASH_DEPTH));
 
 endmodule
