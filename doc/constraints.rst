@@ -1,0 +1,105 @@
+ECMP classifier constraints
+===========================
+
+The classifier is constrained at two levels, the hardened ``bank_tile`` and the top ``ecmp_classifier``, each in a functional mode (``func``) and a scan shift mode (``shift``). The top's port budgets are those of the interface specification. The tile's budgets are not given there, so we derive them below from the chains that join the tiles at the top.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk_core``
+     - ``clk_reg`` (top only)
+     - ``scan_en``
+   * - ``func``
+     - 909 ps
+     - 4 ns, asynchronous to ``clk_core``
+     - held at 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns, in phase with ``clk_core``
+     - free
+
+In functional mode the two clocks are unrelated. Every path between them is bounded to one core period without clock latency, with no hold check, rather than cut. Only the register port crosses there, and the lockup latches of the scan chains, which carry no data while ``scan_en`` is low. Each reset is bounded the same way from its pin, to one period of the clock that it resets.
+
+In shift mode the tester must drive both clocks from one shift clock, in phase. Paths between the domains, including the scan chains through their lockup latches, are then timed as paths between two branches of one clock. The register port's own crossings keep their functional bound there.
+
+Tile port budgets
+-----------------
+
+Every chain that joins the tiles is registered in each tile (ECMP classifier plan, sections Search pipeline and Table updates). With the floorplan's 140 um tiles and 12 um channels, every signal between tiles is then a register-to-register hop of one tile width plus one channel in one core cycle. Of the 909 ps cycle, the 30 ps setup uncertainty leaves 879 ps, which we split three ways:
+
+* the tile side that crosses the tile gets 500 ps,
+* the tile side that meets a register at its pin gets 299 ps,
+* the channel gets 80 ps.
+
+The channel share covers the 12 um wire and its pin access, well under 10 ps at the slow corner, and the skew between the clock pins of two neighbouring tiles, which the top's tree balances. The rest is margin for buffers that the top adds at the tile pins. A flop's clock-to-output at the slow corner is about 70 ps and its setup about 40 ps, so even the 299 ps side leaves room for a buffered wire of several tens of microns.
+
+A tile's input delay is the launching tile's share plus the channel, and its output delay is the channel plus the receiving tile's share. Timed alone, each tile then meets its own share, and two neighbours that both meet their shares meet the hop at the top.
+
+.. list-table:: Functional mode budgets (ps, against the tile's mean clock arrival)
+   :header-rows: 1
+
+   * - Ports
+     - Register sits at
+     - Launching side
+     - Channel
+     - Receiving side
+     - Input delay
+     - Output delay
+   * - ``key0_*``, ``key1_*`` (west to east)
+     - input pin
+     - 500
+     - 80
+     - 299
+     - 580
+     - 379
+   * - ``cmd_*`` (east to west)
+     - input pin
+     - 500
+     - 80
+     - 299
+     - 580
+     - 379
+   * - ``res0_*``, ``res1_*`` (west to east)
+     - output pin
+     - 299
+     - 80
+     - 500
+     - 379
+     - 580
+   * - ``rsp_*`` (west to east)
+     - output pin
+     - 299
+     - 80
+     - 500
+     - 379
+     - 580
+   * - ``core_reset``
+     - input pin
+     - 580 (top)
+     -
+     - 299
+     - 580
+     -
+   * - ``scan_in``, ``scan_out``
+     - chain end
+     - 250
+     - 429
+     - 200
+     - 679
+     - 629
+
+The key and command chains are registered as they enter the tile and forwarded from that register across it, so their output path is the long one. The result and response chains merge the incoming word with the tile's own and register it at the east edge, so their input path is the long one.
+
+``core_reset`` comes from one register at the top that reaches all eight tiles, so the top keeps the launching share and the channel together, and the tile registers the reset at its pin.
+
+The scan chains are not exempt in functional mode, because holding ``scan_en`` low does not stop the timer from checking the flops' SI pins. The longest scan hop, from tile 3 at the east end of the north row to tile 4 at the west end of the south row, runs about 600 um along the centre channel. The tile keeps 250 ps for its last flop and 200 ps for its first, and leaves 429 ps to the top for that wire. Both shares are easy to meet when the stitching starts and ends each chain near its pins on the south edge.
+
+``tile_id`` is tied to a constant at the top, so it has no budget. It is bounded to one core period, with no hold check, and registered at the pin.
+
+Every minimum delay is 0. Each tile must then meet hold at its own pins, and a hop is safe without any credit for the neighbour's delay.
+
+In shift mode the core clock runs at 10 ns and every tile port has 2.0 ns in and out, the same as the top's ports in that mode.
