@@ -9,6 +9,8 @@ import sys
 TEMPLATE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "job.yaml")
 LOOSE_FINDINGS = {"x", "z", "undriven", "full_case", "parallel_case"}
 PHYSICAL_CELLS = re.compile(r"^\s*((?:FILLER|TAPCELL|DECAP)\w*_ASAP7_75t_\w+)\s", re.M)
+SCAN_FLOPS = re.compile(r"^(\s*SDF\w*_ASAP7_75t_\w+\s+(?:\\\S+|\w+)\s*\()(.*?)(\)\s*;)", re.M | re.S)
+OPEN_SCAN_INPUT = re.compile(r"\.SI\s*\(\s*\)")
 
 
 class EquivError(Exception):
@@ -76,10 +78,34 @@ def copy_netlist(arguments, work):
         body, count = re.subn(r"\boutput\b(\s*\[[^\]]*\])?\s+" + re.escape(port) + r"\s*;", r"wire\1 " + port + ";", body)
         if count != 1:
             raise EquivError(f"output {port} is declared {count} times in {arguments.top}")
+    if arguments.tie_open_scan_inputs:
+        body = tie_open_scan_inputs(body)
     text = text[:header.start(1)] + ", ".join(ports) + text[header.end(1):body_start] + body + text[body_end:]
     with open(os.path.join(work, "in", "netlist.v"), "w") as handle:
         handle.write(text)
     return sorted(set(PHYSICAL_CELLS.findall(text)))
+
+
+def tie_open_scan_inputs(body):
+    # Before the chains are stitched an SI pin has no source, which the checker refuses.
+    # With scan_en held at 0 the tie cannot change what the flop captures.
+    tied = 0
+
+    def tie(match):
+        nonlocal tied
+        pins = match.group(2)
+        if re.search(r"\.SI\s*\(\s*[^\s)]", pins):
+            return match.group(0)
+        tied += 1
+        if OPEN_SCAN_INPUT.search(pins):
+            pins = OPEN_SCAN_INPUT.sub(".SI(1'b0)", pins)
+        else:
+            pins = pins.rstrip() + ",\n    .SI(1'b0)"
+        return match.group(1) + pins + match.group(3)
+
+    body = SCAN_FLOPS.sub(tie, body)
+    print(f"equiv: {tied} open scan inputs tied to 0")
+    return body
 
 
 # JOB
@@ -128,6 +154,10 @@ def main():
     parser.add_argument("--hints", help="stages folder of the synthesis run")
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--wall", type=int, required=True, help="wall-clock budget in seconds")
+    parser.add_argument("--tie-open-scan-inputs", action="store_true",
+                        help="tie SI pins that have no net to 0, for a netlist whose chains are not stitched")
+    parser.add_argument("--expect-unequal", action="store_true",
+                        help="pass only when the checker finds a difference, for a netlist changed on purpose")
     arguments = parser.parse_args()
 
     # The checker refuses links on its paths and inputs in its own folder.
@@ -150,6 +180,12 @@ def main():
     verdicts = [line for line in tail(log_path, 40) if "Verdict:" in line]
     for line in verdicts:
         print("equiv: " + line.split("[eqcheck] ", 1)[-1])
+    if arguments.expect_unequal:
+        if status == 1 and any("NOT-EQUIVALENT" in line for line in verdicts):
+            print(f"equiv: PASS: {arguments.netlist} differs from the RTL of {arguments.top}, as it must")
+            return 0
+        print(f"equiv: FAIL: eqcheck exit {status} without a difference found, see {log_path}")
+        return 1
     if status != 0 or not verdicts:
         print(f"equiv: FAIL: eqcheck exit {status}, see {log_path}")
         return 1
