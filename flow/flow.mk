@@ -22,6 +22,7 @@ FLOW_SCRIPT_4_place := place
 FLOW_PREVIOUS_2_grid := 1_floorplan
 FLOW_PREVIOUS_3_scan := 2_grid
 FLOW_PREVIOUS_4_place := 3_scan
+FLOW_EXTRA_4_place := 4_place.v
 
 flow_environment = PLATFORM_DIR=$(KIT_DIR) STAGE_DIR=$(FLOW_DIR)/$(1) CELLS_DIR=$(CELLS_DIR) \
   NETLIST=$(FLOW_NETLIST_$(1)) SDC=$(FLOW_SDC_$(1)) TILE_VIEWS=$(TILE_VIEWS)
@@ -47,13 +48,14 @@ define flow_stage_rules
 $(FLOW_DIR)/$(1)/$(2).sha256: $(call flow_stage_inputs,$(1),$(2)) FORCE
 	$$(call content_hash,$(call flow_stage_inputs,$(1),$(2)),$(KIT_DIR) $(FLOW_THREADS))
 
-$(FLOW_DIR)/$(1)/$(2).odb: $(FLOW_DIR)/$(1)/$(2).sha256
+$(FLOW_DIR)/$(1)/$(2).odb $(FLOW_DIR)/$(1)/$(2).def $(addprefix $(FLOW_DIR)/$(1)/,$(FLOW_EXTRA_$(2))) &: $(FLOW_DIR)/$(1)/$(2).sha256
 	$$(call flow_run,$(1),$(FLOW_SCRIPT_$(2)),$(2))
 endef
 
 $(foreach level,bank_tile ecmp_classifier,$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage_rules,$(level),$(stage)))))
 
-.NOTINTERMEDIATE: $(foreach level,bank_tile ecmp_classifier,$(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(level)/$(stage).odb))
+.NOTINTERMEDIATE: $(foreach level,bank_tile ecmp_classifier,$(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(level)/$(stage).odb \
+  $(FLOW_DIR)/$(level)/$(stage).def) $(FLOW_DIR)/$(level)/4_place.v)
 
 # TILE VIEWS
 # One session a corner, so that each view has its own corner's delays.
@@ -99,6 +101,68 @@ floorplan-check-case:
 	done
 	grep '^FAIL\|^floorplan check' $(FLOW_DIR)/case/floorplan.txt
 
+# EARLY SIGN-OFF
+# The sign-off command judges each level's constraints and taps on the placed DEF, in
+# every mode and corner. Its verdict can be no better than PARTIAL, and any other last
+# line fails the target.
+SIGNOFF ?= signoff
+SIGNOFF_VERSION = $(shell $(SIGNOFF) --version 2>&1 | head -n 1)
+EARLY_CORES := 2
+SIGNOFF_OUT := $(BUILD)/signoff
+EARLY_DESIGN_bank_tile := designs/bank_tile.json
+EARLY_DESIGN_ecmp_classifier := design.json
+EARLY_VIEWS_ecmp_classifier = $(TILE_VIEWS)/bank_tile.lef $(TILE_VIEWS)/bank_tile_slow.lib \
+  $(TILE_VIEWS)/bank_tile_typical.lib $(TILE_VIEWS)/bank_tile_fast.lib
+
+early_inputs = $(FLOW_DIR)/$(1)/4_place.def signoff/$(1).toml signoff/$(1).limits.toml \
+  $(sort $(wildcard constraints/$(1)*.sdc)) $(EARLY_DESIGN_$(1)) $(EARLY_VIEWS_$(1))
+
+define early_rules
+$(FLOW_DIR)/$(1)/early.sha256: $(call early_inputs,$(1)) FORCE
+	$$(call content_hash,$(call early_inputs,$(1)),$(SIGNOFF_VERSION))
+
+$(FLOW_DIR)/$(1)/early.passed: $(FLOW_DIR)/$(1)/early.sha256
+	rm -f $$@
+	$(SIGNOFF) run signoff/$(1).toml --early $(FLOW_DIR)/$(1)/4_place.def --out $(SIGNOFF_OUT)/early_$(1) \
+	  -j $(EARLY_CORES) | tee $(FLOW_DIR)/$(1)/early.log
+	tail -n 1 $(FLOW_DIR)/$(1)/early.log | grep -q '^SIGNOFF PARTIAL '
+	touch $$@
+endef
+
+$(foreach level,bank_tile ecmp_classifier,$(eval $(call early_rules,$(level))))
+
+early-tile: $(TILE_FLOW)/early.passed
+early-top: $(TOP_FLOW)/early.passed
+
+# PLACED EQUIVALENCE
+# The placed tile holds scan flops whose SI pins are still open. The job ties them to 0,
+# holds scan_en at 0 and leaves the scan outputs out. It takes no hints, because they
+# name the synthesized cells.
+PLACED_EQUIV := $(TILE_FLOW)/equiv
+placed_equiv_inputs = tools/equiv/equiv.py tools/equiv/job.yaml $(TILE_FLOW)/4_place.v $(SYNTH_RTL_bank_tile) \
+  $(KIT_SS_LIBS) $(KIT_MACRO_LIBS)
+placed_equiv_options = $(EQUIV_CLOCKS_bank_tile) $(EQUIV_HOLD_bank_tile) $(EQUIV_DROP_PORTS_bank_tile) $(EQUIV_WALL) \
+  $(EQUIV_TOOL_VERSION) $(SYNTH_TOOL_VERSION)
+
+$(PLACED_EQUIV)/inputs.sha256: $(placed_equiv_inputs) FORCE
+	$(call content_hash,$(placed_equiv_inputs),$(placed_equiv_options))
+
+$(PLACED_EQUIV)/passed: $(PLACED_EQUIV)/inputs.sha256
+	rm -f $@
+	$(call prove_equal,bank_tile,$(TILE_FLOW)/4_place.v,,$(@D)/job) --tie-open-scan-inputs
+	touch $@
+
+equiv-tile-placed: $(PLACED_EQUIV)/passed
+
+# One XOR gate of the placed netlist becomes an XNOR gate, and the same job must find the
+# difference rather than fail for another reason.
+check-equiv-tile-placed: $(TILE_FLOW)/4_place.v
+	mkdir -p $(PLACED_EQUIV)/mutant
+	sed '0,/XOR2x2_ASAP7_75t_/s//XNOR2x2_ASAP7_75t_/' $< > $(PLACED_EQUIV)/mutant/4_place.v
+	! cmp -s $< $(PLACED_EQUIV)/mutant/4_place.v
+	$(call prove_equal,bank_tile,$(PLACED_EQUIV)/mutant/4_place.v,,$(PLACED_EQUIV)/mutant/job) \
+	  --tie-open-scan-inputs --expect-unequal
+
 # LEVEL TARGETS
 flow-tile-floorplan: $(TILE_FLOW)/1_floorplan.odb
 flow-tile-grid: $(TILE_FLOW)/2_grid.odb
@@ -117,8 +181,10 @@ ALL_TARGETS += flow-place
 CHECK_TARGETS += floorplan-check-case
 
 clean::
-	rm -rf $(FLOW_DIR)/bank_tile $(FLOW_DIR)/ecmp_classifier $(FLOW_DIR)/case
+	rm -rf $(FLOW_DIR)/bank_tile $(FLOW_DIR)/ecmp_classifier $(FLOW_DIR)/case $(SIGNOFF_OUT)/early_bank_tile \
+	  $(SIGNOFF_OUT)/early_ecmp_classifier
 
 .PHONY: flow-tile-floorplan flow-tile-grid flow-tile-scan flow-tile-place flow-tile-views \
   flow-top-floorplan flow-top-grid flow-top-scan flow-top-place flow-place \
-  floorplan-check floorplan-check-tile floorplan-check-top floorplan-check-case
+  floorplan-check floorplan-check-tile floorplan-check-top floorplan-check-case \
+  early-tile early-top equiv-tile-placed check-equiv-tile-placed

@@ -25,3 +25,7 @@ estimate_parasitics -placement
 report_placed_timing $stage_dir/4_place_timing.rpt
 
 save_stage 4_place
+
+# PLACED NETLIST
+# The chains are not stitched yet, so every SI pin is left open.
+write_verilog $stage_dir/4_place.v
