@@ -111,14 +111,21 @@ module ecmp_classifier
   end
 
   // WEST STRIP
+  // The enable crosses the whole die from the register block, so it takes one register
+  // halfway as well as the one in each key input.
   logic      lookup_enable;
+  logic      lookup_enable_halfway;
   key_word_t west_key0;
   key_word_t west_key1;
+
+  always_ff @(posedge clk_core) begin
+    lookup_enable_halfway <= lookup_enable;
+  end
 
   key_input u_key0_input (
     .clk           (clk_core),
     .reset         (core_reset),
-    .lookup_enable (lookup_enable),
+    .lookup_enable (lookup_enable_halfway),
     .key_valid     (key0_valid),
     .key_exact     (key0_exact),
     .key_src_port  (key0_src_port),
@@ -135,7 +142,7 @@ module ecmp_classifier
   key_input u_key1_input (
     .clk           (clk_core),
     .reset         (core_reset),
-    .lookup_enable (lookup_enable),
+    .lookup_enable (lookup_enable_halfway),
     .key_valid     (key1_valid),
     .key_exact     (key1_exact),
     .key_src_port  (key1_src_port),

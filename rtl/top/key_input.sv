@@ -23,7 +23,7 @@ module key_input
 );
 
   // The enable comes from the register block at the far end of the east strip, so it is
-  // registered here first. It changes only on a register write, so the extra cycle is not seen.
+  // registered here. It changes only on a register write, so the extra cycles are not seen.
   logic enable_local;
 
   always_ff @(posedge clk) begin
