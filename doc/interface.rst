@@ -268,7 +268,7 @@ Resets
 
 ``rst_core_n`` must stay low for at least 32 ``clk_core`` cycles and at least 4 ``clk_reg`` cycles; ``rst_reg_n`` for at least 4 ``clk_reg`` cycles and 8 ``clk_core`` cycles. Both may be asserted at any time, alone or together, and are released synchronously inside the block.
 
-Core reset alone. The reset reaches the logic through a synchronizer and two timed flops, so it takes effect at the third ``clk_core`` edge after ``rst_core_n`` falls. From then on keys are dropped and results in flight are lost: ``resN_valid`` is 0 until 14 cycles after the first key that follows the release. A key offered in the first cycle after the release is searched and returns its result 14 cycles later (a miss, since the enable bit is 0). Every register returns to its reset value; STATUS shows the core reset seen bit. The SRAM contents become undefined. The register side sees the core reset two ``clk_reg`` edges after it takes effect. A read acknowledged before then returns the value read before the reset. Any other access that is waiting or in flight is held until the core is out of reset. A read that was in flight is then performed and returns the register's value after the reset. A write that was in flight is acknowledged without being performed; a write whose request rises within one ``clk_reg`` cycle of the reset may be performed after the reset or acknowledged without being performed, and STATUS bit 10 tells the host to check. An access that starts in the first ``clk_reg`` cycle after the core leaves reset completes normally.
+Core reset alone. The reset reaches the logic through a synchronizer and two timed flops, so it takes effect at the third ``clk_core`` edge after ``rst_core_n`` falls. From then on keys are dropped and results in flight are lost: ``resN_valid`` is 0 until 14 cycles after the first key that follows the release. The release also passes the synchronizer and the two timed flops, so the core leaves reset three ``clk_core`` cycles after ``rst_core_n`` rises. Keys offered in those three cycles are dropped. A key offered in the first cycle after them is searched and returns its result 14 cycles later (a miss, since the enable bit is 0). Every register returns to its reset value; STATUS shows the core reset seen bit. The SRAM contents become undefined. The register side sees the core reset up to four ``clk_reg`` cycles after ``rst_core_n`` falls. A read acknowledged before then returns the value read before the reset. Any other access that is waiting or in flight is held until the core is out of reset. A read that was in flight is then performed and returns the register's value after the reset. A write that was in flight is acknowledged without being performed; a write whose request rises within one ``clk_reg`` cycle of the reset may be performed after the reset or acknowledged without being performed, and STATUS bit 10 tells the host to check. An access that starts in the first ``clk_reg`` cycle after the core leaves reset completes normally.
 
 Register reset alone. ``reg_ack`` falls and stays low during the reset, and lookups and commands in the core go on. A write in flight may or may not have been performed. A request that is high in the first ``clk_reg`` cycle after the release is taken as a new access and completes normally.
 

@@ -22,15 +22,21 @@ module fakeram7_64x256 (
     bank = (mem_image_pkg::path_has(path, "bucket_b0") || mem_image_pkg::path_has(path, "bucket_b1")) ? 1 : 0;
   end
 
-  // READ AND WRITE
-  // The output is undefined after a write or an idle cycle, so that no user relies on it.
-  always @(posedge clk) begin
+  // PRELOAD
+  // The image is copied in when the bench advances the epoch, even while the clock is gated.
+  always @(mem_image_pkg::load_epoch) begin
     if (mem_image_pkg::load_epoch != seen_epoch) begin
       seen_epoch = mem_image_pkg::load_epoch;
       if (tile >= 0)
         for (int a = 0; a < 64; a++)
           mem[a] = mem_image_pkg::bucket_image[tile][copy][bank][a];
+      mem_image_pkg::count_load(tile, mem_image_pkg::bucket_role(copy, bank));
     end
+  end
+
+  // READ AND WRITE
+  // The output is undefined after a write or an idle cycle, so that no user relies on it.
+  always @(posedge clk) begin
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
       rd_out <= 'x;

@@ -1,0 +1,1288 @@
+// Stimulus, checks and tests of the classifier bench, driving the design through the bench interface.
+package ecmp_bench_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ecmp_pkg::*;
+  import ecmp_model_pkg::*;
+
+  localparam int LATENCY = 14;
+  localparam int RELEASE_CYCLES = 4;      // core cycles from the reset pin's release to the logic's
+  localparam real REG_PERIOD = 4.0;
+  localparam int CORE_RESET_MIN = 32;     // core cycles, longer than four register cycles
+  localparam int REG_RESET_MIN = 4;       // register cycles, longer than eight core cycles
+  localparam int ACCESS_LIMIT = 400;      // register cycles that one handshake phase may take
+  localparam int COMMAND_LIMIT = 20000;   // core cycles that one command may take
+  localparam int STALE_ACK_CYCLES = 4;    // register cycles in which a core reset may still pass an old read
+  localparam logic [31:0] STATUS_RESET = 32'h0000_0400;
+
+  typedef enum int {
+    TRAFFIC_IDLE,
+    TRAFFIC_RANDOM,
+    TRAFFIC_AIMED,
+    TRAFFIC_SWEEP,
+    TRAFFIC_FLOOD
+  } traffic_t;
+
+  typedef struct {
+    bit          offered;
+    bit          dropped;          // offered during a core reset, no result may come out
+    bit          optional;         // in flight at a core reset, or before the logic's release
+    bit          after_release;
+    logic [7:0]  tag;
+    key_t        key;
+    logic [15:0] src;
+    logic [15:0] dst;
+    result_t     first;
+    result_t     second;
+    bit          miss_allowed;
+  } expect_t;
+
+  class ecmp_bench;
+
+    virtual ecmp_bench_if bus;
+    string test_name;
+    real   core_period;
+
+    // BENCH STATE
+    random_source source;
+    ecmp_model    model;
+    table_image   image;
+
+    int      errors = 0;
+    longint  cycle = 0;                     // core falling edges since time zero
+    longint  reg_cycle = 0;                 // register falling edges since time zero
+    bit      checking = 1'b0;               // outputs are judged from the first core reset on
+    bit      enable_state = 1'b0;
+    bit      enable_changing = 1'b0;
+    logic [3:0] last_outcome = OUTCOME_NONE;
+    int      insert_cycles_max = -1;     // worst STATUS cycles of an insert under random searches
+    int      aimed_insert_max = -1;
+    int      latency_max = -1;
+    bit      finished = 1'b0;
+
+    // FAILURE AND END
+
+    function void fail(string message);
+      errors++;
+      $display("ERROR at %.3f ns, core cycle %0d: %s", $realtime, cycle, message);
+      if (errors >= 20) begin
+        $display("too many errors, stopping");
+        finish_run();
+      end
+    endfunction
+
+    function void finish_run();
+      if (finished)
+        return;
+      finished = 1'b1;
+      if (latency_max >= 0)
+        $display("FIGURE latency_cycles %0d", latency_max);
+      if (aimed_insert_max >= 0)
+        $display("worst insert under aimed searches: %0d cycles", aimed_insert_max);
+      if (insert_cycles_max >= 0)
+        $display("FIGURE insert_cycles %0d", insert_cycles_max);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+        $finish;
+        return;
+      end
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $error("test %s failed", test_name);
+      $finish;
+    endfunction
+
+
+    // KEY TRAFFIC
+
+    traffic_t traffic = TRAFFIC_IDLE;
+    expect_t  ring [2][32];
+    key_t     sweep_queue [$];
+    key_t     aimed_stored [$];          // stored keys of the full region
+    key_t     aimed_spare [$];           // keys of the region that are not stored
+    key_t     flood_key;
+    logic [15:0] flood_src;
+    logic [15:0] flood_dst;
+    bit       probe_request = 1'b0;
+    longint   probe_cycle [2];
+    bit       probe_pending [2];
+    int       idle_cycles = 0;
+    bit       core_pin_low = 1'b1;
+    longint   release_cycle = -100;
+    bit       searched_after_release [2];
+    int       dropped_after_release [2];
+    longint   window_start = -1;
+    longint   window_end = -1;
+    longint   window_results = 0;
+
+    function key_t random_key_for(int port, traffic_t mode);
+      case (mode)
+        TRAFFIC_AIMED: begin
+          if (aimed_stored.size() > 0 && source.percent(60))
+            return aimed_stored[source.below(aimed_stored.size())];
+          if (aimed_spare.size() > 0)
+            return aimed_spare[source.below(aimed_spare.size())];
+          return source.key();
+        end
+        TRAFFIC_SWEEP: begin
+          if (sweep_queue.size() > 0)
+            return sweep_queue.pop_front();
+          return source.key();
+        end
+        TRAFFIC_FLOOD: begin
+          if (port == 0)
+            return flood_key;
+        end
+        default: ;
+      endcase
+      if (model.pending.size() > 0 && source.percent(5)) begin
+        foreach (model.pending[key])
+          return key;
+      end
+      if (model.size() > 0 && source.percent(55))
+        return model.pick(source);
+      return source.key();
+    endfunction
+
+    function void drive_port(int port);
+      expect_t record;
+      bit      offer;
+      record = '{default: 0};
+      offer = 1'b0;
+      if (traffic == TRAFFIC_SWEEP)
+        offer = sweep_queue.size() > 0;
+      else if (traffic != TRAFFIC_IDLE)
+        offer = 1'b1;
+
+      // PROBE FOR LATENCY
+      if (traffic == TRAFFIC_IDLE && probe_request && idle_cycles >= 2 * LATENCY) begin
+        offer = 1'b1;
+        probe_cycle[port] = cycle;
+        probe_pending[port] = 1'b1;
+        if (port == 1)
+          probe_request = 1'b0;
+      end
+
+      if (offer) begin
+        record.offered = 1'b1;
+        record.key = random_key_for(port, traffic);
+        if (traffic == TRAFFIC_FLOOD && port == 0) begin
+          record.src = flood_src;
+          record.dst = flood_dst;
+        end else begin
+          model.ports_for(record.key, source, record.src, record.dst, traffic == TRAFFIC_SWEEP ? 0 : 20);
+        end
+        record.tag = 8'(source.next());
+        model.expected(record.key, record.src, record.dst, record.first, record.second);
+        if (!enable_state && !enable_changing) begin
+          record.first = '0;
+          record.second = '0;
+        end
+        record.miss_allowed = enable_changing;
+        if (core_pin_low) begin
+          record.dropped = 1'b1;
+        end else if (cycle - release_cycle < RELEASE_CYCLES) begin
+          record.optional = 1'b1;
+          record.after_release = 1'b1;
+        end
+      end
+      bus.key_valid[port] = record.offered;
+      bus.key_exact[port] = record.key;
+      bus.key_src[port] = record.src;
+      bus.key_dst[port] = record.dst;
+      bus.key_tag[port] = record.tag;
+      ring[port][cycle % 32] = record;
+    endfunction
+
+    function bit result_accepted(expect_t record, logic hit, logic [9:0] group);
+      result_t seen;
+      seen = {hit, group};
+      return seen === record.first || seen === record.second ||
+             ((record.miss_allowed || record.optional) && seen === '0);
+    endfunction
+
+    function void check_port(int port);
+      expect_t record;
+      logic       valid;
+      logic       hit;
+      logic [9:0] group;
+      logic [7:0] tag;
+      valid = bus.res_valid[port];
+      hit = bus.res_hit[port];
+      group = bus.res_group[port];
+      tag = bus.res_tag[port];
+      if (probe_pending[port] && valid === 1'b1) begin
+        probe_pending[port] = 1'b0;
+        if (int'(cycle - probe_cycle[port]) > latency_max)
+          latency_max = int'(cycle - probe_cycle[port]);
+      end
+      if (!checking || cycle < LATENCY)
+        return;
+      record = ring[port][(cycle - LATENCY) % 32];
+
+      if (!record.offered || record.dropped) begin
+        if (valid !== 1'b0 || hit !== 1'b0 || group !== '0 || tag !== '0)
+          fail($sformatf("port %0d: output %b/%b/%0h/%0h where no result is due", port, valid, hit, group, tag));
+        return;
+      end
+
+      if (record.optional) begin
+        if (valid === 1'b1) begin
+          if (record.after_release)
+            searched_after_release[port] = 1'b1;
+          if (tag !== record.tag || !result_accepted(record, hit, group))
+            fail($sformatf("port %0d: key %06h around a reset gave hit %b group %0d tag %0h, expected tag %0h",
+                           port, record.key, hit, group, tag, record.tag));
+        end else if (valid === 1'b0) begin
+          if (hit !== 1'b0 || group !== '0 || tag !== '0)
+            fail($sformatf("port %0d: result fields not zero with valid low", port));
+          if (record.after_release) begin
+            dropped_after_release[port]++;
+            if (searched_after_release[port])
+              fail($sformatf("port %0d: a key was dropped after an earlier key of the release was searched", port));
+          end
+        end else begin
+          fail($sformatf("port %0d: valid is %b", port, valid));
+        end
+        return;
+      end
+
+      if (valid !== 1'b1) begin
+        fail($sformatf("port %0d: no result for key %06h tag %0h offered %0d cycles before", port,
+                       record.key, record.tag, LATENCY));
+        return;
+      end
+      if (cycle >= window_start && window_start >= 0 && (window_end < 0 || cycle < window_end))
+        window_results++;
+      if (tag !== record.tag)
+        fail($sformatf("port %0d: tag %0h, expected %0h", port, tag, record.tag));
+      if (!result_accepted(record, hit, group))
+        fail($sformatf("port %0d: key %06h src %0d dst %0d gave hit %b group %0d, expected %b/%0d%s", port,
+                       record.key, record.src, record.dst, hit, group, record.first.hit, record.first.group,
+                       record.first != record.second ? $sformatf(" or %b/%0d", record.second.hit, record.second.group) : ""));
+    endfunction
+
+    // Results are sampled and keys driven at the falling edge, half a cycle from the design's edges.
+    function void core_edge();
+      cycle++;
+      check_port(0);
+      check_port(1);
+
+      // CORE RESET PIN
+      if (bus.rst_core_n !== 1'b1) begin
+        if (!core_pin_low) begin
+          for (int k = 0; k <= LATENCY; k++)
+            for (int p = 0; p < 2; p++)
+              ring[p][(cycle - k) % 32].optional = 1'b1;
+        end
+        core_pin_low = 1'b1;
+      end else if (core_pin_low) begin
+        core_pin_low = 1'b0;
+        release_cycle = cycle;
+        checking = 1'b1;
+        for (int p = 0; p < 2; p++) begin
+          searched_after_release[p] = 1'b0;
+          dropped_after_release[p] = 0;
+        end
+      end
+
+      drive_port(0);
+      drive_port(1);
+      idle_cycles = bus.key_valid[0] || bus.key_valid[1] ? 0 : idle_cycles + 1;
+    endfunction
+
+    task core_cycles(int count);
+      repeat (count) @(negedge bus.clk_core);
+    endtask
+
+    task measure_latency();
+      traffic_t saved;
+      saved = traffic;
+      traffic = TRAFFIC_IDLE;
+      probe_request = 1'b1;
+      wait (probe_request == 1'b0);
+      core_cycles(LATENCY + 4);
+      if (probe_pending[0] || probe_pending[1])
+        fail("no result for the latency probe");
+      if (latency_max != LATENCY)
+        fail($sformatf("latency %0d cycles, the interface gives %0d", latency_max, LATENCY));
+      traffic = saved;
+    endtask
+
+    task sweep(key_t keys [$]);
+      traffic_t saved;
+      saved = traffic;
+      sweep_queue = keys;
+      traffic = TRAFFIC_SWEEP;
+      wait (sweep_queue.size() == 0);
+      core_cycles(2);
+      traffic = saved;
+    endtask
+
+    // REGISTER HOST
+    bit     host_abort = 1'b0;
+    longint last_req_cycle;
+    longint last_ack_cycle;
+    realtime last_ack_time;
+    slot_t  operand_shadow = '0;
+
+    // Four-phase access. Status 0 done, 1 abandoned at a register reset, 2 timed out.
+    task reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                    output logic [31:0] read_data, output int status, input bit immediate = 0);
+      int waited;
+      read_data = 'x;
+      if (!immediate)
+        @(negedge bus.clk_reg);
+      if (host_abort) begin
+        status = 1;
+        return;
+      end
+      bus.reg_write = write;
+      bus.reg_addr = address;
+      bus.reg_wdata = data;
+      bus.reg_req = 1'b1;
+      last_req_cycle = cycle;
+      waited = 0;
+      forever begin
+        @(negedge bus.clk_reg);
+        if (host_abort) begin
+          status = 1;
+          return;
+        end
+        if (bus.reg_ack === 1'b1)
+          break;
+        if (bus.reg_ack !== 1'b0)
+          fail($sformatf("reg_ack is %b", bus.reg_ack));
+        if (++waited > ACCESS_LIMIT) begin
+          fail($sformatf("no acknowledgement for the access to %02h", address));
+          bus.reg_req = 1'b0;
+          status = 2;
+          return;
+        end
+      end
+      read_data = bus.reg_rdata;
+      last_ack_cycle = cycle;
+      last_ack_time = $realtime;
+      if (!write && $isunknown(read_data))
+        fail($sformatf("read of %02h returned %h", address, read_data));
+      bus.reg_req = 1'b0;
+      waited = 0;
+      forever begin
+        @(negedge bus.clk_reg);
+        if (host_abort) begin
+          status = 1;
+          return;
+        end
+        if (bus.reg_ack === 1'b0)
+          break;
+        if (++waited > ACCESS_LIMIT) begin
+          fail($sformatf("acknowledgement of the access to %02h never fell", address));
+          status = 2;
+          return;
+        end
+      end
+      status = 0;
+    endtask
+
+    task reg_write_word(logic [7:0] address, logic [31:0] data);
+      logic [31:0] ignored;
+      int status;
+      reg_access(1'b1, address, data, ignored, status);
+      if (status != 0)
+        fail($sformatf("write of %02h did not complete", address));
+    endtask
+
+    task reg_read_word(logic [7:0] address, output logic [31:0] data);
+      int status;
+      reg_access(1'b0, address, 32'h0, data, status);
+      if (status != 0)
+        fail($sformatf("read of %02h did not complete", address));
+    endtask
+
+    task expect_register(logic [7:0] address, logic [31:0] value, string what);
+      logic [31:0] data;
+      reg_read_word(address, data);
+      if (data !== value)
+        fail($sformatf("%s: register %02h reads %h, expected %h", what, address, data, value));
+    endtask
+
+    task set_enable(bit enable);
+      enable_changing = 1'b1;
+      reg_write_word(REG_CTRL, {31'h0, enable});
+      enable_state = enable;
+      core_cycles(2);
+      enable_changing = 1'b0;
+    endtask
+
+    // COMMANDS
+
+    task write_operands(logic [1:0] op, slot_t operands);
+      if (operands.key != operand_shadow.key)
+        reg_write_word(REG_KEY, {8'h0, operands.key});
+      if (op == OP_INSERT) begin
+        if (range_word(operands.tail0) != range_word(operand_shadow.tail0))
+          reg_write_word(REG_TAIL0_RANGE, range_word(operands.tail0));
+        if (info_word(operands.tail0) != info_word(operand_shadow.tail0))
+          reg_write_word(REG_TAIL0_INFO, info_word(operands.tail0));
+        if (range_word(operands.tail1) != range_word(operand_shadow.tail1))
+          reg_write_word(REG_TAIL1_RANGE, range_word(operands.tail1));
+        if (info_word(operands.tail1) != info_word(operand_shadow.tail1))
+          reg_write_word(REG_TAIL1_INFO, info_word(operands.tail1));
+        operand_shadow = operands;
+      end else begin
+        operand_shadow.key = operands.key;
+      end
+    endtask
+
+    // Waits for busy to fall, then checks status, counts and location against the model.
+    task finish_command(logic [1:0] op, slot_t operands, longint command_req, longint command_ack,
+                        output status_t status);
+      logic [31:0] word;
+      longint      last_busy_req;
+      longint      start_cycle;
+      location_t   location;
+      int          table_count;
+      int          stash_count;
+      string       problem;
+      last_busy_req = -1;
+      start_cycle = cycle;
+      forever begin
+        reg_read_word(REG_STATUS, word);
+        status = decode_status(word);
+        if (!status.busy)
+          break;
+        if (status.outcome != last_outcome)
+          fail($sformatf("outcome %0d while busy, before the command ended", status.outcome));
+        last_busy_req = last_req_cycle;
+        if (cycle - start_cycle > COMMAND_LIMIT) begin
+          fail($sformatf("command %0d on key %06h still busy after %0d cycles", op, operands.key, COMMAND_LIMIT));
+          return;
+        end
+      end
+      if (word[15:11] != 0)
+        fail($sformatf("STATUS reserved bits set: %h", word));
+      if (status.refused)
+        fail("refused bit set after an accepted command");
+      if (int'(status.cycles) > int'(last_ack_cycle - command_req) + 2)
+        fail($sformatf("STATUS cycles %0d, but the command ran at most %0d cycles", status.cycles,
+                       last_ack_cycle - command_req));
+      if (last_busy_req >= 0 && int'(status.cycles) + 2 < int'(last_busy_req - command_ack))
+        fail($sformatf("STATUS cycles %0d, but the command was busy for at least %0d cycles", status.cycles,
+                       last_busy_req - command_ack));
+
+      reg_read_word(REG_COUNTS, word);
+      if (word[15:12] != 0 || word[31:20] != 0)
+        fail($sformatf("COUNTS reserved bits set: %h", word));
+      table_count = int'(word[11:0]);
+      stash_count = int'(word[19:16]);
+      reg_read_word(REG_LOCATION, word);
+      if (word[31:16] != 0)
+        fail($sformatf("LOCATION reserved bits set: %h", word));
+      location = decode_location(word);
+
+      problem = model.finish_command(op, operands, enable_state, status, location, table_count, stash_count);
+      last_outcome = status.outcome;
+      $display("command %0d key %06h: %s, %0d moves, %0d cycles, counts %0d/%0d, %s", op, operands.key,
+               outcome_name(status.outcome), status.moves, status.cycles, table_count, stash_count,
+               location_text(location));
+      if (problem != "")
+        fail($sformatf("command %0d on key %06h:%s", op, operands.key, problem));
+      // The insert goal holds under random searches, so inserts under aimed searches or a flood are
+      // reported apart from the figure.
+      if (op == OP_INSERT && (traffic == TRAFFIC_AIMED || traffic == TRAFFIC_FLOOD)) begin
+        if (int'(status.cycles) > aimed_insert_max)
+          aimed_insert_max = int'(status.cycles);
+      end else if (op == OP_INSERT && int'(status.cycles) > insert_cycles_max) begin
+        insert_cycles_max = int'(status.cycles);
+      end
+    endtask
+
+    task command(logic [1:0] op, slot_t operands, output status_t status);
+      longint command_req;
+      longint command_ack;
+      write_operands(op, operands);
+      model.begin_command(op, operands);
+      reg_write_word(REG_COMMAND, {30'h0, op});
+      command_req = last_req_cycle;
+      command_ack = last_ack_cycle;
+      finish_command(op, operands, command_req, command_ack, status);
+    endtask
+
+    task insert_key(key_t key, output status_t status);
+      command(OP_INSERT, random_entry(source, key), status);
+    endtask
+
+    task key_command(logic [1:0] op, key_t key, output status_t status);
+      slot_t operands;
+      operands = operand_shadow;
+      operands.key = key;
+      command(op, operands, status);
+    endtask
+
+    function key_t absent_key();
+      key_t key;
+      do
+        key = source.key();
+      while (model.present(key) || image.in_region(key));
+      return key;
+    endfunction
+
+    // PRELOAD
+
+    task preload();
+      int tiles;
+      image.count_bloom();
+      tiles = image.node_count / BUCKETS_PER_TILE;
+      for (int t = 0; t < tiles; t++) begin
+        for (int b = 0; b < BUCKETS_PER_TILE; b++)
+          for (int sram = 0; sram < 2; sram++) begin
+            logic [255:0] word;
+            word = image.bucket_word(t, sram, b);
+            mem_image_pkg::bucket_image[t][0][sram][b] = word;
+            mem_image_pkg::bucket_image[t][1][sram][b] = word;
+          end
+        for (int block = 0; block < 128; block++) begin
+          logic [63:0] word;
+          word = image.bitmap_word(t, block);
+          mem_image_pkg::bitmap_image[t][0][block] = word;
+          mem_image_pkg::bitmap_image[t][1][block] = word;
+        end
+        for (int a = 0; a < 256; a++)
+          mem_image_pkg::counter_image[t][a] = image.counter_word(t, a);
+      end
+      for (int role = 0; role < tiles * mem_image_pkg::ROLES_PER_TILE; role++)
+        mem_image_pkg::role_loads[role] = 0;
+      mem_image_pkg::unmatched_loads = 0;
+      mem_image_pkg::load_epoch++;
+      core_cycles(2);
+      for (int role = 0; role < tiles * mem_image_pkg::ROLES_PER_TILE; role++)
+        if (mem_image_pkg::role_loads[role] != 1)
+          fail($sformatf("preload reached memory %s of tile %0d %0d times", mem_image_pkg::role_name(role),
+                         role / mem_image_pkg::ROLES_PER_TILE, mem_image_pkg::role_loads[role]));
+      if (mem_image_pkg::unmatched_loads != 0)
+        fail($sformatf("%0d memories have no tile in their instance path", mem_image_pkg::unmatched_loads));
+      image.publish(model);
+      $display("preloaded %0d entries", model.size());
+    endtask
+
+    function void aim_at_region();
+      image.region_keys(aimed_stored);
+      aimed_spare = image.region_spare;
+    endfunction
+
+    // RESETS
+
+    // Pulses are placed just after a falling edge, so that the bench sees them one cycle later.
+    realtime core_assert_time;
+
+    task core_reset_pulse(int length);
+      @(negedge bus.clk_core);
+      #(0.1);
+      bus.rst_core_n = 1'b0;
+      core_assert_time = $realtime;
+      enable_state = 1'b0;
+      enable_changing = 1'b0;
+      model.remove_all();
+      operand_shadow = '0;
+      last_outcome = OUTCOME_NONE;
+      repeat (length) @(negedge bus.clk_core);
+      #(0.1);
+      bus.rst_core_n = 1'b1;
+    endtask
+
+    task reg_reset_pulse(int length, bit keep_request);
+      @(negedge bus.clk_reg);
+      #(0.1);
+      bus.rst_reg_n = 1'b0;
+      if (!keep_request) begin
+        host_abort = 1'b1;
+        bus.reg_req = 1'b0;
+      end
+      for (int i = 1; i <= length; i++) begin
+        @(negedge bus.clk_reg);
+        if (i >= 3 && bus.reg_ack !== 1'b0)
+          fail($sformatf("reg_ack is %b during the register reset", bus.reg_ack));
+      end
+      #(0.1);
+      bus.rst_reg_n = 1'b1;
+      host_abort = 1'b0;
+    endtask
+
+    // Both resets from time zero, each at its minimum length.
+    task power_on_reset();
+      fork
+        begin
+          repeat (REG_RESET_MIN) @(negedge bus.clk_reg);
+          #(0.1);
+          bus.rst_reg_n = 1'b1;
+        end
+        begin
+          repeat (CORE_RESET_MIN) @(negedge bus.clk_core);
+          #(0.1);
+          bus.rst_core_n = 1'b1;
+        end
+      join
+      expect_register(REG_STATUS, STATUS_RESET, "after power-on reset");
+    endtask
+
+    // TESTS
+
+    task random_commands(int until_cycle, int insert_percent);
+      status_t status;
+      while (cycle < until_cycle) begin
+        int choice = int'(source.below(100));
+        if (choice < insert_percent) begin
+          insert_key(absent_key(), status);
+        end else if (choice < insert_percent + 15 && model.size() > 0) begin
+          insert_key(model.pick(source), status);
+        end else if (choice < insert_percent + 40 && model.table_count > 0 && model.size() > 0) begin
+          key_command(OP_DELETE, model.pick(source), status);
+        end else if (choice < insert_percent + 50 && model.size() > 0) begin
+          key_command(OP_FIND, model.pick(source), status);
+        end else begin
+          key_command(source.below(2) == 1 ? OP_FIND : OP_DELETE, absent_key(), status);
+        end
+      end
+    endtask
+
+    task test_workload();
+      int window_cycles;
+      image.fill_random(TABLE_ENTRIES * 9 / 10, source);
+      preload();
+      set_enable(1'b1);
+      measure_latency();
+      traffic = TRAFFIC_RANDOM;
+      core_cycles(LATENCY);
+      window_start = cycle;
+      random_commands(cycle + 15000, 40);
+      window_end = cycle;
+      traffic = TRAFFIC_IDLE;
+      core_cycles(LATENCY + 2);
+      window_cycles = int'(window_end - window_start);
+      $display("FIGURE lookups_per_cycle %.3f", real'(window_results) / real'(window_cycles));
+      if (window_results != 2 * window_cycles)
+        fail($sformatf("%0d results in %0d cycles", window_results, window_cycles));
+    endtask
+
+    task region_inserts(int fulls_wanted, int limit, output int stashed, output int full,
+                        output int eight_moves);
+      status_t status;
+      stashed = 0;
+      full = 0;
+      eight_moves = 0;
+      for (int i = 0; i < limit && full < fulls_wanted && image.region_spare.size() > 0; i++) begin
+        key_t key = image.region_spare.pop_front();
+        insert_key(key, status);
+        if (status.outcome == OUTCOME_STASHED)
+          stashed++;
+        if (status.outcome == OUTCOME_FULL)
+          full++;
+        if (status.moves == MAX_MOVES)
+          eight_moves++;
+      end
+    endtask
+
+    task test_insert();
+      status_t status;
+      int stashed;
+      int full;
+      int eight_moves;
+      key_t region_keys [$];
+      void'(image.fill_region(3, source));
+      image.fill_random(TABLE_ENTRIES * 9 / 10, source);
+      preload();
+      set_enable(1'b1);
+      measure_latency();
+      traffic = TRAFFIC_RANDOM;
+      for (int i = 0; i < 8; i++)
+        insert_key(absent_key(), status);
+      region_inserts(2, MAX_STASH_DEPTH + 2, stashed, full, eight_moves);
+      $display("region inserts: %0d stashed, %0d full, %0d of eight moves", stashed, full, eight_moves);
+      if (stashed == 0 || full == 0)
+        fail("the full region gave no stash spill or no failed insert");
+      if (eight_moves == 0)
+        fail("no insert of eight moves");
+
+      // the failed inserts left every entry in place
+      aim_at_region();
+      region_keys = aimed_stored;
+      foreach (model.stash_keys[i])
+        region_keys.push_back(model.stash_keys[i]);
+      sweep(region_keys);
+      traffic = TRAFFIC_IDLE;
+      core_cycles(LATENCY + 2);
+    endtask
+
+    task find_stash_entry(output key_t found, output bit ok);
+      status_t status;
+      key_t candidates [$];
+      ok = 1'b0;
+      if (model.stash_keys.size() > 0) begin
+        found = model.stash_keys[0];
+        ok = 1'b1;
+        return;
+      end
+      candidates = region_subset(model.key_list);
+      for (int i = 0; i < 64 && candidates.size() > 0; i++) begin
+        int index = int'(source.below(candidates.size()));
+        key_t key = candidates[index];
+        candidates.delete(index);
+        key_command(OP_FIND, key, status);
+        if (model.stash_keys.size() > 0) begin
+          found = model.stash_keys[0];
+          ok = 1'b1;
+          return;
+        end
+      end
+    endtask
+
+    task test_stash();
+      status_t status;
+      int stashed;
+      int full;
+      int eight_moves;
+      key_t key;
+      key_t before_clear [$];
+      bit ok;
+      void'(image.fill_region(4, source));
+      image.fill_random(TABLE_ENTRIES * 6 / 10, source);
+      preload();
+      set_enable(1'b1);
+      measure_latency();
+      traffic = TRAFFIC_RANDOM;
+      for (int i = 0; i < 3; i++)
+        insert_key(absent_key(), status);
+
+      // SPILL, FULL STASH, FAILED INSERT
+      region_inserts(1, MAX_STASH_DEPTH + 1, stashed, full, eight_moves);
+      if (stashed == 0 || full == 0)
+        fail("the full region gave no stash spill or no failed insert");
+
+      // UPDATE, FIND AND DELETE IN THE STASH
+      find_stash_entry(key, ok);
+      if (!ok) begin
+        fail("no stash entry found among the region keys");
+      end else begin
+        insert_key(key, status);
+        key_command(OP_FIND, key, status);
+        if (!model.places.exists(key) || !model.places[key].in_stash)
+          fail("an updated stash entry left the stash");
+        sweep(repeated(key, 4));
+        key_command(OP_DELETE, key, status);
+      end
+
+      // UPDATE, FIND AND DELETE IN THE TABLE
+      key = region_key_in_table();
+      insert_key(key, status);
+      key_command(OP_FIND, key, status);
+      key_command(OP_DELETE, key, status);
+      key_command(OP_DELETE, key, status);
+      key_command(OP_FIND, key, status);
+      key_command(OP_FIND, absent_key(), status);
+      key_command(OP_DELETE, absent_key(), status);
+
+      // CLEAR REFUSED, THEN CLEAR WITH A FULL STASH
+      region_inserts(1, MAX_STASH_DEPTH + 1, stashed, full, eight_moves);
+      if (full == 0)
+        fail("the stash did not fill again");
+      key_command(OP_CLEAR, key, status);
+      before_clear = region_subset(model.key_list);
+      for (int i = 0; i < 64; i++)
+        before_clear.push_back(model.pick(source));
+      set_enable(1'b0);
+      key_command(OP_CLEAR, key, status);
+      core_cycles(50);
+      set_enable(1'b1);
+      sweep(before_clear);
+
+      // TABLE WORKS AFTER THE CLEAR
+      for (int i = 0; i < 4; i++)
+        insert_key(absent_key(), status);
+      key_command(OP_FIND, model.pick(source), status);
+      traffic = TRAFFIC_IDLE;
+      core_cycles(LATENCY + 2);
+    endtask
+
+    // Queue of one key repeated. Assignment patterns of keys are avoided, because under Verilator
+    // 5.046 their elements kept stray bits above bit 23.
+    function key_queue_t repeated(key_t key, int count);
+      key_queue_t keys;
+      repeat (count)
+        keys.push_back(key);
+      return keys;
+    endfunction
+
+    function key_t region_key_in_table();
+      foreach (model.key_list[i]) begin
+        key_t key = model.key_list[i];
+        if (image.in_region(key) && model.places.exists(key) && !model.places[key].in_stash)
+          return key;
+      end
+      foreach (model.key_list[i])
+        if (!model.places.exists(model.key_list[i]) || !model.places[model.key_list[i]].in_stash)
+          return model.key_list[i];
+      return model.key_list[0];
+    endfunction
+
+    function key_queue_t region_subset(key_t keys [$]);
+      key_queue_t chosen;
+      foreach (keys[i])
+        if (image.in_region(keys[i]))
+          chosen.push_back(keys[i]);
+      return chosen;
+    endfunction
+
+    task test_moves();
+      status_t status;
+      slot_t original;
+      slot_t rewritten;
+      key_t probe_keys [$];
+      slot_t flood_entry;
+      logic [31:0] word;
+      longint command_req;
+      longint command_ack;
+      int stashed;
+      int full;
+      int eight_moves;
+      void'(image.fill_region(3, source));
+      image.fill_random(TABLE_ENTRIES * 3 / 4, source);
+      preload();
+      aim_at_region();
+      set_enable(1'b1);
+      measure_latency();
+      traffic = TRAFFIC_AIMED;
+      flood_key = '0;
+      for (int i = 0; i < 6 && (i < 2 || status.outcome != OUTCOME_INSERTED); i++) begin
+        flood_key = absent_key();
+        insert_key(flood_key, status);
+      end
+      if (status.outcome != OUTCOME_INSERTED)
+        fail("no key for the flood was inserted");
+
+      // REPEATED-KEY FLOOD
+      // The flooded key was just inserted, so that its own slot is free again for each reinsert.
+      flood_entry = model.entries[flood_key];
+      model.ports_for(flood_key, source, flood_src, flood_dst, 0);
+      traffic = TRAFFIC_FLOOD;
+      for (int round = 0; round < 2; round++) begin
+        key_command(OP_DELETE, flood_key, status);
+        if (status.outcome != OUTCOME_DELETED)
+          fail("the flooded key was not deleted");
+        command(OP_INSERT, flood_entry, status);
+        if (status.outcome != OUTCOME_INSERTED)
+          fail("the flooded key was not inserted again");
+      end
+      traffic = TRAFFIC_AIMED;
+
+      // OPERANDS REWRITTEN WHILE BUSY
+      original = random_entry(source, image.region_spare.pop_front());
+      write_operands(OP_INSERT, original);
+      model.begin_command(OP_INSERT, original);
+      reg_write_word(REG_COMMAND, {30'h0, OP_INSERT});
+      command_req = last_req_cycle;
+      command_ack = last_ack_cycle;
+      rewritten = random_entry(source, absent_key());
+      reg_write_word(REG_KEY, {8'h0, rewritten.key});
+      reg_read_word(REG_STATUS, word);
+      if (!word[0])
+        fail("the insert ended before its operands were rewritten");
+      reg_write_word(REG_TAIL0_RANGE, range_word(rewritten.tail0));
+      reg_write_word(REG_TAIL0_INFO, info_word(rewritten.tail0));
+      reg_write_word(REG_TAIL1_RANGE, range_word(rewritten.tail1));
+      reg_write_word(REG_TAIL1_INFO, info_word(rewritten.tail1));
+      finish_command(OP_INSERT, original, command_req, command_ack, status);
+      operand_shadow = rewritten;
+      expect_register(REG_KEY, {8'h0, rewritten.key}, "KEY after the rewrite");
+      if (status.moves == 0)
+        fail("the insert with rewritten operands moved no entry");
+      probe_keys = repeated(original.key, 4);
+      probe_keys.push_back(rewritten.key);
+      probe_keys.push_back(rewritten.key);
+      sweep(probe_keys);
+      key_command(OP_FIND, original.key, status);
+      key_command(OP_FIND, rewritten.key, status);
+
+      // RELOCATIONS UNDER AIMED SEARCHES
+      region_inserts(1, 4, stashed, full, eight_moves);
+      for (int round = 0; round < 3; round++) begin
+        key_t victim;
+        aim_at_region();
+        victim = aimed_stored[source.below(aimed_stored.size())];
+        for (int i = 0; i < 20 && !model.present(victim); i++)
+          victim = aimed_stored[source.below(aimed_stored.size())];
+        if (model.table_count > 0)
+          key_command(OP_DELETE, victim, status);
+        region_inserts(1, 2, stashed, full, eight_moves);
+      end
+      traffic = TRAFFIC_IDLE;
+      core_cycles(LATENCY + 2);
+    endtask
+
+    task test_cycle();
+      status_t status;
+      int stashed;
+      int full = 0;
+      int eight_moves;
+      if (image.fill_region(4, source) != 0)
+        fail("the small region could not be filled");
+      preload();
+      set_enable(1'b1);
+      measure_latency();
+      for (int i = 0; i < MAX_STASH_DEPTH + 1 && full == 0; i++) begin
+        traffic = TRAFFIC_AIMED;
+        aim_at_region();
+        insert_key(image.region_spare.pop_front(), status);
+        if (status.outcome == OUTCOME_FULL)
+          full++;
+        sweep(model.key_list);
+      end
+      for (int i = 0; i < 3; i++) begin
+        if (model.table_count > 0)
+          key_command(OP_DELETE, model.pick(source), status);
+        insert_key(image.region_spare.pop_front(), status);
+        sweep(model.key_list);
+      end
+      traffic = TRAFFIC_IDLE;
+      core_cycles(LATENCY + 2);
+    endtask
+
+    task test_registers();
+      status_t     status;
+      logic [31:0] word;
+      logic [31:0] value;
+      logic [7:0]  address;
+      key_t        first_key;
+      logic [7:0]  unmapped [$] = '{8'h0A, 8'h0B, 8'h0F, 8'h10, 8'h20, 8'h40, 8'h7F, 8'h80, 8'hC9, 8'hFF};
+      logic [31:0] mask [6] = '{32'h1, 32'hFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF, 32'hFFFF_FFFF, 32'hFFFF};
+      logic [31:0] shadow [6];
+      string       problem;
+
+      // RESET VALUES
+      for (int a = 0; a <= 9; a++)
+        expect_register(8'(a), a == 7 ? STATUS_RESET : 32'h0, "reset value");
+
+      // READ AND WRITE REGISTERS
+      for (int a = 0; a < 6; a++) begin
+        reg_write_word(8'(a), 32'hFFFF_FFFF);
+        expect_register(8'(a), mask[a], "all ones");
+        value = source.next();
+        reg_write_word(8'(a), value);
+        expect_register(8'(a), value & mask[a], "random value");
+        shadow[a] = value & mask[a];
+      end
+      reg_write_word(REG_CTRL, 32'h0);
+      shadow[0] = 0;
+
+      // UNMAPPED ADDRESSES AND READ-ONLY REGISTERS
+      foreach (unmapped[i]) begin
+        reg_write_word(unmapped[i], source.next());
+        expect_register(unmapped[i], 32'h0, "unmapped address");
+      end
+      address = 8'(10 + source.below(246));
+      reg_write_word(address, 32'hFFFF_FFFF);
+      expect_register(address, 32'h0, "unmapped address");
+      for (int a = 0; a < 6; a++)
+        expect_register(8'(a), shadow[a], "after writes elsewhere");
+      reg_write_word(REG_COUNTS, 32'hFFFF_FFFF);
+      expect_register(REG_COUNTS, 32'h0, "read-only COUNTS");
+      reg_write_word(REG_LOCATION, 32'hFFFF_FFFF);
+      expect_register(REG_LOCATION, 32'h0, "read-only LOCATION");
+      reg_write_word(REG_STATUS, 32'hFFFF_F9FF);
+      expect_register(REG_STATUS, STATUS_RESET, "STATUS after writes to read-only bits");
+      reg_write_word(REG_STATUS, 32'h0000_0400);
+      expect_register(REG_STATUS, 32'h0, "STATUS after clearing the reset bit");
+      operand_shadow.key = shadow[1][23:0];
+      operand_shadow.tail0 = {shadow[3][15], shadow[3][14], shadow[2][15:0], shadow[2][31:16], shadow[3][13:10], shadow[3][9:0]};
+      operand_shadow.tail1 = {shadow[5][15], shadow[5][14], shadow[4][15:0], shadow[4][31:16], shadow[5][13:10], shadow[5][9:0]};
+
+      // COMMANDS AND STATUS FIELDS
+      key_command(OP_CLEAR, operand_shadow.key, status);
+      expect_register(REG_COMMAND, 32'h3, "COMMAND after a clear");
+      first_key = absent_key();
+      insert_key(first_key, status);
+      if (status.outcome != OUTCOME_INSERTED || status.moves != 0 || status.cycles == 0)
+        fail("insert into an empty table");
+      expect_register(REG_COMMAND, 32'h0, "COMMAND after an insert");
+      key_command(OP_FIND, first_key, status);
+      expect_register(REG_COMMAND, 32'h2, "COMMAND after a find");
+      key_command(OP_FIND, absent_key(), status);
+      insert_key(first_key, status);
+      key_command(OP_DELETE, absent_key(), status);
+      expect_register(REG_COMMAND, 32'h1, "COMMAND after a delete");
+      for (int i = 0; i < 3; i++)
+        insert_key(absent_key(), status);
+      set_enable(1'b1);
+      traffic = TRAFFIC_RANDOM;
+      key_command(OP_CLEAR, first_key, status);
+      key_command(OP_DELETE, first_key, status);
+      key_command(OP_FIND, first_key, status);
+      traffic = TRAFFIC_IDLE;
+      set_enable(1'b0);
+
+      // REFUSED WHILE BUSY
+      for (int round = 0; round < 2; round++) begin
+        longint command_req;
+        longint command_ack;
+        model.begin_command(OP_CLEAR, operand_shadow);
+        reg_write_word(REG_COMMAND, {30'h0, OP_CLEAR});
+        command_req = last_req_cycle;
+        command_ack = last_ack_cycle;
+        reg_write_word(REG_COMMAND, {30'h0, OP_FIND});
+        reg_read_word(REG_STATUS, word);
+        if (word[0] !== 1'b1 || word[9] !== 1'b1)
+          fail($sformatf("STATUS %h after a command written while busy", word));
+        expect_register(REG_COMMAND, 32'h3, "COMMAND after a refused write");
+        // the clear runs on and ends as cleared with the refused bit still set
+        do
+          reg_read_word(REG_STATUS, word);
+        while (word[0] === 1'b1 && cycle - command_req < COMMAND_LIMIT);
+        if (word[4:1] != OUTCOME_CLEARED || word[9] !== 1'b1)
+          fail($sformatf("STATUS %h after the clear that a write interrupted", word));
+        if (round == 0) begin
+          reg_write_word(REG_STATUS, 32'h0000_0200);
+          expect_register(REG_STATUS, word & ~32'h0000_0200, "STATUS after clearing the refused bit");
+        end
+        status = decode_status(word);
+        status.refused = 1'b0;
+        reg_read_word(REG_COUNTS, word);
+        problem = model.finish_command(OP_CLEAR, operand_shadow, 1'b0, status, '0, int'(word[11:0]), int'(word[19:16]));
+        last_outcome = status.outcome;
+        if (problem != "")
+          fail({"clear with a refused write:", problem});
+        if (round == 1) begin
+          // the next accepted command clears the refused bit, which finish_command checks
+          key_command(OP_FIND, absent_key(), status);
+        end
+      end
+    endtask
+
+    // RESET TESTS
+
+    task enabled_table(int entries);
+      image = new();
+      image.fill_random(entries, source);
+      preload();
+      set_enable(1'b1);
+    endtask
+
+    // Core reset alone at a given register cycle of a read or a write of KEY.
+    task core_reset_episode(bit write, int offset, int length);
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] data;
+      int          status;
+      old_value = {8'h0, source.key() | 24'h1};
+      new_value = {8'h0, source.key() | 24'h2};
+      reg_write_word(REG_KEY, old_value);
+      fork
+        reg_access(write, REG_KEY, new_value, data, status);
+        begin
+          wait (bus.reg_req === 1'b1);
+          repeat (offset) @(negedge bus.clk_reg);
+          core_reset_pulse(length);
+        end
+      join
+      if (status != 0)
+        fail($sformatf("access interrupted by a core reset at register cycle %0d did not complete", offset));
+      if (!write && data !== old_value && data !== 32'h0)
+        fail($sformatf("read interrupted at register cycle %0d returned %h", offset, data));
+      if (!write && data === old_value && last_ack_time > core_assert_time + STALE_ACK_CYCLES * REG_PERIOD)
+        fail($sformatf("read interrupted at register cycle %0d returned the value from before the reset", offset));
+
+      // first access after the release, then the state
+      wait (bus.rst_core_n === 1'b1);
+      reg_access(1'b0, REG_STATUS, 32'h0, data, status, 1'b1);
+      if (status != 0 || data !== STATUS_RESET)
+        fail($sformatf("first read after a core reset at register cycle %0d: status %0d, STATUS %h", offset, status, data));
+      if (write)
+        expect_register(REG_KEY, 32'h0, "KEY written across a core reset");
+      reg_write_word(REG_KEY, new_value);
+      expect_register(REG_KEY, new_value, "KEY after a core reset");
+      operand_shadow.key = new_value[23:0];
+      reg_write_word(REG_STATUS, 32'h0000_0400);
+    endtask
+
+    task test_reset_core();
+      status_t status;
+      for (int offset = 0; offset < 12; offset++) begin
+        for (int write = 0; write < 2; write++) begin
+          enabled_table(600);
+          traffic = TRAFFIC_RANDOM;
+          if (offset % 4 == 0) begin
+            // an insert in the engine when the reset comes
+            slot_t operands;
+            operands = random_entry(source, absent_key());
+            write_operands(OP_INSERT, operands);
+            model.begin_command(OP_INSERT, operands);
+            reg_write_word(REG_COMMAND, {30'h0, OP_INSERT});
+          end
+          core_reset_episode(write == 1, offset, CORE_RESET_MIN + int'(source.below(3)) * 8);
+        end
+      end
+      traffic = TRAFFIC_IDLE;
+      core_cycles(LATENCY + 2);
+    endtask
+
+    // Register reset alone at a given register cycle of a read or a write of KEY.
+    task reg_reset_episode(bit write, int offset, int length, bit keep_request);
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] marker;
+      logic [31:0] data;
+      int          status;
+      old_value = {8'h0, source.key() | 24'h1};
+      new_value = {8'h0, source.key() | 24'h2};
+      marker = source.next() | 32'h4;
+      reg_write_word(REG_KEY, old_value);
+      reg_write_word(REG_TAIL1_RANGE, marker);
+      fork
+        reg_access(write, REG_KEY, new_value, data, status);
+        begin
+          wait (bus.reg_req === 1'b1);
+          repeat (offset) @(negedge bus.clk_reg);
+          reg_reset_pulse(length, keep_request);
+        end
+      join
+      if (keep_request && status != 0)
+        fail($sformatf("access held across a register reset at cycle %0d did not complete", offset));
+      if (keep_request && !write && status == 0 && data !== old_value)
+        fail($sformatf("read held across a register reset at cycle %0d returned %h", offset, data));
+
+      // a request in the first register cycle after the release
+      if (!keep_request) begin
+        reg_access(1'b0, REG_TAIL1_RANGE, 32'h0, data, status, 1'b1);
+        if (status != 0 || data !== marker)
+          fail($sformatf("first read after a register reset at cycle %0d returned %h, expected %h", offset, data, marker));
+      end
+      reg_read_word(REG_KEY, data);
+      if (data !== old_value && !(write && data === new_value))
+        fail($sformatf("KEY reads %h after a register reset at cycle %0d", data, offset));
+      operand_shadow.key = data[23:0];
+      operand_shadow.tail1.low = marker[15:0];
+      operand_shadow.tail1.high = marker[31:16];
+    endtask
+
+    task test_reset_reg();
+      status_t status;
+      slot_t   operands;
+      longint  command_req;
+      longint  command_ack;
+      enabled_table(TABLE_ENTRIES * 3 / 4);
+      traffic = TRAFFIC_RANDOM;
+      for (int offset = 0; offset < 12; offset++) begin
+        for (int write = 0; write < 2; write++) begin
+          bit running = (offset % 3 == 0);
+          if (running) begin
+            // the engine works on through the register reset
+            operands = random_entry(source, absent_key());
+            write_operands(OP_INSERT, operands);
+            model.begin_command(OP_INSERT, operands);
+            reg_write_word(REG_COMMAND, {30'h0, OP_INSERT});
+            command_req = last_req_cycle;
+            command_ack = last_ack_cycle;
+          end
+          reg_reset_episode(write == 1, offset, REG_RESET_MIN + int'(source.below(4)), (offset + write) % 4 == 3);
+          if (running) begin
+            finish_command(OP_INSERT, operands, command_req, command_ack, status);
+          end
+        end
+      end
+      traffic = TRAFFIC_IDLE;
+      core_cycles(LATENCY + 2);
+    endtask
+
+    task test_reset_min();
+      logic [31:0] data;
+      int          status;
+      status_t     command_status;
+
+      // CORE RESET ALONE, KEYS EVERY CYCLE
+      enabled_table(TABLE_ENTRIES / 2);
+      traffic = TRAFFIC_RANDOM;
+      core_cycles(30);
+      core_reset_pulse(CORE_RESET_MIN);
+      reg_access(1'b0, REG_STATUS, 32'h0, data, status, 1'b1);
+      if (status != 0 || data !== STATUS_RESET)
+        fail($sformatf("first access after a minimum core reset: status %0d, STATUS %h", status, data));
+      core_cycles(2 * LATENCY);
+      $display("keys dropped after the core reset pin rose: %0d and %0d", dropped_after_release[0], dropped_after_release[1]);
+
+      // REGISTER RESET ALONE
+      reg_write_word(REG_TAIL0_RANGE, 32'h1234_5678);
+      reg_reset_pulse(REG_RESET_MIN, 1'b0);
+      reg_access(1'b0, REG_TAIL0_RANGE, 32'h0, data, status, 1'b1);
+      if (status != 0 || data !== 32'h1234_5678)
+        fail($sformatf("first access after a minimum register reset: status %0d, data %h", status, data));
+      reg_write_word(REG_STATUS, 32'h0000_0400);
+
+      // BOTH TOGETHER, ASSERTED AT ONCE
+      enabled_table(TABLE_ENTRIES / 2);
+      reg_write_word(REG_KEY, 32'h00AB_CDEF);
+      fork
+        core_reset_pulse(CORE_RESET_MIN);
+        begin
+          #(0.05);
+          bus.rst_reg_n = 1'b0;
+          #(REG_RESET_MIN * REG_PERIOD + 0.1);
+          bus.rst_reg_n = 1'b1;
+        end
+      join
+      reg_access(1'b1, REG_KEY, 32'h0011_2233, data, status, 1'b1);
+      if (status != 0)
+        fail("first access after both resets did not complete");
+      expect_register(REG_KEY, 32'h0011_2233, "KEY after both resets");
+      expect_register(REG_STATUS, STATUS_RESET, "STATUS after both resets");
+
+      // BOTH TOGETHER, REGISTER RESET RELEASED LAST
+      fork
+        core_reset_pulse(CORE_RESET_MIN);
+        begin
+          #(2.0);
+          bus.rst_reg_n = 1'b0;
+          wait (bus.rst_core_n === 1'b1);
+          @(negedge bus.clk_reg);
+          #(0.1);
+          bus.rst_reg_n = 1'b1;
+        end
+      join
+      reg_access(1'b0, REG_KEY, 32'h0, data, status, 1'b1);
+      if (status != 0 || data !== 32'h0)
+        fail($sformatf("first read after both resets: status %0d, KEY %h", status, data));
+
+      // THE TABLE WORKS AFTER THE RESETS
+      enabled_table(TABLE_ENTRIES / 4);
+      insert_key(absent_key(), command_status);
+      traffic = TRAFFIC_IDLE;
+      core_cycles(LATENCY + 2);
+    endtask
+
+    function new(virtual ecmp_bench_if bus, string test_name, int unsigned seed, real core_period);
+      this.bus = bus;
+      this.test_name = test_name;
+      this.core_period = core_period;
+      source = new(seed);
+      model = new();
+      image = new();
+    endfunction
+
+    task run();
+      power_on_reset();
+      case (test_name)
+        "workload": test_workload();
+        "insert": test_insert();
+        "stash": test_stash();
+        "moves": test_moves();
+        "cycle": test_cycle();
+        "registers": test_registers();
+        "reset_core": test_reset_core();
+        "reset_reg": test_reset_reg();
+        "reset_min": test_reset_min();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
