@@ -347,7 +347,13 @@ module tile_command
       end
       COUNT_READ_HIGH,
       COUNT_CAPTURE: work_next = {counter_read_data, work[255:128]};
-      COUNT_UPDATE: work_next[{update_position, 2'b00} +: 4] = counter_new;
+      COUNT_UPDATE: begin
+        // A decode, not an indexed part-select write: Yosys writes that as a select at a
+        // negative offset, which Verilator reads as offset zero.
+        for (int i = 0; i < 64; i++)
+          if (update_position == BITPOS_W'(i))
+            work_next[4*i +: 4] = counter_new;
+      end
       default: work_next = work;
     endcase
   end
