@@ -1,7 +1,7 @@
 ECMP classifier plan
 ====================
 
-The ECMP classifier takes two search keys every core cycle from the parser on its west edge and returns, exactly 14 core cycles later, a hit flag, a 10-bit ECMP group and the key's tag to the member selector on its east edge. The table is a four-way cuckoo hash table of 2,048 entries in eight identical bank tiles, with a stash of ``STASH_DEPTH`` entries (8, accepted from 4 to 12) in flops beside it. A move engine inserts and deletes entries in the SRAM cycles that searches leave free. A request/acknowledge register port on the north edge, in its own clock domain, controls the engine.
+The ECMP classifier takes two search keys every core cycle from the parser on its west edge and returns, exactly 14 core cycles later, a hit flag, a 10-bit ECMP group and the key's tag to the member selector on its east edge. The table is a four-way cuckoo hash table of 2,048 entries in eight identical bank tiles, with a stash of ``STASH_DEPTH`` entries (4, accepted from 4 to 12) in flops beside it. A move engine inserts and deletes entries in the SRAM cycles that searches leave free. A request/acknowledge register port on the north edge, in its own clock domain, controls the engine.
 
 The design has two levels: ``bank_tile``, hardened once and placed eight times, and ``ecmp_classifier``, the top, which holds the tiles as macros.
 
@@ -312,11 +312,16 @@ Every register outside the reset synchronizers is a scan flop. Each tile has fou
 Floorplan
 ---------
 
-Tile. About 2,500 um2 of standard cells and 8,351 um2 of macros (four 64x256 SRAMs of 33.25 x 46.8 um, two 128x64 of 16.72 x 21.6 um and one 256x128 of 16.72 x 84 um) need a core of about 20,500 um2 at 53% utilization, about 140 um wide and 148 um tall. The key and result chains run west to east through a middle band, with their pins at mid-height on the west and east edges. Port 0's two bucket SRAMs sit in the north half and port 1's in the south half, in two columns whose pins face a central compare channel (the west column is mirrored so that its pins face east). The bitmaps and the hash logic sit in the middle band on the key's path. The counter SRAM stands on the east side near the command chain, whose pins are on the east edge (command in, response out) and the west edge (command out, response in). Clock, reset, tile ID and scan pins are on the south edge. Signals route on M1 to M6. The grid has M1 and M2 rails, M5 and M6 straps over the SRAMs' M4 supply pins, and M8 and M9 straps with their pins on M9; M7 holds only the vias between M6 and M8, so that the top can route over the tiles on M7.
+Tile. The synthesized tile has 1,619 um2 of standard cells beside 8,351 um2 of macros (four 64x256 SRAMs of 33.25 x 46.8 um, two 128x64 of 16.72 x 21.6 um and one 256x128 of 16.72 x 84 um). With 254 um2 for the scan flops, about 90 um2 of taps and end caps and 600 um2 kept for the clock tree, hold buffers and repair, 10,914 um2 at 53% utilization need a core of 20,590 um2. The die is 139.32 x 150.12 um (core 138.24 x 149.04 um, aspect 1.08:1). Its width makes the tile columns repeat every 151.2 um with 11.88 um channels, a multiple of the 10.8 um M9 pitch, so the top's M9 straps land on every tile's M9 pins; the height follows from the area. The key and result chains run west to east through a middle band, with their pins at mid-height on the west and east edges. Port 0's two bucket SRAMs sit in the north half and port 1's in the south half, in two columns whose pins face a central compare channel (the west column is mirrored so that its pins face east). The south SRAMs are also flipped top to bottom, so that both ports' read data leave their SRAMs next to the middle band. The bitmaps and the hash logic sit in the middle band on the key's path. The counter SRAM stands on the east side near the command chain, whose pins are on the east edge (command in, response out) and the west edge (command out, response in). Clock, reset, tile ID and scan pins are on the south edge. Signals route on M1 to M6. The grid has M1 and M2 rails, M5 and M6 straps over the SRAMs' M4 supply pins, and M8 and M9 straps with their pins on M9; M7 holds only the vias between M6 and M8, so that the top can route over the tiles on M7.
 
-Top. A 2:1 rectangle, long west to east, about 648 x 324 um (12 um west strip, four 140 um tiles, three 12 um channels and a 38 um east strip make 646 um). The tiles form two rows of four with 12 um channels between columns and between rows. The north row is placed R0 and the south row MX, so that both rows' south-edge pins face the centre channel. The west strip holds the input registers; the east strip holds the stash, the merge and output registers, the move engine and, at its north end, the register block. The top routes signals on M1 to M7. Over a tile only M7 is free, and it runs north to south, so every west-to-east route uses the channels, strips or margins. The clock enters at the west edge, runs east along the centre channel and drops to the tiles' clock pins in the column channels. Port budgets count from the mean clock arrival at the top's own registers, so registers on port paths stay within 30 ps of that mean.
+Top. A 2:1 rectangle, long west to east, 648 x 324 um: a 12.04 um west strip, four tile columns at a 151.2 um pitch (11.88 um channels) and a 43 um east strip; two rows of 150.12 um with an 11.88 um channel between them and 5.94 um margins north and south. The tiles form two rows of four with 12 um channels between columns and between rows. The north row is placed R0 and the south row MX, so that both rows' south-edge pins face the centre channel. The west strip holds the input registers; the east strip holds the stash, the merge and output registers, the move engine and, at its north end, the register block. The top routes signals on M1 to M7. Over a tile only M7 is free, and it runs north to south, so every west-to-east route uses the channels, strips or margins. The clock enters at the west edge, runs east along the centre channel and drops to the tiles' clock pins in the column channels. Port budgets count from the mean clock arrival at the top's own registers, so registers on port paths stay within 30 ps of that mean.
 
 Power. Bumps at a 50 um pitch for each rail feed the top's M8 and M9 mesh, which lands on the tiles' full-length M9 straps. The 2.5% static IR limit is shared as 0.8% inside the tile and 1.7% in the top, at the SS corner.
+
+Size
+----
+
+The first synthesis gives 11,898 cells a tile and 10,100 at the top with a stash of four entries. Adding the clock tree, hold and repair share of the original estimate (7,500 to 8,200 cells a tile, 2,700 at the top) gives about 171,000 placed cells, about 8% over the requirements' 159,000. The stash depth is the sizing parameter, and each entry costs about 640 cells, so even the smallest accepted depth cannot close the gap. The depth is therefore 4, and the corrected planned size is about 171,000 placed cells until the first full layout gives the real hold repair.
 
 Limitations
 -----------

@@ -1,8 +1,10 @@
 # FUNCTION CHECKS
-# The sign-off command runs the bench on the RTL, and draws mutants from it, at each level.
-# A run with --only is never better than PARTIAL; a failed item that is not listed in
-# signoff/pending fails the target.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# The sign-off command runs the bench on the RTL at each level. Mutants are drawn at the top
+# alone, whose RTL holds the tile's too, because one draw takes about 17 minutes. A run with
+# --only is never better than PARTIAL; a failed item that is not listed in signoff/pending
+# fails the target.
+FUNCTION_CHECKS_bank_tile ?= lock,design,bench
+FUNCTION_CHECKS_ecmp_classifier ?= lock,design,bench,mutants
 FUNCTION_CORES ?= 4
 
 function_inputs = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]+d["bench"]["files"]))' $(EARLY_DESIGN_$(1))) \
@@ -10,11 +12,11 @@ function_inputs = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv
 
 define function_rules
 $(SIGNOFF_OUT)/function_$(1).sha256: $(call function_inputs,$(1)) FORCE
-	$$(call content_hash,$(call function_inputs,$(1)),$(FUNCTION_CHECKS) $(SIGNOFF_VERSION))
+	$$(call content_hash,$(call function_inputs,$(1)),$(FUNCTION_CHECKS_$(1)) $(SIGNOFF_VERSION))
 
 $(SIGNOFF_OUT)/function_$(1).passed: $(SIGNOFF_OUT)/function_$(1).sha256
 	rm -f $$@
-	$(SIGNOFF) run signoff/$(1).toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) --out $(SIGNOFF_OUT)/function_$(1) \
+	$(SIGNOFF) run signoff/$(1).toml --only $(FUNCTION_CHECKS_$(1)) -j $(FUNCTION_CORES) --out $(SIGNOFF_OUT)/function_$(1) \
 	  | tee $(SIGNOFF_OUT)/function_$(1).log
 	tail -n 1 $(SIGNOFF_OUT)/function_$(1).log | grep -q '^SIGNOFF PARTIAL '
 	touch $$@

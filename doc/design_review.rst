@@ -1,0 +1,132 @@
+Design review of the ECMP classifier plan
+=========================================
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding came with a failing case. A second reading of the plan and requirements added cases S1 to S6. The table keeps the result. Test names are runs of the top-level testbench (``+test=NAME``) unless a check or run is named.
+
+Serious
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - Every valid key read its port's bitmap copy before the tile-select bit was tested, so with both keys valid in every cycle no bitmap copy was ever free and every insert hung.
+     - The bitmap read is gated by the search flag and the tile-select bit, both in the hash register, so a copy is free about half the time under random keys. With lookups disabled no tile reads its SRAMs.
+     - ``insert`` (insert cycles at 90% load under full search load); ``stash`` (clear under full key traffic)
+   * - R2
+     - With a free-cycle rule per SRAM, a bucket write could be acknowledged before a busy bitmap copy took the counter update of the same move, and a search could then miss a present key.
+     - Each tile executes its commands strictly in order across all SRAMs.
+     - ``moves`` (no present key missed while entries move, with searches aimed at the tiles being written)
+   * - R3
+     - The insert estimate left out the response width and one path round; it came to about 540 cycles.
+     - A read-keys response returns four valid bits and keys in one word; the next move's counter update is issued during the drain. Estimate about 350 cycles.
+     - ``insert`` and ``workload`` (insert cycles against 512)
+   * - R4
+     - Responses of commands in flight collided on the response chain and the OR merge corrupted both.
+     - The response chain is slotted with a valid bit and each tile holds its response until an empty cycle passes.
+     - tile assertion that a held response is never overwritten; ``insert``, ``moves`` and ``cycle``, whose path searches have reads to several tiles of one row in flight
+   * - R5
+     - Back-to-back commands overran a tile that was waiting for a free cycle.
+     - A queue of four commands in each tile and four credits a tile in the engine.
+     - tile assertion that the queue never overflows; engine assertions on credits; ``moves``
+   * - R6
+     - A path that revisited a slot stored one key twice and lost another.
+     - The engine keeps the slots of the path and never chooses one again.
+     - ``cycle`` (a full closed region in which paths are very likely to meet their own slots, then a lookup of every stored key; the bench cannot see the path itself)
+   * - R7
+     - A core reset alone let a stale acknowledgement answer the next register access.
+     - The core reset is synchronized into the register domain; the register side holds its request low and ignores the acknowledgement during it and launches a request only once the returned acknowledgement is low.
+     - ``reset_core`` (core reset at each phase of a register transfer, then an access in the first cycle after it) and ``reset_min``
+   * - R8
+     - The drive rule banned the kit's only one-site filler.
+     - Physical cells stay on the approved list.
+     - cell-list report on the placed layouts of both levels
+
+Minor
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - R9
+     - The top outline was 4 um too narrow for the tiles, channels and strips.
+     - About 648 x 324 um.
+     - floorplan check in CI
+   * - R10
+     - The tile estimate left out hold buffers on about 1,340 SRAM inputs and the four way hashes a port.
+     - The first synthesis count sets the planned size.
+     - first synthesis record in runs/
+   * - R11
+     - The status word needed 33 bits.
+     - Status in STATUS and COUNTS.
+     - ``registers``
+   * - R12
+     - "Three-input group" was looser than "three-input stack".
+     - Every AO, OA, AOI and OAI cell with three transistors in series is removed.
+     - cell-list report
+   * - R13
+     - ``core_reset`` and ``tile_id`` made every tile register a port register.
+     - Each is registered once at the tile pin.
+     - the tile's clock check in sign-off
+   * - R14
+     - A key in the first cycle after reset could lose its valid bit in a column that left reset late.
+     - Tiles get the reset one stage early and register it, so they leave reset with the west strip.
+     - ``reset_min`` and ``reset_core`` (keys in every cycle through the core reset)
+   * - R15
+     - A preload at time zero is overwritten by the gate-level random fill.
+     - The SRAM models load the bench's image after reset.
+     - every run, since every preload acts after reset; gate simulation of both netlists is not run yet
+   * - R16
+     - The top IR run could miss the drop along the tiles' M9 pins.
+     - Tile supply pins are full-length M9 straps under the top's mesh.
+     - the top's IR run with bump sources at a 50 um pitch
+   * - R17
+     - Balancing the east output registers with the tiles seemed to break the 365 ps output budget.
+     - No change: budgets count from the mean arrival at the top's registers, and port registers stay within 30 ps of it.
+     - the top's port budget and clock checks in sign-off
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - The west strip dropped key valid while lookups were disabled, so the member selector got no result at all instead of a miss.
+     - Valid always travels to the result; a separate search flag gates the SRAM reads and the hits.
+     - ``stash`` (keys while disabled return valid, hit 0 and their tag)
+   * - S2
+     - One exact key repeated on a port in every cycle kept its bitmap and bucket copies busy, so a delete of that key never got a free cycle and the engine hung.
+     - Each port holds its last bitmap and bucket words and reuses them while the address repeats; writes clear the held flag. A mix of keys that changes address in every cycle can still hold off commands; the plan lists this.
+     - ``moves`` (one key on port 0 in every cycle while it is deleted and inserted again)
+   * - S3
+     - An asynchronously asserted reset reached synchronous reset logic untimed, so part of a register write could be cleared and a partial write performed.
+     - Each reset synchronizer is followed by two plain flops in its domain, so assertion is timed too.
+     - ``reset_core``, ``reset_reg`` and ``reset_min``; the crossing check of the sign-off command (not run yet)
+   * - S4
+     - After a core reset the register side resent an interrupted command write, which then ran with operands the reset had cleared.
+     - Only reads are resent; an interrupted write is acknowledged without being performed and the status reset flag is set.
+     - ``reset_core``
+   * - S5
+     - Operands rewritten while an insert was running could be stored with the entry.
+     - The engine copies the operands when it accepts the command; the interface specification allows rewriting them while busy.
+     - ``moves`` (operands rewritten while an eight-move insert is busy)
+   * - S6
+     - A clear left stash entries active, so a cleared table still hit.
+     - A clear also invalidates every stash entry and zeroes both counts.
+     - ``stash`` (clear with a full stash)

@@ -1,0 +1,83 @@
+Runs
+====
+
+One row a run that decided something. Slack is at the SS corner with both modes' constraints, 5% OCV and the clock uncertainty in; before the clock tree it is taken with ideal clocks and estimated parasitics. Cells are standard cells without taps, fill and decap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - first synthesis
+     - bank_tile
+     - synthesis
+     - +11 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,905
+     - 10,010
+   * - first synthesis
+     - ecmp_classifier
+     - synthesis
+     - +1 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 12,846
+     - 1,897 (tiles apart)
+   * - first placement
+     - bank_tile
+     - global and detailed placement
+     - +47.3
+     - 0
+     - -6.4
+     - not run
+     - not run
+     - 13,167
+     - 20,603 core
+   * - first placement
+     - ecmp_classifier
+     - global and detailed placement
+     - -129.2
+     - -256.9
+     - -53.7
+     - not run
+     - not run
+     - 15,848
+     - 209,952 die
+   * - enable register halfway
+     - ecmp_classifier
+     - global and detailed placement
+     - +92.3
+     - 0
+     - -49.8
+     - not run
+     - not run
+     - 15,848
+     - 209,952 die
+   * - stash depth 4
+     - ecmp_classifier
+     - global and detailed placement
+     - +34.1
+     - 0
+     - -48.3
+     - not run
+     - not run
+     - 12,730
+     - 209,952 die
+
+Records:
+
+* First synthesis: cells by unit against the plan, and the stash depth.
+* First placement: the enable path across the top.
