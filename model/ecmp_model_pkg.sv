@@ -6,6 +6,7 @@ package ecmp_model_pkg;
   localparam int TILE_BITS = BUCKETS_PER_TILE * 64 * 2;   // 8,192 Bloom bits a tile
   localparam int MAX_STASH_DEPTH = 12;
   localparam int MIN_STASH_DEPTH = 4;
+  localparam int CLEAR_CYCLES = 256;                       // counter SRAM words, one cleared a cycle
 
   typedef logic [KEY_W-1:0] key_t;
   typedef key_t key_queue_t [$];
@@ -202,6 +203,33 @@ package ecmp_model_pkg;
     return entry;
   endfunction
 
+  // Entries of the full region, which spill into the stash, get two valid tails on different
+  // ports, so that a lookup can match both and the priorities decide. The priorities differ
+  // by less than half their range, one of them in the upper half, so that every bit counts.
+  function automatic slot_t two_tail_entry(random_source source, key_t key);
+    slot_t entry;
+    logic [PRIO_W-1:0] upper;
+    logic [PRIO_W-1:0] lower;
+    entry = random_entry(source, key);
+    entry.tail0.valid = 1'b1;
+    entry.tail1.valid = 1'b1;
+    entry.tail1.dst_sel = !entry.tail0.dst_sel;
+    upper = PRIO_W'(8 + source.below(8));
+    lower = upper - PRIO_W'(1 + source.below(7));
+    if (source.below(2) == 0) begin
+      entry.tail0.prio = upper;
+      entry.tail1.prio = lower;
+    end else begin
+      entry.tail0.prio = lower;
+      entry.tail1.prio = upper;
+    end
+    if (entry.tail0.high < entry.tail0.low)
+      entry.tail0.high = entry.tail0.low;
+    if (entry.tail1.high < entry.tail1.low)
+      entry.tail1.high = entry.tail1.low;
+    return entry;
+  endfunction
+
   // STORED ENTRIES AND COMMAND OUTCOMES
   class ecmp_model;
 
@@ -215,6 +243,7 @@ package ecmp_model_pkg;
     int        stash_count = 0;       // expected COUNTS stash field
     int        stash_depth = -1;      // learnt from the first full outcome
     key_t      stash_keys[$];         // keys known to be in the stash
+    bit        places_complete = 0;   // every table entry has a known place
 
     function bit present(key_t key);
       return entries.exists(key);
@@ -266,6 +295,41 @@ package ecmp_model_pkg;
       preloaded = 0;
       table_count = 0;
       stash_count = 0;
+      places_complete = 1'b0;
+    endfunction
+
+    // Relocations leave the bench without the places of the moved entries.
+    function void forget_places();
+      places.delete();
+      places_complete = 1'b0;
+    endfunction
+
+    // With every place known, a candidate bucket of the key has a free slot. Returns -1
+    // when the places are not all known.
+    function int candidate_has_room(key_t key);
+      int used[NUM_WAYS];
+      if (!places_complete)
+        return -1;
+      foreach (places[stored]) begin
+        location_t place = places[stored];
+        int way = int'(place.tile) / 2;
+        if (!place.in_stash && candidate_tile(way, key) == int'(place.tile)
+            && candidate_bucket(way, key) == int'(place.bucket))
+          used[way]++;
+      end
+      for (int w = 0; w < NUM_WAYS; w++)
+        if (used[w] < SLOTS_PER_BUCKET)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit place_taken(location_t location);
+      if (!places_complete)
+        return 1'b0;
+      foreach (places[stored])
+        if (!places[stored].in_stash && places[stored] == location)
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     function key_t pick(random_source source);
@@ -288,6 +352,17 @@ package ecmp_model_pkg;
       if (!entries.exists(key) || source.percent(random_percent))
         return;
       tail = source.below(2) == 1 ? entries[key].tail1 : entries[key].tail0;
+      aim_port(tail, source, src, dst);
+
+      // both tails on different ports, so that the priorities decide
+      if (entries[key].tail0.dst_sel != entries[key].tail1.dst_sel && source.percent(50)) begin
+        aim_port(entries[key].tail0, source, src, dst);
+        aim_port(entries[key].tail1, source, src, dst);
+      end
+    endfunction
+
+    function void aim_port(tail_t tail, random_source source, inout logic [PORT_W-1:0] src,
+                           inout logic [PORT_W-1:0] dst);
       if (!tail.valid || tail.high < tail.low)
         return;
       if (tail.dst_sel)
@@ -312,10 +387,25 @@ package ecmp_model_pkg;
       key_t key;
       bit was_present;
       int moved_back;
+      int room;
       key = operands.key;
       was_present = entries.exists(key);
       problem = "";
       pending.delete(key);
+      room = (op == OP_INSERT && !was_present) ? candidate_has_room(key) : -1;
+
+      // MOVES AND CYCLES
+      if ((op != OP_INSERT || was_present || status.outcome == OUTCOME_FULL) && status.moves != 0)
+        problem = {problem, $sformatf(" %0d moves reported for a command that relocates nothing;", status.moves)};
+      if (room == 1 && status.moves != 0)
+        problem = {problem, $sformatf(" %0d moves although a candidate bucket had a free slot;", status.moves)};
+      if (room == 0 && status.outcome == OUTCOME_INSERTED && status.moves == 0)
+        problem = {problem, " inserted without a move although every candidate bucket was full;"};
+      if (status.cycles == 0)
+        problem = {problem, " cycles is zero;"};
+      if (op == OP_CLEAR && !enabled && status.cycles < 16'(CLEAR_CYCLES))
+        problem = {problem, $sformatf(" a clear took %0d cycles, fewer than the %0d words of a counter SRAM;",
+                                      status.cycles, CLEAR_CYCLES)};
 
       if (new_stash > MAX_STASH_DEPTH)
         problem = {problem, $sformatf(" stash count %0d above %0d;", new_stash, MAX_STASH_DEPTH)};
@@ -337,10 +427,12 @@ package ecmp_model_pkg;
                   problem = {problem, " counts do not show one more table entry;"};
                 if (location.in_stash || !location_fits(key, location, stash_depth))
                   problem = {problem, $sformatf(" location %s is not a candidate slot;", location_text(location))};
+                else if (status.moves == 0 && place_taken(location))
+                  problem = {problem, $sformatf(" location %s holds another entry;", location_text(location))};
                 if (status.moves > MAX_MOVES)
                   problem = {problem, $sformatf(" %0d moves;", status.moves)};
                 if (status.moves != 0)
-                  places.delete();
+                  forget_places();
                 store(operands);
                 places[key] = location;
               end
@@ -351,7 +443,7 @@ package ecmp_model_pkg;
                   problem = {problem, " stashed into a full stash;"};
                 if (status.moves > MAX_MOVES)
                   problem = {problem, $sformatf(" %0d moves;", status.moves)};
-                places.delete();
+                forget_places();
                 store(operands);
               end
               OUTCOME_FULL: begin
@@ -392,7 +484,7 @@ package ecmp_model_pkg;
             else if (new_stash != stash_count - (location.in_stash ? 1 : 0) - moved_back)
               problem = {problem, " stash count after the delete is off;"};
             if (moved_back != 0)
-              places.delete();
+              forget_places();
             remove(key);
           end
         end
@@ -431,6 +523,7 @@ package ecmp_model_pkg;
             if (new_table != 0 || new_stash != 0)
               problem = {problem, " counts are not zero after the clear;"};
             remove_all();
+            places_complete = 1'b1;
           end
         end
       endcase
@@ -660,7 +753,7 @@ package ecmp_model_pkg;
             continue;
           end
           used[chosen] = 1;
-          slots[node * SLOTS_PER_BUCKET + s] = random_entry(source, pool[chosen]);
+          slots[node * SLOTS_PER_BUCKET + s] = two_tail_entry(source, pool[chosen]);
         end
       end
       region_spare.delete();
@@ -710,6 +803,7 @@ package ecmp_model_pkg;
           model.places[slots[i].key] = location_of(i);
         end
       model.preloaded = model.size();
+      model.places_complete = 1'b1;
     endfunction
 
     function void region_keys(ref key_t keys[$]);
@@ -717,6 +811,87 @@ package ecmp_model_pkg;
       for (int i = 0; i < slots.size(); i++)
         if (slots[i].valid && in_region(slots[i].key))
           keys.push_back(slots[i].key);
+    endfunction
+
+    // Puts new keys straight into their bucket in one tile, each with both tails valid so that
+    // a lookup with chosen ports hits. With a block given, every key has that Bloom block and
+    // no counter of the block goes above two, so that a lost count clears a bitmap bit.
+    function void place_in_tile(int tile, int block, int wanted, random_source source, ref key_t placed[$]);
+      int way = tile / 2;
+      int base = tile * TILE_BITS;
+      int attempts = 0;
+      count_bloom();
+      placed.delete();
+      while (placed.size() < wanted && attempts < 200000) begin
+        key_t   key;
+        bloom_t bloom;
+        int     position[3];
+        int     node;
+        int     slot;
+        bit     fits;
+        bit     known;
+        slot_t  entry;
+        attempts++;
+        key = source.key();
+        if (candidate_tile(way, key) != tile || in_region(key))
+          continue;
+        bloom = bloom_hash(key);
+        if (block >= 0 && int'(bloom.block) != block)
+          continue;
+        node = tile * BUCKETS_PER_TILE + candidate_bucket(way, key);
+        slot = free_slot(node);
+        if (slot < 0)
+          continue;
+
+        // the key must be new to the table
+        known = 1'b0;
+        begin
+          int others[NUM_WAYS];
+          candidates(key, others);
+          for (int w = 0; w < NUM_WAYS; w++)
+            for (int s = 0; s < SLOTS_PER_BUCKET; s++)
+              if (slots[others[w] * SLOTS_PER_BUCKET + s].valid && slots[others[w] * SLOTS_PER_BUCKET + s].key == key)
+                known = 1'b1;
+        end
+        if (known)
+          continue;
+
+        position[0] = base + int'(bloom.block) * 64 + int'(bloom.pos0);
+        position[1] = base + int'(bloom.block) * 64 + int'(bloom.pos1);
+        position[2] = base + int'(bloom.block) * 64 + int'(bloom.pos2);
+        fits = 1'b1;
+        if (block >= 0) begin
+          for (int k = 0; k < 3; k++)
+            counters[position[k]]++;
+          for (int k = 0; k < 3; k++)
+            if (counters[position[k]] > 2)
+              fits = 1'b0;
+          for (int k = 0; k < 3; k++)
+            counters[position[k]]--;
+        end
+        if (!fits)
+          continue;
+        for (int k = 0; k < 3; k++)
+          counters[position[k]]++;
+
+        entry = random_entry(source, key);
+        entry.tail0.valid = 1'b1;
+        entry.tail1.valid = 1'b1;
+        if (entry.tail0.high < entry.tail0.low)
+          entry.tail0.high = entry.tail0.low;
+        if (entry.tail1.high < entry.tail1.low)
+          entry.tail1.high = entry.tail1.low;
+        slots[node * SLOTS_PER_BUCKET + slot] = entry;
+        placed.push_back(key);
+      end
+    endfunction
+
+    function int counters_at(int tile, int block, int value);
+      int count = 0;
+      for (int i = 0; i < 64; i++)
+        if (counters[tile * TILE_BITS + block * 64 + i] == value)
+          count++;
+      return count;
     endfunction
 
     // BLOOM COUNTERS

@@ -102,6 +102,7 @@ package ecmp_bench_pkg;
     key_t     aimed_stored [$];          // stored keys of the full region
     key_t     aimed_spare [$];           // keys of the region that are not stored
     key_t     flood_key;
+    bit       flood_on [2] = '{1'b1, 1'b0};   // ports that repeat the flood key
     logic [15:0] flood_src;
     logic [15:0] flood_dst;
     bit       probe_request = 1'b0;
@@ -131,7 +132,7 @@ package ecmp_bench_pkg;
           return source.key();
         end
         TRAFFIC_FLOOD: begin
-          if (port == 0)
+          if (flood_on[port])
             return flood_key;
         end
         default: ;
@@ -167,7 +168,7 @@ package ecmp_bench_pkg;
       if (offer) begin
         record.offered = 1'b1;
         record.key = random_key_for(port, traffic);
-        if (traffic == TRAFFIC_FLOOD && port == 0) begin
+        if (traffic == TRAFFIC_FLOOD && flood_on[port]) begin
           record.src = flood_src;
           record.dst = flood_dst;
         end else begin
@@ -308,6 +309,16 @@ package ecmp_bench_pkg;
       if (latency_max != LATENCY)
         fail($sformatf("latency %0d cycles, the interface gives %0d", latency_max, LATENCY));
       traffic = saved;
+    endtask
+
+    // Every stored key on both ports in the same cycle, each port with its own copies.
+    task sweep_stored();
+      key_t keys [$];
+      foreach (model.key_list[i]) begin
+        keys.push_back(model.key_list[i]);
+        keys.push_back(model.key_list[i]);
+      end
+      sweep(keys);
     endtask
 
     task sweep(key_t keys [$]);
@@ -455,8 +466,10 @@ package ecmp_bench_pkg;
         if (status.outcome != last_outcome)
           fail($sformatf("outcome %0d while busy, before the command ended", status.outcome));
         last_busy_req = last_req_cycle;
+        // Later commands would only be refused, so the run ends here.
         if (cycle - start_cycle > COMMAND_LIMIT) begin
           fail($sformatf("command %0d on key %06h still busy after %0d cycles", op, operands.key, COMMAND_LIMIT));
+          finish_run();
           return;
         end
       end
@@ -657,6 +670,7 @@ package ecmp_bench_pkg;
       window_start = cycle;
       random_commands(cycle + 15000, 40);
       window_end = cycle;
+      sweep_stored();
       traffic = TRAFFIC_IDLE;
       core_cycles(LATENCY + 2);
       window_cycles = int'(window_end - window_start);
@@ -673,7 +687,7 @@ package ecmp_bench_pkg;
       eight_moves = 0;
       for (int i = 0; i < limit && full < fulls_wanted && image.region_spare.size() > 0; i++) begin
         key_t key = image.region_spare.pop_front();
-        insert_key(key, status);
+        command(OP_INSERT, two_tail_entry(source, key), status);
         if (status.outcome == OUTCOME_STASHED)
           stashed++;
         if (status.outcome == OUTCOME_FULL)
@@ -709,7 +723,11 @@ package ecmp_bench_pkg;
       region_keys = aimed_stored;
       foreach (model.stash_keys[i])
         region_keys.push_back(model.stash_keys[i]);
-      sweep(region_keys);
+      repeat (4)
+        sweep(region_keys);
+      for (int i = 0; i < 4; i++)
+        insert_key(absent_key(), status);
+      sweep_stored();
       traffic = TRAFFIC_IDLE;
       core_cycles(LATENCY + 2);
     endtask
@@ -723,8 +741,10 @@ package ecmp_bench_pkg;
         ok = 1'b1;
         return;
       end
+      // Every region key may be tried, because with a small stash a fixed number of random
+      // finds can miss all of its entries.
       candidates = region_subset(model.key_list);
-      for (int i = 0; i < 64 && candidates.size() > 0; i++) begin
+      while (candidates.size() > 0) begin
         int index = int'(source.below(candidates.size()));
         key_t key = candidates[index];
         candidates.delete(index);
@@ -758,6 +778,8 @@ package ecmp_bench_pkg;
       region_inserts(1, MAX_STASH_DEPTH + 1, stashed, full, eight_moves);
       if (stashed == 0 || full == 0)
         fail("the full region gave no stash spill or no failed insert");
+      repeat (4)
+        sweep(region_subset(model.key_list));
 
       // UPDATE, FIND AND DELETE IN THE STASH
       find_stash_entry(key, ok);
@@ -800,6 +822,7 @@ package ecmp_bench_pkg;
       for (int i = 0; i < 4; i++)
         insert_key(absent_key(), status);
       key_command(OP_FIND, model.pick(source), status);
+      sweep_stored();
       traffic = TRAFFIC_IDLE;
       core_cycles(LATENCY + 2);
     endtask
@@ -864,6 +887,7 @@ package ecmp_bench_pkg;
       // The flooded key was just inserted, so that its own slot is free again for each reinsert.
       flood_entry = model.entries[flood_key];
       model.ports_for(flood_key, source, flood_src, flood_dst, 0);
+      flood_on = '{1'b1, 1'b0};
       traffic = TRAFFIC_FLOOD;
       for (int round = 0; round < 2; round++) begin
         key_command(OP_DELETE, flood_key, status);
@@ -915,6 +939,7 @@ package ecmp_bench_pkg;
           key_command(OP_DELETE, victim, status);
         region_inserts(1, 2, stashed, full, eight_moves);
       end
+      sweep_stored();
       traffic = TRAFFIC_IDLE;
       core_cycles(LATENCY + 2);
     endtask
@@ -943,6 +968,7 @@ package ecmp_bench_pkg;
         insert_key(image.region_spare.pop_front(), status);
         sweep(model.key_list);
       end
+      sweep_stored();
       traffic = TRAFFIC_IDLE;
       core_cycles(LATENCY + 2);
     endtask
@@ -1055,6 +1081,90 @@ package ecmp_bench_pkg;
           key_command(OP_FIND, absent_key(), status);
         end
       end
+    endtask
+
+    // Dense Bloom blocks. Each tile gets one block whose counters sit at one and two, then
+    // deletes in that block. A counter word written back wrongly clears a bitmap bit at the
+    // next update of the block, and the keys behind that bit then miss.
+    task test_bloom();
+      status_t status;
+      key_t    dense [NUM_TILES][$];
+      key_t    remaining [$];
+      int      block;
+
+      // The dense keys go in first, because the random fill takes way 0 before the others.
+      for (int t = 0; t < NUM_TILES; t++) begin
+        block = int'(source.below(128));
+        image.place_in_tile(t, block, 48, source, dense[t]);
+        $display("tile %0d block %0d: %0d keys, %0d counters at two", t, block, dense[t].size(),
+                 image.counters_at(t, block, 2));
+        if (dense[t].size() < 24)
+          fail($sformatf("only %0d keys found for the dense block of tile %0d", dense[t].size(), t));
+      end
+      image.fill_random(TABLE_ENTRIES * 4 / 10, source);
+      preload();
+      set_enable(1'b1);
+      traffic = TRAFFIC_RANDOM;
+
+      // COUNTS starts at zero after a preload, so the deletes need inserts ahead of them.
+      for (int i = 0; i < 4; i++)
+        insert_key(absent_key(), status);
+      for (int t = 0; t < NUM_TILES; t++) begin
+        for (int round = 0; round < 2; round++) begin
+          for (int i = 0; i < 2 && dense[t].size() > 0; i++)
+            key_command(OP_DELETE, dense[t].pop_front(), status);
+          remaining.delete();
+          foreach (dense[t][i]) begin
+            remaining.push_back(dense[t][i]);
+            remaining.push_back(dense[t][i]);
+          end
+          sweep(remaining);
+        end
+        for (int i = 0; i < 4; i++)
+          insert_key(absent_key(), status);
+      end
+      sweep_stored();
+      traffic = TRAFFIC_IDLE;
+      core_cycles(LATENCY + 2);
+    endtask
+
+    // One key repeated on port 0, on port 1 and on both, while entries of its own tile are
+    // deleted and inserted. The held words must leave the SRAM copies free for the commands.
+    task test_flood();
+      status_t status;
+      key_t    placed [NUM_TILES][$];
+      for (int t = 0; t < NUM_TILES; t++)
+        image.place_in_tile(t, -1, 4, source, placed[t]);
+      image.fill_random(TABLE_ENTRIES / 2, source);
+      preload();
+      set_enable(1'b1);
+      traffic = TRAFFIC_RANDOM;
+      for (int i = 0; i < 2; i++)
+        insert_key(absent_key(), status);
+      for (int t = 0; t < NUM_TILES; t++) begin
+        if (placed[t].size() < 4) begin
+          fail($sformatf("no room for the flood keys of tile %0d", t));
+          continue;
+        end
+        flood_key = placed[t][0];
+        model.ports_for(flood_key, source, flood_src, flood_dst, 0);
+        for (int mode = 0; mode < 3; mode++) begin   // port 0, port 1, both
+          key_t victim = placed[t][mode + 1];
+          flood_on[0] = mode != 1;
+          flood_on[1] = mode != 0;
+          traffic = TRAFFIC_FLOOD;
+          key_command(OP_DELETE, victim, status);
+          if (status.outcome != OUTCOME_DELETED)
+            fail($sformatf("entry %06h of tile %0d was not deleted under a flood", victim, t));
+          insert_key(victim, status);
+          key_command(OP_FIND, flood_key, status);
+          traffic = TRAFFIC_RANDOM;
+        end
+      end
+      flood_on = '{1'b1, 1'b0};
+      sweep_stored();
+      traffic = TRAFFIC_IDLE;
+      core_cycles(LATENCY + 2);
     endtask
 
     // RESET TESTS
@@ -1278,6 +1388,8 @@ package ecmp_bench_pkg;
         "reset_core": test_reset_core();
         "reset_reg": test_reset_reg();
         "reset_min": test_reset_min();
+        "bloom": test_bloom();
+        "flood": test_flood();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
