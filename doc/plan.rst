@@ -1,7 +1,7 @@
 ECMP classifier plan
 ====================
 
-The ECMP classifier takes two search keys every core cycle from the parser on its west edge and returns, exactly 14 core cycles later, a hit flag, a 10-bit ECMP group and the key's tag to the member selector on its east edge. The table is a four-way cuckoo hash table of 2,048 entries in eight identical bank tiles, with a stash of ``STASH_DEPTH`` entries (4, accepted from 4 to 12) in flops beside it. A move engine inserts and deletes entries in the SRAM cycles that searches leave free. A request/acknowledge register port on the north edge, in its own clock domain, controls the engine.
+The ECMP classifier takes two search keys every core cycle from the parser on its west edge and returns, exactly 14 core cycles later, a hit flag, a 10-bit ECMP group and the key's tag to the member selector on its east edge. The table is a four-way cuckoo hash table of 2,048 entries in eight identical bank tiles, with a stash of ``STASH_DEPTH`` entries (12, accepted from 4 to 12) in flops beside it. A move engine inserts and deletes entries in the SRAM cycles that searches leave free. A request/acknowledge register port on the north edge, in its own clock domain, controls the engine.
 
 The design has two levels: ``bank_tile``, hardened once and placed eight times, and ``ecmp_classifier``, the top, which holds the tiles as macros.
 
@@ -321,7 +321,7 @@ Power. Bumps at a 50 um pitch for each rail feed the top's M8 and M9 mesh, which
 Size
 ----
 
-The first synthesis gives 11,898 cells a tile and 10,100 at the top with a stash of four entries. Adding the clock tree, hold and repair share of the original estimate (7,500 to 8,200 cells a tile, 2,700 at the top) gives about 171,000 placed cells, about 8% over the requirements' 159,000. The stash depth is the sizing parameter, and each entry costs about 640 cells, so even the smallest accepted depth cannot close the gap. The depth is therefore 4, and the corrected planned size is about 171,000 placed cells until the first full layout gives the real hold repair.
+The first synthesis gives 11,898 cells a tile. The first routed tile holds 15,507 placed cells, of which 322 are clock tree and 1,535 hold buffers, far below the 7,500 to 8,200 of tree, hold and repair that the original estimate of 18,000 a tile allowed for. With eight such tiles the design lands near 124,000 cells before the top. The stash depth is the sizing parameter; each entry costs about 690 cells at the top. At the largest accepted depth, 12, the top places 18,540 cells before its tree and hold repair, and the whole design is expected near 144,500 placed cells, still about 9% under the requirements' 159,000. The depth is therefore 12, and the corrected planned size is about 145,000 placed cells until the top's own tree and hold repair are done.
 
 Limitations
 -----------

@@ -54,22 +54,30 @@ The engine is 42% over its estimate. Its flops have only an inverted output in t
 Stash depth
 -----------
 
-The plan reaches 159,000 placed cells with 7,500 to 8,200 cells a tile of clock tree, hold buffers and repair, and 2,700 at the top. Added to these counts, that gives about 8 x 19,750 + 15,540 = 173,500 cells at depth 8. One entry of the stash costs about 640 cells (its flops, its two compares and its share of the engine's selectors), so depth 4, the smallest accepted, saves about 2,600 cells and still leaves the design near 171,000. The depth is therefore set to 4, nearest the planned size, and the planned size is corrected to about 171,000 placed cells; the final figure comes with the hold repair of the first full layout. Throughput does not depend on the depth.
+The original estimate reaches 159,000 placed cells with 7,500 to 8,200 cells a tile of clock tree, hold buffers and repair, and 2,700 at the top. Added to these counts, that gave about 8 x 19,750 + 15,540 = 173,500 cells at depth 8, so the depth was first set to 4, the smallest accepted.
 
-.. list-table:: Top at the two depths
+The first routed tile then showed the estimate's overhead to be far too high: 15,507 placed cells in all, with 322 clock tree cells and 1,535 hold buffers (see the tile's first route). Eight tiles make about 124,000 cells, and the top at depth 4 about 14,500 after its own tree and hold repair, about 138,500 in all. The depth is therefore set to 12, the largest accepted, which comes nearest the planned size. The design is still about 9% under it, and the planned size is corrected to about 145,000 placed cells.
+
+.. list-table:: Top at three depths
    :header-rows: 1
 
    * - Depth
      - Synthesized
-     - Placed
-     - Whole design placed, before the tree and hold repair
-   * - 8
-     - 12,838
-     - 15,848
-     - 121,184
+     - Placed (before tree and hold repair)
+     - Placed WNS
    * - 4
      - 10,100
      - 12,730
-     - 118,066
+     - +34.1 ps
+   * - 8
+     - 12,838
+     - 15,848
+     - +92.3 ps
+   * - 12
+     - 15,603
+     - 18,540
+     - +58.4 ps
+
+Throughput does not depend on the depth.
 
 Timing by the synthesis estimate: the tile meets 909 ps with 11 ps to spare (queue read pointer to the command sequencer's bucket address), the top with 1 ps (the engine's busy flag to its state register).

@@ -2,7 +2,7 @@
 module ecmp_classifier
   import ecmp_pkg::*;
 #(
-  parameter int STASH_DEPTH = 4
+  parameter int STASH_DEPTH = 12
 ) (
   // CORE CLOCK AND RESET
   input  logic               clk_core,

@@ -2,7 +2,7 @@
 module move_engine
   import ecmp_pkg::*;
 #(
-  parameter int STASH_DEPTH = 4
+  parameter int STASH_DEPTH = 12
 ) (
   input  logic                              clk,
   input  logic                              reset,          // synchronous, active high
