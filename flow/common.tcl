@@ -4,7 +4,9 @@ set flow_dir [file dirname [info script]]
 
 # LIBRARIES
 # Every threshold flavour is read, so that any cell of the approved list resolves.
-proc read_libraries {corner {extra_lefs {}} {extra_libs {}}} {
+# With several corners (such as {SS FF}) each gets its own timing corner, named slow,
+# typical or fast, and the SRAMs' single view is read into every one of them.
+proc read_libraries {corners {extra_lefs {}} {extra_libs {}}} {
   global platform_dir
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
@@ -17,21 +19,34 @@ proc read_libraries {corner {extra_lefs {}} {extra_libs {}}} {
     read_lef $lef
   }
 
-  foreach vt {RVT LVT SLVT} {
-    foreach {group release} {SEQ 220123 AO 211120 OA 211120 INVBUF 220122 SIMPLE 211120} {
-      set found [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib*]
-      if {[llength $found] != 1} {
-        error "expected one $corner library for $group $vt, found [llength $found]"
+  set corner_option {}
+  if {[llength $corners] > 1} {
+    define_corners {*}[lmap corner $corners {corner_name $corner}]
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set corner_option [list -corner [corner_name $corner]]
+    }
+    foreach vt {RVT LVT SLVT} {
+      foreach {group release} {SEQ 220123 AO 211120 OA 211120 INVBUF 220122 SIMPLE 211120} {
+        set found [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib*]
+        if {[llength $found] != 1} {
+          error "expected one $corner library for $group $vt, found [llength $found]"
+        }
+        read_liberty {*}$corner_option [lindex $found 0]
       }
-      read_liberty [lindex $found 0]
+    }
+    foreach macro {fakeram7_64x256 fakeram7_128x64 fakeram_256x128} {
+      read_liberty {*}$corner_option $platform_dir/lib/NLDM/$macro.lib
+    }
+    foreach lib $extra_libs {
+      read_liberty {*}$corner_option $lib
     }
   }
-  foreach macro {fakeram7_64x256 fakeram7_128x64 fakeram_256x128} {
-    read_liberty $platform_dir/lib/NLDM/$macro.lib
-  }
-  foreach lib $extra_libs {
-    read_liberty $lib
-  }
+}
+
+proc corner_name {corner} {
+  return [dict get {SS slow TT typical FF fast} $corner]
 }
 
 # The approved cell list is applied to every step that adds or sizes cells.
@@ -122,6 +137,15 @@ proc check_constraints {report_file} {
   if {[llength $other_warnings] > 0} {
     error "constraint check failed: [lindex $other_warnings 0]"
   }
+}
+
+# The functional constraints hold scan_en at 0, which hides its buffer tree from the
+# slew limits and its paths from hold repair, although the shift mode times both. The
+# layout stages therefore free it and give it the shift mode's minimum input delay of
+# 0, with no maximum, so that its setup is left to the shift mode.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
 }
 
 proc set_parasitics_model {} {
@@ -384,6 +408,50 @@ proc report_placed_timing {report_file} {
   report_design_area
 }
 
+# Worst setup and hold slack of each corner, with the paths behind them in report_file.
+proc report_corner_timing {report_file} {
+  set handle [open $report_file w]
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    foreach {check delay} {setup max hold min} {
+      sta::redirect_string_begin
+      report_checks -scenes $corner -path_delay $delay -format end -group_path_count 1
+      set summary [sta::redirect_string_end]
+      set slacks [regexp -all -inline -line {\S+\s+\((?:MET|VIOLATED)\)$} $summary]
+      if {[llength $slacks] == 0} {
+        close $handle
+        error "no $check paths reported at the $corner corner"
+      }
+      set worst [tcl::mathfunc::min {*}[lmap slack $slacks {lindex $slack 0}]]
+      puts [format "flow: %s corner %s worst slack %.1f ps" $corner $check $worst]
+      puts $handle "$corner corner, $check"
+      puts $handle $summary
+      sta::redirect_string_begin
+      report_checks -scenes $corner -path_delay $delay -group_path_count 3 -fields {fanout cap slew} -digits 1
+      puts $handle [sta::redirect_string_end]
+    }
+  }
+  close $handle
+  report_tns -digits 1
+}
+
+# The router's own check of the routed layout. Each marker in the report starts with
+# its violation type, and a report that has text but no such line is not read as clean.
+proc router_violations {report_file} {
+  file delete $report_file
+  detailed_route -check_only -output_drc $report_file
+  if {![file exists $report_file]} {
+    error "the router wrote no report to $report_file"
+  }
+  set handle [open $report_file]
+  set text [read $handle]
+  close $handle
+  set count [regexp -all -line {^\s*violation type:} $text]
+  if {$count == 0 && [string trim $text] ne ""} {
+    error "no violation could be read from $report_file"
+  }
+  return $count
+}
+
 # The timing model counts a clock port's driving cell into every arc, and the top
 # adds its own driver again, so views are written from a copy of the constraints
 # without set_driving_cell.
@@ -404,6 +472,19 @@ proc constraints_without_driving_cells {sdc_file copy_file} {
   close $copy
   puts "flow: $dropped set_driving_cell lines left out of $copy_file"
   return $copy_file
+}
+
+# Standard cells with a function, leaving out macros, taps and fill.
+proc count_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master isEndCap] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr count
+  }
+  return $count
 }
 
 proc master_size {name} {

@@ -23,6 +23,7 @@ FLOW_PREVIOUS_2_grid := 1_floorplan
 FLOW_PREVIOUS_3_scan := 2_grid
 FLOW_PREVIOUS_4_place := 3_scan
 FLOW_EXTRA_4_place := 4_place.v
+FLOW_TIMED_STAGES := 4_place
 
 flow_environment = PLATFORM_DIR=$(KIT_DIR) STAGE_DIR=$(FLOW_DIR)/$(1) CELLS_DIR=$(CELLS_DIR) \
   NETLIST=$(FLOW_NETLIST_$(1)) SDC=$(FLOW_SDC_$(1)) TILE_VIEWS=$(TILE_VIEWS)
@@ -40,7 +41,7 @@ endef
 flow_common = flow/common.tcl flow/$(1)/settings.tcl
 flow_stage_inputs = flow/$(1)/$(FLOW_SCRIPT_$(2)).tcl $(call flow_common,$(1)) $(CELLS_DIR)/dont_use.txt \
   $(if $(FLOW_PREVIOUS_$(2)),$(FLOW_DIR)/$(1)/$(FLOW_PREVIOUS_$(2)).odb,$(FLOW_NETLIST_$(1))) \
-  $(FLOW_BLOCK_FILES_$(1)) $(if $(filter 4_place,$(2)),$(FLOW_SDC_$(1)))
+  $(FLOW_BLOCK_FILES_$(1)) $(if $(filter $(FLOW_TIMED_STAGES),$(2)),$(FLOW_SDC_$(1)))
 
 # STAGES
 # $(call flow_stage_rules,LEVEL,STAGE) gives a stage its input hash and its database.
@@ -56,6 +57,55 @@ $(foreach level,bank_tile ecmp_classifier,$(foreach stage,$(FLOW_STAGES),$(eval 
 
 .NOTINTERMEDIATE: $(foreach level,bank_tile ecmp_classifier,$(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(level)/$(stage).odb \
   $(FLOW_DIR)/$(level)/$(stage).def) $(FLOW_DIR)/$(level)/4_place.v)
+
+# TILE BACK END
+# Scan stitching, clock tree, global and detailed routing, and the final checks and
+# views of the tile. These stages time both corners, so they read the constraints too.
+TILE_ROUTE_STAGES := 4_1_stitch 4_2_cts 5_1_global 5_2_route 6_final
+FLOW_TIMED_STAGES += $(TILE_ROUTE_STAGES)
+FLOW_SCRIPT_4_1_stitch := stitch
+FLOW_SCRIPT_4_2_cts := cts
+FLOW_SCRIPT_5_1_global := global
+FLOW_SCRIPT_5_2_route := route
+FLOW_SCRIPT_6_final := finish
+FLOW_PREVIOUS_4_1_stitch := 4_place
+FLOW_PREVIOUS_4_2_cts := 4_1_stitch
+FLOW_PREVIOUS_5_1_global := 4_2_cts
+FLOW_PREVIOUS_5_2_route := 5_1_global
+FLOW_PREVIOUS_6_final := 5_2_route
+FLOW_EXTRA_6_final := 6_final.v 6_final.spef 6_final_timing.rpt
+
+$(foreach stage,$(TILE_ROUTE_STAGES),$(eval $(call flow_stage_rules,bank_tile,$(stage))))
+
+.NOTINTERMEDIATE: $(foreach stage,$(TILE_ROUTE_STAGES),$(TILE_FLOW)/$(stage).odb $(TILE_FLOW)/$(stage).def) \
+  $(TILE_FLOW)/6_final.v
+
+# GDS
+# The routed DEF is streamed with the platform's layer map, and every standard cell
+# takes its layout from the kit. The kit has no layout of the SRAMs, so they stay
+# empty cells, which sign-off takes as black boxes.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_CELL_GDS = $(foreach flavour,R L SL,$(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_*.gds))
+tile_gds_inputs = flow/gds_merge.py $(TILE_FLOW)/6_final.def $(KIT_DIR)/KLayout/asap7.lyt $(KIT_TECH_LEF) \
+  $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(KIT_CELL_GDS)
+
+$(TILE_FLOW)/6_final.gds: $(tile_gds_inputs)
+	@test $(words $(KIT_CELL_GDS)) -eq 3 || { echo "cell layouts missing under $(KIT_DIR)/gds"; exit 1; }
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(TILE_FLOW)/6_final.def --top bank_tile --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)) $(addprefix --gds ,$(KIT_CELL_GDS)) \
+	  --black-box 'fakeram*' --out $@ > $(TILE_FLOW)/gds.log 2>&1 || { cat $(TILE_FLOW)/gds.log; rm -f $@; exit 1; }
+	grep '^gds:' $(TILE_FLOW)/gds.log
+
+# The merge must refuse a DEF whose cells it can't find a layout for.
+check-gds-merge: $(TILE_FLOW)/6_final.def
+	@mkdir -p $(FLOW_DIR)/case
+	if $(KLAYOUT_PYTHON) flow/gds_merge.py --def $(TILE_FLOW)/6_final.def --top bank_tile --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)) \
+	    --gds $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds --black-box 'fakeram*' \
+	    --out $(FLOW_DIR)/case/no_layouts.gds > $(FLOW_DIR)/case/gds.txt 2>&1; then \
+	  echo "the merge without the L and SL layouts passed and must fail"; exit 1; \
+	fi
+	grep '^FAIL: .* cells have no layout' $(FLOW_DIR)/case/gds.txt
 
 # TILE VIEWS
 # One session a corner, so that each view has its own corner's delays.
@@ -75,6 +125,12 @@ $(FLOW_DIR)/%/placed.png: $(FLOW_DIR)/%/4_place.odb flow/image.tcl
 	  $(if $(filter ecmp_classifier,$*),TILE_LEF=$(TILE_VIEWS)/bank_tile.lef) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(FLOW_DIR)/$*/image.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/$*/image.log; exit 1; }
+	test -s $@
+
+$(TILE_FLOW)/routed.png: $(TILE_FLOW)/6_final.def flow/image.tcl
+	PLATFORM_DIR=$(KIT_DIR) STAGE_DIR=$(TILE_FLOW) IMAGE_DEF=$< IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=800 IMAGE_DENSITY=0 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(TILE_FLOW)/routed_image.log 2>&1 \
+	  || { tail -n 20 $(TILE_FLOW)/routed_image.log; exit 1; }
 	test -s $@
 
 # FLOORPLAN CHECK
@@ -168,6 +224,8 @@ flow-tile-floorplan: $(TILE_FLOW)/1_floorplan.odb
 flow-tile-grid: $(TILE_FLOW)/2_grid.odb
 flow-tile-scan: $(TILE_FLOW)/3_scan.odb
 flow-tile-place: $(TILE_FLOW)/4_place.odb $(TILE_FLOW)/placed.png
+flow-tile-route: $(TILE_FLOW)/5_2_route.odb
+flow-tile-final: $(TILE_FLOW)/6_final.odb $(TILE_FLOW)/6_final.gds $(TILE_FLOW)/routed.png
 flow-tile-views: $(TILE_VIEWS)/bank_tile.lef $(TILE_VIEWS)/bank_tile_slow.lib $(TILE_VIEWS)/bank_tile_typical.lib \
   $(TILE_VIEWS)/bank_tile_fast.lib
 flow-top-floorplan: $(TOP_FLOW)/1_floorplan.odb
@@ -184,7 +242,7 @@ clean::
 	rm -rf $(FLOW_DIR)/bank_tile $(FLOW_DIR)/ecmp_classifier $(FLOW_DIR)/case $(SIGNOFF_OUT)/early_bank_tile \
 	  $(SIGNOFF_OUT)/early_ecmp_classifier
 
-.PHONY: flow-tile-floorplan flow-tile-grid flow-tile-scan flow-tile-place flow-tile-views \
+.PHONY: flow-tile-floorplan flow-tile-grid flow-tile-scan flow-tile-place flow-tile-route flow-tile-final flow-tile-views \
   flow-top-floorplan flow-top-grid flow-top-scan flow-top-place flow-place \
   floorplan-check floorplan-check-tile floorplan-check-top floorplan-check-case \
-  early-tile early-top equiv-tile-placed check-equiv-tile-placed
+  early-tile early-top equiv-tile-placed check-equiv-tile-placed check-gds-merge
