@@ -84,6 +84,15 @@ module ecmp_classifier_tb;
     .scan_out       (scan_out)
   );
 
+  // DESIGN ASSERTIONS
+  // They are held off until the first core reset has been released, because from a random
+  // start state the design's registers hold anything until the synchronized reset arrives.
+  initial begin
+    $assertoff(0, dut);
+    @(posedge bus.rst_core_n);
+    $asserton(0, dut);
+  end
+
   // TEST
   initial begin
     void'($value$plusargs("test=%s", test_name));

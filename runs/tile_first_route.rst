@@ -1,0 +1,48 @@
+Tile first route
+================
+
+The tile was taken from placement through scan stitching, the clock tree, hold repair, global and detailed routing, fill and the GDS merge, and then through one whole sign-off run.
+
+Clock tree and hold
+-------------------
+
+The tree builder first put the seven SRAM clock pins (25 fF each) on the register tree as plain sinks. The SRAMs then clocked about as late as the flops, and every SRAM input needed some 50 ps of hold at the fast corner, so the first hold repair added 2,036 buffers, most of them on the 1,347 SRAM inputs. We gave each SRAM clock pin its own buffer, fed from a tree net that arrives early, so that the SRAMs lead the registers' mean by 27 to 43 ps at the fast corner. Only about ten hold chains now end at SRAM inputs; the rest end at scan inputs (about 700) and flop D pins (about 400).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First try
+     - Current
+   * - hold buffers
+     - 2,036
+     - 1,535
+   * - clock tree buffers
+     - 322
+     - 322
+   * - placed standard cells (no taps or fill)
+     - about 16,000
+     - 15,507
+   * - setup, slow corner
+     - +22.2 ps (sign-off)
+     - +7.7 ps (flow, extracted); +11.4 ps (sign-off)
+   * - hold, fast corner
+     - shift mode -55 ps (sign-off)
+     - +9.4 ps (flow, extracted); +8.7 ps (sign-off)
+
+Global routing overflowed by 23,405 tracks in its first pass and cleared in five iterations; the tightest spot (118%) lies over the counter SRAM, which the middle band's wires must cross on M5 and M6. Detailed routing finished with no violation and 272,228 um of signal wire, none above M6.
+
+Sign-off
+--------
+
+The whole run, made on the first try's database, gave SIGNOFF FAIL with 23 checks passing, among them equiv, rtl, crossings, placement, routing, grid, ir (0.655% against 0.8%), drc (no class beyond a stock block's) and lvs::
+
+    FAIL  slack       shift-mode hold -55 ps, scan_en to own_tile[1]/SE
+    FAIL  electrical  8 scan-enable tree pins at 364 ps slew (limit 320); 159 inputs without a buffer
+    FAIL  gatesim     an assertion of the move engine fired before the reset had arrived
+    FAIL  mutants     25 of 30 in the tile's own draw
+    ERROR record      no runs/signoff.csv yet
+
+We then buffered every input port, built a tree for ``scan_en`` and left it free for repair, and moved the SRAM clocks as above. On the current database ``slack``, ``electrical`` and ``clocks`` pass, and so do ``placement``, ``grid``, ``routing``, ``drc``, ``lvs``, ``macros`` and ``ir``. The bench now holds the design's assertions off until the first core reset is released. The whole run has not been repeated since.
+
+Not done: the tile's LEF and Liberty views are still written from the placed database, not the routed one, and the top has no clock tree or routing yet.
