@@ -76,8 +76,39 @@ One row a run that decided something. Slack is at the SS corner with both modes'
      - not run
      - 12,730
      - 209,952 die
+   * - stash depth 12
+     - ecmp_classifier
+     - global and detailed placement
+     - +58.4
+     - 0
+     - -49.9
+     - not run
+     - not run
+     - 18,540
+     - 209,952 die
+   * - tile first route, first try
+     - bank_tile
+     - routed, GDS, whole sign-off
+     - +22.2 (sign-off)
+     - 0
+     - -55 (shift mode)
+     - 0 after 5 iterations
+     - 0 (router), deck clean
+     - 15,587
+     - 20,603 core
+   * - tile first route, current
+     - bank_tile
+     - routed, GDS
+     - +11.4 (sign-off)
+     - 0
+     - +8.7 (fast)
+     - 0 after 5 iterations
+     - 0 (router), deck clean
+     - 15,507
+     - 20,603 core
 
 Records:
 
 * First synthesis: cells by unit against the plan, and the stash depth.
 * First placement: the enable path across the top.
+* Tile first route: SRAM clocks ahead of the registers, hold buffers, and the first whole sign-off run.

@@ -43,6 +43,14 @@ The whole run, made on the first try's database, gave SIGNOFF FAIL with 23 check
     FAIL  mutants     25 of 30 in the tile's own draw
     ERROR record      no runs/signoff.csv yet
 
-We then buffered every input port, built a tree for ``scan_en`` and left it free for repair, and moved the SRAM clocks as above. On the current database ``slack``, ``electrical`` and ``clocks`` pass, and so do ``placement``, ``grid``, ``routing``, ``drc``, ``lvs``, ``macros`` and ``ir``. The bench now holds the design's assertions off until the first core reset is released. The whole run has not been repeated since.
+We then buffered every input port, built a tree for ``scan_en`` and left it free for repair, and moved the SRAM clocks as above. On the current database ``slack``, ``electrical`` and ``clocks`` pass, and so do ``placement``, ``grid``, ``routing``, ``drc``, ``lvs``, ``macros`` and ``ir``. The bench now holds the design's assertions off until the first core reset is released. A second whole run on the current database (commit ``fa07ebc``, with ``--record``, which wrote runs/signoff.csv) passed 26 checks, gatesim among them, and failed only mutants::
+
+    FAIL  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
+          survivor 19: tile_search.sv:203  held bit test stuck at 1
+          survivor 22: tile_command.sv:335 decrement of a saturated counter, bit 3 stuck at 0
+          survivor 12: tile_command.sv:134 clear's last bitmap address, one constant bit
+          survivor 24: tile_command.sv:391 data of write responses not cleared
+          survivor 6:  clock_gate.sv:9     queue entry clock gate inverted
+    SIGNOFF FAIL bank_tile (not signed off): 26 passed; failed: mutants
 
 Not done: the tile's LEF and Liberty views are still written from the placed database, not the routed one, and the top has no clock tree or routing yet.

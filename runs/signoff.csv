@@ -1,0 +1,17 @@
+name,figure,value
+bank_tile,bench_insert_cycles,272
+bank_tile,bench_latency_cycles,14
+bank_tile,bench_lookups_per_cycle,2
+bank_tile,cell_area_um2,2498.22
+bank_tile,core_area_um2,20603.3
+bank_tile,die_area_um2,20914.7
+bank_tile,excepted_endpoints,12
+bank_tile,exceptions,5
+bank_tile,hold_slack_ns,0.008696
+bank_tile,max_delays_ns,0.909
+bank_tile,period_ns,0.909
+bank_tile,power_mw,33.2349
+bank_tile,setup_slack_ns,0.01137
+bank_tile,synth_cells,11898
+bank_tile,timed_endpoints,21222
+bank_tile,wire_length_um,272229
