@@ -62,7 +62,9 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=bloom",
+      "+test=flood"
     ]
   },
   "spec": "doc/plan.rst",

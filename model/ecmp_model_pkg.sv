@@ -886,6 +886,61 @@ package ecmp_model_pkg;
       end
     endfunction
 
+    // Puts new keys straight into their bucket in one tile, every key setting the Bloom bit
+    // (block, position) of that tile, so that the bit's counter saturates at 15.
+    function void place_on_bit(int tile, int block, int position, int wanted, random_source source,
+                               ref key_t placed[$]);
+      int way = tile / 2;
+      int attempts = 0;
+      placed.delete();
+      while (placed.size() < wanted && attempts < 4000000) begin
+        key_t   key;
+        bloom_t bloom;
+        int     node;
+        int     slot;
+        bit     known;
+        slot_t  entry;
+        attempts++;
+        key = source.key();
+        if (candidate_tile(way, key) != tile)
+          continue;
+        bloom = bloom_hash(key);
+        if (int'(bloom.block) != block ||
+            (int'(bloom.pos0) != position && int'(bloom.pos1) != position && int'(bloom.pos2) != position))
+          continue;
+        if (in_region(key))
+          continue;
+        node = tile * BUCKETS_PER_TILE + candidate_bucket(way, key);
+        slot = free_slot(node);
+        if (slot < 0)
+          continue;
+        known = 1'b0;
+        begin
+          int others[NUM_WAYS];
+          candidates(key, others);
+          for (int w = 0; w < NUM_WAYS; w++)
+            for (int s = 0; s < SLOTS_PER_BUCKET; s++)
+              if (slots[others[w] * SLOTS_PER_BUCKET + s].valid && slots[others[w] * SLOTS_PER_BUCKET + s].key == key)
+                known = 1'b1;
+        end
+        if (known)
+          continue;
+        entry = random_entry(source, key);
+        entry.tail0.valid = 1'b1;
+        entry.tail1.valid = 1'b1;
+        if (entry.tail0.high < entry.tail0.low)
+          entry.tail0.high = entry.tail0.low;
+        if (entry.tail1.high < entry.tail1.low)
+          entry.tail1.high = entry.tail1.low;
+        slots[node * SLOTS_PER_BUCKET + slot] = entry;
+        placed.push_back(key);
+      end
+    endfunction
+
+    function int counter_of(int tile, int block, int position);
+      return int'(counters[tile * TILE_BITS + block * 64 + position]);
+    endfunction
+
     function int counters_at(int tile, int block, int value);
       int count = 0;
       for (int i = 0; i < 64; i++)

@@ -16,6 +16,8 @@ package ecmp_bench_pkg;
   localparam int COMMAND_LIMIT = 20000;   // core cycles that one command may take
   localparam int STALE_ACK_CYCLES = 4;    // register cycles in which a core reset may still pass an old read
   localparam logic [31:0] STATUS_RESET = 32'h0000_0400;
+  localparam int SATURATED_KEYS = 20;     // keys that share one Bloom bit in the bloom test
+  localparam int SATURATED_DELETES = 10;  // of those, deleted
 
   typedef enum int {
     TRAFFIC_IDLE,
@@ -1086,11 +1088,17 @@ package ecmp_bench_pkg;
     // Dense Bloom blocks. Each tile gets one block whose counters sit at one and two, then
     // deletes in that block. A counter word written back wrongly clears a bitmap bit at the
     // next update of the block, and the keys behind that bit then miss.
+    // Each tile also gets one saturated bit: 20 keys share it, so its counter holds 15, and
+    // 10 of them are deleted. A saturated counter is never decremented, so the bit stays set;
+    // a counter that went down would reach zero within these deletes.
     task test_bloom();
       status_t status;
       key_t    dense [NUM_TILES][$];
+      key_t    shared [NUM_TILES][$];
       key_t    remaining [$];
       int      block;
+      int      shared_block [NUM_TILES];
+      int      shared_position [NUM_TILES];
 
       // The dense keys go in first, because the random fill takes way 0 before the others.
       for (int t = 0; t < NUM_TILES; t++) begin
@@ -1100,9 +1108,20 @@ package ecmp_bench_pkg;
                  image.counters_at(t, block, 2));
         if (dense[t].size() < 24)
           fail($sformatf("only %0d keys found for the dense block of tile %0d", dense[t].size(), t));
+        shared_block[t] = (block + 1 + int'(source.below(127))) % 128;
+        shared_position[t] = int'(source.below(64));
+        image.place_on_bit(t, shared_block[t], shared_position[t], SATURATED_KEYS, source, shared[t]);
+        if (shared[t].size() < SATURATED_KEYS)
+          fail($sformatf("only %0d keys found for the saturated bit of tile %0d", shared[t].size(), t));
       end
       image.fill_random(TABLE_ENTRIES * 4 / 10, source);
       preload();
+      for (int t = 0; t < NUM_TILES; t++) begin
+        $display("tile %0d block %0d bit %0d: %0d keys, counter %0d", t, shared_block[t], shared_position[t],
+                 shared[t].size(), image.counter_of(t, shared_block[t], shared_position[t]));
+        if (image.counter_of(t, shared_block[t], shared_position[t]) != 15)
+          fail($sformatf("the shared bit of tile %0d is not saturated", t));
+      end
       set_enable(1'b1);
       traffic = TRAFFIC_RANDOM;
 
@@ -1123,6 +1142,20 @@ package ecmp_bench_pkg;
         for (int i = 0; i < 4; i++)
           insert_key(absent_key(), status);
       end
+
+      // SATURATED BITS
+      remaining.delete();
+      for (int t = 0; t < NUM_TILES; t++) begin
+        for (int i = 0; i < SATURATED_DELETES; i++)
+          insert_key(absent_key(), status);
+        for (int i = 0; i < SATURATED_DELETES; i++)
+          key_command(OP_DELETE, shared[t].pop_front(), status);
+        foreach (shared[t][i]) begin
+          remaining.push_back(shared[t][i]);
+          remaining.push_back(shared[t][i]);
+        end
+      end
+      sweep(remaining);
       sweep_stored();
       traffic = TRAFFIC_IDLE;
       core_cycles(LATENCY + 2);
