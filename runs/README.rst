@@ -106,6 +106,16 @@ One row a run that decided something. Slack is at the SS corner with both modes'
      - 0 (router), deck clean
      - 15,507
      - 20,603 core
+   * - tile whole sign-off
+     - bank_tile
+     - SIGNOFF PASS
+     - +11.4
+     - 0
+     - +8.7 (fast)
+     - 0
+     - 0 (router), deck clean
+     - 15,587
+     - 20,603 core
 
 Records:
 

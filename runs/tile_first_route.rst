@@ -54,3 +54,14 @@ We then buffered every input port, built a tree for ``scan_en`` and left it free
     SIGNOFF FAIL bank_tile (not signed off): 26 passed; failed: mutants
 
 Not done: the tile's LEF and Liberty views are still written from the placed database, not the routed one, and the top has no clock tree or routing yet.
+
+The bench then gained a test of a saturated counter's decrement, and the tile's own runs took every bench test. The third whole run, at commit ``496aaa5``, signed the tile off::
+
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed   (26 of 30, 19 of 20)
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS bank_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

@@ -8,7 +8,7 @@ The picture is made by `make flow-top-place` (flow/image.tcl) and copied here by
 
 ## Targets and results
 
-Figures come from commit `fa07ebc`: placement of both levels, the bench and mutants through the sign-off command, and the first routed tile. Timing is at SS, 0.63 V, 100 C (hold also at FF) with 5% OCV, 10% on the SRAMs' typical-only views and the clock uncertainty. Placed figures use ideal clocks and estimated parasitics and are estimates; routed tile figures use extracted parasitics. The SRAM views are typical-only models, so every SRAM path is an estimate too.
+Figures come from commit `496aaa5` (the tile's whole sign-off run) and `fa07ebc` (placement of both levels, the top's bench, coverage and mutants); the RTL and layout scripts are the same in both. Timing is at SS, 0.63 V, 100 C (hold also at FF) with 5% OCV, 10% on the SRAMs' typical-only views and the clock uncertainty. Placed figures use ideal clocks and estimated parasitics and are estimates; routed tile figures use extracted parasitics. The SRAM views are typical-only models, so every SRAM path is an estimate too.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -27,18 +27,18 @@ Figures come from commit `fa07ebc`: placement of both levels, the bench and muta
 | SLVT share | at most 32% a level | tile 1.4%, top 1.6% synthesized | cell-list report |
 | Size | about 159,000 placed cells | routed tile 15,507; expected about 144,500 in all at stash depth 12, the largest accepted (see the plan's Size section) | first synthesis, tile first route |
 | Scan | four chains a tile, four at the top, shift at 100 MHz | tile: four chains of 880 flops stitched; top: not stitched | tile first route |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | sign-off mutants, top |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 16 of 20; tile 26 of 30, 19 of 20 | sign-off mutants |
 | Coverage | 90% lines and branches | 96.3% lines, 93.7% branches | sign-off coverage, top |
-| Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF FAIL on mutants alone (25 of 30); top: not run | tile whole run |
+| Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (28 checks passed); top: not run | tile whole run |
 
 ## Status
 
-Closed: the specification (doc/plan.rst, doc/interface.rst, doc/integration.rst, doc/constraints.rst), the design review table (doc/design_review.rst), the reference model and the self-checking testbench, the whole RTL at full size with the stash depth set, constraints of both levels in both modes, the approved cell list and its report, synthesis of both levels, both levels placed on their floorplans with timing met after placement, the tile routed with a GDS, and CI. `signoff run --only lock,design,bench` passes at both levels, and coverage and mutants pass at the top.
+Closed: the specification (doc/plan.rst, doc/interface.rst, doc/integration.rst, doc/constraints.rst), the design review table (doc/design_review.rst), the reference model and the self-checking testbench, the whole RTL at full size with the stash depth set, constraints of both levels in both modes, the approved cell list and its report, synthesis of both levels, both levels placed on their floorplans with timing met after placement, the tile routed with a GDS and signed off, and CI. `signoff run --only lock,design,bench` passes at both levels, and coverage and mutants pass at the top.
 
 Open:
 
 - The top has no clock tree, scan chains, hold repair, routing or GDS yet, and the tile's LEF and Liberty views are still written from its placed database.
-- No whole sign-off run has passed. The tile's latest whole run (commit `fa07ebc`) passes 26 checks and fails only mutants, 25 of 30 in the tile's own draw against 26 needed; it is listed in signoff/pending. The top has had no whole run.
+- The tile is signed off: its whole sign-off run at commit `496aaa5` gives SIGNOFF PASS with 28 checks passed (mutants 26 of 30 and 19 of 20 in its own draw). The top has had no whole run, so the design is not signed off.
 - The project's own scripts for flat timing across the hierarchy, the four-state reset check, the scan shift simulation and the IR picture across both levels are not written yet.
 - The worst insert measured is 505 cycles against 512 under random search load, and 515 once under search traffic aimed at the tiles being written. The move engine has little slack left for slower tiles.
 - A search mix that reads one SRAM copy in every cycle with a changing address holds off commands for that copy (doc/plan.rst, Limitations).
