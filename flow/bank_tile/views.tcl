@@ -7,20 +7,22 @@ set corner $::env(CORNER)
 set views_dir $stage_dir/views
 file mkdir $views_dir
 
+# The views come from the routed tile, with its extracted parasitics and its built
+# clock tree, so that the top sees the tile's real clock insertion delay.
 read_libraries $corner
-load_stage 4_place
-read_constraints [constraints_without_driving_cells $::env(SDC) $views_dir/${design}_views.sdc]
-set_parasitics_model
-estimate_parasitics -placement
+load_stage 6_final
+set ::clock_tree_built 1
+read_constraints [constraints_without_driving_cells $::env(SDC) $views_dir/${design}_${corner}_views.sdc]
+set_propagated_clock [all_clocks]
+read_spef $stage_dir/6_final.spef
 
 # TIMING VIEW
 set view_name ${design}_[dict get {SS slow TT typical FF fast} $corner]
 write_timing_model -library_name $view_name -cell_name $design $views_dir/$view_name.lib
 
 # ABSTRACT
-# The placed tile has no signal wires yet, so its own abstract would show M1 to M6 as
-# mostly free. Those layers and M8 are closed over the whole tile, M7 keeps only the
-# grid's via pads and M9 only the supply pins, which is what the top may use.
+# M1 to M6 and M8 are closed over the whole tile, M7 keeps only the grid's via pads
+# and M9 only the supply pins, which is what the top may use.
 if {$corner eq "SS"} {
   set exact_file $views_dir/${design}_exact.lef
   write_abstract_lef -bloat_factor 0 $exact_file
