@@ -12,7 +12,7 @@ FLOW_NETLIST_bank_tile ?= $(SYNTH_DIR)/bank_tile/synth.v
 FLOW_NETLIST_ecmp_classifier ?= $(SYNTH_DIR)/ecmp_classifier/synth.v
 FLOW_SDC_bank_tile ?= constraints/bank_tile.sdc
 FLOW_SDC_ecmp_classifier ?= constraints/ecmp_classifier.sdc
-FLOW_BLOCK_FILES_ecmp_classifier = $(TILE_VIEWS)/bank_tile.lef $(TILE_VIEWS)/bank_tile_slow.lib
+FLOW_BLOCK_FILES_ecmp_classifier = $(TILE_VIEWS)/bank_tile.lef $(TILE_VIEWS)/bank_tile_slow.lib $(TILE_VIEWS)/bank_tile_fast.lib
 
 FLOW_STAGES := 1_floorplan 2_grid 3_scan 4_place
 FLOW_SCRIPT_1_floorplan := floorplan
@@ -49,7 +49,7 @@ define flow_stage_rules
 $(FLOW_DIR)/$(1)/$(2).sha256: $(call flow_stage_inputs,$(1),$(2)) FORCE
 	$$(call content_hash,$(call flow_stage_inputs,$(1),$(2)),$(KIT_DIR) $(FLOW_THREADS))
 
-$(FLOW_DIR)/$(1)/$(2).odb $(FLOW_DIR)/$(1)/$(2).def $(addprefix $(FLOW_DIR)/$(1)/,$(FLOW_EXTRA_$(2))) &: $(FLOW_DIR)/$(1)/$(2).sha256
+$(FLOW_DIR)/$(1)/$(2).odb $(FLOW_DIR)/$(1)/$(2).def $(addprefix $(FLOW_DIR)/$(1)/,$(FLOW_EXTRA_$(2)) $(FLOW_EXTRA_$(1)_$(2))) &: $(FLOW_DIR)/$(1)/$(2).sha256
 	$$(call flow_run,$(1),$(FLOW_SCRIPT_$(2)),$(2))
 endef
 
@@ -80,6 +80,15 @@ $(foreach stage,$(TILE_ROUTE_STAGES),$(eval $(call flow_stage_rules,bank_tile,$(
 .NOTINTERMEDIATE: $(foreach stage,$(TILE_ROUTE_STAGES),$(TILE_FLOW)/$(stage).odb $(TILE_FLOW)/$(stage).def) \
   $(TILE_FLOW)/6_final.v
 
+# TOP BACK END
+# The same stages as the tile's. The stitch stage also writes the top's chain list.
+FLOW_EXTRA_ecmp_classifier_4_1_stitch := 4_1_stitch.v scan_chains.txt
+
+$(foreach stage,$(TILE_ROUTE_STAGES),$(eval $(call flow_stage_rules,ecmp_classifier,$(stage))))
+
+.NOTINTERMEDIATE: $(foreach stage,$(TILE_ROUTE_STAGES),$(TOP_FLOW)/$(stage).odb $(TOP_FLOW)/$(stage).def) \
+  $(TOP_FLOW)/6_final.v $(TOP_FLOW)/4_1_stitch.v
+
 # GDS
 # The routed DEF is streamed with the platform's layer map, and every standard cell
 # takes its layout from the kit. The kit has no layout of the SRAMs, so they stay
@@ -96,6 +105,17 @@ $(TILE_FLOW)/6_final.gds: $(tile_gds_inputs)
 	  --black-box 'fakeram*' --out $@ > $(TILE_FLOW)/gds.log 2>&1 || { cat $(TILE_FLOW)/gds.log; rm -f $@; exit 1; }
 	grep '^gds:' $(TILE_FLOW)/gds.log
 
+top_gds_inputs = flow/gds_merge.py $(TOP_FLOW)/6_final.def $(KIT_DIR)/KLayout/asap7.lyt $(KIT_TECH_LEF) \
+  $(KIT_CELL_LEFS) $(TILE_VIEWS)/bank_tile.lef $(KIT_CELL_GDS) $(TILE_FLOW)/6_final.gds
+
+$(TOP_FLOW)/6_final.gds: $(top_gds_inputs)
+	@test $(words $(KIT_CELL_GDS)) -eq 3 || { echo "cell layouts missing under $(KIT_DIR)/gds"; exit 1; }
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(TOP_FLOW)/6_final.def --top ecmp_classifier --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TILE_VIEWS)/bank_tile.lef) \
+	  $(addprefix --gds ,$(KIT_CELL_GDS) $(TILE_FLOW)/6_final.gds) --black-box 'fakeram*' --out $@ \
+	  > $(TOP_FLOW)/gds.log 2>&1 || { cat $(TOP_FLOW)/gds.log; rm -f $@; exit 1; }
+	grep '^gds:' $(TOP_FLOW)/gds.log
+
 # The merge must refuse a DEF whose cells it can't find a layout for.
 check-gds-merge: $(TILE_FLOW)/6_final.def
 	@mkdir -p $(FLOW_DIR)/case
@@ -109,14 +129,59 @@ check-gds-merge: $(TILE_FLOW)/6_final.def
 
 # TILE VIEWS
 # One session a corner, so that each view has its own corner's delays.
-$(TILE_VIEWS)/bank_tile_slow.lib $(TILE_VIEWS)/bank_tile.lef &: $(TILE_FLOW)/4_place.odb flow/bank_tile/views.tcl $(call flow_common,bank_tile) $(FLOW_SDC_bank_tile)
+$(TILE_VIEWS)/bank_tile_slow.lib $(TILE_VIEWS)/bank_tile.lef &: $(TILE_FLOW)/6_final.odb $(TILE_FLOW)/6_final.spef flow/bank_tile/views.tcl $(call flow_common,bank_tile) $(FLOW_SDC_bank_tile)
 	$(call flow_run,bank_tile,views,views_slow,CORNER=SS)
 
-$(TILE_VIEWS)/bank_tile_typical.lib: $(TILE_FLOW)/4_place.odb flow/bank_tile/views.tcl $(call flow_common,bank_tile) $(FLOW_SDC_bank_tile)
+$(TILE_VIEWS)/bank_tile_typical.lib: $(TILE_FLOW)/6_final.odb $(TILE_FLOW)/6_final.spef flow/bank_tile/views.tcl $(call flow_common,bank_tile) $(FLOW_SDC_bank_tile)
 	$(call flow_run,bank_tile,views,views_typical,CORNER=TT)
 
-$(TILE_VIEWS)/bank_tile_fast.lib: $(TILE_FLOW)/4_place.odb flow/bank_tile/views.tcl $(call flow_common,bank_tile) $(FLOW_SDC_bank_tile)
+$(TILE_VIEWS)/bank_tile_fast.lib: $(TILE_FLOW)/6_final.odb $(TILE_FLOW)/6_final.spef flow/bank_tile/views.tcl $(call flow_common,bank_tile) $(FLOW_SDC_bank_tile)
 	$(call flow_run,bank_tile,views,views_fast,CORNER=FF)
+
+# TOP VIEWS
+TOP_VIEWS := $(TOP_FLOW)/views
+top_view_inputs = $(TOP_FLOW)/6_final.odb $(TOP_FLOW)/6_final.spef flow/ecmp_classifier/views.tcl \
+  $(call flow_common,ecmp_classifier) $(FLOW_SDC_ecmp_classifier) $(TILE_VIEWS)/bank_tile.lef
+
+$(TOP_VIEWS)/ecmp_classifier_slow.lib $(TOP_VIEWS)/ecmp_classifier.lef &: $(top_view_inputs) $(TILE_VIEWS)/bank_tile_slow.lib
+	$(call flow_run,ecmp_classifier,views,views_slow,CORNER=SS)
+
+$(TOP_VIEWS)/ecmp_classifier_typical.lib: $(top_view_inputs) $(TILE_VIEWS)/bank_tile_typical.lib
+	$(call flow_run,ecmp_classifier,views,views_typical,CORNER=TT)
+
+$(TOP_VIEWS)/ecmp_classifier_fast.lib: $(top_view_inputs) $(TILE_VIEWS)/bank_tile_fast.lib
+	$(call flow_run,ecmp_classifier,views,views_fast,CORNER=FF)
+
+# HAND-OFF
+# Each level's GDS, abstract, timing views, netlist, parasitics and constraints, as
+# chip integration takes them.
+HANDOFF_DIR := $(BUILD)/handoff
+handoff_files_bank_tile = $(TILE_FLOW)/6_final.gds $(TILE_VIEWS)/bank_tile.lef \
+  $(addprefix $(TILE_VIEWS)/bank_tile_,slow.lib typical.lib fast.lib) $(TILE_FLOW)/6_final.v $(TILE_FLOW)/6_final.spef \
+  constraints/bank_tile.sdc constraints/bank_tile_shift.sdc
+handoff_files_ecmp_classifier = $(TOP_FLOW)/6_final.gds $(TOP_VIEWS)/ecmp_classifier.lef \
+  $(addprefix $(TOP_VIEWS)/ecmp_classifier_,slow.lib typical.lib fast.lib) $(TOP_FLOW)/6_final.v $(TOP_FLOW)/6_final.spef \
+  constraints/ecmp_classifier.sdc constraints/ecmp_classifier_shift.sdc
+
+define handoff_rules
+$(HANDOFF_DIR)/$(1)/MANIFEST: $(handoff_files_$(1))
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	for file in $$^; do \
+	  case $$$$file in \
+	    */6_final.gds) cp $$$$file $$(@D)/$(1).gds ;; \
+	    */6_final.v) cp $$$$file $$(@D)/$(1).v ;; \
+	    */6_final.spef) cp $$$$file $$(@D)/$(1).spef ;; \
+	    *) cp $$$$file $$(@D)/ ;; \
+	  esac; \
+	done
+	cd $$(@D) && sha256sum $$$$(ls | grep -v MANIFEST) > MANIFEST.new && mv MANIFEST.new MANIFEST
+	cat $$@
+endef
+
+$(foreach level,bank_tile ecmp_classifier,$(eval $(call handoff_rules,$(level))))
+
+handoff: $(HANDOFF_DIR)/bank_tile/MANIFEST $(HANDOFF_DIR)/ecmp_classifier/MANIFEST
 
 # PICTURES
 $(FLOW_DIR)/%/placed.png: $(FLOW_DIR)/%/4_place.odb flow/image.tcl
@@ -127,10 +192,12 @@ $(FLOW_DIR)/%/placed.png: $(FLOW_DIR)/%/4_place.odb flow/image.tcl
 	  || { tail -n 20 $(FLOW_DIR)/$*/image.log; exit 1; }
 	test -s $@
 
-$(TILE_FLOW)/routed.png: $(TILE_FLOW)/6_final.def flow/image.tcl
-	PLATFORM_DIR=$(KIT_DIR) STAGE_DIR=$(TILE_FLOW) IMAGE_DEF=$< IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=800 IMAGE_DENSITY=0 \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(TILE_FLOW)/routed_image.log 2>&1 \
-	  || { tail -n 20 $(TILE_FLOW)/routed_image.log; exit 1; }
+$(FLOW_DIR)/%/routed.png: $(FLOW_DIR)/%/6_final.def flow/image.tcl
+	PLATFORM_DIR=$(KIT_DIR) STAGE_DIR=$(FLOW_DIR)/$* IMAGE_DEF=$< IMAGE_FILE=$(abspath $@) \
+	  IMAGE_WIDTH=$(if $(filter bank_tile,$*),800,1200) IMAGE_DENSITY=0 \
+	  $(if $(filter ecmp_classifier,$*),TILE_LEF=$(TILE_VIEWS)/bank_tile.lef) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(FLOW_DIR)/$*/routed_image.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/$*/routed_image.log; exit 1; }
 	test -s $@
 
 # FLOORPLAN CHECK
@@ -232,6 +299,13 @@ flow-top-floorplan: $(TOP_FLOW)/1_floorplan.odb
 flow-top-grid: $(TOP_FLOW)/2_grid.odb
 flow-top-scan: $(TOP_FLOW)/3_scan.odb
 flow-top-place: $(TOP_FLOW)/4_place.odb $(TOP_FLOW)/placed.png
+flow-top-stitch: $(TOP_FLOW)/4_1_stitch.odb
+flow-top-cts: $(TOP_FLOW)/4_2_cts.odb
+flow-top-global: $(TOP_FLOW)/5_1_global.odb
+flow-top-route: $(TOP_FLOW)/5_2_route.odb
+flow-top-final: $(TOP_FLOW)/6_final.odb $(TOP_FLOW)/6_final.gds $(TOP_FLOW)/routed.png
+flow-top-views: $(TOP_VIEWS)/ecmp_classifier.lef $(TOP_VIEWS)/ecmp_classifier_slow.lib \
+  $(TOP_VIEWS)/ecmp_classifier_typical.lib $(TOP_VIEWS)/ecmp_classifier_fast.lib
 flow-place: flow-tile-place flow-tile-views flow-top-place
 floorplan-check: floorplan-check-tile floorplan-check-top
 
@@ -243,6 +317,7 @@ clean::
 	  $(SIGNOFF_OUT)/early_ecmp_classifier
 
 .PHONY: flow-tile-floorplan flow-tile-grid flow-tile-scan flow-tile-place flow-tile-route flow-tile-final flow-tile-views \
-  flow-top-floorplan flow-top-grid flow-top-scan flow-top-place flow-place \
+  flow-top-floorplan flow-top-grid flow-top-scan flow-top-place flow-place flow-top-stitch flow-top-cts \
+  flow-top-global flow-top-route flow-top-final flow-top-views handoff \
   floorplan-check floorplan-check-tile floorplan-check-top floorplan-check-case \
   early-tile early-top equiv-tile-placed check-equiv-tile-placed check-gds-merge

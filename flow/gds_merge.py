@@ -11,7 +11,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--tech", required=True, help="KLayout technology file with the platform's layer map")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then cells and macros")
-    parser.add_argument("--gds", action="append", default=[], help="layouts of the library cells")
+    parser.add_argument("--gds", action="append", default=[], help="layouts of the library cells and hardened blocks")
     parser.add_argument("--black-box", action="append", default=[],
                         help="pattern of macros that have no layout and stay empty cells")
     parser.add_argument("--out", required=True)
@@ -47,8 +47,12 @@ def main():
             continue
         library_cells.add(cell.name)
         cell.clear()
+    # A hardened block's layout holds library cells too, so a cell read again
+    # replaces the one before rather than adding its shapes twice.
+    reading = db.LoadLayoutOptions()
+    reading.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
     for gds in args.gds:
-        routed.read(gds)
+        routed.read(gds, reading)
 
     # TOP ONLY
     merged = db.Layout()

@@ -33,12 +33,81 @@ foreach {pattern master orientation pin_side box} $macro_plan {
 }
 check_macros
 
+# TRACKS ON THE TILES' PINS
+# The tiles' M4 and M5 pins sit on the tile's own tracks, which the top's stock tracks
+# miss by a fraction of a pitch at the tiles' places. The top's M4 and M5 tracks take
+# their offsets from tile 0's pins instead. Mirrored tiles land on the same tracks,
+# because the 11.88 um channel and twice the tile's 0.012 um offset make whole pitches.
+set track_pitch 0.048
+set tech [ord::get_db_tech]
+set tile [find_one_instance {gen_tile\[0\].u_tile}]
+set pin_offsets {}
+foreach iterm [$tile getITerms] {
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni {M4 M5} || [dict exists $pin_offsets $layer]} {
+        continue
+      }
+      set rect [odb::Rect]
+      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      [$tile getTransform] apply $rect
+      set centre [expr {$layer eq "M4" ? ([$rect yMin] + [$rect yMax]) / 2 : ([$rect xMin] + [$rect xMax]) / 2}]
+      dict set pin_offsets $layer [expr {fmod([microns $centre], $track_pitch)}]
+    }
+  }
+}
+foreach layer {M4 M5} {
+  if {![dict exists $pin_offsets $layer]} {
+    error "tile 0 has no pin on $layer"
+  }
+  # An offset under half a wire's width would put the first track's wire off the die.
+  set offset [dict get $pin_offsets $layer]
+  if {$offset < 0.012} {
+    set offset [expr {$offset + $track_pitch}]
+  }
+  dict set pin_offsets $layer $offset
+  odb::dbTrackGrid_destroy [$block findTrackGrid [$tech findLayer $layer]]
+}
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset [dict get $pin_offsets M4] -y_pitch $track_pitch
+make_tracks M5 -x_offset [dict get $pin_offsets M5] -x_pitch $track_pitch -y_offset 0.012 -y_pitch $track_pitch
+puts [format "flow: M4 tracks from %.3f um and M5 tracks from %.3f um, on the tiles' pins" \
+  [dict get $pin_offsets M4] [dict get $pin_offsets M5]]
+
+set off_track 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni {M4 M5}} {
+          continue
+        }
+        set rect [odb::Rect]
+        $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        [$inst getTransform] apply $rect
+        set centre [expr {$layer eq "M4" ? ([$rect yMin] + [$rect yMax]) / 2 : ([$rect xMin] + [$rect xMax]) / 2}]
+        set remainder [expr {fmod([microns $centre] - [dict get $pin_offsets $layer], $track_pitch)}]
+        if {min(abs($remainder), abs($track_pitch - $remainder)) > 0.0005} {
+          incr off_track
+        }
+      }
+    }
+  }
+}
+if {$off_track > 0} {
+  error "$off_track tile pin shapes lie off the top's tracks"
+}
+puts "flow: every tile pin on M4 and M5 lies on a track"
+
 # PINS
 # Keys enter at the west edge around the centre channel, port 0 to the north, with the
 # core clock and reset between them. Results leave at the east edge in the same order.
 set middle_y [expr {$die_height / 2.0}]
-set track_offset 0.012
-set track_pitch 0.048
+set track_offset [dict get $pin_offsets M4]
 
 proc place_side_pins {ports x start step layer} {
   set y $start
@@ -60,6 +129,7 @@ place_side_pins [lreverse [ports_with_prefix res1_]] $die_width $below [expr {-$
 # The register port and its clock and reset enter at the north edge over the register
 # block, at the east end. Scan enters and leaves at the south edge of the east strip.
 set east_strip [expr {$tile_west + 3 * $column_pitch + $tile_width}]
+set track_offset [dict get $pin_offsets M5]
 set x [snap [expr {$east_strip + 1.0}] $track_offset $track_pitch]
 foreach port [concat clk_reg rst_reg_n [ports_with_prefix reg_]] {
   place_pin -pin_name $port -layer $pin_layer_edge -location [list $x $die_height] -force_to_die_boundary

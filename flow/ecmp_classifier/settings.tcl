@@ -100,3 +100,42 @@ set aspect_target 2.0
 set aspect_tolerance 0.01
 set strip_utilization_max 60.0
 set channel_max 12.0
+
+# TILE VIEWS
+# Each corner gets the tile's timing view written at that corner.
+proc read_top_libraries {corners} {
+  read_libraries $corners [list $::env(TILE_VIEWS)/bank_tile.lef]
+  foreach corner $corners {
+    set option {}
+    if {[llength $corners] > 1} {
+      set option [list -corner [corner_name $corner]]
+    }
+    read_liberty {*}$option $::env(TILE_VIEWS)/bank_tile_[corner_name $corner].lib
+  }
+}
+
+# SCAN CHAINS
+set chain_count 4
+set lockup_cell DLLx1_ASAP7_75t_R
+
+# CLOCK BALANCE
+# Arrivals at the top's clk_core registers and at each tile's clock pin, earliest
+# (the fast corner) and latest (the slow one). A tile's own registers see its pin
+# arrival plus the insertion delay in its view.
+proc report_tile_balance {} {
+  foreach {label property} {earliest arrival_min_rise latest arrival_max_rise} {
+    set arrivals {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+      if {[get_property [get_property $pin clocks] name] eq "clk_core"} {
+        lappend arrivals [get_property $pin $property]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "flow: %s clk_core arrival at %d top registers: min %.1f mean %.1f max %.1f ps" $label \
+      [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+    foreach tile [get_cells -filter "ref_name == bank_tile"] {
+      puts [format "flow: %s arrival at %s/clk_core %.1f ps" $label [get_full_name $tile] \
+        [get_property [get_pins [get_full_name $tile]/clk_core] $property]]
+    }
+  }
+}
