@@ -71,6 +71,11 @@ reason = "scan_en is set before shifting starts and held through the shift, and 
 
 # SCAN
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the clk_core and clk_reg flops of each top scan chain, open while clk_core is low, added by the layout's stitch stage"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -3,8 +3,8 @@
 # alone, whose RTL holds the tile's too, because one draw takes about 17 minutes. A run with
 # --only is never better than PARTIAL; a failed item that is not listed in signoff/pending
 # fails the target.
-FUNCTION_CHECKS_bank_tile ?= lock,design,bench
-FUNCTION_CHECKS_ecmp_classifier ?= lock,design,bench,mutants
+FUNCTION_CHECKS_bank_tile ?= lock,design,bench,coverage
+FUNCTION_CHECKS_ecmp_classifier ?= lock,design,bench,coverage,mutants
 FUNCTION_CORES ?= 4
 
 function_inputs = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]+d["bench"]["files"]))' $(EARLY_DESIGN_$(1))) \
