@@ -161,7 +161,7 @@ check-equiv-tile: $(SYNTH_DIR)/bank_tile/synth.v
 
 # FRAGMENTS
 -include flow/flow.mk
--include $(filter-out tools/tools.mk flow/flow.mk,$(wildcard */*.mk))
+-include $(filter-out tools/tools.mk flow/flow.mk,$(wildcard */*.mk tb/*/*.mk))
 
 # TOP TARGETS
 ALL_TARGETS += cells synth-tile synth-top equiv-tile

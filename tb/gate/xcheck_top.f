@@ -1,0 +1,3 @@
+tb/gate/xcheck_pkg.sv
+tb/gate/xcheck_port.sv
+tb/gate/xcheck_top_tb.sv
