@@ -1,5 +1,6 @@
-include = "signoff/ecmp_classifier.limits.toml"
+include = ["signoff/ecmp_classifier.limits.toml", "signoff/ecmp_classifier_power.toml"]
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/synth/ecmp_classifier/synth.v"
