@@ -1,0 +1,201 @@
+# FLAT TIMING
+# The top's final netlist is linked with the tile's, and each tile copy takes the tile's
+# extracted parasitics at its instance path. One corner a session, so that no delay of
+# one corner mixes with the other's. A run writes its report whatever its verdict, and
+# the summary target fails on any FAIL.
+REPORTS_DIR := $(BUILD)/reports
+REPORT_THREADS := 4
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_SDC_func := constraints/ecmp_classifier.sdc
+FLAT_SDC_shift := constraints/ecmp_classifier_shift.sdc
+FLAT_TILE_NETLIST := $(TILE_FLOW)/6_final.v
+FLAT_TILE_SPEF := $(TILE_FLOW)/6_final.spef
+FLAT_TOP_NETLIST ?= $(TOP_FLOW)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_FLOW)/6_final.spef
+TILE_INSTANCES := $(foreach index,0 1 2 3 4 5 6 7,gen_tile[$(index)].u_tile)
+REPORT_SCRIPT_INPUTS := flow/common.tcl $(SDC_SOURCE_DIR)/sdc.tcl
+
+# $(call tile_spefs,INSTANCES,FILE) pairs each tile instance with a parasitics file.
+tile_spefs = $(foreach instance,$(1),$(instance)=$(2))
+
+# $(call flat_timing,DESIGN,NETLISTS,SPEF,INSTANCE_SPEFS,SDC,CORNER,MODE,REPORT)
+flat_timing = PLATFORM_DIR=$(KIT_DIR) STAGE_DIR=$(REPORTS_DIR) DESIGN=$(1) NETLISTS='$(2)' SPEF='$(3)' \
+  INSTANCE_SPEFS='$(4)' SDC=$(5) CORNER=$(6) MODE=$(7) REPORT=$(8) \
+  $(PNR) -no_init -threads $(REPORT_THREADS) -exit scripts/flat_timing.tcl
+
+# A verdict line must end the report, or the run itself broke.
+define report_verdict
+	@tail -n 1 $(1) | grep -q ': \(PASS\|FAIL\)' || { tail -n 20 $(2); echo "$(1) has no verdict"; exit 1; }
+	@tail -n 1 $(1)
+endef
+
+flat_inputs = scripts/flat_timing.tcl $(REPORT_SCRIPT_INPUTS) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) \
+  $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SDC_$(1))
+
+# A run is redone when the content of an input, or a path or option, changes.
+define flat_rules
+$(REPORTS_DIR)/flat_$(1)_$(2).sha256: $(call flat_inputs,$(1)) FORCE
+	$$(call content_hash,$(call flat_inputs,$(1)),$(1) $(2) $(TILE_INSTANCES) $(KIT_DIR) $(PNR))
+
+$(REPORTS_DIR)/flat_$(1)_$(2).txt: $(REPORTS_DIR)/flat_$(1)_$(2).sha256
+	rm -f $$@
+	-$(call flat_timing,ecmp_classifier,$(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(call \
+	  tile_spefs,$(TILE_INSTANCES),$(FLAT_TILE_SPEF)),$(FLAT_SDC_$(1)),$(2),$(1),$$@) > $(REPORTS_DIR)/flat_$(1)_$(2).log 2>&1
+	$(call report_verdict,$$@,$(REPORTS_DIR)/flat_$(1)_$(2).log)
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rules,$(mode),$(corner)))))
+
+FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(REPORTS_DIR)/flat_$(mode)_$(corner).txt))
+
+# One row a run, from its summary and verdict lines. A run that stopped before its
+# slack shows dashes.
+$(REPORTS_DIR)/flat_timing.txt: $(FLAT_REPORTS)
+	{ echo "Flat timing of ecmp_classifier: $(FLAT_TOP_NETLIST) with $(FLAT_TILE_NETLIST), parasitics $(FLAT_TOP_SPEF)"; \
+	  echo "and $(FLAT_TILE_SPEF) at each of the eight tile copies. Times in ps."; echo; \
+	  printf '%-6s %-6s %10s %12s %10s %12s %8s %8s  %s\n' mode corner 'setup WNS' 'setup TNS' 'hold WNS' 'hold TNS' \
+	    'setup' 'hold' verdict; \
+	  printf '%-6s %-6s %10s %12s %10s %12s %8s %8s\n' '' '' '' '' '' '' failing failing; \
+	  for report in $^; do \
+	    verdict=$$(tail -n 1 $$report | sed 's/.*: \(PASS\|FAIL\).*/\1/'); \
+	    summary=$$(grep '^summary: ' $$report || true); \
+	    if [ -n "$$summary" ]; then \
+	      set -- $$summary; \
+	      printf '%-6s %-6s %10s %12s %10s %12s %8s %8s  %s\n' $$2 $$3 $$4 $$5 $$6 $$7 $$8 $$9 $$verdict; \
+	    else \
+	      name=$$(basename $$report .txt); set -- $$(echo $$name | tr _ ' '); \
+	      printf '%-6s %-6s %10s %12s %10s %12s %8s %8s  %s\n' $$2 $$3 - - - - - - $$verdict; \
+	    fi; \
+	  done; } > $@
+
+.NOTPARALLEL: $(REPORTS_DIR)/flat_timing.txt
+
+flat-timing: $(REPORTS_DIR)/flat_timing.txt
+	@cat $<
+	@for report in $(FLAT_REPORTS); do \
+	  tail -n 1 $$report | grep -q ': PASS$$' || { echo "$$report: $$(tail -n 1 $$report)"; failed=1; }; \
+	done; exit $${failed:-0}
+
+# LAYOUT REPORTS
+# Utilization, cell count and the clock tree of each level's final layout, one session
+# a corner. The area section comes with the slow corner's run.
+LAYOUT_CORNERS := SS FF
+LAYOUT_SDC_bank_tile := constraints/bank_tile.sdc
+LAYOUT_SDC_ecmp_classifier := constraints/ecmp_classifier.sdc
+LAYOUT_DATABASE_bank_tile ?= $(TILE_FLOW)/6_final.odb
+LAYOUT_DATABASE_ecmp_classifier ?= $(TOP_FLOW)/6_final.odb
+LAYOUT_SPEF_bank_tile ?= $(TILE_FLOW)/6_final.spef
+LAYOUT_SPEF_ecmp_classifier ?= $(TOP_FLOW)/6_final.spef
+LAYOUT_BLOCK_LEF_ecmp_classifier := $(TILE_VIEWS)/bank_tile.lef
+LAYOUT_BLOCK_LIB_ecmp_classifier_SS := $(TILE_VIEWS)/bank_tile_slow.lib
+LAYOUT_BLOCK_LIB_ecmp_classifier_FF := $(TILE_VIEWS)/bank_tile_fast.lib
+
+# $(call layout_report,LEVEL,DATABASE,SPEF,CORNER,REPORT,BLOCK_LEF,BLOCK_LIB)
+layout_report = PLATFORM_DIR=$(KIT_DIR) STAGE_DIR=$(REPORTS_DIR) LEVEL=$(1) DATABASE=$(2) SPEF=$(3) \
+  SDC=$(LAYOUT_SDC_$(1)) CORNER=$(4) WITH_AREA=$(if $(filter SS,$(4)),1,0) REPORT=$(5) BLOCK_LEF=$(6) BLOCK_LIB=$(7) \
+  $(PNR) -no_init -threads $(REPORT_THREADS) -exit scripts/layout_report.tcl
+
+layout_inputs = scripts/layout_report.tcl $(REPORT_SCRIPT_INPUTS) $(LAYOUT_DATABASE_$(1)) $(LAYOUT_SPEF_$(1)) \
+  $(LAYOUT_SDC_$(1)) $(LAYOUT_BLOCK_LEF_$(1)) $(LAYOUT_BLOCK_LIB_$(1)_$(2))
+
+define layout_rules
+$(REPORTS_DIR)/layout_$(1)_$(2).sha256: $(call layout_inputs,$(1),$(2)) FORCE
+	$$(call content_hash,$(call layout_inputs,$(1),$(2)),$(1) $(2) $(KIT_DIR) $(PNR))
+
+$(REPORTS_DIR)/layout_$(1)_$(2).txt: $(REPORTS_DIR)/layout_$(1)_$(2).sha256
+	rm -f $$@
+	-$(call layout_report,$(1),$(LAYOUT_DATABASE_$(1)),$(LAYOUT_SPEF_$(1)),$(2),$$@,$(LAYOUT_BLOCK_LEF_$(1)),$(LAYOUT_BLOCK_LIB_$(1)_$(2))) \
+	  > $(REPORTS_DIR)/layout_$(1)_$(2).log 2>&1
+	$(call report_verdict,$$@,$(REPORTS_DIR)/layout_$(1)_$(2).log)
+endef
+
+$(foreach level,bank_tile ecmp_classifier,$(foreach corner,$(LAYOUT_CORNERS),$(eval $(call layout_rules,$(level),$(corner)))))
+
+$(foreach level,bank_tile ecmp_classifier,$(eval $(REPORTS_DIR)/layout_$(level).txt: \
+  $(foreach corner,$(LAYOUT_CORNERS),$(REPORTS_DIR)/layout_$(level)_$(corner).txt) ; cat $$^ > $$@))
+
+.NOTPARALLEL: $(REPORTS_DIR)/layout_bank_tile.txt $(REPORTS_DIR)/layout_ecmp_classifier.txt
+
+# $(call layout_verdicts,LEVEL) fails on any corner's FAIL.
+define layout_verdicts
+	@cat $(REPORTS_DIR)/layout_$(1).txt
+	@for corner in $(LAYOUT_CORNERS); do \
+	  report=$(REPORTS_DIR)/layout_$(1)_$$corner.txt; \
+	  tail -n 1 $$report | grep -q ': PASS$$' || { echo "$$report: $$(tail -n 1 $$report)"; failed=1; }; \
+	done; exit $${failed:-0}
+endef
+
+layout-report-tile: $(REPORTS_DIR)/layout_bank_tile.txt
+	$(call layout_verdicts,bank_tile)
+
+layout-report-top: $(REPORTS_DIR)/layout_ecmp_classifier.txt
+	$(call layout_verdicts,ecmp_classifier)
+
+# BAD INPUTS
+# Each case must fail, and for the reason that its pattern names. The hierarchy cases
+# take the top's final netlist and parasitics unless FLAT_CASE_NETLIST and
+# FLAT_CASE_SPEF name others, such as the placed netlist and no parasitics.
+REPORT_CASE_DIR := $(REPORTS_DIR)/case
+FLAT_CASE_NETLIST ?= $(FLAT_TOP_NETLIST)
+FLAT_CASE_SPEF ?= $(FLAT_TOP_SPEF)
+FLAT_CASE_LEFT_OUT := gen_tile[3].u_tile
+FLAT_CASE_RENAMED := gen_tile[5].u_tile
+escape_brackets = $(subst [,\[,$(subst ],\],$(1)))
+
+# $(call expect_failure,STEM,PATTERN,CASE,COMMAND), where COMMAND writes the report STEM.txt.
+define expect_failure
+	if $(4) > $(REPORT_CASE_DIR)/$(1).log 2>&1; then echo "$(3) passed and must fail"; exit 1; fi
+	grep -q '$(2)' $(REPORT_CASE_DIR)/$(1).txt || \
+	  { echo "$(3) failed for another reason:"; tail -n 3 $(REPORT_CASE_DIR)/$(1).txt; exit 1; }
+	@echo "$(3): $$(grep -m 1 '$(2)' $(REPORT_CASE_DIR)/$(1).txt)"
+endef
+
+# $(call flat_case,DESIGN,NETLISTS,SPEF,INSTANCE_SPEFS,SDC,STEM) times the functional mode at SS.
+flat_case = $(call flat_timing,$(1),$(2),$(3),$(4),$(5),SS,func,$(REPORT_CASE_DIR)/$(6).txt)
+
+# Every tile copy but the named one with the tile's parasitics.
+tile_spefs_but = $(call tile_spefs,$(filter-out $(1),$(TILE_INSTANCES)),$(FLAT_TILE_SPEF))
+
+# The tile's input buffers get names that its netlist lacks, so that their output nets
+# can't reach their loads.
+FLAT_CASE_RENAMED_SPEF := $(REPORT_CASE_DIR)/flat_renamed.spef
+
+check-flat-timing: $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) $(FLAT_CASE_NETLIST) $(FLAT_CASE_SPEF) scripts/flat_timing.tcl
+	@mkdir -p $(REPORT_CASE_DIR)
+	sed 's/-period 909 /-period 500 /' constraints/bank_tile.sdc > $(REPORT_CASE_DIR)/flat_short_period.sdc
+	! cmp -s constraints/bank_tile.sdc $(REPORT_CASE_DIR)/flat_short_period.sdc
+	$(call expect_failure,flat_short_period,^FAIL setup: worst slack -,the tile at a period of 500 ps,$(call \
+	  flat_case,bank_tile,$(FLAT_TILE_NETLIST),$(FLAT_TILE_SPEF),,$(REPORT_CASE_DIR)/flat_short_period.sdc,flat_short_period))
+	$(call expect_failure,flat_no_tile,^FAIL read: .* have no Liberty cell or module.*(bank_tile),the top without the tile netlist,$(call \
+	  flat_case,ecmp_classifier,$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),,$(FLAT_SDC_func),flat_no_tile))
+	$(call expect_failure,flat_left_out,^FAIL parasitics: [0-9]* drivers without parasitics in $(call \
+	  escape_brackets,$(FLAT_CASE_LEFT_OUT)),the top with $(FLAT_CASE_LEFT_OUT) left without parasitics,$(call \
+	  flat_case,ecmp_classifier,$(FLAT_TILE_NETLIST) $(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),$(call \
+	  tile_spefs_but,$(FLAT_CASE_LEFT_OUT)),$(FLAT_SDC_func),flat_left_out))
+	sed 's/^\(\*[0-9]* \)\(input[0-9]*\)$$/\1\2_renamed/' $(FLAT_TILE_SPEF) > $(FLAT_CASE_RENAMED_SPEF)
+	! cmp -s $(FLAT_TILE_SPEF) $(FLAT_CASE_RENAMED_SPEF)
+	$(call expect_failure,flat_renamed,^FAIL parasitics: [0-9]* nets inside $(call \
+	  escape_brackets,$(FLAT_CASE_RENAMED)) do not reach all their loads,renamed input buffers at $(FLAT_CASE_RENAMED),$(call \
+	  flat_case,ecmp_classifier,$(FLAT_TILE_NETLIST) $(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),$(call \
+	  tile_spefs_but,$(FLAT_CASE_RENAMED)) $(FLAT_CASE_RENAMED)=$(FLAT_CASE_RENAMED_SPEF),$(FLAT_SDC_func),flat_renamed))
+
+# $(call layout_case,DATABASE,SPEF,STEM) reports on the tile at SS.
+layout_case = $(call layout_report,bank_tile,$(1),$(2),SS,$(REPORT_CASE_DIR)/$(3).txt)
+
+# The tile before its clock tree, with the final parasitics, must fail on the tree, and
+# the final tile must fail without its parasitics file and with a file of one net.
+check-layout-report: $(TILE_FLOW)/4_1_stitch.odb $(LAYOUT_DATABASE_bank_tile) $(LAYOUT_SPEF_bank_tile) scripts/layout_report.tcl
+	@mkdir -p $(REPORT_CASE_DIR)
+	$(call expect_failure,layout_no_tree,^FAIL clocks: clk_core has no clock tree,the tile before its clock tree,$(call \
+	  layout_case,$(TILE_FLOW)/4_1_stitch.odb,$(LAYOUT_SPEF_bank_tile),layout_no_tree))
+	rm -f $(REPORT_CASE_DIR)/layout_absent.spef
+	$(call expect_failure,layout_no_spef,^FAIL read: parasitics .* is missing,the tile without its parasitics,$(call \
+	  layout_case,$(LAYOUT_DATABASE_bank_tile),$(REPORT_CASE_DIR)/layout_absent.spef,layout_no_spef))
+	$(call expect_failure,layout_one_net,^FAIL parasitics: [0-9]* driven nets lack parasitics,the tile with parasitics of one net,$(call \
+	  layout_case,$(LAYOUT_DATABASE_bank_tile),tests/cases/layout_one_net.spef,layout_one_net))
+
+clean::
+	rm -rf $(REPORTS_DIR)
+
+.PHONY: flat-timing layout-report-tile layout-report-top check-flat-timing check-layout-report
