@@ -1,5 +1,6 @@
 import argparse
 import fnmatch
+import os
 import sys
 
 import klayout.db as db
@@ -21,7 +22,12 @@ def main():
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    # The reader looks for relative LEF paths beside the DEF, and takes a macro whose LEF
+    # it can't find as an empty box at the wrong place when flipped.
+    options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in args.lef]
+    missing = [lef for lef in args.lef if not os.path.isfile(lef)]
+    if missing:
+        sys.exit(f"FAIL: LEF {missing[0]} is missing")
     options.lefdef_config.read_lef_with_def = False
     routed = db.Layout()
     routed.read(args.def_file, options)
@@ -67,7 +73,10 @@ def main():
     if orphans:
         sys.exit(f"FAIL: {len(orphans)} cells are not placed under {args.top}, such as {orphans[0]}")
 
-    merged.write(args.out)
+    # Without time stamps, the same layout always gives the same file.
+    writing = db.SaveLayoutOptions()
+    writing.gds2_write_timestamps = False
+    merged.write(args.out, writing)
     print(f"gds: {args.out} has {len(library_cells)} library cells from their layouts"
           f" and {len(black_boxes)} macros as empty cells ({' '.join(sorted(black_boxes))})")
 
