@@ -148,9 +148,11 @@ set core_bands [bands [dict get $members clk_core] $chain_count]
 # STITCHING
 # The netlist already runs chain k from scan_in[k] through chain k of tiles 0 to 7
 # to scan_out[k]. The top's flops go after tile 7, which stands beside the east
-# strip: its band of clk_core flops, a lockup latch that clk_core opens while low,
-# its band of clk_reg flops, and a buffer to scan_out[k]. The scan flops have only
-# QN, so every flop inverts; the latch and the buffer do not.
+# strip: half of its clk_core flops, a lockup latch that clk_core opens while low,
+# its clk_reg flops, a lockup latch that clk_reg opens while low, the other half of
+# its clk_core flops and a buffer to scan_out[k]. So no register-domain flop or
+# latch drives a port or a tile pin, and every chain ends on a clk_core flop. The
+# scan flops have only QN, so every flop inverts; the latches and the buffer do not.
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -161,7 +163,7 @@ proc output_net {inst pin} {
   return $net
 }
 
-# The port that a net reaches through a chain of single-fanout buffers, if any.
+# The port that a net reaches downstream through single-fanout buffers, if any.
 proc buffered_port {net} {
   while {1} {
     set ports [$net getBTerms]
@@ -180,16 +182,61 @@ proc buffered_port {net} {
   }
 }
 
+# The port that drives a net upstream through buffers, if any.
+proc source_port {net} {
+  while {1} {
+    set ports [$net getBTerms]
+    if {[llength $ports] == 1} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 proc place_beside {inst other} {
   lassign [inst_centre $other] x y
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
 }
 
+proc walk_length {x y insts} {
+  set length 0.0
+  foreach inst $insts {
+    lassign [inst_centre $inst] next_x next_y
+    set length [expr {$length + abs($next_x - $x) + abs($next_y - $y)}]
+    set x $next_x
+    set y $next_y
+  }
+  return $length
+}
+
 set tile_tail [find_one_instance {gen_tile\[7\].u_tile}]
 set core_clock [[$block findBTerm clk_core] getNet]
+set register_clock [[$block findBTerm clk_reg] getNet]
 set lockup_master [[ord::get_db] findMaster $lockup_cell]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+
+proc add_lockup {name clock_net input_net beside} {
+  global block lockup_master
+  set lockup [odb::dbInst_create $block $lockup_master $name]
+  place_beside $lockup $beside
+  [$lockup findITerm D] connect $input_net
+  [$lockup findITerm CLK] connect $clock_net
+  return [output_net $lockup Q]
+}
+
+proc add_flops {net flops} {
+  foreach inst $flops {
+    [$inst findITerm SI] connect $net
+    set net [output_net $inst QN]
+  }
+  return $net
+}
+
 set chain_file [open $stage_dir/scan_chains.txt w]
 for {set k 0} {$k < $chain_count} {incr k} {
   set tile_output [$tile_tail findITerm "scan_out\[$k\]"]
@@ -198,48 +245,35 @@ for {set k 0} {$k < $chain_count} {incr k} {
     error "tile 7 scan_out\[$k\] does not reach the port scan_out\[$k\] through buffers alone"
   }
   $tile_output disconnect
+
+  # The split never leaves a synchronizer's first stage ahead of a latch.
+  set core_order [nearest_walk [lindex $core_bands $k] {*}[pin_centre $tile_output]]
+  set split [expr {[llength $core_order] / 2}]
+  while {[string match *first_stage* [[lindex $core_order [expr {$split - 1}]] getName]]} {
+    incr split
+  }
+  set core_first [lrange $core_order 0 [expr {$split - 1}]]
+  set core_last [lrange $core_order $split end]
+  set register_order [nearest_walk [lindex $register_bands $k] {*}[inst_centre [lindex $core_first end]]]
+  set length [walk_length {*}[pin_centre $tile_output] [concat $core_first $register_order $core_last]]
+
   set net [odb::dbNet_create $block "tile_scan_out_$k"]
   $tile_output connect $net
-
-  set core_order [nearest_walk [lindex $core_bands $k] {*}[pin_centre $tile_output]]
-  set register_order [nearest_walk [lindex $register_bands $k] {*}[inst_centre [lindex $core_order end]]]
-
-  lassign [pin_centre $tile_output] last_x last_y
-  set length 0.0
-  foreach inst [concat $core_order $register_order] {
-    lassign [inst_centre $inst] x y
-    set length [expr {$length + abs($x - $last_x) + abs($y - $last_y)}]
-    set last_x $x
-    set last_y $y
-  }
-
-  set flops 0
-  foreach inst $core_order {
-    [$inst findITerm SI] connect $net
-    set net [output_net $inst QN]
-    incr flops
-  }
-
-  set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$k"]
-  place_beside $lockup [lindex $core_order end]
-  [$lockup findITerm D] connect $net
-  [$lockup findITerm CLK] connect $core_clock
-  set net [output_net $lockup Q]
-
-  foreach inst $register_order {
-    [$inst findITerm SI] connect $net
-    set net [output_net $inst QN]
-    incr flops
-  }
+  set net [add_flops $net $core_first]
+  set net [add_lockup "scan_lockup_${k}_register" $core_clock $net [lindex $core_first end]]
+  set net [add_flops $net $register_order]
+  set net [add_lockup "scan_lockup_${k}_core" $register_clock $net [lindex $register_order end]]
+  set net [add_flops $net $core_last]
 
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$k"]
-  place_beside $buffer [lindex $register_order end]
+  place_beside $buffer [lindex $core_last end]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
 
-  puts $chain_file "chain $k top_flops $flops top_inversions $flops lockup scan_lockup_$k tiles 8"
-  puts [format "flow: chain %d runs through tiles 0 to 7, %d top flops (%d clk_reg after the lockup latch), %.0f um" \
-    $k $flops [llength $register_order] $length]
+  set flops [expr {[llength $core_order] + [llength $register_order]}]
+  puts $chain_file "chain $k top_flops $flops top_inversions $flops lockup scan_lockup_${k}_register lockup scan_lockup_${k}_core tiles 8"
+  puts [format "flow: chain %d has %d clk_core, %d clk_reg and %d clk_core flops after tile 7, with a lockup latch at each change, %.0f um" \
+    $k [llength $core_first] [llength $register_order] [llength $core_last] $length]
 }
 close $chain_file
 
