@@ -27,15 +27,51 @@ $(foreach level,bank_tile ecmp_classifier,$(eval $(call function_rules,$(level))
 function-tile: $(SIGNOFF_OUT)/function_bank_tile.passed
 function-top: $(SIGNOFF_OUT)/function_ecmp_classifier.passed
 
+# WHOLE SIGN-OFF
+# Every level is rebuilt to its GDS and views, the tile is signed off before the top,
+# whose levels check reads the tile's run, and the project's own reports follow. A
+# level whose run ends OPEN has every failure on the pending list; FAIL or ERROR stops.
+SIGNOFF_CORES ?= 3
+
+define whole_signoff
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) | tee $(SIGNOFF_OUT)/$(1).log
+	tail -n 1 $(SIGNOFF_OUT)/$(1).log | grep -q '^SIGNOFF \(PASS\|OPEN\) '
+endef
+
+signoff-tile: flow-tile-final flow-tile-views
+	@mkdir -p $(SIGNOFF_OUT)
+	$(call whole_signoff,bank_tile)
+
+signoff-top: flow-top-final flow-tile-views
+	@mkdir -p $(SIGNOFF_OUT)
+	$(call whole_signoff,ecmp_classifier)
+
+SIGNOFF_REPORTS := flat-timing layout-report-tile layout-report-top scan-shift-tile scan-shift-top \
+  xcheck-tile xcheck-top ir-picture cell-report-final-bank_tile cell-report-final-ecmp_classifier handoff
+
+signoff:
+	$(MAKE) --no-print-directory signoff-tile
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory $(SIGNOFF_REPORTS)
+	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/bank_tile.log $(SIGNOFF_OUT)/ecmp_classifier.log
+
+cell-report-final-%: $(FLOW_DIR)/%/6_final.def $(CELL_LISTS)
+	$(MAKE) --no-print-directory cell-report LEVEL=$* CELL_REPORT_INPUT=$(FLOW_DIR)/$*/6_final.def
+
 # CONTINUOUS INTEGRATION
-# The README's test command. It builds both levels through placement, proves the placed
-# tile equal to its RTL, holds both placements to the floorplan, runs the early sign-off
-# of both levels and the function checks, and sees each of the project's own checks fail
-# on its bad input.
+# The README's test command. It builds both levels to their GDS, proves the placed tile
+# equal to its RTL, holds both placements to the floorplan, runs the early sign-off of
+# both levels and the function checks with coverage, runs the project's own scan shift,
+# reset, flat timing and layout reports on the final layouts, and sees each of the
+# project's own checks fail on its bad input.
 CI_TARGETS := cells check-cell-list check-cell-report synth-tile synth-top equiv-tile \
   flow-place floorplan-check floorplan-check-case equiv-tile-placed check-equiv-tile-placed \
   early-tile early-top function-top function-tile
 CI_TARGETS += $(foreach level,bank_tile ecmp_classifier,cell-report-placed-$(level))
+CI_TARGETS += flow-tile-final flow-top-final check-gds-merge $(foreach level,bank_tile ecmp_classifier,cell-report-final-$(level)) \
+  scan-shift-tile scan-shift-top xcheck-tile xcheck-top check-scan-shift check-xcheck \
+  flat-timing check-flat-timing layout-report-tile layout-report-top check-layout-report \
+  check-bump-sources check-ir-picture
 
 cell-report-placed-%: $(FLOW_DIR)/%/4_place.odb $(CELL_LISTS)
 	$(MAKE) --no-print-directory cell-report LEVEL=$* CELL_REPORT_INPUT=$(FLOW_DIR)/$*/4_place.def
@@ -49,4 +85,4 @@ ci:
 	done
 	echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
 
-.PHONY: ci function-tile function-top
+.PHONY: ci function-tile function-top signoff signoff-tile signoff-top
