@@ -16,24 +16,28 @@ class DefError(Exception):
 
 
 # BUMP ARRAY
-# Each rail has one bump every 50 um in x and y, and the rails interleave with a 25 um
-# offset in both directions, so every bump of one rail sits in the middle of a square of
-# four of the other. Both rails are centred on the die. VDD takes the larger count of
-# columns and VSS the larger count of rows, so that the two rails get about the same
-# number of bumps.
+# Each rail has one bump every 50 um in x and y. Both rails share the columns and
+# interleave in y with a 25 um offset, so that every column feeds both rails. The first
+# column stands FIRST_COLUMN_UM from the west edge, so that its pads cover both rails'
+# straps in the 12 um west strip, and the last one covers both rails' first straps in
+# the east strip. The rows are centred, VDD taking the odd count.
+FIRST_COLUMN_UM = 10.0
 
-def centred(length, count):
-    return [length / 2.0 + (index - (count - 1) / 2.0) * PITCH_UM for index in range(count)]
+
+def centred(length, count, step):
+    return [length / 2.0 + (index - (count - 1) / 2.0) * step for index in range(count)]
 
 
 def bump_sites(width, height):
-    columns = int((width - PAD_UM) // PITCH_UM) + 1
-    rows = int((height - PAD_UM) // PITCH_UM) + 1
+    columns = int((width - FIRST_COLUMN_UM - PAD_UM / 2) // PITCH_UM) + 1
+    rows = int((height - PAD_UM) // (PITCH_UM / 2)) + 1
     if columns < 2 or rows < 2:
         raise DefError(f"a die of {width:g} x {height:g} um holds no interleaved bump array at a {PITCH_UM:g} um pitch")
+    xs = [FIRST_COLUMN_UM + index * PITCH_UM for index in range(columns)]
+    ys = centred(height, rows, PITCH_UM / 2)
     sites = {
-        "VDD": [(x, y) for y in centred(height, rows - 1) for x in centred(width, columns)],
-        "VSS": [(x, y) for y in centred(height, rows) for x in centred(width, columns - 1)],
+        "VDD": [(x, y) for y in ys[0::2] for x in xs],
+        "VSS": [(x, y) for y in ys[1::2] for x in xs],
     }
     for rail, centres in sites.items():
         for x, y in centres:
