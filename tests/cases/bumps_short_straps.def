@@ -7,16 +7,16 @@ DIEAREA ( 0 0 ) ( 108000 108000 ) ;
 
 SPECIALNETS 2 ;
     - VDD ( * VDD ) + USE POWER
-      + ROUTED M9 1600 + SHAPE STRIPE ( 9182 0 ) ( 9182 50000 )
-      NEW M9 1600 + SHAPE STRIPE ( 19982 0 ) ( 19982 50000 )
-      NEW M9 1600 + SHAPE STRIPE ( 30782 0 ) ( 30782 50000 )
-      NEW M9 1600 + SHAPE STRIPE ( 41582 0 ) ( 41582 50000 )
-      NEW M9 1600 + SHAPE STRIPE ( 52382 0 ) ( 52382 50000 )
-      NEW M9 1600 + SHAPE STRIPE ( 63182 0 ) ( 63182 50000 )
-      NEW M9 1600 + SHAPE STRIPE ( 73982 0 ) ( 73982 50000 )
-      NEW M9 1600 + SHAPE STRIPE ( 84782 0 ) ( 84782 50000 )
-      NEW M9 1600 + SHAPE STRIPE ( 95582 0 ) ( 95582 50000 )
-      NEW M9 1600 + SHAPE STRIPE ( 106382 0 ) ( 106382 50000 )
+      + ROUTED M9 1600 + SHAPE STRIPE ( 9182 0 ) ( 9182 62000 )
+      NEW M9 1600 + SHAPE STRIPE ( 19982 0 ) ( 19982 62000 )
+      NEW M9 1600 + SHAPE STRIPE ( 30782 0 ) ( 30782 62000 )
+      NEW M9 1600 + SHAPE STRIPE ( 41582 0 ) ( 41582 62000 )
+      NEW M9 1600 + SHAPE STRIPE ( 52382 0 ) ( 52382 62000 )
+      NEW M9 1600 + SHAPE STRIPE ( 63182 0 ) ( 63182 62000 )
+      NEW M9 1600 + SHAPE STRIPE ( 73982 0 ) ( 73982 62000 )
+      NEW M9 1600 + SHAPE STRIPE ( 84782 0 ) ( 84782 62000 )
+      NEW M9 1600 + SHAPE STRIPE ( 95582 0 ) ( 95582 62000 )
+      NEW M9 1600 + SHAPE STRIPE ( 106382 0 ) ( 106382 62000 )
       NEW M8 1600 + SHAPE STRIPE ( 0 20000 ) ( 108000 20000 )
       NEW M9 0 + SHAPE STRIPE ( 9182 20000 ) via8_9_1600_1600_2_14
       NEW M9 0 + SHAPE STRIPE ( 19982 20000 ) via8_9_1600_1600_2_14

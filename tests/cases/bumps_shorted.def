@@ -29,7 +29,7 @@ SPECIALNETS 2 ;
       NEW M9 0 + SHAPE STRIPE ( 95582 20000 ) via8_9_1600_1600_2_14
       NEW M9 0 + SHAPE STRIPE ( 106382 20000 ) via8_9_1600_1600_2_14 ;
     - VSS ( * VSS ) + USE GROUND
-      + RECT M9 ( 20000 50000 ) ( 40000 58000 )
+      + RECT M9 ( 0 60000 ) ( 20000 70000 )
       + ROUTED M9 1600 + SHAPE STRIPE ( 3782 0 ) ( 3782 108000 )
       NEW M9 1600 + SHAPE STRIPE ( 14582 0 ) ( 14582 108000 )
       NEW M9 1600 + SHAPE STRIPE ( 25382 0 ) ( 25382 108000 )
