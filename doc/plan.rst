@@ -307,21 +307,42 @@ Minimum reset lengths
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every register outside the reset synchronizers is a scan flop. Each tile has four chains (``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``). The top has four chains of its own logic, and top chain k continues through chain k of tiles 0 to 7. A chain that passes from the register domain to the core domain gets a lockup latch. Clock gates are integrated clock-gating cells whose test enable is ``scan_en``, behind one wrapper, as are SRAMs and synchronizers.
+Every register outside the reset synchronizers is a scan flop. Each tile has four chains (``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``). The top has four chains: top chain k runs from ``scan_in[k]`` through chain k of tiles 0 to 7 and then through a quarter of the top's own flops to ``scan_out[k]``. Tile 7 stands beside the east strip, so its chain ends next to the top's flops. Each top chain takes half of its ``clk_core`` flops, a lockup latch that ``clk_core`` opens while low, its ``clk_reg`` flops, a lockup latch that ``clk_reg`` opens while low and the rest of its ``clk_core`` flops. So no register-domain flop drives a port or a tile pin, and no chain ends on a synchronizer's first stage. Clock gates are integrated clock-gating cells whose test enable is ``scan_en``, behind one wrapper, as are SRAMs and synchronizers.
 
 Floorplan
 ---------
 
 Tile. The synthesized tile has 1,619 um2 of standard cells beside 8,351 um2 of macros (four 64x256 SRAMs of 33.25 x 46.8 um, two 128x64 of 16.72 x 21.6 um and one 256x128 of 16.72 x 84 um). With 254 um2 for the scan flops, about 90 um2 of taps and end caps and 600 um2 kept for the clock tree, hold buffers and repair, 10,914 um2 at 53% utilization need a core of 20,590 um2. The die is 139.32 x 150.12 um (core 138.24 x 149.04 um, aspect 1.08:1). Its width makes the tile columns repeat every 151.2 um with 11.88 um channels, a multiple of the 10.8 um M9 pitch, so the top's M9 straps land on every tile's M9 pins; the height follows from the area. The key and result chains run west to east through a middle band, with their pins at mid-height on the west and east edges. Port 0's two bucket SRAMs sit in the north half and port 1's in the south half, in two columns whose pins face a central compare channel (the west column is mirrored so that its pins face east). The south SRAMs are also flipped top to bottom, so that both ports' read data leave their SRAMs next to the middle band. The bitmaps and the hash logic sit in the middle band on the key's path. The counter SRAM stands on the east side near the command chain, whose pins are on the east edge (command in, response out) and the west edge (command out, response in). Clock, reset, tile ID and scan pins are on the south edge. Signals route on M1 to M6. The grid has M1 and M2 rails, M5 and M6 straps over the SRAMs' M4 supply pins, and M8 and M9 straps with their pins on M9; M7 holds only the vias between M6 and M8, so that the top can route over the tiles on M7.
 
-Top. A 2:1 rectangle, long west to east, 648 x 324 um: a 12.04 um west strip, four tile columns at a 151.2 um pitch (11.88 um channels) and a 43 um east strip; two rows of 150.12 um with an 11.88 um channel between them and 5.94 um margins north and south. The tiles form two rows of four with 12 um channels between columns and between rows. The north row is placed R0 and the south row MX, so that both rows' south-edge pins face the centre channel. The west strip holds the input registers; the east strip holds the stash, the merge and output registers, the move engine and, at its north end, the register block. The top routes signals on M1 to M7. Over a tile only M7 is free, and it runs north to south, so every west-to-east route uses the channels, strips or margins. The clock enters at the west edge, runs east along the centre channel and drops to the tiles' clock pins in the column channels. Port budgets count from the mean clock arrival at the top's own registers, so registers on port paths stay within 30 ps of that mean.
+Top. A 2:1 rectangle, long west to east, 648 x 324 um: a 12.04 um west strip, four tile columns at a 151.2 um pitch (11.88 um channels) and a 43 um east strip; two rows of 150.12 um with an 11.88 um channel between them and 5.94 um margins north and south. The tiles form two rows of four with 12 um channels between columns and between rows. The north row is placed R0 and the south row MX, so that both rows' south-edge pins face the centre channel. The west strip holds the input registers; the east strip holds the stash, the merge and output registers, the move engine and, at its north end, the register block. The top routes signals on M1 to M7. Over a tile only M7 is free, and it runs north to south, so every west-to-east route uses the channels, strips or margins. The clock enters at the west edge, runs east along the centre channel and drops to the tiles' clock pins in the column channels. Port budgets count from the mean clock arrival at the top's own registers, so registers on port paths stay within 30 ps of that mean. The tree builder takes each tile's clock pin as a sink with the insertion delay of the tile's timing view, so the tiles' registers and the top's are balanced. The tiles' pins lie on the tile's own M4 and M5 tracks, which the top's stock tracks miss at the tiles' places, so the top's M4 and M5 tracks take their offsets from the tiles' pins. The mirrored row lands on the same tracks, because the 11.88 um channel plus twice the tile's 0.012 um track offset is a whole number of 0.048 um pitches.
 
-Power. Bumps at a 50 um pitch for each rail feed the top's M8 and M9 mesh, which lands on the tiles' full-length M9 straps. The 2.5% static IR limit is shared as 0.8% inside the tile and 1.7% in the top, at the SS corner.
+Power. Bumps at a 50 um pitch for each rail feed the top's M8 and M9 mesh, which lands on the tiles' full-length M9 straps. Both rails share the bump columns, which start 10 um from the west edge, and their rows interleave 25 um apart, so that 91 VDD and 78 VSS bumps cover the die. Each bump is a 16 um pad and feeds every M9 strap of its net under the pad. Over the tiles M8 is closed, so a strip's grid can spread current sideways only within the strip, and every strip needs pads of both rails above it. The first column feeds both rails' straps in the 12 um west strip and the last one, at 610 um, both rails' first straps in the east strip. The 2.5% static IR limit is shared as 0.8% inside the tile and 1.7% in the top, at the SS corner.
 
 Size
 ----
 
-The first synthesis gives 11,898 cells a tile. The first routed tile holds 15,507 placed cells, of which 322 are clock tree and 1,535 hold buffers, far below the 7,500 to 8,200 of tree, hold and repair that the original estimate of 18,000 a tile allowed for. With eight such tiles the design lands near 124,000 cells before the top. The stash depth is the sizing parameter; each entry costs about 690 cells at the top. At the largest accepted depth, 12, the top places 18,540 cells before its tree and hold repair, and the whole design is expected near 144,500 placed cells, still about 9% under the requirements' 159,000. The depth is therefore 12, and the corrected planned size is about 145,000 placed cells until the top's own tree and hold repair are done.
+The first synthesis gives 11,898 cells a tile. The first routed tile holds 15,507 placed cells, of which 322 are clock tree and 1,535 hold buffers, far below the 7,500 to 8,200 of tree, hold and repair that the original estimate of 18,000 a tile allowed for. With eight such tiles the design lands near 124,000 cells before the top. The stash depth is the sizing parameter; each entry costs about 690 cells at the top. At the largest accepted depth, 12, the top places 18,540 cells before its tree and hold repair, and the whole design is expected near 144,500 placed cells, still about 9% under the requirements' 159,000. The depth is therefore 12. The first routed top holds 23,873 placed cells (368 clock tree and 3,106 hold buffers), so the design has 147,929 placed cells in all, about 7% under 159,000; this is the corrected planned size.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first routed top on. Later changes need a reason from a report, a review or a failing test. The outlines are then fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+   * - ``bank_tile``
+     - 139.32 x 150.12
+     - 20,914.7
+     - 138.24 x 149.04
+   * - ``ecmp_classifier``
+     - 648.00 x 324.00
+     - 209,952.0
+     - 646.92 x 322.92
 
 Limitations
 -----------

@@ -117,8 +117,40 @@ One row a run that decided something. Slack is at the SS corner with both modes'
      - 15,587
      - 20,603 core
 
+   * - tile whole sign-off, routed views
+     - bank_tile
+     - SIGNOFF PASS
+     - +11.4
+     - 0
+     - +8.7 (fast)
+     - 0
+     - 0 (router), deck clean
+     - 15,507
+     - 20,603 core
+   * - top first route
+     - ecmp_classifier
+     - routed, GDS
+     - +107.0 (flow, extracted)
+     - 0
+     - +12.2 (fast, flow)
+     - 0
+     - 0 (router)
+     - 24,241
+     - 209,952 die
+   * - top whole sign-off
+     - ecmp_classifier
+     - SIGNOFF PASS
+     - +103.1 (sign-off)
+     - 0
+     - +11.8 (fast, sign-off)
+     - 0
+     - 0 (router), deck clean on 429 of 2,145 windows
+     - 24,241
+     - 209,952 die
+
 Records:
 
 * First synthesis: cells by unit against the plan, and the stash depth.
 * First placement: the enable path across the top.
 * Tile first route: SRAM clocks ahead of the registers, hold buffers, and the first whole sign-off run.
+* Top first route: scan order, tracks on the tiles' pins, the mirrored tiles in the GDS, the bump array, and the top's first whole sign-off run.

@@ -15,3 +15,19 @@ bank_tile,setup_slack_ns,0.01137
 bank_tile,synth_cells,11898
 bank_tile,timed_endpoints,21222
 bank_tile,wire_length_um,272229
+ecmp_classifier,bench_insert_cycles,272
+ecmp_classifier,bench_latency_cycles,14
+ecmp_classifier,bench_lookups_per_cycle,2
+ecmp_classifier,cell_area_um2,3415.69
+ecmp_classifier,core_area_um2,208903
+ecmp_classifier,die_area_um2,209952
+ecmp_classifier,excepted_endpoints,344
+ecmp_classifier,exceptions,23
+ecmp_classifier,hold_slack_ns,0.01177
+ecmp_classifier,max_delays_ns,4.909
+ecmp_classifier,period_ns,0.909
+ecmp_classifier,power_mw,272.235
+ecmp_classifier,setup_slack_ns,0.103093
+ecmp_classifier,synth_cells,15603
+ecmp_classifier,timed_endpoints,23905
+ecmp_classifier,wire_length_um,247088
