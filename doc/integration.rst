@@ -60,14 +60,14 @@ A core reset later in operation is reported by STATUS bit 10. A register write t
 Scan
 ----
 
-The macro has four scan chains, ``scan_in[k]`` to ``scan_out[k]``, each running through the top's own registers and then through chain k of tiles 0 to 7. ``scan_en`` must be held at 0 in functional mode. Clock gates open when ``scan_en`` is 1.
+The macro has four scan chains, ``scan_in[k]`` to ``scan_out[k]``, of 7,905 or 7,906 flops. Each runs through chain k of tiles 0 to 7 and then through a quarter of the top's own registers, with a lockup latch wherever it changes between ``clk_core`` and ``clk_reg``, and ends on a ``clk_core`` flop. The scan flops have only an inverted output, so chains 0 and 2 invert the shifted data and chains 1 and 3 do not. ``scan_en`` must be held at 0 in functional mode, and both clocks must run in phase from the tester's shift clock while shifting. Clock gates open when ``scan_en`` is 1.
 
 Physical
 --------
 
-The macro is a 2:1 rectangle of about 648 x 324 um, long west to east. Signals use M1 to M7; power arrives on M8 and M9 from bumps at a 50 um pitch for each rail. The 2.5% static IR-drop budget is shared as 0.8% inside each tile and 1.7% in the top, so the chip's grid above the macro must add no drop of its own beyond the bumps.
+The macro is a 2:1 rectangle of 648 x 324 um, long west to east. Signals use M1 to M7; the supplies are on full-height M9 straps, VDD and VSS alternating every 5.4 um. The IR figures assume bumps at a 50 um pitch for each rail, 16 um pads in columns from 10 um to 610 um off the west edge shared by both rails, with the rails' rows 25 um apart. Each strip between and beside the tiles needs pads of both rails above it, because M8 is closed over the tiles. The 2.5% static IR-drop budget is shared as 0.8% inside each tile and 1.7% in the top, so the chip's grid above the macro must add no drop of its own beyond the bumps.
 
 Hand-off views
 --------------
 
-``make`` builds, for the tile and for the top: GDS, LEF abstract, Liberty at the slow, typical and fast corners, the netlist, SPEF and the SDC of both modes. Timing figures that rest on the SRAMs' typical-only models are estimates, derated by 10%.
+``make handoff`` builds, for the tile and for the top, into build/handoff/: GDS, LEF abstract, Liberty at the slow, typical and fast corners (each written in a session with only its corner loaded, from the constraints without their driving cells), the netlist, SPEF and the SDC of both modes, with a manifest of their checksums. The SDC files source the port-budget procedures of the sign-off command, which compute the mean clock arrival at the macro's registers. Timing figures that rest on the SRAMs' typical-only models are estimates, derated by 10%.
