@@ -75,3 +75,42 @@ Over the tiles M8 is closed, so the strips' grid can't draw current sideways fro
     SIGNOFF PASS ecmp_classifier: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Not run or not in full: the DRC deck ran on a random draw of windows at both levels; LVS traces metal to pins, since the kit has no device extraction; the IR picture adds the top's drop to each tile as one value.
+
+Final-layout checks
+-------------------
+
+The project's own checks on the final layouts of both levels, at commit ``54daed8`` (the same layouts as the sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, func, SS
+     - setup +61.7 ps, hold +34.1 ps, no failing endpoint
+   * - flat timing, func, FF
+     - setup +293.0 ps, hold +9.4 ps
+   * - flat timing, shift, SS and FF
+     - setup +528.6 ps, hold +34.1 ps and +9.4 ps
+   * - scan shift, tile
+     - 4 chains of 880 flops, 512 burst bits each intact
+   * - scan shift, top
+     - chains of 7,905, 7,906, 7,905 and 7,906 flops, 0 and 2 inverting, 512 burst bits each intact
+   * - four-state reset run, top
+     - every result and register port output known after both releases; 11 of 11 register reads return their reset values
+   * - utilization, tile
+     - 22.8% of the core less macros and halos, 53.2% with the macros
+   * - utilization, top
+     - 9.9% of the core less the tiles and halos, 81.9% with the tiles
+   * - clk_core insertion at registers, tile, SS and FF
+     - 251 to 273 ps and 133 to 147 ps; SRAMs 181 to 200 ps and 93 to 106 ps
+   * - clk_core insertion at registers, top, SS and FF
+     - 551 to 596 ps and 315 to 329 ps; tile pins 331 to 341 ps and 190 to 198 ps
+   * - worst register-pair skew, top, SS
+     - -26.0 ps (clk_core), +9.1 ps (clk_reg)
+   * - static IR drop across both levels
+     - VDD 0.66%, VSS 0.71% of 0.63 V
+   * - cell-list report, final layouts
+     - no banned cell; SLVT 0.3% (tile) and 3.7% (top)
+
+Each of these checks is seen to fail on its bad input in CI.

@@ -25,7 +25,7 @@ Figures come from the top's whole sign-off run at commit `ac260f6`, the tile's w
 | Static IR drop | 0.8% tile, 1.7% top | tile 0.655%, top 0.705% (4.4 mV), fed from bumps at a 50 um pitch a rail; 0.71% across both levels (IR picture below) | whole runs |
 | DRC and LVS | no class beyond a stock block's; LVS clean | tile: both pass; top: DRC passes on the 429 of 2,145 windows drawn, with no class beyond a stock block's; LVS traces every pin to its net | whole runs |
 | Banned cells | zero at every level | zero in every synthesized, placed and routed netlist | cell-list report |
-| SLVT share | at most 32% a level | tile 1.4%, top 1.6% synthesized | cell-list report |
+| SLVT share | at most 32% a level | final layouts: tile 0.3%, top 3.7% | cell-list report |
 | Size | about 159,000 placed cells | 148,297 placed cells: 15,507 a tile and 24,241 at the top, at stash depth 12, the largest accepted (see the plan's Size section) | final stages |
 | Scan | four chains a tile, four at the top, shift at 100 MHz | tile: 4 x 880 flops; top: 7,905 to 7,906 flops a chain through all eight tiles; every chain shifts a 512-bit burst intact | scan shift runs |
 | Clock tree | top's port registers within 30 ps of their mean | 22.4 ps at SS, 4.4 ps at FF; 32.9 ps at SS from the mean of all top registers | layout report |
