@@ -85,11 +85,11 @@ Minor
    * - R15
      - A preload at time zero is overwritten by the gate-level random fill.
      - The SRAM models load the bench's image after reset.
-     - every run, since every preload acts after reset; gate simulation of both netlists is not run yet
+     - every run, since every preload acts after reset; the sign-off gate simulation of the synthesized and final netlists of both levels
    * - R16
      - The top IR run could miss the drop along the tiles' M9 pins.
      - Tile supply pins are full-length M9 straps under the top's mesh.
-     - the top's IR run with bump sources at a 50 um pitch
+     - the top's IR run with bump sources at a 50 um pitch (0.705%); the IR picture adds the top's drop at each tile to the tile's own map as one value, so the drop along a strap between two bumps is still not shown
    * - R17
      - Balancing the east output registers with the tiles seemed to break the 365 ps output budget.
      - No change: budgets count from the mean arrival at the top's registers, and port registers stay within 30 ps of it.
@@ -117,7 +117,7 @@ Second reading
    * - S3
      - An asynchronously asserted reset reached synchronous reset logic untimed, so part of a register write could be cleared and a partial write performed.
      - Each reset synchronizer is followed by two plain flops in its domain, so assertion is timed too.
-     - ``reset_core``, ``reset_reg`` and ``reset_min``; the crossing check of the sign-off command (not run yet)
+     - ``reset_core``, ``reset_reg`` and ``reset_min``; the crossing check of the sign-off command at both levels
    * - S4
      - After a core reset the register side resent an interrupted command write, which then ran with operands the reset had cleared.
      - Only reads are resent; an interrupted write is acknowledged without being performed and the status reset flag is set.
