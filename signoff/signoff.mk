@@ -31,7 +31,7 @@ function-top: $(SIGNOFF_OUT)/function_ecmp_classifier.passed
 # Every level is rebuilt to its GDS and views, the tile is signed off before the top,
 # whose levels check reads the tile's run, and the project's own reports follow. A
 # level whose run ends OPEN has every failure on the pending list; FAIL or ERROR stops.
-SIGNOFF_CORES ?= 3
+SIGNOFF_CORES ?= 12
 
 define whole_signoff
 	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) | tee $(SIGNOFF_OUT)/$(1).log

@@ -60,7 +60,7 @@ The test command, which CI runs, is:
 
 It builds the cell list, synthesizes both levels and takes both to their GDS, proves the placed tile equal to its RTL, checks both placements against the floorplan and scan targets, runs the early sign-off of both levels, runs the bench, coverage and the mutants through the sign-off command, runs the project's own checks on the final layouts (scan shift, four-state reset run, flat timing, layout report, cell-list report), and sees each of the project's own checks fail on its bad input in tests/cases/. It took 38 minutes on 15 cores at commit `54daed8`, a quarter of it in the mutants.
 
-`make signoff` rebuilds both levels from a clean checkout to their GDS and views, runs the sign-off command on the tile and then on the top, and then the project's own reports and the hand-off folder (`make handoff`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level in build/handoff/). It takes about two hours.
+`make signoff` rebuilds both levels from a clean checkout to their GDS and views, runs the sign-off command on the tile and then on the top, and then the project's own reports and the hand-off folder (`make handoff`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level in build/handoff/). It takes about an hour and a half on 15 cores: about 30 minutes to rebuild, 25 for the tile's run and 40 for the top's, most of it the DRC deck's 429 windows, at 12 cores a run.
 
 `make` builds everything from the committed files into `build/`. Each stage is redone when the content of its inputs changes.
 
