@@ -28,3 +28,10 @@ name = ["clk_core"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# Fixed at RTL freeze: die 139.32 x 150.12 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 20915.0

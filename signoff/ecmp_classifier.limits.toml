@@ -81,3 +81,10 @@ max = 16
 [[goal]]
 figure = "bench_max_insert_cycles"
 max = 512
+
+# OUTLINE
+# Fixed at RTL freeze: die 648 x 324 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 209953.0
