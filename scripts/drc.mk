@@ -1,0 +1,33 @@
+# DRC DRAWS
+# Sign-off's DRC deck runs on a fifth of each level's windows, drawn by seed. Two more
+# draws a level, each in a run of its own, and the share of windows that the three covered.
+DRC_SEEDS := 1 2
+DRC_CORES ?= 12
+DRC_OUTLINE_bank_tile := --width 139.32 --height 150.12
+DRC_OUTLINE_ecmp_classifier := --width 648 --height 324
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+define drc_draw_rules
+$(SIGNOFF_OUT)/$(1)_drc_seed$(2)/report.json: $(FLOW_DIR)/$(1)/6_final.gds
+	$(SIGNOFF) run signoff/$(1).toml --only drc --seed $(2) -j $(DRC_CORES) --out $(SIGNOFF_OUT)/$(1)_drc_seed$(2) \
+	  | tee $(SIGNOFF_OUT)/$(1)_drc_seed$(2).log
+	tail -n 1 $(SIGNOFF_OUT)/$(1)_drc_seed$(2).log | grep -q '^SIGNOFF PARTIAL '
+endef
+
+$(foreach level,bank_tile ecmp_classifier,$(foreach seed,$(DRC_SEEDS),$(eval $(call drc_draw_rules,$(level),$(seed)))))
+
+drc-draws-%: $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/%_drc_seed$(seed)/report.json)
+	$(KLAYOUT_PYTHON) scripts/drc_draws.py $(SIGNOFF_OUT)/$*/report.json $^ $(DRC_OUTLINE_$*) | tee $(SIGNOFF_OUT)/$*_drc_draws.txt
+
+drc-draws: drc-draws-bank_tile drc-draws-ecmp_classifier
+
+# A report without its window count must fail.
+check-drc-draws:
+	@mkdir -p $(SIGNOFF_OUT)/case
+	if $(KLAYOUT_PYTHON) scripts/drc_draws.py tests/cases/drc_no_window_count.json $(DRC_OUTLINE_bank_tile) \
+	    > $(SIGNOFF_OUT)/case/drc_draws.txt; then \
+	  echo "tests/cases/drc_no_window_count.json passed and must fail"; exit 1; \
+	fi
+	grep '^drc draws: FAIL: .* has no window count' $(SIGNOFF_OUT)/case/drc_draws.txt
+
+.PHONY: drc-draws check-drc-draws
