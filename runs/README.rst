@@ -154,3 +154,4 @@ Records:
 * First placement: the enable path across the top.
 * Tile first route: SRAM clocks ahead of the registers, hold buffers, and the first whole sign-off run.
 * Top first route: scan order, tracks on the tiles' pins, the mirrored tiles in the GDS, the bump array, and the top's first whole sign-off run.
+* Gate-level workload and insert runs: the top bench's workload and insert runs on the final netlists of both levels together, with lookups per cycle, latency and insert time.

@@ -1,7 +1,8 @@
 # GATE-LEVEL RUNS
 # The scan chains are shifted and the resets run from all X on the final netlist of each
-# level, with the kit's cell models and the bench's SRAM models. The top reads the tile's
-# netlist for its eight tiles.
+# level, and the top bench's workload and insert runs are repeated on the top's, with the
+# kit's cell models and the bench's SRAM models. The top reads the tile's netlist for its
+# eight tiles.
 GATE_DIR := $(BUILD)/gate
 GATE_CELLS := $(GATE_DIR)/cells.v
 KIT_CELL_MODELS = $(KIT_DIR)/verilog/stdcell
@@ -84,6 +85,42 @@ $(GATE_DIR)/xcheck-top.passed: $(GATE_NETLISTS_ecmp_classifier) tb/gate/xcheck_t
 xcheck-tile: $(GATE_DIR)/xcheck-tile.passed
 xcheck-top: $(GATE_DIR)/xcheck-top.passed
 
+# WORKLOAD AND INSERT RUNS
+# The top bench's workload and insert runs on the top's final netlist with the tile's final
+# netlist in all eight tiles. The bench preloads the table to 90% through the SRAM models
+# and holds scan_en and scan_in at 0. The workload run has its full length: a window of
+# 15,000 cycles of random searches and commands, then a sweep of every stored key.
+GATE_WORKLOAD_RUNS := workload insert
+GATE_LOOKUPS_MIN := 2.0
+GATE_LATENCY := 14
+GATE_INSERT_LIMIT := 512
+
+# 90% of the 2,048 entries
+GATE_PRELOAD_MIN := 1843
+
+gate_workload_judge = python3 tb/gate/gate_workload.py judge $(1) --lookups-min $(GATE_LOOKUPS_MIN) \
+  --latency $(GATE_LATENCY) --insert-limit $(GATE_INSERT_LIMIT) --preload-min $(GATE_PRELOAD_MIN) --summary $(2)
+
+# $(call gate_workload,NAME,TILE_NETLIST) runs both tests and judges them into NAME.txt. It
+# is one shell command, so that a check can expect it to fail.
+gate_workload = $(call gate_filelist,$(GATE_DIR)/$(1).f,tb/gate/workload.f,$(GATE_NETLIST_ecmp_classifier) $(2)) && \
+  runs="$(addprefix --netlist ,$(GATE_NETLIST_ecmp_classifier) $(2))" && \
+  for run in $(GATE_WORKLOAD_RUNS); do \
+    status=0; \
+    $(call gate_simulate,$(GATE_DIR)/$(1).f,ecmp_classifier_tb,$(GATE_DIR)/$(1)-$$run.log,,+test=$$run) || status=$$?; \
+    runs="$$runs --run $$run $(GATE_DIR)/$(1)-$$run.log $$status"; \
+  done && \
+  $(call gate_workload_judge,$$runs,$(GATE_DIR)/$(1).txt)
+
+GATE_WORKLOAD_INPUTS = tb/gate/gate_workload.py tb/gate/workload.f $(shell cat tb/gate/workload.f) $(GATE_BENCH_INPUTS)
+
+$(GATE_DIR)/workload-top.passed: $(GATE_NETLISTS_ecmp_classifier) $(GATE_WORKLOAD_INPUTS)
+	@rm -f $@
+	$(call gate_workload,workload-top,$(GATE_NETLIST_bank_tile))
+	@touch $@
+
+gate-workload-top: $(GATE_DIR)/workload-top.passed
+
 # BAD INPUTS
 # Each chain list must be refused for the reason given after its name, and so must a chain
 # list that does not exist. A tile netlist with one hop of chain SCAN_CUT_CHAIN cut must
@@ -140,7 +177,59 @@ check-xcheck: $(GATE_NETLIST_bank_tile) tb/gate/xcheck_tile.f tb/gate/xcheck_til
 	  >> $(GATE_DIR)/$@.txt
 	echo "xcheck check: PASS, the open register failed the reset run on $(XCHECK_OPEN_PORT) alone" | tee -a $(GATE_DIR)/$@.txt
 
+# Both clean logs must pass. Each case file stands in for the log of one run, beside the
+# other run's clean log and with the exit code given, and must be refused for the word
+# given; so must a log that does not exist. A tile netlist with one result bit stuck at 0
+# must fail both runs on bench errors.
+GATE_WORKLOAD_CASES := \
+  gate_workload_mismatch.txt:workload:1:errors \
+  gate_workload_rate.txt:workload:0:lookups \
+  gate_workload_no_figure.txt:workload:0:figure \
+  gate_insert_latency.txt:insert:0:latency \
+  gate_insert_slow.txt:insert:0:512 \
+  gate_insert_unparsed.txt:insert:0:unparsed \
+  gate_insert_clean.txt:insert:124:time-out \
+  gate_insert_crash.txt:insert:139:crash \
+  missing:workload:0:log
+GATE_STUCK_OUTPUT := res0_out_group[0]
+
+GATE_WORKLOAD_CLEAN_workload := tests/cases/gate_workload_clean.txt
+GATE_WORKLOAD_CLEAN_insert := tests/cases/gate_insert_clean.txt
+GATE_WORKLOAD_CLEAN_RUNS = $(foreach run,$(GATE_WORKLOAD_RUNS),--run $(run) $(GATE_WORKLOAD_CLEAN_$(run)) 0)
+
+check-gate-workload: $(GATE_NETLISTS_ecmp_classifier) $(GATE_WORKLOAD_INPUTS)
+	@mkdir -p $(GATE_CASES)
+	rm -f $(GATE_DIR)/$@.txt
+	$(call gate_workload_judge,$(GATE_WORKLOAD_CLEAN_RUNS),$(GATE_CASES)/workload.txt) | tail -n 1 \
+	  | sed 's/^/clean logs: /' | tee -a $(GATE_DIR)/$@.txt
+	for case in $(GATE_WORKLOAD_CASES); do \
+	  IFS=: read -r file run status word <<< "$$case"; \
+	  log=tests/cases/$$file; [ $$file != missing ] || log=$(GATE_CASES)/no_workload.log; \
+	  if [ $$run = workload ]; then \
+	    runs="--run workload $$log $$status --run insert $(GATE_WORKLOAD_CLEAN_insert) 0"; \
+	  else \
+	    runs="--run workload $(GATE_WORKLOAD_CLEAN_workload) 0 --run insert $$log $$status"; \
+	  fi; \
+	  if $(call gate_workload_judge,$$runs,$(GATE_CASES)/workload.txt) > /dev/null; then \
+	    echo "$$log as the $$run run with exit code $$status passed and must fail"; exit 1; \
+	  fi; \
+	  tail -n 1 $(GATE_CASES)/workload.txt | grep -q "FAIL.*$$word" || \
+	    { echo "$$log failed for another reason:"; tail -n 1 $(GATE_CASES)/workload.txt; exit 1; }; \
+	  echo "$$log: $$(tail -n 1 $(GATE_CASES)/workload.txt)" | tee -a $(GATE_DIR)/$@.txt; \
+	done
+	python3 tb/gate/gate_workload.py stuck-output --netlist $(GATE_NETLIST_bank_tile) --module bank_tile \
+	  --port '$(GATE_STUCK_OUTPUT)' --value 0 --out $(GATE_CASES)/stuck_output.v
+	if { $(call gate_workload,case/workload-stuck,$(GATE_CASES)/stuck_output.v); } > /dev/null; then \
+	  echo "the netlist with a stuck output passed and must fail"; exit 1; \
+	fi
+	[ $$(grep -c '^problem: \(workload\|insert\): [0-9]* bench errors ' $(GATE_CASES)/workload-stuck.txt) -eq 2 ] || \
+	  { echo "the netlist with a stuck output failed for another reason:"; cat $(GATE_CASES)/workload-stuck.txt; exit 1; }
+	grep '^problem: .* bench errors ' $(GATE_CASES)/workload-stuck.txt | sed 's/^problem: /stuck output: /' >> $(GATE_DIR)/$@.txt
+	echo "gate workload check: PASS, every bad log refused and $(GATE_STUCK_OUTPUT) stuck at 0 failed both runs" \
+	  | tee -a $(GATE_DIR)/$@.txt
+
 clean::
 	rm -rf $(GATE_DIR)
 
-.PHONY: scan-shift-tile scan-shift-top xcheck-tile xcheck-top check-scan-shift check-xcheck
+.PHONY: scan-shift-tile scan-shift-top xcheck-tile xcheck-top check-scan-shift check-xcheck gate-workload-top \
+  check-gate-workload

@@ -35,7 +35,7 @@ Figures come from the top's whole sign-off run at commit `ac260f6`, the tile's w
 
 ## Status
 
-Closed: the specification (doc/plan.rst, doc/interface.rst, doc/integration.rst, doc/constraints.rst), the design review table (doc/design_review.rst), the reference model and the self-checking testbench, the whole RTL at full size with the stash depth set, constraints of both levels in both modes, the approved cell list and its report, synthesis, placement, scan stitching, clock trees, routing and GDS of both levels, the tile's views from its routed database (one corner a session), the tile's sign-off (SIGNOFF PASS), the project's own final-layout checks (flat timing, scan shift, four-state reset run, layout report, IR picture, cell-list report), the hand-off views of both levels, and CI.
+Closed: the specification (doc/plan.rst, doc/interface.rst, doc/integration.rst, doc/constraints.rst), the design review table (doc/design_review.rst), the reference model and the self-checking testbench, the whole RTL at full size with the stash depth set, constraints of both levels in both modes, the approved cell list and its report, synthesis, placement, scan stitching, clock trees, routing and GDS of both levels, the tile's views from its routed database (one corner a session), the tile's sign-off (SIGNOFF PASS), the project's own final-layout checks (flat timing, scan shift, four-state reset run, gate-level workload and insert runs, layout report, IR picture, cell-list report), the hand-off views of both levels, and CI.
 
 The RTL is frozen, with the outlines stated in the plan's RTL freeze section: `bank_tile` 139.32 x 150.12 um (20,914.7 um2) and `ecmp_classifier` 648 x 324 um (209,952 um2). Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -58,7 +58,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It builds the cell list, synthesizes both levels and takes both to their GDS, proves the placed tile equal to its RTL, checks both placements against the floorplan and scan targets, runs the early sign-off of both levels, runs the bench, coverage and the mutants through the sign-off command, runs the project's own checks on the final layouts (scan shift, four-state reset run, flat timing, layout report, cell-list report), and sees each of the project's own checks fail on its bad input in tests/cases/. It took 38 minutes on 15 cores at commit `54daed8`, a quarter of it in the mutants.
+It builds the cell list, synthesizes both levels and takes both to their GDS, proves the placed tile equal to its RTL, checks both placements against the floorplan and scan targets, runs the early sign-off of both levels, runs the bench, coverage and the mutants through the sign-off command, runs the project's own checks on the final layouts (scan shift, four-state reset run, gate-level workload and insert runs, flat timing, layout report, cell-list report), and sees each of the project's own checks fail on its bad input in tests/cases/. It took 38 minutes on 15 cores at commit `54daed8`, a quarter of it in the mutants.
 
 `make signoff` rebuilds both levels from a clean checkout to their GDS and views, runs the sign-off command on the tile and then on the top, and then the project's own reports and the hand-off folder (`make handoff`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level in build/handoff/). It takes about an hour and a half on 15 cores: about 30 minutes to rebuild, 25 for the tile's run and 40 for the top's, most of it the DRC deck's 429 windows, at 12 cores a run.
 
