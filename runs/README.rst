@@ -147,6 +147,16 @@ One row a run that decided something. Slack is at the SS corner with both modes'
      - 0 (router), deck clean on 429 of 2,145 windows
      - 24,241
      - 209,952 die
+   * - top with open tile outputs
+     - ecmp_classifier
+     - routed, GDS
+     - +90.2 (flow, extracted)
+     - 0
+     - +9.9 (fast, flow)
+     - 0
+     - 0 (router)
+     - 23,768
+     - 209,952 die
 
 Records:
 
@@ -155,3 +165,4 @@ Records:
 * Tile first route: SRAM clocks ahead of the registers, hold buffers, and the first whole sign-off run.
 * Top first route: scan order, tracks on the tiles' pins, the mirrored tiles in the GDS, the bump array, and the top's first whole sign-off run.
 * Gate-level workload and insert runs: the top bench's workload and insert runs on the final netlists of both levels together, with lookups per cycle, latency and insert time.
+* Top tree and open tile outputs: buffers that drove nothing, and the port registers against the mean clock arrival.

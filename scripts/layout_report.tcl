@@ -206,6 +206,46 @@ if {[llength $unannotated] > 0} {
   fail "parasitics: [llength $unannotated] driven nets lack parasitics, such as [lindex $unannotated 0]"
 }
 
+# UNLOADED CELLS
+# A cell whose every output is open or on a net without a load or port serves no
+# function. Physical cells have no signal output and are passed over.
+set unloaded_cells {}
+foreach inst [$block getInsts] {
+  set outputs 0
+  set loaded 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      incr loaded
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        incr loaded
+        break
+      }
+    }
+  }
+  if {$outputs > 0 && $loaded == 0} {
+    lappend unloaded_cells "[$inst getName] ([[$inst getMaster] getName])"
+  }
+}
+say ""
+say "[llength $unloaded_cells] cells drive no load"
+foreach cell [lrange $unloaded_cells 0 4] {
+  say "  $cell"
+}
+if {[llength $unloaded_cells] > 0} {
+  fail "cells: [llength $unloaded_cells] cells drive no load, such as [lindex $unloaded_cells 0]"
+}
+
 # AREA
 # Taps and end caps count as standard cells, fill and decaps do not.
 if {$::env(WITH_AREA)} {

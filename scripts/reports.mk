@@ -184,8 +184,12 @@ check-flat-timing: $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) $(FLAT_CASE_NETLIST) $
 layout_case = $(call layout_report,bank_tile,$(1),$(2),SS,$(REPORT_CASE_DIR)/$(3).txt)
 
 # The tile before its clock tree, with the final parasitics, must fail on the tree, and
-# the final tile must fail without its parasitics file and with a file of one net.
-check-layout-report: $(TILE_FLOW)/4_1_stitch.odb $(LAYOUT_DATABASE_bank_tile) $(LAYOUT_SPEF_bank_tile) scripts/layout_report.tcl
+# the final tile must fail without its parasitics file, with a file of one net and with
+# a buffer added whose output reaches no load.
+LAYOUT_CASE_UNLOADED := $(REPORT_CASE_DIR)/layout_unloaded.odb
+
+check-layout-report: $(TILE_FLOW)/4_1_stitch.odb $(LAYOUT_DATABASE_bank_tile) $(LAYOUT_SPEF_bank_tile) scripts/layout_report.tcl \
+  tests/cases/layout_unloaded_buffer.tcl
 	@mkdir -p $(REPORT_CASE_DIR)
 	$(call expect_failure,layout_no_tree,^FAIL clocks: clk_core has no clock tree,the tile before its clock tree,$(call \
 	  layout_case,$(TILE_FLOW)/4_1_stitch.odb,$(LAYOUT_SPEF_bank_tile),layout_no_tree))
@@ -194,6 +198,12 @@ check-layout-report: $(TILE_FLOW)/4_1_stitch.odb $(LAYOUT_DATABASE_bank_tile) $(
 	  layout_case,$(LAYOUT_DATABASE_bank_tile),$(REPORT_CASE_DIR)/layout_absent.spef,layout_no_spef))
 	$(call expect_failure,layout_one_net,^FAIL parasitics: [0-9]* driven nets lack parasitics,the tile with parasitics of one net,$(call \
 	  layout_case,$(LAYOUT_DATABASE_bank_tile),tests/cases/layout_one_net.spef,layout_one_net))
+	rm -f $(LAYOUT_CASE_UNLOADED)
+	DATABASE=$(LAYOUT_DATABASE_bank_tile) OUTPUT=$(LAYOUT_CASE_UNLOADED) $(PNR) -no_init -threads $(REPORT_THREADS) -exit \
+	  tests/cases/layout_unloaded_buffer.tcl > $(REPORT_CASE_DIR)/layout_unloaded_edit.log 2>&1 || \
+	  { tail -n 20 $(REPORT_CASE_DIR)/layout_unloaded_edit.log; exit 1; }
+	$(call expect_failure,layout_unloaded,^FAIL cells: 1 cells drive no load,the tile with a buffer that drives nothing,$(call \
+	  layout_case,$(LAYOUT_CASE_UNLOADED),$(LAYOUT_SPEF_bank_tile),layout_unloaded))
 
 clean::
 	rm -rf $(REPORTS_DIR)

@@ -6,6 +6,37 @@ read_verilog $::env(NETLIST)
 link_design $design
 apply_cell_list
 
+# OPEN TILE OUTPUTS
+# The commands leaving column 0, the keys leaving the south row and a response bit that
+# the engine ignores reach no load, but the netlist still gives each a net. Their nets
+# are removed so that these pins stay open, because repair on global routes otherwise
+# puts a buffer on such a net at the tile's edge, which then drives nothing.
+set block [ord::get_db_block]
+set open_outputs 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  set tile_outputs 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+      incr tile_outputs
+    }
+  }
+  if {$loads > 0 || $tile_outputs == 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+  }
+  odb::dbNet_destroy $net
+  incr open_outputs
+}
+puts "flow: $open_outputs tile outputs without a load left open"
+
 # DIE AND ROWS
 initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
