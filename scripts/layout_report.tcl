@@ -516,6 +516,10 @@ foreach clock [all_clocks] {
     set overall [largest_deviation $values $register_mean]
     say [format "%s registers on paths to and from %s: %d, mean %.1f ps, at most %.1f ps from their mean\
       and %.1f ps from the mean of all registers (goal %.0f ps)" $name $group $count $mean $own $overall $port_spread_goal]
+    if {[string match "the ports of *" $group] && $overall > $port_spread_goal} {
+      fail [format "clocks: %s registers on paths to and from %s lie %.1f ps from the mean of all registers, more than %.0f ps"\
+        $name $group $overall $port_spread_goal]
+    }
   }
 }
 

@@ -185,11 +185,12 @@ layout_case = $(call layout_report,bank_tile,$(1),$(2),SS,$(REPORT_CASE_DIR)/$(3
 
 # The tile before its clock tree, with the final parasitics, must fail on the tree, and
 # the final tile must fail without its parasitics file, with a file of one net and with
-# a buffer added whose output reaches no load.
+# a buffer added whose output reaches no load, and with a port register's clock made late.
 LAYOUT_CASE_UNLOADED := $(REPORT_CASE_DIR)/layout_unloaded.odb
+LAYOUT_CASE_LATE := $(REPORT_CASE_DIR)/layout_late.odb
 
 check-layout-report: $(TILE_FLOW)/4_1_stitch.odb $(LAYOUT_DATABASE_bank_tile) $(LAYOUT_SPEF_bank_tile) scripts/layout_report.tcl \
-  tests/cases/layout_unloaded_buffer.tcl
+  tests/cases/layout_unloaded_buffer.tcl tests/cases/layout_late_port_register.tcl
 	@mkdir -p $(REPORT_CASE_DIR)
 	$(call expect_failure,layout_no_tree,^FAIL clocks: clk_core has no clock tree,the tile before its clock tree,$(call \
 	  layout_case,$(TILE_FLOW)/4_1_stitch.odb,$(LAYOUT_SPEF_bank_tile),layout_no_tree))
@@ -204,6 +205,12 @@ check-layout-report: $(TILE_FLOW)/4_1_stitch.odb $(LAYOUT_DATABASE_bank_tile) $(
 	  { tail -n 20 $(REPORT_CASE_DIR)/layout_unloaded_edit.log; exit 1; }
 	$(call expect_failure,layout_unloaded,^FAIL cells: 1 cells drive no load,the tile with a buffer that drives nothing,$(call \
 	  layout_case,$(LAYOUT_CASE_UNLOADED),$(LAYOUT_SPEF_bank_tile),layout_unloaded))
+	rm -f $(LAYOUT_CASE_LATE)
+	DATABASE=$(LAYOUT_DATABASE_bank_tile) OUTPUT=$(LAYOUT_CASE_LATE) $(PNR) -no_init -threads $(REPORT_THREADS) -exit \
+	  tests/cases/layout_late_port_register.tcl > $(REPORT_CASE_DIR)/layout_late_edit.log 2>&1 || \
+	  { tail -n 20 $(REPORT_CASE_DIR)/layout_late_edit.log; exit 1; }
+	$(call expect_failure,layout_late,^FAIL clocks: clk_core registers on paths to and from the ports of bank_tile lie,the tile with \
+	  four buffers ahead of a port register's clock,$(call layout_case,$(LAYOUT_CASE_LATE),$(LAYOUT_SPEF_bank_tile),layout_late))
 
 clean::
 	rm -rf $(REPORTS_DIR)
