@@ -103,3 +103,8 @@ The scan chains are not exempt in functional mode, because holding ``scan_en`` l
 Every minimum delay is 0. Each tile must then meet hold at its own pins, and a hop is safe without any credit for the neighbour's delay.
 
 In shift mode the core clock runs at 10 ns and every tile port has 2.0 ns in and out, the same as the top's ports in that mode.
+
+Hand-off constraints
+--------------------
+
+The constraints above count the port budgets from the mean clock arrival at each level's registers, which the sign-off command's procedures measure once the tree is built, so they can't be read where that command is not installed. For the hand-off, scripts/handoff_sdc.tcl reads them on the routed level with its extracted parasitics, as sign-off reads them, and writes them again for each mode and corner with those arrivals as numbers. Each delay then counts from the clock edge at the port. An input delay is the budget plus the arrival at the register nearest the mean (late for the maximum, early for the minimum). An output delay is the budget less the arrival at that register (early for the maximum, late for the minimum) and less the clock reconvergence credit that the timer gives the port's worst path against it, so output delays differ by a few picoseconds from port to port. Every other line is copied with its comment. ``make check-handoff-sdc`` times both levels in both modes at the three corners with each set of constraints, and the worst setup and hold slack of every path group and every port must agree within 1 ps.

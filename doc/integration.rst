@@ -67,7 +67,45 @@ Physical
 
 The macro is a 2:1 rectangle of 648 x 324 um, long west to east. Signals use M1 to M7; the supplies are on full-height M9 straps, VDD and VSS alternating every 5.4 um. The IR figures assume bumps at a 50 um pitch for each rail, 16 um pads in columns from 10 um to 610 um off the west edge shared by both rails, with the rails' rows 25 um apart. Each strip between and beside the tiles needs pads of both rails above it, because M8 is closed over the tiles. The 2.5% static IR-drop budget is shared as 0.8% inside each tile and 1.7% in the top, so the chip's grid above the macro must add no drop of its own beyond the bumps.
 
+Timing model
+------------
+
+Each level is delivered with a Liberty timing model at the slow, typical and fast corners (``<level>_slow.lib`` and so on), for the kit's SS, TT and FF libraries. Each model is written from the routed level with its extracted parasitics and built clock tree, one corner a session, so its arcs hold the clock insertion delay of the level itself. At the chip level the macro is timed by its model against the port budgets above, at the corner of the model. The models are written without the constraints' driving cells, because the chip's own drivers are timed with the chip.
+
+For timing a level on its own netlist, each level also has a hand-off SDC for every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Mode
+     - Corner
+   * - ``<level>_slow.sdc``, ``<level>_typical.sdc``, ``<level>_fast.sdc``
+     - functional
+     - SS, TT, FF
+   * - ``<level>_shift_slow.sdc``, ``<level>_shift_typical.sdc``, ``<level>_shift_fast.sdc``
+     - scan shift
+     - SS, TT, FF
+
+They are plain SDC and read no other file. A session reads the kit's cell and SRAM libraries at one corner, the level's netlist and SPEF (the top also needs the tile's LEF and Liberty, which are in its folder), and the SDC of that corner. The SDC of one corner must not be used with the libraries of another. Every port delay counts from the clock edge at the clock port. It already holds the clock arrival at the level's registers at that corner, which the comment above each group of delays gives, so the clocks must be propagated (the file says so itself) and no latency may be added.
+
+Every figure that rests on the SRAMs is an estimate. The kit has a typical view of each SRAM only, and the same view stands in at every corner, derated by 10% each way instead of the 5% of the cells. This holds for every arc of the tile's and the top's models whose path passes through an SRAM, at all three corners, and for every such path in a session on the netlist.
+
 Hand-off views
 --------------
 
-``make handoff`` builds, for the tile and for the top, into build/handoff/: GDS, LEF abstract, Liberty at the slow, typical and fast corners (each written in a session with only its corner loaded, from the constraints without their driving cells), the netlist, SPEF and the SDC of both modes, with a manifest of their checksums. The SDC files source the port-budget procedures of the sign-off command, which compute the mean clock arrival at the macro's registers. Timing figures that rest on the SRAMs' typical-only models are estimates, derated by 10%.
+``make handoff`` fills three folders under build/handoff/, each with a MANIFEST of sha256 checksums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``bank_tile/``
+     - GDS, LEF abstract, Liberty at the three corners, the final netlist, SPEF and the six hand-off SDC files
+   * - ``ecmp_classifier/``
+     - the same for the top, with the tile's LEF and Liberty for its netlist
+   * - ``design/``
+     - the cell-list script, the approved and banned cell lists with their table, the cell-list reports of both final layouts and the run table (``runs.rst``, ``signoff.csv``)
+
+The flow extracts one set of parasitics, because the kit has one set of extraction rules, and every corner reads it. Each level therefore has one SPEF, which serves the slow, typical and fast corners alike. ``make handoff-read`` copies each level's folder to a scratch folder, checks its checksums there and reads every SDC in a session that takes nothing else but the kit's libraries. The figures it reports match those of the routed database.

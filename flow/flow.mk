@@ -152,37 +152,6 @@ $(TOP_VIEWS)/ecmp_classifier_typical.lib: $(top_view_inputs) $(TILE_VIEWS)/bank_
 $(TOP_VIEWS)/ecmp_classifier_fast.lib: $(top_view_inputs) $(TILE_VIEWS)/bank_tile_fast.lib
 	$(call flow_run,ecmp_classifier,views,views_fast,CORNER=FF)
 
-# HAND-OFF
-# Each level's GDS, abstract, timing views, netlist, parasitics and constraints, as
-# chip integration takes them.
-HANDOFF_DIR := $(BUILD)/handoff
-handoff_files_bank_tile = $(TILE_FLOW)/6_final.gds $(TILE_VIEWS)/bank_tile.lef \
-  $(addprefix $(TILE_VIEWS)/bank_tile_,slow.lib typical.lib fast.lib) $(TILE_FLOW)/6_final.v $(TILE_FLOW)/6_final.spef \
-  constraints/bank_tile.sdc constraints/bank_tile_shift.sdc
-handoff_files_ecmp_classifier = $(TOP_FLOW)/6_final.gds $(TOP_VIEWS)/ecmp_classifier.lef \
-  $(addprefix $(TOP_VIEWS)/ecmp_classifier_,slow.lib typical.lib fast.lib) $(TOP_FLOW)/6_final.v $(TOP_FLOW)/6_final.spef \
-  constraints/ecmp_classifier.sdc constraints/ecmp_classifier_shift.sdc
-
-define handoff_rules
-$(HANDOFF_DIR)/$(1)/MANIFEST: $(handoff_files_$(1))
-	rm -rf $$(@D)
-	mkdir -p $$(@D)
-	for file in $$^; do \
-	  case $$$$file in \
-	    */6_final.gds) cp $$$$file $$(@D)/$(1).gds ;; \
-	    */6_final.v) cp $$$$file $$(@D)/$(1).v ;; \
-	    */6_final.spef) cp $$$$file $$(@D)/$(1).spef ;; \
-	    *) cp $$$$file $$(@D)/ ;; \
-	  esac; \
-	done
-	cd $$(@D) && sha256sum $$$$(ls | grep -v MANIFEST) > MANIFEST.new && mv MANIFEST.new MANIFEST
-	cat $$@
-endef
-
-$(foreach level,bank_tile ecmp_classifier,$(eval $(call handoff_rules,$(level))))
-
-handoff: $(HANDOFF_DIR)/bank_tile/MANIFEST $(HANDOFF_DIR)/ecmp_classifier/MANIFEST
-
 # PICTURES
 $(FLOW_DIR)/%/placed.png: $(FLOW_DIR)/%/4_place.odb flow/image.tcl
 	PLATFORM_DIR=$(KIT_DIR) STAGE_DIR=$(FLOW_DIR)/$* IMAGE_DEF=$(FLOW_DIR)/$*/4_place.def IMAGE_FILE=$(abspath $@) \
@@ -318,6 +287,6 @@ clean::
 
 .PHONY: flow-tile-floorplan flow-tile-grid flow-tile-scan flow-tile-place flow-tile-route flow-tile-final flow-tile-views \
   flow-top-floorplan flow-top-grid flow-top-scan flow-top-place flow-place flow-top-stitch flow-top-cts \
-  flow-top-global flow-top-route flow-top-final flow-top-views handoff \
+  flow-top-global flow-top-route flow-top-final flow-top-views \
   floorplan-check floorplan-check-tile floorplan-check-top floorplan-check-case \
   early-tile early-top equiv-tile-placed check-equiv-tile-placed check-gds-merge

@@ -48,7 +48,7 @@ signoff-top: flow-top-final flow-tile-views
 
 SIGNOFF_REPORTS := flat-timing layout-report-tile layout-report-top scan-shift-tile scan-shift-top \
   xcheck-tile xcheck-top gate-workload-top ir-picture cell-report-final-bank_tile \
-  cell-report-final-ecmp_classifier handoff
+  cell-report-final-ecmp_classifier handoff check-handoff-sdc handoff-read pin-map
 
 signoff:
 	$(MAKE) --no-print-directory signoff-tile
@@ -63,8 +63,9 @@ cell-report-final-%: $(FLOW_DIR)/%/6_final.def $(CELL_LISTS)
 # The README's test command. It builds both levels to their GDS, proves the placed tile
 # equal to its RTL, holds both placements to the floorplan, runs the early sign-off of
 # both levels and the function checks with coverage, runs the project's own scan shift,
-# reset, workload, flat timing and layout reports on the final layouts, and sees each of
-# the project's own checks fail on its bad input.
+# reset, workload, flat timing and layout reports on the final layouts, builds the hand-off
+# folders and compares and reads their constraints, and sees each of the project's own
+# checks fail on its bad input.
 CI_TARGETS := cells check-cell-list check-cell-report synth-tile synth-top equiv-tile \
   flow-place floorplan-check floorplan-check-case equiv-tile-placed check-equiv-tile-placed \
   early-tile early-top function-top function-tile
@@ -72,7 +73,8 @@ CI_TARGETS += $(foreach level,bank_tile ecmp_classifier,cell-report-placed-$(lev
 CI_TARGETS += flow-tile-final flow-top-final check-gds-merge $(foreach level,bank_tile ecmp_classifier,cell-report-final-$(level)) \
   scan-shift-tile scan-shift-top xcheck-tile xcheck-top check-scan-shift check-xcheck \
   gate-workload-top check-gate-workload flat-timing check-flat-timing layout-report-tile layout-report-top \
-  check-layout-report check-bump-sources check-ir-picture
+  check-layout-report check-bump-sources check-ir-picture handoff check-handoff-sdc check-handoff-sdc-case \
+  handoff-read check-handoff-read check-pin-map check-drc-draws
 
 cell-report-placed-%: $(FLOW_DIR)/%/4_place.odb $(CELL_LISTS)
 	$(MAKE) --no-print-directory cell-report LEVEL=$* CELL_REPORT_INPUT=$(FLOW_DIR)/$*/4_place.def

@@ -1,0 +1,187 @@
+# HAND-OFF
+# Each level's GDS, abstract, timing views, netlist, parasitics and stand-alone constraints,
+# as chip integration takes them, and once for the design its cell list, the cell reports
+# of the final layouts and the run table.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+
+handoff_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+handoff_mode_sdc = constraints/$(1)$(if $(filter shift,$(2)),_shift).sdc
+handoff_sdc = $(FLOW_DIR)/$(1)/handoff/$(1)$(if $(filter shift,$(2)),_shift)_$(call handoff_corner,$(3)).sdc
+handoff_layout = $(FLOW_DIR)/$(1)/6_final.odb $(FLOW_DIR)/$(1)/6_final.spef flow/common.tcl \
+  $(if $(filter ecmp_classifier,$(1)),$(TILE_VIEWS)/bank_tile.lef $(TILE_VIEWS)/bank_tile_$(call handoff_corner,$(2)).lib)
+
+# $(call handoff_session,LEVEL,CORNER,SCRIPT,ENVIRONMENT,LOG) runs one timing session on a routed level.
+handoff_session = PLATFORM_DIR=$(KIT_DIR) STAGE_DIR=$(FLOW_DIR)/$(1) TILE_VIEWS=$(TILE_VIEWS) LEVEL=$(1) CORNER=$(2) $(4) \
+  $(PNR) -no_init -threads $(FLOW_THREADS) -exit $(3) > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
+
+# STAND-ALONE CONSTRAINTS
+# The sign-off constraints are read on the routed level, one corner a session, and written
+# again with the clock arrivals that the port budgets count from as plain numbers.
+handoff_sdc_inputs = scripts/handoff_sdc.tcl $(call handoff_mode_sdc,$(1),$(2)) $(SDC_SOURCE_DIR)/sdc.tcl \
+  $(call handoff_layout,$(1),$(3))
+
+define handoff_sdc_rules
+$(call handoff_sdc,$(1),$(2),$(3)).sha256: $(call handoff_sdc_inputs,$(1),$(2),$(3)) FORCE
+	$$(call content_hash,$(call handoff_sdc_inputs,$(1),$(2),$(3)),$(1) $(2) $(3) $(KIT_DIR) $(PNR))
+
+$(call handoff_sdc,$(1),$(2),$(3)): $(call handoff_sdc,$(1),$(2),$(3)).sha256
+	$(call handoff_session,$(1),$(3),scripts/handoff_sdc.tcl,SDC=$(call handoff_mode_sdc,$(1),$(2)) OUTPUT=$$@,$$@.log)
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))))))
+
+handoff_sdc_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(1),$(mode),$(corner))))
+
+# SLACK COMPARISON
+# Each level, mode and corner is timed with the sign-off constraints and with the hand-off
+# ones, and the worst setup and hold slack of every path group and every port must agree.
+HANDOFF_CHECK_DIR := $(FLOW_DIR)/handoff_check
+HANDOFF_TOLERANCE := 1.0
+handoff_check = $(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3)
+handoff_check_inputs = scripts/handoff_slack.tcl scripts/compare_slack.py $(call handoff_sdc,$(1),$(2),$(3)) \
+  $(call handoff_sdc_inputs,$(1),$(2),$(3))
+
+# $(call slack_figures,LEVEL,CORNER,SDC,FIGURES) times one level with one set of constraints.
+slack_figures = $(call handoff_session,$(1),$(2),scripts/handoff_slack.tcl,SDC=$(3) REPORT=$(4),$(4).log)
+
+define handoff_check_rules
+$(call handoff_check,$(1),$(2),$(3)).sha256: $(call handoff_check_inputs,$(1),$(2),$(3)) FORCE
+	$$(call content_hash,$(call handoff_check_inputs,$(1),$(2),$(3)),$(1) $(2) $(3) $(HANDOFF_TOLERANCE) $(KIT_DIR) $(PNR))
+
+$(call handoff_check,$(1),$(2),$(3)).txt: $(call handoff_check,$(1),$(2),$(3)).sha256
+	$(call slack_figures,$(1),$(3),$(call handoff_mode_sdc,$(1),$(2)),$(call handoff_check,$(1),$(2),$(3))_signoff.figures)
+	$(call slack_figures,$(1),$(3),$(call handoff_sdc,$(1),$(2),$(3)),$(call handoff_check,$(1),$(2),$(3))_handoff.figures)
+	python3 scripts/compare_slack.py $(call handoff_check,$(1),$(2),$(3))_signoff.figures \
+	  $(call handoff_check,$(1),$(2),$(3))_handoff.figures --label '$(1) $(2) $(3)' --tolerance $(HANDOFF_TOLERANCE) \
+	  > $$@ || { head -n 20 $$@; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_check_rules,$(level),$(mode),$(corner))))))
+
+HANDOFF_CHECKS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(call handoff_check,$(level),$(mode),$(corner)).txt)))
+
+.NOTPARALLEL: $(HANDOFF_CHECKS)
+
+check-handoff-sdc: $(HANDOFF_CHECKS)
+	cat $^
+
+# The tile's slow hand-off constraints with one output delay raised by 20 ps must fail on
+# that port alone, and figures with lines missing or unreadable must fail as well.
+HANDOFF_CASE_SDC := tests/cases/handoff_port_delay_slow.sdc
+HANDOFF_CASE_REFERENCE = $(call handoff_check,bank_tile,func,SS)_signoff.figures
+HANDOFF_FIGURE_CASES := handoff_missing.figures:'is missing from the hand-off figures' handoff_unparsed.figures:"can't be read"
+
+check-handoff-sdc-case: $(call handoff_check,bank_tile,func,SS).txt
+	$(call slack_figures,bank_tile,SS,$(HANDOFF_CASE_SDC),$(HANDOFF_CHECK_DIR)/case.figures)
+	if python3 scripts/compare_slack.py $(HANDOFF_CASE_REFERENCE) $(HANDOFF_CHECK_DIR)/case.figures --label case \
+	    > $(HANDOFF_CHECK_DIR)/case.txt; then \
+	  echo "$(HANDOFF_CASE_SDC) passed and must fail"; exit 1; \
+	fi
+	test "$$(grep -c '^FAIL: ' $(HANDOFF_CHECK_DIR)/case.txt)" = 1 || { cat $(HANDOFF_CHECK_DIR)/case.txt; exit 1; }
+	grep '^FAIL: case setup to res0_out_group\[2\] differs by -20' $(HANDOFF_CHECK_DIR)/case.txt
+	for case in $(HANDOFF_FIGURE_CASES); do \
+	  figures=tests/cases/$${case%%:*}; message=$${case#*:}; \
+	  if python3 scripts/compare_slack.py $(HANDOFF_CASE_REFERENCE) $$figures --label case > $(HANDOFF_CHECK_DIR)/case.txt; then \
+	    echo "$$figures passed and must fail"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL: .*$$message" $(HANDOFF_CHECK_DIR)/case.txt || { echo "$$figures failed for another reason:"; head -n 5 $(HANDOFF_CHECK_DIR)/case.txt; exit 1; }; \
+	  echo "$$figures: $$(head -n 1 $(HANDOFF_CHECK_DIR)/case.txt)"; \
+	done
+
+# FOLDERS
+handoff_files_bank_tile = $(TILE_FLOW)/6_final.gds $(TILE_VIEWS)/bank_tile.lef \
+  $(addprefix $(TILE_VIEWS)/bank_tile_,slow.lib typical.lib fast.lib) $(TILE_FLOW)/6_final.v $(TILE_FLOW)/6_final.spef \
+  $(call handoff_sdc_files,bank_tile)
+
+# The top's folder also holds the tile's abstract and timing views, which its netlist needs for timing.
+handoff_files_ecmp_classifier = $(TOP_FLOW)/6_final.gds $(TOP_VIEWS)/ecmp_classifier.lef \
+  $(addprefix $(TOP_VIEWS)/ecmp_classifier_,slow.lib typical.lib fast.lib) $(TOP_FLOW)/6_final.v $(TOP_FLOW)/6_final.spef \
+  $(call handoff_sdc_files,ecmp_classifier) $(addprefix $(TILE_VIEWS)/bank_tile,.lef _slow.lib _typical.lib _fast.lib)
+
+handoff_files_design = scripts/cell_list.py $(addprefix $(CELLS_DIR)/,approved.txt dont_use.txt cells.tsv) \
+  $(FLOW_DIR)/bank_tile/cell_report_final.txt $(FLOW_DIR)/ecmp_classifier/cell_report_final.txt \
+  runs/README.rst runs/signoff.csv
+
+$(FLOW_DIR)/%/cell_report_final.txt: $(FLOW_DIR)/%/6_final.def $(CELL_LISTS)
+	$(MAKE) --no-print-directory cell-report-final-$*
+	cp $(CELLS_DIR)/report_$*.txt $@
+
+# The flow extracts one set of parasitics, which every corner reads, so each level has one SPEF.
+# A folder is written again when a file's content or the list of files changes.
+define handoff_rules
+$(HANDOFF_DIR)/$(1).sha256: $(handoff_files_$(1)) FORCE
+	$$(call content_hash,$(handoff_files_$(1)),)
+
+$(HANDOFF_DIR)/$(1)/MANIFEST: $(HANDOFF_DIR)/$(1).sha256
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	for file in $(handoff_files_$(1)); do \
+	  case $$$$file in \
+	    */6_final.gds) cp $$$$file $$(@D)/$(1).gds ;; \
+	    */6_final.v) cp $$$$file $$(@D)/$(1).v ;; \
+	    */6_final.spef) cp $$$$file $$(@D)/$(1).spef ;; \
+	    runs/README.rst) cp $$$$file $$(@D)/runs.rst ;; \
+	    */cell_report_final.txt) cp $$$$file $$(@D)/cell_report_$$$$(basename $$$$(dirname $$$$file)).txt ;; \
+	    *) cp $$$$file $$(@D)/ ;; \
+	  esac; \
+	done
+	cd $$(@D) && sha256sum $$$$(ls | grep -v MANIFEST) > MANIFEST.new && mv MANIFEST.new MANIFEST
+	cat $$@
+endef
+
+$(foreach folder,$(LEVELS) design,$(eval $(call handoff_rules,$(folder))))
+
+handoff: $(foreach folder,$(LEVELS) design,$(HANDOFF_DIR)/$(folder)/MANIFEST)
+
+# STAND-ALONE READING
+# Each level's folder is copied to a scratch folder and its checksums are checked there.
+# Every constraint file is then read in a session that takes the netlist, parasitics and
+# timing views from that folder and only the cell and SRAM libraries from the kit.
+HANDOFF_SCRATCH := $(BUILD)/handoff_scratch
+
+# $(call handoff_read,FOLDER,SDC,LOG) reads one constraint file in a copied folder.
+handoff_read = cd $(1) && PLATFORM_DIR=$(KIT_DIR) SDC=$(2) \
+  $(PNR) -no_init -threads $(FLOW_THREADS) -exit $(CURDIR)/scripts/handoff_read.tcl > $(CURDIR)/$(3) 2>&1
+
+define handoff_read_rules
+handoff-read-$(1): $(HANDOFF_DIR)/$(1)/MANIFEST scripts/handoff_read.tcl
+	rm -rf $(HANDOFF_SCRATCH)/$(1) $(HANDOFF_SCRATCH)/$(1)_logs
+	mkdir -p $(HANDOFF_SCRATCH)/$(1)_logs
+	cp -r $(HANDOFF_DIR)/$(1) $(HANDOFF_SCRATCH)/$(1)
+	cd $(HANDOFF_SCRATCH)/$(1) && sha256sum --quiet -c MANIFEST
+	for sdc in $(notdir $(call handoff_sdc_files,$(1))); do \
+	  ( $(call handoff_read,$(HANDOFF_SCRATCH)/$(1),$$$$sdc,$(HANDOFF_SCRATCH)/$(1)_logs/$$$${sdc%.sdc}.log) ) \
+	    || { tail -n 20 $(HANDOFF_SCRATCH)/$(1)_logs/$$$${sdc%.sdc}.log; exit 1; }; \
+	  grep '^handoff read:' $(HANDOFF_SCRATCH)/$(1)_logs/$$$${sdc%.sdc}.log; \
+	done
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_read_rules,$(level))))
+
+handoff-read: $(foreach level,$(LEVELS),handoff-read-$(level))
+
+# Constraints that source another file, or name a port that the netlist lacks, must fail.
+HANDOFF_READ_CASES := handoff_sources_file_slow.sdc:'reads another file' handoff_unknown_port_slow.sdc:'key2_in_valid'
+
+check-handoff-read: handoff-read-bank_tile
+	for case in $(HANDOFF_READ_CASES); do \
+	  file=$${case%%:*}; message=$${case#*:}; log=$(HANDOFF_SCRATCH)/bank_tile_logs/case.log; \
+	  if ( $(call handoff_read,$(HANDOFF_SCRATCH)/bank_tile,$(CURDIR)/tests/cases/$$file,$$log) ); then \
+	    echo "tests/cases/$$file passed and must fail"; exit 1; \
+	  fi; \
+	  grep -q "^handoff read: FAIL.*$$message" $$log || { echo "tests/cases/$$file failed for another reason:"; tail -n 5 $$log; exit 1; }; \
+	  echo "tests/cases/$$file: $$(grep '^handoff read: FAIL' $$log)"; \
+	done
+
+CHECK_TARGETS += check-handoff-sdc-case check-handoff-read
+
+clean::
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR) $(HANDOFF_SCRATCH)
+
+.PHONY: handoff handoff-read $(foreach level,$(LEVELS),handoff-read-$(level)) check-handoff-sdc check-handoff-sdc-case \
+  check-handoff-read

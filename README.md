@@ -44,7 +44,7 @@ Open:
 - The DRC deck runs on windows drawn at random, 45 of 224 at the tile and 429 of 2,145 at the top; the other windows have not been run (`signoff run --seed` draws others).
 - ASAP7 has no LVS deck. LVS traces the GDS's metal and vias to the cells' pins without extracting devices, and at the top it traces to the tiles' pins without looking inside them (the tile's own run traces the tile).
 - The IR picture adds the top's drop at each tile as one value to the tile's own drop map, which the tile's run computes with ideal M9 pins. The drop along a tile's M9 straps between two bumps is therefore not shown in the combined figure.
-- Both levels' SDC files source the sign-off command's port-budget procedures (`/opt/signoff/sdc.tcl`); the hand-off SDC needs them, or the mean clock arrival that they compute written in.
+- Both levels' SDC files source the sign-off command's port-budget procedures (`/opt/signoff/sdc.tcl`). The hand-off SDC is written from them with the clock arrivals as numbers, measured on the flow's own parasitics. Sign-off extracts its own, and its mean arrivals at SS differ from the flow's by -2.7 ps in the tile and by +6.3 ps (`clk_core`) and +9.7 ps (`clk_reg`) in the top, so against sign-off's parasitics the hand-off port delays sit that far from the budgets that sign-off judges.
 - The worst insert measured is 505 cycles against 512 under random search load, and 515 once under search traffic aimed at the tiles being written. The move engine has little slack left for slower tiles.
 - A search mix that reads one SRAM copy in every cycle with a changing address holds off commands for that copy (doc/plan.rst, Limitations).
 - The design is about 7% under the planned size even at the largest stash depth; the corrected planned size is 148,300 placed cells.
@@ -60,7 +60,7 @@ The test command, which CI runs, is:
 
 It builds the cell list, synthesizes both levels and takes both to their GDS, proves the placed tile equal to its RTL, checks both placements against the floorplan and scan targets, runs the early sign-off of both levels, runs the bench, coverage and the mutants through the sign-off command, runs the project's own checks on the final layouts (scan shift, four-state reset run, gate-level workload and insert runs, flat timing, layout report, cell-list report), and sees each of the project's own checks fail on its bad input in tests/cases/. It took 38 minutes on 15 cores at commit `54daed8`, a quarter of it in the mutants.
 
-`make signoff` rebuilds both levels from a clean checkout to their GDS and views, runs the sign-off command on the tile and then on the top, and then the project's own reports and the hand-off folder (`make handoff`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level in build/handoff/). It takes about an hour and a half on 15 cores: about 30 minutes to rebuild, 25 for the tile's run and 40 for the top's, most of it the DRC deck's 429 windows, at 12 cores a run.
+`make signoff` rebuilds both levels from a clean checkout to their GDS and views, runs the sign-off command on the tile and then on the top, and then the project's own reports and the hand-off folders (`make handoff`: GDS, LEF, Liberty for each corner, netlist, SPEF and stand-alone SDC of each mode and corner for each level, and the cell lists, cell reports and run table, in build/handoff/; see doc/integration.rst, Hand-off views). It takes about an hour and a half on 15 cores: about 30 minutes to rebuild, 25 for the tile's run and 40 for the top's, most of it the DRC deck's 429 windows, at 12 cores a run.
 
 `make` builds everything from the committed files into `build/`. Each stage is redone when the content of its inputs changes.
 
