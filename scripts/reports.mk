@@ -80,7 +80,7 @@ flat-timing: $(REPORTS_DIR)/flat_timing.txt
 # LAYOUT REPORTS
 # Utilization, cell count and the clock tree of each level's final layout, one session
 # a corner. The area section comes with the slow corner's run.
-LAYOUT_CORNERS := SS FF
+LAYOUT_CORNERS := SS TT FF
 LAYOUT_SDC_bank_tile := constraints/bank_tile.sdc
 LAYOUT_SDC_ecmp_classifier := constraints/ecmp_classifier.sdc
 LAYOUT_DATABASE_bank_tile ?= $(TILE_FLOW)/6_final.odb
@@ -89,6 +89,7 @@ LAYOUT_SPEF_bank_tile ?= $(TILE_FLOW)/6_final.spef
 LAYOUT_SPEF_ecmp_classifier ?= $(TOP_FLOW)/6_final.spef
 LAYOUT_BLOCK_LEF_ecmp_classifier := $(TILE_VIEWS)/bank_tile.lef
 LAYOUT_BLOCK_LIB_ecmp_classifier_SS := $(TILE_VIEWS)/bank_tile_slow.lib
+LAYOUT_BLOCK_LIB_ecmp_classifier_TT := $(TILE_VIEWS)/bank_tile_typical.lib
 LAYOUT_BLOCK_LIB_ecmp_classifier_FF := $(TILE_VIEWS)/bank_tile_fast.lib
 
 # $(call layout_report,LEVEL,DATABASE,SPEF,CORNER,REPORT,BLOCK_LEF,BLOCK_LIB)
