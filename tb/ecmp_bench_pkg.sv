@@ -503,6 +503,9 @@ package ecmp_bench_pkg;
                location_text(location));
       if (problem != "")
         fail($sformatf("command %0d on key %06h:%s", op, operands.key, problem));
+      if (op == OP_INSERT && $test$plusargs("insert_lines"))
+        $display("INSERT moves %0d cycles %0d outcome %s traffic %s", status.moves, status.cycles,
+                 outcome_name(status.outcome), traffic.name());
       // The insert goal holds under random searches, so inserts under aimed searches or a flood are
       // reported apart from the figure.
       if (op == OP_INSERT && (traffic == TRAFFIC_AIMED || traffic == TRAFFIC_FLOOD)) begin
