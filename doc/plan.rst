@@ -257,7 +257,9 @@ The moves are executed from the free end backwards, so that every entry stays fi
 3. Wait the drain time, then overwrite P with the next entry of the path (or with the new key, at the end).
 4. Decrement E's counters in P's tile.
 
-In-order execution makes step 1 visible in both copies before step 2 is acknowledged. The drain covers a search that read Q's bitmap before step 1 and reads P's bucket after step 3. It must be at least the bitmap-to-bucket spacing (2 cycles) plus the column skew between two tiles (3 cycles); we use 8 cycles. Step 1 of the next move may be issued during the drain, because an early Bloom bit only causes a false positive. A move into the stash writes the stash entry, which the east strip compares from the next cycle, and then drains in the same way.
+In-order execution makes step 1 visible in both copies before step 2 is acknowledged. The drain covers a search that read Q's bitmap before step 1 and reads P's bucket after step 3. It must be at least the bitmap-to-bucket spacing (2 cycles) plus the column skew between two tiles (3 cycles); we use 8 cycles. A move into the stash writes the stash entry, which the east strip compares from the next cycle, and then drains in the same way.
+
+The engine does not stop to wait for an acknowledgement. As soon as a slot write has left, it sends the slot read of the next victim, then the decrement of the entry that the write replaced, and then, once the read returns, step 1 of the next move. Only the next slot write waits for the acknowledgement and the drain. The early read cannot see a half-moved entry, because every position of a path is a different slot and a tile runs its commands in order. The early increment only sets Bloom bits ahead of time, which causes false positives and never a miss. The read goes ahead of the decrement so that a victim in the tile just written does not wait behind a counter update.
 
 Delete, find and clear
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -266,10 +268,34 @@ A delete looks the key up, clears its slot (a slot write of zeros), waits for th
 
 A clear writes zeros to every SRAM of every tile, invalidates every stash entry and sets the occupancy and stash counts to zero. It is refused while lookups are enabled, because searches would then take the SRAM cycles and read half-cleared buckets.
 
-Estimated insert time
-~~~~~~~~~~~~~~~~~~~~~
+Insert time
+~~~~~~~~~~~
 
-An insert of eight moves takes nine path rounds of about 16 cycles (a command to the farthest column, three key reads, responses back) and eight moves of about 25 cycles (acknowledgement, drain, command, bucket write), about 350 cycles, against the 512-cycle goal at 90% load. Waits for free cycles come on top and are measured by the testbench.
+We bound the engine's own time for an insert of eight moves with every tile of the path in column 0, the farthest from the engine, and no wait for a free SRAM cycle. A command to column 0 reaches the tile's queue after six cycles, and a response reaches the engine five cycles after the tile answers. A tile spends 3 cycles on a read, 5 on a slot write and 11 on a counter update, one command after the other, so a lone read to column 0 answers after 13 cycles, a write after 15 and a counter update after 21. Consecutive positions of a path lie in different ways and therefore in different tiles, but positions two apart may share a tile.
+
+.. list-table:: Engine time of an insert of eight moves, column 0, no SRAM waits
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - acceptance
+     - 1
+   * - lookup round: hash, victim choice, two key reads a row, the last response, evaluation
+     - 18
+   * - eight path rounds of 18, each with up to 4 more while the victim choice steps past the excluded way
+     - 176
+   * - first slot read, increment and write
+     - 15
+   * - second write: acknowledgement of the first (25, because its increment runs just ahead of it in the same tile), drain (8) and issue (1)
+     - 34
+   * - seven later writes, each 30 after the one before: acknowledgement (21), drain (8) and issue (1)
+     - 210
+   * - last acknowledgement, the closing decrement behind it and the end of the command
+     - 30
+   * - total for a path that ends in a free slot (nine writes)
+     - 484
+
+The bound leaves out one rare case: slots already on the path that lie in a round's candidate buckets hold the victim choice back by one more cycle each, at most seven in a round. A path that ends in the stash has one table write fewer. Its stash write comes 15 cycles after the last round and its first table write 16 cycles later, so it totals 470 cycles. An insert of eight moves therefore costs the engine at most 484 cycles, 30 a move once the moves overlap, and leaves 28 cycles for SRAM waits against 512 in this worst geometry. Typical paths use nearer columns, and the bench measures the waits: over 200 seeds of the insert and workload runs under random searches, inserts of eight moves took 389 cycles at the median and 424 at worst (see the run record Insert time).
 
 Register port and clock crossing
 --------------------------------
@@ -348,4 +374,5 @@ Limitations
 -----------
 
 * A search mix that reads one SRAM copy of a tile in every cycle with a changing address leaves no free cycle for that copy. Commands for it then wait, the engine stays busy and later commands are refused until traffic changes. Searches keep their results. No time-out is built.
+* The insert time is held to 512 cycles under random searches only. Searches aimed at the buckets that a path reads and writes take the free cycles of exactly those SRAM copies, and each wait adds to the engine's own time. Under such traffic (the bench's moves run) the worst insert over 200 seeds took 421 cycles. The earlier engine, which waited for each acknowledgement before the next slot read, took 515 cycles once and 517 over the same 200 seeds.
 * The SRAM contents are undefined after a core reset; the host must clear the table before enabling lookups.

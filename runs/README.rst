@@ -157,6 +157,16 @@ One row a run that decided something. Slack is at the SS corner with both modes'
      - 0 (router)
      - 23,768
      - 209,952 die
+   * - overlapped path moves
+     - ecmp_classifier
+     - synthesis
+     - +12 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 15,889
+     - 2,342 (tiles apart)
 
 Records:
 
@@ -166,3 +176,4 @@ Records:
 * Top first route: scan order, tracks on the tiles' pins, the mirrored tiles in the GDS, the bump array, and the top's first whole sign-off run.
 * Gate-level workload and insert runs: the top bench's workload and insert runs on the final netlists of both levels together, with lookups per cycle, latency and insert time.
 * Top tree and open tile outputs: buffers that drove nothing, and the port registers against the mean clock arrival.
+* Insert time: the insert distribution over 200 seeds, the acknowledgement waits of the move engine and its overlapped moves.

@@ -69,7 +69,6 @@ module move_engine
     MOVE_INCREMENT,
     MOVE_WRITE,
     MOVE_DECREMENT,
-    MOVE_ACK,
     MOVE_FINISH,
     FINISH
   } state_t;
@@ -383,6 +382,10 @@ module move_engine
   slot_t                source_slot;
   logic [KEY_W-1:0]     source_key;
   logic [KEY_W-1:0]     dec_key;                       // entry whose old slot is decremented next
+  logic [KEY_W-1:0]     written_key;                   // entry of the last path write
+  logic [POSITION_W-1:0] written_position;
+  logic                 decrement_due;                 // the last path write replaced an entry
+  logic                 last_write;                    // the new key has been written
   logic                 data_hit;
   logic                 data_seen;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -428,7 +431,7 @@ module move_engine
 
   // DRAIN
   logic       ack_hit;
-  logic       ack_seen;
+  logic       ack_pending;
   logic [3:0] drain_count;
   logic       drain_start;
 
@@ -502,7 +505,7 @@ module move_engine
         single_data = SLOT_W'(bloom);
       end
       MOVE_WRITE: begin
-        single_valid = !dest_stash && (first_move || drain_count == '0);
+        single_valid = !dest_stash && (first_move || !ack_pending && drain_count == '0);
         single_op = CMD_WRITE_SLOT;
         single_position = dest_position;
         single_data = source_slot;
@@ -510,7 +513,7 @@ module move_engine
       MOVE_DECREMENT: begin
         single_valid = 1'b1;
         single_op = CMD_COUNT_DEC;
-        single_position = dest_position;
+        single_position = written_position;
         single_data = SLOT_W'(bloom);
       end
       default: begin
@@ -568,10 +571,22 @@ module move_engine
     .row_valid       ({row_rsp[1].valid, row_rsp[0].valid}),
     .row_tile        (response_tile),
     .hit             (ack_hit),
-    .seen            (ack_seen),
+    .seen            (),
     .tile            ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // The next move reads and counts while a write's acknowledgement is still due, so only
+  // its own slot write waits for the acknowledgement and then for the drain.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ack_pending <= 1'b0;
+    end else if (state == MOVE_WRITE && single_fire) begin
+      ack_pending <= 1'b1;
+    end else if (ack_hit) begin
+      ack_pending <= 1'b0;
+    end
+  end
 
   // STASH WRITES
   logic [3:0] clear_index;
@@ -731,6 +746,8 @@ module move_engine
               stash_used <= !any_free;
               use_new <= 1'b0;
               first_move <= 1'b1;
+              decrement_due <= 1'b0;
+              last_write <= 1'b0;
               move_count <= path_length;
               if (any_free) begin
                 state <= MOVE_READ;
@@ -875,16 +892,22 @@ module move_engine
         end
 
         // PATH MOVES, FROM THE FREE END BACK TO THE NEW KEY
+        // A write is followed by the next slot read and only then by the decrement of the
+        // entry that it replaced, so that a read in the same tile does not queue behind it.
         MOVE_READ: begin
-          if (use_new) begin
-            state <= MOVE_INCREMENT;
-          end else if (single_fire) begin
-            state <= MOVE_DATA;
+          if (use_new || single_fire) begin
+            state <= decrement_due ? MOVE_DECREMENT : MOVE_DATA;
+          end
+        end
+
+        MOVE_DECREMENT: begin
+          if (single_fire) begin
+            state <= last_write ? MOVE_FINISH : MOVE_DATA;
           end
         end
 
         MOVE_DATA: begin
-          if (data_hit || data_seen) begin
+          if (use_new || data_hit || data_seen) begin
             state <= MOVE_INCREMENT;
           end
         end
@@ -895,40 +918,29 @@ module move_engine
           end
         end
 
+        // The next slot read may leave as soon as this write has, because every position
+        // of a path is a different slot.
         MOVE_WRITE: begin
-          if (dest_stash) begin
-            dec_key <= move_key;
-            dest_index <= source_index;
+          if (dest_stash || single_fire) begin
+            dec_key <= written_key;
+            written_key <= source_key;
+            written_position <= dest_position;
+            decrement_due <= !first_move;
+            last_write <= use_new;
             dest_stash <= 1'b0;
             first_move <= 1'b0;
-            use_new <= source_index == '0;
-            source_index <= source_index - 4'd1;
+            if (!use_new) begin
+              dest_index <= source_index;
+              use_new <= source_index == '0;
+              source_index <= source_index - 4'd1;
+            end
             state <= MOVE_READ;
-          end else if (single_fire) begin
-            state <= first_move ? MOVE_ACK : MOVE_DECREMENT;
-          end
-        end
-
-        MOVE_DECREMENT: begin
-          if (single_fire) begin
-            state <= MOVE_ACK;
-          end
-        end
-
-        MOVE_ACK: begin
-          if (ack_hit || ack_seen) begin
-            dec_key <= source_key;
-            dest_index <= source_index;
-            first_move <= 1'b0;
-            use_new <= source_index == '0;
-            source_index <= source_index - 4'd1;
-            state <= use_new ? MOVE_FINISH : MOVE_READ;
           end
         end
 
         MOVE_FINISH: begin
           if (idle) begin
-            place <= table_location(dest_position);
+            place <= table_location(written_position);
             if (stash_used) begin
               stash_count <= stash_count + 4'd1;
               result <= OUTCOME_STASHED;
@@ -955,5 +967,9 @@ module move_engine
       endcase
     end
   end
+
+  // ASSERTIONS
+  ack_found_by_end: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    state == FINISH |-> !ack_pending);
 
 endmodule
