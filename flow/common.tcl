@@ -396,6 +396,226 @@ proc swap_scan_flops {scan_pairs exempt_patterns} {
   }
 }
 
+# HOLD REPAIR
+# The cells that hold repair inserts are counted by name against those that stood
+# before, not by the names that repair gives them, so that a report that looks for
+# them by name can check its count against this line.
+proc repair_hold {margin} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_timing -hold -hold_margin $margin
+  set inserted 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      incr inserted
+    }
+  }
+  puts "flow: $inserted hold cells inserted by hold repair"
+  return $inserted
+}
+
+# SCAN ORDER BY CLOCK LEAF
+# A scan hop between flops on two leaf nets of the tree carries their skew and the
+# derate on both branches, and at the fast corner such hops end a few ps above the
+# hold margin, where hold repair still pads them. Once the tree stands, the flops of
+# each chain segment (between its ports, tile pins and lockup latches) are taken leaf
+# by leaf, in the order in which the segment first reaches each leaf, so that only
+# the hop into a new leaf crosses the tree. A segment keeps its first flop, and its
+# tail pin moves to the new last flop.
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The flop, latch or tile pin that drives a pin through plain buffers, or NULL for a port.
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc is_scan_flop {inst} {
+  return [expr {[$inst findITerm SI] ne "NULL" && ![[$inst getMaster] isBlock]}]
+}
+
+proc leaf_net {inst} {
+  return [[$inst findITerm CLK] getNet]
+}
+
+proc clock_leaf_hops {segments} {
+  set hops 0
+  foreach segment $segments {
+    foreach from [lrange $segment 0 end-1] to [lrange $segment 1 end] {
+      if {[leaf_net $from] ne [leaf_net $to]} {
+        incr hops
+      }
+    }
+  }
+  return $hops
+}
+
+proc order_chains_by_leaf {} {
+  set block [ord::get_db_block]
+
+  # Successor of each flop, and the flops that follow anything else
+  set next {}
+  set heads {}
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    incr flops
+    set source [scan_source [$inst findITerm SI]]
+    if {$source ne "NULL" && [is_scan_flop [$source getInst]]} {
+      set name [[$source getInst] getName]
+      if {[dict exists $next $name]} {
+        error "[[$source getInst] getName] drives two scan inputs"
+      }
+      dict set next $name $inst
+    } else {
+      lappend heads $inst
+    }
+  }
+
+  # Tail pins after the last flops, at lockup latches and towards scan_out
+  set tails {}
+  foreach inst [$block getInsts] {
+    if {[string match scan_lockup_* [$inst getName]]} {
+      set pin [$inst findITerm D]
+      set source [scan_source $pin]
+      if {$source ne "NULL" && [is_scan_flop [$source getInst]]} {
+        dict set tails [[$source getInst] getName] $pin
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "[$bterm getName] is not driven through buffers"
+      }
+      set pin [[$driver getInst] findITerm A]
+      set source [scan_source $pin]
+      if {$source ne "NULL" && [is_scan_flop [$source getInst]]} {
+        dict set tails [[$source getInst] getName] $pin
+        break
+      }
+      set net [$pin getNet]
+    }
+  }
+
+  # Chain segments
+  set segments {}
+  foreach head $heads {
+    set segment [list $head]
+    while {[dict exists $next [[lindex $segment end] getName]]} {
+      lappend segment [dict get $next [[lindex $segment end] getName]]
+    }
+    if {![dict exists $tails [[lindex $segment end] getName]]} {
+      error "the scan chain segment from [$head getName] ends on no lockup latch or scan output"
+    }
+    lappend segments $segment
+  }
+  set chained [tcl::mathop::+ {*}[lmap segment $segments {llength $segment}]]
+  if {$chained != $flops} {
+    error "[expr {$flops - $chained}] of $flops scan flops lie on no chain segment"
+  }
+
+  # Leaf order
+  set ordered {}
+  foreach segment $segments {
+    set by_leaf {}
+    foreach inst $segment {
+      dict lappend by_leaf [leaf_net $inst] $inst
+    }
+    set order {}
+    foreach leaf [dict keys $by_leaf] {
+      lappend order {*}[dict get $by_leaf $leaf]
+    }
+    lappend ordered $order
+  }
+
+  # Rewiring
+  set moved 0
+  set released {}
+  foreach segment $segments order $ordered {
+    set tail [dict get $tails [[lindex $segment end] getName]]
+    foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+      set pin [$to findITerm SI]
+      set net [[$from findITerm QN] getNet]
+      if {[$pin getNet] ne $net} {
+        lappend released [[$pin getNet] getName]
+        $pin disconnect
+        $pin connect $net
+        incr moved
+      }
+    }
+    set net [[[lindex $order end] findITerm QN] getNet]
+    if {[$tail getNet] ne $net} {
+      lappend released [[$tail getNet] getName]
+      $tail disconnect
+      $tail connect $net
+    }
+  }
+
+  # A buffer that drove only a moved scan input goes, and so does the one before it
+  # if that is left without a load too.
+  set removed 0
+  set released [lsort -unique $released]
+  while {[llength $released] > 0} {
+    set released [lassign $released name]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "the new scan order left net [$net getName] without a load"
+    }
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input_net ne "NULL"} {
+      lappend released [$input_net getName]
+    }
+  }
+  puts "flow: [llength $segments] scan chain segments, $moved scan inputs moved, $removed buffers left without a load removed"
+  puts "flow: scan hops across clock leaves: [clock_leaf_hops $segments] before, [clock_leaf_hops $ordered] after"
+}
+
 # REPORTS
 proc report_placed_timing {report_file} {
   puts "flow: placed timing at the slow corner, estimated parasitics"

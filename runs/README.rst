@@ -167,6 +167,26 @@ One row a run that decided something. Slack is at the SS corner with both modes'
      - not run
      - 15,889
      - 2,342 (tiles apart)
+   * - scan order by clock leaf
+     - bank_tile
+     - routed, GDS
+     - +8.5 (flow, extracted)
+     - 0
+     - +8.8 (fast)
+     - 0
+     - 0 (router)
+     - 15,034
+     - 20,603 core
+   * - scan order by clock leaf
+     - ecmp_classifier
+     - routed, GDS
+     - +101.5 (flow, extracted)
+     - 0
+     - +10.3 (fast, flow), flat -4.9 (fast, result outputs)
+     - 0
+     - 0 (router)
+     - 22,961
+     - 209,952 die
 
 Records:
 
@@ -177,3 +197,4 @@ Records:
 * Gate-level workload and insert runs: the top bench's workload and insert runs on the final netlists of both levels together, with lookups per cycle, latency and insert time.
 * Top tree and open tile outputs: buffers that drove nothing, and the port registers against the mean clock arrival.
 * Insert time: the insert distribution over 200 seeds, the acknowledgement waits of the move engine and its overlapped moves.
+* Hold buffers: hold buffers by cause at both levels, and the scan order by clock leaf.

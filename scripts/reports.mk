@@ -133,6 +133,40 @@ layout-report-tile: $(REPORTS_DIR)/layout_bank_tile.txt
 layout-report-top: $(REPORTS_DIR)/layout_ecmp_classifier.txt
 	$(call layout_verdicts,ecmp_classifier)
 
+# HOLD CLASSES
+# The hold buffers of each level, sorted by the path that needed them, on the database
+# of HOLD_STAGE (4_2_cts, 5_1_global, 5_2_route or 6_final). Their count is held to that
+# of the hold repairs in the stage logs up to it.
+HOLD_STAGE ?= 6_final
+HOLD_SDC_bank_tile := constraints/bank_tile.sdc
+HOLD_SDC_ecmp_classifier := constraints/ecmp_classifier.sdc
+HOLD_VIEWS_ecmp_classifier = $(TILE_VIEWS)/bank_tile.lef $(TILE_VIEWS)/bank_tile_fast.lib
+hold_count_logs = $(FLOW_DIR)/$(1)/4_2_cts.log $(if $(filter-out 4_2_cts,$(2)),$(FLOW_DIR)/$(1)/5_1_global.log)
+
+# $(call hold_classes,LEVEL,DATABASE,SDC,COUNT_LOGS,REPORT,BLOCK_LEF,BLOCK_LIB)
+hold_classes = PLATFORM_DIR=$(KIT_DIR) STAGE_DIR=$(REPORTS_DIR) LEVEL=$(1) DATABASE=$(2) SDC=$(3) COUNT_LOGS='$(4)' \
+  REPORT=$(5) BLOCK_LEF=$(6) BLOCK_LIB=$(7) $(PNR) -no_init -threads $(REPORT_THREADS) -exit scripts/hold_classes.tcl
+
+define hold_class_rules
+$(REPORTS_DIR)/hold_classes_$(1)_$(2).txt: $(FLOW_DIR)/$(1)/$(2).odb scripts/hold_classes.tcl $(REPORT_SCRIPT_INPUTS) \
+  $(HOLD_SDC_$(1)) $(HOLD_VIEWS_$(1))
+	@mkdir -p $(REPORTS_DIR)
+	rm -f $$@
+	-$(call hold_classes,$(1),$(FLOW_DIR)/$(1)/$(2).odb,$(HOLD_SDC_$(1)),$(call hold_count_logs,$(1),$(2)),$$@,$(word \
+	  1,$(HOLD_VIEWS_$(1))),$(word 2,$(HOLD_VIEWS_$(1)))) > $(REPORTS_DIR)/hold_classes_$(1)_$(2).log 2>&1
+	$(call report_verdict,$$@,$(REPORTS_DIR)/hold_classes_$(1)_$(2).log)
+endef
+
+$(foreach level,bank_tile ecmp_classifier,$(eval $(call hold_class_rules,$(level),$(HOLD_STAGE))))
+
+HOLD_REPORTS := $(foreach level,bank_tile ecmp_classifier,$(REPORTS_DIR)/hold_classes_$(level)_$(HOLD_STAGE).txt)
+
+hold-classes: $(HOLD_REPORTS)
+	@cat $^
+	@for report in $^; do \
+	  tail -n 1 $$report | grep -q ': PASS$$' || { echo "$$report: $$(tail -n 1 $$report)"; failed=1; }; \
+	done; exit $${failed:-0}
+
 # BAD INPUTS
 # Each case must fail, and for the reason that its pattern names. The hierarchy cases
 # take the top's final netlist and parasitics unless FLAT_CASE_NETLIST and
@@ -213,7 +247,25 @@ check-layout-report: $(TILE_FLOW)/4_1_stitch.odb $(LAYOUT_DATABASE_bank_tile) $(
 	$(call expect_failure,layout_late,^FAIL clocks: clk_core registers on paths to and from the ports of bank_tile lie,the tile with \
 	  four buffers ahead of a port register's clock,$(call layout_case,$(LAYOUT_CASE_LATE),$(LAYOUT_SPEF_bank_tile),layout_late))
 
+# Three runs on a small layout whose second hold buffer drives nothing, with a log that
+# counts three: it must fail on the count and on the open buffer, and with the buffers
+# renamed on finding none.
+HOLD_CASE := tests/cases/hold_classes_open.def
+hold_case = $(call hold_classes,bank_tile,$(1),tests/cases/hold_classes_open.sdc,tests/cases/hold_classes_count.txt,$(REPORT_CASE_DIR)/$(2).txt)
+
+check-hold-classes: scripts/hold_classes.tcl $(HOLD_CASE)
+	@mkdir -p $(REPORT_CASE_DIR)
+	$(call expect_failure,hold_count,^FAIL count: 2 hold buffers found,$(HOLD_CASE),$(call \
+	  hold_case,$(HOLD_CASE),hold_count))
+	$(call expect_failure,hold_open,^FAIL classes: 1 of 2 hold buffers are not classed,$(HOLD_CASE),$(call \
+	  hold_case,$(HOLD_CASE),hold_open))
+	sed 's/\<hold\([0-9]\)/spare\1/g' $(HOLD_CASE) > $(REPORT_CASE_DIR)/hold_renamed.def
+	! cmp -s $(HOLD_CASE) $(REPORT_CASE_DIR)/hold_renamed.def
+	$(call expect_failure,hold_renamed,^FAIL count: no hold buffers found,$(HOLD_CASE) with its hold buffers renamed,$(call \
+	  hold_case,$(REPORT_CASE_DIR)/hold_renamed.def,hold_renamed))
+
 clean::
 	rm -rf $(REPORTS_DIR)
 
-.PHONY: flat-timing layout-report-tile layout-report-top check-flat-timing check-layout-report
+.PHONY: flat-timing layout-report-tile layout-report-top check-flat-timing check-layout-report hold-classes \
+  check-hold-classes

@@ -115,6 +115,10 @@ foreach entry $sram_clock_buffers {
   }
 }
 
+# SCAN ORDER
+order_chains_by_leaf
+estimate_parasitics -placement
+
 # CONSTRAINTS AGAINST THE TREE
 # The port budgets count from the registers' mean clock arrival, which only the built
 # tree gives, so the constraints are read again.
@@ -131,9 +135,7 @@ report_clock_skew > $stage_dir/4_2_cts_skew.rpt
 set hold_margin 6
 repair_design
 repair_timing -setup
-set cells_before_hold [count_cells]
-repair_timing -hold -hold_margin $hold_margin
-set hold_cells [expr {[count_cells] - $cells_before_hold}]
+set hold_cells [repair_hold $hold_margin]
 
 # LEGALIZATION
 detailed_placement

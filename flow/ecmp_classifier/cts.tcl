@@ -20,6 +20,10 @@ clock_tree_synthesis -max_skew 20 -buf_list $clock_buffers -root_buf BUFx12f_ASA
 report_cts -out_file $stage_dir/4_2_cts_tree.rpt
 set tree_cells [expr {[count_cells] - $cells_before_tree}]
 
+# SCAN ORDER
+order_chains_by_leaf
+estimate_parasitics -placement
+
 # CONSTRAINTS AGAINST THE TREE
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -33,9 +37,7 @@ report_tile_balance
 set hold_margin 5
 repair_design
 repair_timing -setup
-set cells_before_hold [count_cells]
-repair_timing -hold -hold_margin $hold_margin
-set hold_cells [expr {[count_cells] - $cells_before_hold}]
+set hold_cells [repair_hold $hold_margin]
 
 # LEGALIZATION
 detailed_placement

@@ -27,7 +27,7 @@ set cells_before_repair [count_cells]
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 connect_supplies
