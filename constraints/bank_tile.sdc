@@ -23,7 +23,8 @@ set_load 4 [all_outputs]
 # PORT BUDGETS
 # Every chain hop is one tile width plus a 12 um channel in one cycle. Of the 879 ps left after
 # uncertainty, the tile side that crosses the tile gets 500 ps, the side that meets a register at
-# the pin 299 ps, and the channel 80 ps.
+# the pin 299 ps, and the channel 80 ps. For hold, every tile output holds its data for 20 ps
+# after the clock, and every tile input counts on those 20 ps.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
@@ -33,21 +34,21 @@ set crossing_inputs [get_ports {res0_in_* res1_in_* rsp_in_*}]
 set registered_outputs [get_ports {res0_out_* res1_out_* rsp_out_*}]
 
 set_input_delay {*}$core -max 580 $registered_inputs
-set_input_delay {*}$core -min 0 $registered_inputs
+set_input_delay {*}$core -min 20 $registered_inputs
 set_output_delay {*}$core -max 379 $crossing_outputs
-set_output_delay {*}$core -min 0 $crossing_outputs
+set_output_delay {*}$core -min -20 $crossing_outputs
 
 set_input_delay {*}$core -max 379 $crossing_inputs
-set_input_delay {*}$core -min 0 $crossing_inputs
+set_input_delay {*}$core -min 20 $crossing_inputs
 set_output_delay {*}$core -max 580 $registered_outputs
-set_output_delay {*}$core -min 0 $registered_outputs
+set_output_delay {*}$core -min -20 $registered_outputs
 
 # The chain from tile 3 to tile 4 crosses the whole top, so the scan pins leave the top 429 ps
 # for its wire and keep 250 ps for the last flop and 200 ps for the first.
 set_input_delay {*}$core -max 679 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_input_delay {*}$core -min 20 [get_ports scan_in*]
 set_output_delay {*}$core -max 629 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -min -20 [get_ports scan_out*]
 
 # TILE NUMBER
 # tile_id is tied to a constant at the top and never changes, so it has no budget and no hold

@@ -19,12 +19,16 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
-set timed_inputs [get_ports {key0_in_* key1_in_* res0_in_* res1_in_* cmd_in_* rsp_in_* core_reset scan_en scan_in*}]
+set timed_inputs [get_ports {key0_in_* key1_in_* res0_in_* res1_in_* cmd_in_* rsp_in_* core_reset scan_in*}]
 
+# As in functional mode, every output holds its data for 20 ps after the clock and every
+# input between tiles counts on it. scan_en comes from the top's port with no such credit.
 set_input_delay {*}$core -max 2000 $timed_inputs
-set_input_delay {*}$core -min 0 $timed_inputs
+set_input_delay {*}$core -min 20 $timed_inputs
+set_input_delay {*}$core -max 2000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_output_delay {*}$core -max 2000 [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+set_output_delay {*}$core -min -20 [all_outputs]
 
 # TILE NUMBER
 # tile_id is tied to a constant at the top and never changes, so it has no budget and no hold

@@ -100,7 +100,7 @@ The scan chains are not exempt in functional mode, because holding ``scan_en`` l
 
 ``tile_id`` is tied to a constant at the top, so it has no budget. It is bounded to one core period, with no hold check, and registered at the pin.
 
-Every minimum delay is 0. Each tile must then meet hold at its own pins, and a hop is safe without any credit for the neighbour's delay.
+For hold, every tile output must hold its data for at least 20 ps after the clock (a minimum output delay of -20 ps), and every tile input counts on those 20 ps (a minimum input delay of 20 ps). A flop's clock-to-output at the fast corner already covers them, so the sending tile needs no buffer for them, and the receiving tile is spared the hold buffers that a budget of 0 put at its inputs, where the neighbour's own flop delay was left out. The tiles' clock pins are balanced by the top's tree, so the hop keeps the 20 ps, and flat timing across the tile edges checks every hop with both tiles' real delays. ``scan_en`` comes from the top's port through its buffer tree and keeps a minimum of 0. The same minimums hold in shift mode.
 
 In shift mode the core clock runs at 10 ns and every tile port has 2.0 ns in and out, the same as the top's ports in that mode.
 

@@ -28,7 +28,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["key0_in_*", "key1_in_*", "cmd_in_*", "core_reset"]
 modes = ["func"]
-input_ns = [0.0, 0.580]
+input_ns = [0.020, 0.580]
 
 [[timing.port]]
 name = ["key0_out_*", "key1_out_*", "cmd_out_*"]
@@ -38,7 +38,7 @@ output_ns = [0.0, 0.379]
 [[timing.port]]
 name = ["res0_in_*", "res1_in_*", "rsp_in_*"]
 modes = ["func"]
-input_ns = [0.0, 0.379]
+input_ns = [0.020, 0.379]
 
 [[timing.port]]
 name = ["res0_out_*", "res1_out_*", "rsp_out_*"]
@@ -48,7 +48,7 @@ output_ns = [0.0, 0.580]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.679]
+input_ns = [0.020, 0.679]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -56,9 +56,14 @@ modes = ["func"]
 output_ns = [0.0, 0.629]
 
 [[timing.port]]
-name = ["*"]
+name = ["scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.020, 2.0]
 output_ns = [0.0, 2.0]
 
 # MACROS
