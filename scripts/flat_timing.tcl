@@ -253,9 +253,9 @@ foreach {kind label} {missing "without parasitics" partial "with parasitics on p
 }
 
 # PORT REFERENCE
-# The port delays count from the register clock pin that the constraints chose at the
-# mean clock arrival. Flat, that mean takes in the tiles' registers too, so the mean of
-# the top's own registers is given beside it.
+# The port delays count from the mean clock arrival at the top's own registers. The
+# sign-off constraints compute it with their procedures, which flat take in the tiles'
+# registers too, and the hand-off constraints hold it as numbers. Both means are given.
 proc midway_arrival {pin} {
   return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
 }
@@ -284,6 +284,10 @@ foreach clock [all_clocks] {
   say [format "%s: mean arrival %.1f ps at %d registers of %s, %.1f ps at all %d registers" $name \
     [expr {[tcl::mathop::+ {*}$own] / [llength $own]}] [llength $own] $design \
     [expr {[tcl::mathop::+ {*}$every] / [llength $every]}] [llength $every]]
+  if {[llength [info procs at_mean_arrival]] == 0} {
+    say "$name: port delays are numbers of the constraints file, taken at the registers of $design"
+    continue
+  }
   set reference [at_mean_arrival $name]
   set at [lsearch $reference -reference_pin]
   if {$at >= 0} {

@@ -9,6 +9,12 @@ FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_SDC_func := constraints/ecmp_classifier.sdc
 FLAT_SDC_shift := constraints/ecmp_classifier_shift.sdc
+
+# The port budgets count from the mean clock arrival at the top's own registers, as at
+# sign-off, where the tiles are timed by their views. Flat, the sign-off constraints would
+# take that mean over the tiles' registers too, so the runs read the hand-off constraints
+# of each mode and corner, which hold the top's own arrivals as numbers.
+flat_sdc = $(call handoff_sdc,ecmp_classifier,$(1),$(2))
 FLAT_TILE_NETLIST := $(TILE_FLOW)/6_final.v
 FLAT_TILE_SPEF := $(TILE_FLOW)/6_final.spef
 FLAT_TOP_NETLIST ?= $(TOP_FLOW)/6_final.v
@@ -31,17 +37,17 @@ define report_verdict
 endef
 
 flat_inputs = scripts/flat_timing.tcl $(REPORT_SCRIPT_INPUTS) $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) \
-  $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SDC_$(1))
+  $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(call flat_sdc,$(1),$(2))
 
 # A run is redone when the content of an input, or a path or option, changes.
 define flat_rules
-$(REPORTS_DIR)/flat_$(1)_$(2).sha256: $(call flat_inputs,$(1)) FORCE
-	$$(call content_hash,$(call flat_inputs,$(1)),$(1) $(2) $(TILE_INSTANCES) $(KIT_DIR) $(PNR))
+$(REPORTS_DIR)/flat_$(1)_$(2).sha256: $(call flat_inputs,$(1),$(2)) FORCE
+	$$(call content_hash,$(call flat_inputs,$(1),$(2)),$(1) $(2) $(TILE_INSTANCES) $(KIT_DIR) $(PNR))
 
 $(REPORTS_DIR)/flat_$(1)_$(2).txt: $(REPORTS_DIR)/flat_$(1)_$(2).sha256
 	rm -f $$@
 	-$(call flat_timing,ecmp_classifier,$(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(call \
-	  tile_spefs,$(TILE_INSTANCES),$(FLAT_TILE_SPEF)),$(FLAT_SDC_$(1)),$(2),$(1),$$@) > $(REPORTS_DIR)/flat_$(1)_$(2).log 2>&1
+	  tile_spefs,$(TILE_INSTANCES),$(FLAT_TILE_SPEF)),$(call flat_sdc,$(1),$(2)),$(2),$(1),$$@) > $(REPORTS_DIR)/flat_$(1)_$(2).log 2>&1
 	$(call report_verdict,$$@,$(REPORTS_DIR)/flat_$(1)_$(2).log)
 endef
 
