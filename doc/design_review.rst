@@ -1,7 +1,7 @@
 Design review of the ECMP classifier plan
 =========================================
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding came with a failing case. A second reading of the plan and requirements added cases S1 to S6. The table keeps the result. Test names are runs of the top-level testbench (``+test=NAME``) unless a check or run is named.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding came with a failing case. A second reading of the plan and requirements added cases S1 to S6, and the insert run over 200 seeds added S7. The table keeps the result. Test names are runs of the top-level testbench (``+test=NAME``) unless a check or run is named.
 
 Serious
 -------
@@ -130,3 +130,7 @@ Second reading
      - A clear left stash entries active, so a cleared table still hit.
      - A clear also invalidates every stash entry and zeroes both counts.
      - ``stash`` (clear with a full stash)
+   * - S7
+     - Over 200 seeds of the insert and workload runs, two inserts of eight moves took 513 cycles. The engine sent each move's slot read only after the previous slot write was acknowledged, and that acknowledgement waited behind the write's own counter update in the tile.
+     - The next slot read and counter updates leave while the acknowledgement is still due; only the next slot write waits for it and for the drain. The engine's own worst case for eight moves is 484 cycles (plan, section Insert time).
+     - ``make insert-distribution`` (every insert of the insert and workload runs over 200 seeds within 512 cycles); engine assertion that no acknowledgement is still due when a command ends; ``moves``
