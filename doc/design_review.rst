@@ -61,7 +61,7 @@ Minor
    * - R9
      - The top outline was 4 um too narrow for the tiles, channels and strips.
      - About 648 x 324 um.
-     - floorplan check in CI
+     - floorplan check of the placed top (``make signoff``)
    * - R10
      - The tile estimate left out hold buffers on about 1,340 SRAM inputs and the four way hashes a port.
      - The first synthesis count sets the planned size.

@@ -5,6 +5,7 @@ FLOW_DIR := $(BUILD)/flow
 TILE_FLOW := $(FLOW_DIR)/bank_tile
 TOP_FLOW := $(FLOW_DIR)/ecmp_classifier
 TILE_VIEWS := $(TILE_FLOW)/views
+TILE_PLACED_VIEWS := $(TILE_FLOW)/placed_views
 OPENROAD ?= openroad
 FLOW_THREADS := 4
 
@@ -74,11 +75,12 @@ FLOW_PREVIOUS_5_1_global := 4_2_cts
 FLOW_PREVIOUS_5_2_route := 5_1_global
 FLOW_PREVIOUS_6_final := 5_2_route
 FLOW_EXTRA_6_final := 6_final.v 6_final.spef 6_final_timing.rpt
+FLOW_EXTRA_bank_tile_4_2_cts := 4_2_cts.v 4_2_cts.spef
 
 $(foreach stage,$(TILE_ROUTE_STAGES),$(eval $(call flow_stage_rules,bank_tile,$(stage))))
 
 .NOTINTERMEDIATE: $(foreach stage,$(TILE_ROUTE_STAGES),$(TILE_FLOW)/$(stage).odb $(TILE_FLOW)/$(stage).def) \
-  $(TILE_FLOW)/6_final.v
+  $(TILE_FLOW)/6_final.v $(TILE_FLOW)/4_2_cts.v $(TILE_FLOW)/4_2_cts.spef
 
 # TOP BACK END
 # The same stages as the tile's. The stitch stage also writes the top's chain list.
@@ -116,10 +118,13 @@ $(TOP_FLOW)/6_final.gds: $(top_gds_inputs)
 	  > $(TOP_FLOW)/gds.log 2>&1 || { cat $(TOP_FLOW)/gds.log; rm -f $@; exit 1; }
 	grep '^gds:' $(TOP_FLOW)/gds.log
 
-# The merge must refuse a DEF whose cells it can't find a layout for.
-check-gds-merge: $(TILE_FLOW)/6_final.def
+# The merge must refuse a DEF whose cells it can't find a layout for. Any DEF of the tile
+# from placement on holds L cells, and CI gives it the last one that it builds.
+GDS_CASE_DEF ?= $(TILE_FLOW)/4_2_cts.def
+
+check-gds-merge: $(GDS_CASE_DEF)
 	@mkdir -p $(FLOW_DIR)/case
-	if $(KLAYOUT_PYTHON) flow/gds_merge.py --def $(TILE_FLOW)/6_final.def --top bank_tile --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	if $(KLAYOUT_PYTHON) flow/gds_merge.py --def $(GDS_CASE_DEF) --top bank_tile --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)) \
 	    --gds $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds --black-box 'fakeram*' \
 	    --out $(FLOW_DIR)/case/no_layouts.gds > $(FLOW_DIR)/case/gds.txt 2>&1; then \
@@ -128,15 +133,26 @@ check-gds-merge: $(TILE_FLOW)/6_final.def
 	grep '^FAIL: .* cells have no layout' $(FLOW_DIR)/case/gds.txt
 
 # TILE VIEWS
-# One session a corner, so that each view has its own corner's delays.
-$(TILE_VIEWS)/bank_tile_slow.lib $(TILE_VIEWS)/bank_tile.lef &: $(TILE_FLOW)/6_final.odb $(TILE_FLOW)/6_final.spef flow/bank_tile/views.tcl $(call flow_common,bank_tile) $(FLOW_SDC_bank_tile)
-	$(call flow_run,bank_tile,views,views_slow,CORNER=SS)
+# One session a corner, so that each view has its own corner's delays. The routed tile's
+# views go to the top's flow and sign-off. CI routes no level, so the top's early check
+# reads views of the tile after its clock tree.
+# $(call tile_view_rules,FOLDER,STAGE,LOG)
+define tile_view_rules
+$(1)/bank_tile_slow.lib $(1)/bank_tile.lef &: $(TILE_FLOW)/$(2).odb $(TILE_FLOW)/$(2).spef flow/bank_tile/views.tcl \
+  $(call flow_common,bank_tile) $(FLOW_SDC_bank_tile)
+	$$(call flow_run,bank_tile,views,$(3)_slow,CORNER=SS VIEW_STAGE=$(2) VIEWS_DIR=$(1))
 
-$(TILE_VIEWS)/bank_tile_typical.lib: $(TILE_FLOW)/6_final.odb $(TILE_FLOW)/6_final.spef flow/bank_tile/views.tcl $(call flow_common,bank_tile) $(FLOW_SDC_bank_tile)
-	$(call flow_run,bank_tile,views,views_typical,CORNER=TT)
+$(1)/bank_tile_typical.lib: $(TILE_FLOW)/$(2).odb $(TILE_FLOW)/$(2).spef flow/bank_tile/views.tcl \
+  $(call flow_common,bank_tile) $(FLOW_SDC_bank_tile)
+	$$(call flow_run,bank_tile,views,$(3)_typical,CORNER=TT VIEW_STAGE=$(2) VIEWS_DIR=$(1))
 
-$(TILE_VIEWS)/bank_tile_fast.lib: $(TILE_FLOW)/6_final.odb $(TILE_FLOW)/6_final.spef flow/bank_tile/views.tcl $(call flow_common,bank_tile) $(FLOW_SDC_bank_tile)
-	$(call flow_run,bank_tile,views,views_fast,CORNER=FF)
+$(1)/bank_tile_fast.lib: $(TILE_FLOW)/$(2).odb $(TILE_FLOW)/$(2).spef flow/bank_tile/views.tcl \
+  $(call flow_common,bank_tile) $(FLOW_SDC_bank_tile)
+	$$(call flow_run,bank_tile,views,$(3)_fast,CORNER=FF VIEW_STAGE=$(2) VIEWS_DIR=$(1))
+endef
+
+$(eval $(call tile_view_rules,$(TILE_VIEWS),6_final,views))
+$(eval $(call tile_view_rules,$(TILE_PLACED_VIEWS),4_2_cts,placed_views))
 
 # TOP VIEWS
 TOP_VIEWS := $(TOP_FLOW)/views
@@ -194,28 +210,33 @@ floorplan-check-case:
 	grep '^FAIL\|^floorplan check' $(FLOW_DIR)/case/floorplan.txt
 
 # EARLY SIGN-OFF
-# The sign-off command judges each level's constraints and taps on the placed DEF, in
-# every mode and corner. Its verdict can be no better than PARTIAL, and any other last
-# line fails the target.
+# The sign-off command judges each level's constraints in every mode and corner, the
+# tile on its placed DEF with its taps and the top on its synthesized netlist, which CI
+# does not place. The top reads the placed tile's views, so that paths into and out of
+# the tiles are judged too. Its verdict can be no better than PARTIAL, and any other
+# last line fails the target.
 SIGNOFF ?= signoff
 SIGNOFF_VERSION = $(shell $(SIGNOFF) --version 2>&1 | head -n 1)
 EARLY_CORES := 2
 SIGNOFF_OUT := $(BUILD)/signoff
 EARLY_DESIGN_bank_tile := designs/bank_tile.json
 EARLY_DESIGN_ecmp_classifier := design.json
-EARLY_VIEWS_ecmp_classifier = $(TILE_VIEWS)/bank_tile.lef $(TILE_VIEWS)/bank_tile_slow.lib \
-  $(TILE_VIEWS)/bank_tile_typical.lib $(TILE_VIEWS)/bank_tile_fast.lib
+EARLY_INPUT_bank_tile := $(TILE_FLOW)/4_place.def
+EARLY_INPUT_ecmp_classifier := $(SYNTH_DIR)/ecmp_classifier/synth.v
+EARLY_VIEWS_ecmp_classifier = $(addprefix $(TILE_PLACED_VIEWS)/,bank_tile.lef bank_tile_slow.lib \
+  bank_tile_typical.lib bank_tile_fast.lib)
+EARLY_DEFINES_ecmp_classifier = -D tile_views=$(TILE_PLACED_VIEWS)
 
-early_inputs = $(FLOW_DIR)/$(1)/4_place.def signoff/$(1).toml signoff/$(1).limits.toml \
+early_inputs = $(EARLY_INPUT_$(1)) signoff/$(1).toml signoff/$(1).limits.toml \
   $(sort $(wildcard constraints/$(1)*.sdc)) $(EARLY_DESIGN_$(1)) $(EARLY_VIEWS_$(1))
 
 define early_rules
 $(FLOW_DIR)/$(1)/early.sha256: $(call early_inputs,$(1)) FORCE
-	$$(call content_hash,$(call early_inputs,$(1)),$(SIGNOFF_VERSION))
+	$$(call content_hash,$(call early_inputs,$(1)),$(EARLY_DEFINES_$(1)) $(SIGNOFF_VERSION))
 
 $(FLOW_DIR)/$(1)/early.passed: $(FLOW_DIR)/$(1)/early.sha256
 	rm -f $$@
-	$(SIGNOFF) run signoff/$(1).toml --early $(FLOW_DIR)/$(1)/4_place.def --out $(SIGNOFF_OUT)/early_$(1) \
+	$(SIGNOFF) run signoff/$(1).toml --early $(EARLY_INPUT_$(1)) $(EARLY_DEFINES_$(1)) --out $(SIGNOFF_OUT)/early_$(1) \
 	  -j $(EARLY_CORES) | tee $(FLOW_DIR)/$(1)/early.log
 	tail -n 1 $(FLOW_DIR)/$(1)/early.log | grep -q '^SIGNOFF PARTIAL '
 	touch $$@
@@ -260,6 +281,9 @@ flow-tile-floorplan: $(TILE_FLOW)/1_floorplan.odb
 flow-tile-grid: $(TILE_FLOW)/2_grid.odb
 flow-tile-scan: $(TILE_FLOW)/3_scan.odb
 flow-tile-place: $(TILE_FLOW)/4_place.odb $(TILE_FLOW)/placed.png
+flow-tile-cts: $(TILE_FLOW)/4_2_cts.odb
+flow-tile-placed-views: $(addprefix $(TILE_PLACED_VIEWS)/,bank_tile.lef bank_tile_slow.lib bank_tile_typical.lib \
+  bank_tile_fast.lib)
 flow-tile-route: $(TILE_FLOW)/5_2_route.odb
 flow-tile-final: $(TILE_FLOW)/6_final.odb $(TILE_FLOW)/6_final.gds $(TILE_FLOW)/routed.png
 flow-tile-views: $(TILE_VIEWS)/bank_tile.lef $(TILE_VIEWS)/bank_tile_slow.lib $(TILE_VIEWS)/bank_tile_typical.lib \
@@ -279,13 +303,14 @@ flow-place: flow-tile-place flow-tile-views flow-top-place
 floorplan-check: floorplan-check-tile floorplan-check-top
 
 ALL_TARGETS += flow-place
-CHECK_TARGETS += floorplan-check-case
+CHECK_TARGETS += floorplan-check-case check-gds-merge check-equiv-tile-placed
 
 clean::
 	rm -rf $(FLOW_DIR)/bank_tile $(FLOW_DIR)/ecmp_classifier $(FLOW_DIR)/case $(SIGNOFF_OUT)/early_bank_tile \
 	  $(SIGNOFF_OUT)/early_ecmp_classifier
 
-.PHONY: flow-tile-floorplan flow-tile-grid flow-tile-scan flow-tile-place flow-tile-route flow-tile-final flow-tile-views \
+.PHONY: flow-tile-floorplan flow-tile-grid flow-tile-scan flow-tile-place flow-tile-cts flow-tile-placed-views \
+  flow-tile-route flow-tile-final flow-tile-views \
   flow-top-floorplan flow-top-grid flow-top-scan flow-top-place flow-place flow-top-stitch flow-top-cts \
   flow-top-global flow-top-route flow-top-final flow-top-views \
   floorplan-check floorplan-check-tile floorplan-check-top floorplan-check-case \

@@ -178,7 +178,7 @@ check-handoff-read: handoff-read-bank_tile
 	  echo "tests/cases/$$file: $$(grep '^handoff read: FAIL' $$log)"; \
 	done
 
-CHECK_TARGETS += check-handoff-sdc-case check-handoff-read
+# Both cases need the routed tile, so they run with the reports of make signoff, not in CI.
 
 clean::
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR) $(HANDOFF_SCRATCH)

@@ -24,3 +24,5 @@ clean::
 	rm -rf $(DOC_BUILD_DIR)
 
 .PHONY: pin-map check-pin-map
+
+CHECK_TARGETS += check-pin-map

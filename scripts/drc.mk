@@ -31,3 +31,5 @@ check-drc-draws:
 	grep '^drc draws: FAIL: .* has no window count' $(SIGNOFF_OUT)/case/drc_draws.txt
 
 .PHONY: drc-draws check-drc-draws
+
+CHECK_TARGETS += check-drc-draws

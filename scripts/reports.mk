@@ -174,12 +174,15 @@ hold-classes: $(HOLD_REPORTS)
 	done; exit $${failed:-0}
 
 # BAD INPUTS
-# Each case must fail, and for the reason that its pattern names. The hierarchy cases
-# take the top's final netlist and parasitics unless FLAT_CASE_NETLIST and
-# FLAT_CASE_SPEF name others, such as the placed netlist and no parasitics.
+# Each case must fail, and for the reason that its pattern names. CI routes neither
+# level, so the cases take the tile after its clock tree, with placement parasitics, and
+# the top's synthesized netlist without parasitics. The top's own nets then lack
+# parasitics in every hierarchy case, which the patterns leave aside.
 REPORT_CASE_DIR := $(REPORTS_DIR)/case
-FLAT_CASE_NETLIST ?= $(FLAT_TOP_NETLIST)
-FLAT_CASE_SPEF ?= $(FLAT_TOP_SPEF)
+FLAT_CASE_TILE_NETLIST ?= $(TILE_FLOW)/4_2_cts.v
+FLAT_CASE_TILE_SPEF ?= $(TILE_FLOW)/4_2_cts.spef
+FLAT_CASE_NETLIST ?= $(SYNTH_DIR)/ecmp_classifier/synth.v
+FLAT_CASE_SPEF ?=
 FLAT_CASE_LEFT_OUT := gen_tile[3].u_tile
 FLAT_CASE_RENAMED := gen_tile[5].u_tile
 escape_brackets = $(subst [,\[,$(subst ],\],$(1)))
@@ -196,62 +199,65 @@ endef
 flat_case = $(call flat_timing,$(1),$(2),$(3),$(4),$(5),SS,func,$(REPORT_CASE_DIR)/$(6).txt)
 
 # Every tile copy but the named one with the tile's parasitics.
-tile_spefs_but = $(call tile_spefs,$(filter-out $(1),$(TILE_INSTANCES)),$(FLAT_TILE_SPEF))
+tile_spefs_but = $(call tile_spefs,$(filter-out $(1),$(TILE_INSTANCES)),$(FLAT_CASE_TILE_SPEF))
 
 # The tile's input buffers get names that its netlist lacks, so that their output nets
 # can't reach their loads.
 FLAT_CASE_RENAMED_SPEF := $(REPORT_CASE_DIR)/flat_renamed.spef
 
-check-flat-timing: $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) $(FLAT_CASE_NETLIST) $(FLAT_CASE_SPEF) scripts/flat_timing.tcl
+check-flat-timing: $(FLAT_CASE_TILE_NETLIST) $(FLAT_CASE_TILE_SPEF) $(FLAT_CASE_NETLIST) $(FLAT_CASE_SPEF) scripts/flat_timing.tcl
 	@mkdir -p $(REPORT_CASE_DIR)
 	sed 's/-period 909 /-period 500 /' constraints/bank_tile.sdc > $(REPORT_CASE_DIR)/flat_short_period.sdc
 	! cmp -s constraints/bank_tile.sdc $(REPORT_CASE_DIR)/flat_short_period.sdc
 	$(call expect_failure,flat_short_period,^FAIL setup: worst slack -,the tile at a period of 500 ps,$(call \
-	  flat_case,bank_tile,$(FLAT_TILE_NETLIST),$(FLAT_TILE_SPEF),,$(REPORT_CASE_DIR)/flat_short_period.sdc,flat_short_period))
+	  flat_case,bank_tile,$(FLAT_CASE_TILE_NETLIST),$(FLAT_CASE_TILE_SPEF),,$(REPORT_CASE_DIR)/flat_short_period.sdc,flat_short_period))
 	$(call expect_failure,flat_no_tile,^FAIL read: .* have no Liberty cell or module.*(bank_tile),the top without the tile netlist,$(call \
 	  flat_case,ecmp_classifier,$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),,$(FLAT_SDC_func),flat_no_tile))
 	$(call expect_failure,flat_left_out,^FAIL parasitics: [0-9]* drivers without parasitics in $(call \
 	  escape_brackets,$(FLAT_CASE_LEFT_OUT)),the top with $(FLAT_CASE_LEFT_OUT) left without parasitics,$(call \
-	  flat_case,ecmp_classifier,$(FLAT_TILE_NETLIST) $(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),$(call \
+	  flat_case,ecmp_classifier,$(FLAT_CASE_TILE_NETLIST) $(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),$(call \
 	  tile_spefs_but,$(FLAT_CASE_LEFT_OUT)),$(FLAT_SDC_func),flat_left_out))
-	sed 's/^\(\*[0-9]* \)\(input[0-9]*\)$$/\1\2_renamed/' $(FLAT_TILE_SPEF) > $(FLAT_CASE_RENAMED_SPEF)
-	! cmp -s $(FLAT_TILE_SPEF) $(FLAT_CASE_RENAMED_SPEF)
+	sed 's/^\(\*[0-9]* \)\(input[0-9]*\)$$/\1\2_renamed/' $(FLAT_CASE_TILE_SPEF) > $(FLAT_CASE_RENAMED_SPEF)
+	! cmp -s $(FLAT_CASE_TILE_SPEF) $(FLAT_CASE_RENAMED_SPEF)
 	$(call expect_failure,flat_renamed,^FAIL parasitics: [0-9]* nets inside $(call \
 	  escape_brackets,$(FLAT_CASE_RENAMED)) do not reach all their loads,renamed input buffers at $(FLAT_CASE_RENAMED),$(call \
-	  flat_case,ecmp_classifier,$(FLAT_TILE_NETLIST) $(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),$(call \
+	  flat_case,ecmp_classifier,$(FLAT_CASE_TILE_NETLIST) $(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),$(call \
 	  tile_spefs_but,$(FLAT_CASE_RENAMED)) $(FLAT_CASE_RENAMED)=$(FLAT_CASE_RENAMED_SPEF),$(FLAT_SDC_func),flat_renamed))
 
 # $(call layout_case,DATABASE,SPEF,STEM) reports on the tile at SS.
 layout_case = $(call layout_report,bank_tile,$(1),$(2),SS,$(REPORT_CASE_DIR)/$(3).txt)
+LAYOUT_CASE_DATABASE ?= $(TILE_FLOW)/4_2_cts.odb
+LAYOUT_CASE_SPEF ?= $(TILE_FLOW)/4_2_cts.spef
 
-# The tile before its clock tree, with the final parasitics, must fail on the tree, and
-# the final tile must fail without its parasitics file, with a file of one net and with
-# a buffer added whose output reaches no load, and with a port register's clock made late.
+# The tile before its clock tree, read with the parasitics of the tile after it, must
+# fail on the tree. The tile with its tree must fail without its parasitics file, with a
+# file of one net, with a buffer added whose output reaches no load, and with a port
+# register's clock made late.
 LAYOUT_CASE_UNLOADED := $(REPORT_CASE_DIR)/layout_unloaded.odb
 LAYOUT_CASE_LATE := $(REPORT_CASE_DIR)/layout_late.odb
 
-check-layout-report: $(TILE_FLOW)/4_1_stitch.odb $(LAYOUT_DATABASE_bank_tile) $(LAYOUT_SPEF_bank_tile) scripts/layout_report.tcl \
+check-layout-report: $(TILE_FLOW)/4_1_stitch.odb $(LAYOUT_CASE_DATABASE) $(LAYOUT_CASE_SPEF) scripts/layout_report.tcl \
   tests/cases/layout_unloaded_buffer.tcl tests/cases/layout_late_port_register.tcl
 	@mkdir -p $(REPORT_CASE_DIR)
 	$(call expect_failure,layout_no_tree,^FAIL clocks: clk_core has no clock tree,the tile before its clock tree,$(call \
-	  layout_case,$(TILE_FLOW)/4_1_stitch.odb,$(LAYOUT_SPEF_bank_tile),layout_no_tree))
+	  layout_case,$(TILE_FLOW)/4_1_stitch.odb,$(LAYOUT_CASE_SPEF),layout_no_tree))
 	rm -f $(REPORT_CASE_DIR)/layout_absent.spef
 	$(call expect_failure,layout_no_spef,^FAIL read: parasitics .* is missing,the tile without its parasitics,$(call \
-	  layout_case,$(LAYOUT_DATABASE_bank_tile),$(REPORT_CASE_DIR)/layout_absent.spef,layout_no_spef))
+	  layout_case,$(LAYOUT_CASE_DATABASE),$(REPORT_CASE_DIR)/layout_absent.spef,layout_no_spef))
 	$(call expect_failure,layout_one_net,^FAIL parasitics: [0-9]* driven nets lack parasitics,the tile with parasitics of one net,$(call \
-	  layout_case,$(LAYOUT_DATABASE_bank_tile),tests/cases/layout_one_net.spef,layout_one_net))
+	  layout_case,$(LAYOUT_CASE_DATABASE),tests/cases/layout_one_net.spef,layout_one_net))
 	rm -f $(LAYOUT_CASE_UNLOADED)
-	DATABASE=$(LAYOUT_DATABASE_bank_tile) OUTPUT=$(LAYOUT_CASE_UNLOADED) $(PNR) -no_init -threads $(REPORT_THREADS) -exit \
+	DATABASE=$(LAYOUT_CASE_DATABASE) OUTPUT=$(LAYOUT_CASE_UNLOADED) $(PNR) -no_init -threads $(REPORT_THREADS) -exit \
 	  tests/cases/layout_unloaded_buffer.tcl > $(REPORT_CASE_DIR)/layout_unloaded_edit.log 2>&1 || \
 	  { tail -n 20 $(REPORT_CASE_DIR)/layout_unloaded_edit.log; exit 1; }
 	$(call expect_failure,layout_unloaded,^FAIL cells: 1 cells drive no load,the tile with a buffer that drives nothing,$(call \
-	  layout_case,$(LAYOUT_CASE_UNLOADED),$(LAYOUT_SPEF_bank_tile),layout_unloaded))
+	  layout_case,$(LAYOUT_CASE_UNLOADED),$(LAYOUT_CASE_SPEF),layout_unloaded))
 	rm -f $(LAYOUT_CASE_LATE)
-	DATABASE=$(LAYOUT_DATABASE_bank_tile) OUTPUT=$(LAYOUT_CASE_LATE) $(PNR) -no_init -threads $(REPORT_THREADS) -exit \
+	DATABASE=$(LAYOUT_CASE_DATABASE) OUTPUT=$(LAYOUT_CASE_LATE) $(PNR) -no_init -threads $(REPORT_THREADS) -exit \
 	  tests/cases/layout_late_port_register.tcl > $(REPORT_CASE_DIR)/layout_late_edit.log 2>&1 || \
 	  { tail -n 20 $(REPORT_CASE_DIR)/layout_late_edit.log; exit 1; }
 	$(call expect_failure,layout_late,^FAIL clocks: clk_core registers on paths to and from the ports of bank_tile lie,the tile with \
-	  four buffers ahead of a port register's clock,$(call layout_case,$(LAYOUT_CASE_LATE),$(LAYOUT_SPEF_bank_tile),layout_late))
+	  four buffers ahead of a port register's clock,$(call layout_case,$(LAYOUT_CASE_LATE),$(LAYOUT_CASE_SPEF),layout_late))
 
 # Three runs on a small layout whose second hold buffer drives nothing, with a log that
 # counts three: it must fail on the count and on the open buffer, and with the buffers
@@ -269,6 +275,8 @@ check-hold-classes: scripts/hold_classes.tcl $(HOLD_CASE)
 	! cmp -s $(HOLD_CASE) $(REPORT_CASE_DIR)/hold_renamed.def
 	$(call expect_failure,hold_renamed,^FAIL count: no hold buffers found,$(HOLD_CASE) with its hold buffers renamed,$(call \
 	  hold_case,$(REPORT_CASE_DIR)/hold_renamed.def,hold_renamed))
+
+CHECK_TARGETS += check-flat-timing check-layout-report check-hold-classes
 
 clean::
 	rm -rf $(REPORTS_DIR)

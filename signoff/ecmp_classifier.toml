@@ -2,6 +2,11 @@ include = ["signoff/ecmp_classifier.limits.toml", "signoff/ecmp_classifier_power
 design = "design.json"
 patience = 3
 
+# The routed tile's views by default. CI's early check points this at the views of the
+# placed tile after its clock tree (-D tile_views=build/flow/bank_tile/placed_views).
+[vars]
+tile_views = "build/flow/bank_tile/views"
+
 [files]
 synth = "build/synth/ecmp_classifier/synth.v"
 def = "build/flow/ecmp_classifier/6_final.def"
@@ -21,9 +26,9 @@ sdc = ["constraints/ecmp_classifier_shift.sdc"]
 
 [[macro]]
 name = "bank_tile"
-lef = "build/flow/bank_tile/views/bank_tile.lef"
+lef = "$tile_views/bank_tile.lef"
 gds = "build/flow/bank_tile/6_final.gds"
-lib = { slow = "build/flow/bank_tile/views/bank_tile_slow.lib", typical = "build/flow/bank_tile/views/bank_tile_typical.lib", fast = "build/flow/bank_tile/views/bank_tile_fast.lib" }
+lib = { slow = "$tile_views/bank_tile_slow.lib", typical = "$tile_views/bank_tile_typical.lib", fast = "$tile_views/bank_tile_fast.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"

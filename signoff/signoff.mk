@@ -33,8 +33,12 @@ function-top: $(SIGNOFF_OUT)/function_ecmp_classifier.passed
 # level whose run ends OPEN has every failure on the pending list; FAIL or ERROR stops.
 SIGNOFF_CORES ?= 12
 
+# --release applies the release bars, where nothing may stay open; --record writes the
+# figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 define whole_signoff
-	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) | tee $(SIGNOFF_OUT)/$(1).log
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT)/$(1).log
 	tail -n 1 $(SIGNOFF_OUT)/$(1).log | grep -q '^SIGNOFF \(PASS\|OPEN\) '
 endef
 
@@ -47,8 +51,9 @@ signoff-top: flow-top-final flow-tile-views
 	$(call whole_signoff,ecmp_classifier)
 
 SIGNOFF_REPORTS := flat-timing layout-report-tile layout-report-top scan-shift-tile scan-shift-top \
-  xcheck-tile xcheck-top gate-workload-top ir-picture cell-report-final-bank_tile \
-  cell-report-final-ecmp_classifier handoff check-handoff-sdc handoff-read pin-map
+  xcheck-tile xcheck-top gate-workload-top ir-picture floorplan-check-top \
+  $(foreach level,bank_tile ecmp_classifier,cell-report-final-$(level)) cell-report-placed-ecmp_classifier \
+  hold-classes handoff check-handoff-sdc handoff-read pin-map check-handoff-sdc-case check-handoff-read
 
 signoff:
 	$(MAKE) --no-print-directory signoff-tile
@@ -59,33 +64,58 @@ signoff:
 cell-report-final-%: $(FLOW_DIR)/%/6_final.def $(CELL_LISTS)
 	$(MAKE) --no-print-directory cell-report LEVEL=$* CELL_REPORT_INPUT=$(FLOW_DIR)/$*/6_final.def
 
-# CONTINUOUS INTEGRATION
-# The README's test command. It builds both levels to their GDS, proves the placed tile
-# equal to its RTL, holds both placements to the floorplan, runs the early sign-off of
-# both levels and the function checks with coverage, runs the project's own scan shift,
-# reset, workload, flat timing and layout reports on the final layouts, builds the hand-off
-# folders and compares and reads their constraints, and sees each of the project's own
-# checks fail on its bad input.
-CI_TARGETS := cells check-cell-list check-cell-report synth-tile synth-top equiv-tile \
-  flow-place floorplan-check floorplan-check-case equiv-tile-placed check-equiv-tile-placed \
-  early-tile early-top function-top function-tile
-CI_TARGETS += $(foreach level,bank_tile ecmp_classifier,cell-report-placed-$(level))
-CI_TARGETS += flow-tile-final flow-top-final check-gds-merge $(foreach level,bank_tile ecmp_classifier,cell-report-final-$(level)) \
-  scan-shift-tile scan-shift-top xcheck-tile xcheck-top check-scan-shift check-xcheck \
-  gate-workload-top check-gate-workload flat-timing check-flat-timing layout-report-tile layout-report-top \
-  check-layout-report check-bump-sources check-ir-picture handoff check-handoff-sdc check-handoff-sdc-case \
-  handoff-read check-handoff-read check-pin-map check-drc-draws
-
 cell-report-placed-%: $(FLOW_DIR)/%/4_place.odb $(CELL_LISTS)
 	$(MAKE) --no-print-directory cell-report LEVEL=$* CELL_REPORT_INPUT=$(FLOW_DIR)/$*/4_place.def
 
+# CONTINUOUS INTEGRATION
+# The README's test command. The parts run side by side, each one target after another
+# into its own log in build/ci, and they build no file in common, so they can't race on
+# one. The layout part takes the tile on through scan stitching and its clock tree only
+# for the placed views and the check cases. Every check in CHECK_TARGETS runs there, so
+# it must take its input from what this part builds. Routing, GDS and the checks on the
+# final layouts run in make signoff alone.
+CI_DIR := $(BUILD)/ci
+CI_PARTS := function-top function-tile layout
+CI_TARGETS_function-top := function-top
+CI_TARGETS_function-tile := function-tile
+CI_TARGETS_layout = cells synth-tile synth-top flow-tile-place floorplan-check-tile cell-report-placed-bank_tile \
+  equiv-tile-placed early-tile flow-tile-cts flow-tile-placed-views early-top $(CHECK_TARGETS)
+
+# $(call ci_part,PART) runs one part and writes its verdict line.
+ci_part = { start=$$(date +%s); verdict=passed; \
+  for target in $(CI_TARGETS_$(1)); do \
+    echo "== $$target" >> $(CI_DIR)/$(1).log; \
+    target_start=$$(date +%s); \
+    if ! $(MAKE) --no-print-directory $$target >> $(CI_DIR)/$(1).log 2>&1; then verdict="FAILED at $$target"; break; fi; \
+    echo "== $$target took $$(( $$(date +%s) - target_start )) s" >> $(CI_DIR)/$(1).log; \
+  done; \
+  echo "$(1): $$verdict, $$(( $$(date +%s) - start )) s" > $(CI_DIR)/$(1).verdict; }
+
 ci:
-	for target in $(CI_TARGETS); do \
-	  echo "== $$target"; \
-	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$target || { echo "CI FAILED at $$target"; exit 1; }; \
-	  echo "== $$target took $$(( $$(date +%s) - start )) s"; \
-	done
-	echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@echo "ci: parts $(CI_PARTS) side by side, logs in $(CI_DIR)"
+	@start=$$(date +%s); \
+	$(foreach part,$(CI_PARTS),$(call ci_part,$(part)) &) wait; \
+	for part in $(CI_PARTS); do \
+	  grep -s '^== .* took' $(CI_DIR)/$$part.log | sed "s/^== /$$part: /" || true; \
+	done; \
+	passed=$$(cat $(CI_DIR)/*.log | grep -c '^== .* took' || true); \
+	failed=0; \
+	for part in $(CI_PARTS); do \
+	  verdict=$$(cat $(CI_DIR)/$$part.verdict 2>/dev/null || echo "$$part: FAILED without a verdict"); \
+	  echo "$$verdict"; \
+	  case "$$verdict" in \
+	    *": passed, "*) ;; \
+	    *) failed=$$(( failed + 1 )); echo "-- last lines of $(CI_DIR)/$$part.log"; tail -n 30 $(CI_DIR)/$$part.log || true ;; \
+	  esac; \
+	done; \
+	total=$(words $(foreach part,$(CI_PARTS),$(CI_TARGETS_$(part)))); \
+	echo "ci: wall time $$(( $$(date +%s) - start )) s"; \
+	echo "ci: $$passed passed, $$failed failed, $$(( total - passed - failed )) skipped"; \
+	[ $$failed -eq 0 ]
+
+clean::
+	rm -rf $(CI_DIR)
 
 .PHONY: ci function-tile function-top signoff signoff-tile signoff-top

@@ -149,3 +149,13 @@ report_corner_timing $stage_dir/4_2_cts_timing.rpt
 report_design_area
 
 save_stage 4_2_cts
+
+# NETLIST AND PARASITICS
+# CI stops at this stage, so its tile views and check cases read these.
+write_verilog $stage_dir/4_2_cts.v
+estimate_parasitics -placement -spef_file $stage_dir/4_2_cts.spef
+
+# The estimate writes one file a corner, named after it. Both hold the same values,
+# because every corner takes the kit's one set of layer RC values, so one is kept.
+file rename -force $stage_dir/4_2_cts_slow.spef $stage_dir/4_2_cts.spef
+file delete $stage_dir/4_2_cts_fast.spef

@@ -4,17 +4,20 @@ source $flow_dir/bank_tile/settings.tcl
 # One corner a session, because a view written with several corners loaded takes
 # the slow corner's clock-to-output.
 set corner $::env(CORNER)
-set views_dir $stage_dir/views
+set view_stage $::env(VIEW_STAGE)
+set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 
-# The views come from the routed tile, with its extracted parasitics and its built
-# clock tree, so that the top sees the tile's real clock insertion delay.
+# The views come from a tile with its clock tree built, so that the top sees the tile's
+# real clock insertion delay. The routed tile (6_final) gives them its extracted
+# parasitics. The tile after its clock tree (4_2_cts), with placement parasitics, gives
+# the views that CI's early check of the top reads.
 read_libraries $corner
-load_stage 6_final
+load_stage $view_stage
 set ::clock_tree_built 1
 read_constraints [constraints_without_driving_cells $::env(SDC) $views_dir/${design}_${corner}_views.sdc]
 set_propagated_clock [all_clocks]
-read_spef $stage_dir/6_final.spef
+read_spef $stage_dir/$view_stage.spef
 
 # TIMING VIEW
 set view_name ${design}_[dict get {SS slow TT typical FF fast} $corner]

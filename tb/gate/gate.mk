@@ -124,27 +124,31 @@ gate-workload-top: $(GATE_DIR)/workload-top.passed
 # BAD INPUTS
 # Each chain list must be refused for the reason given after its name, and so must a chain
 # list that does not exist. A tile netlist with one hop of chain SCAN_CUT_CHAIN cut must
-# fail the shift on that chain alone.
+# fail the shift on that chain alone. CI routes no level, so the cases take the tile
+# after its clock tree, and the top's synthesized netlist where a top netlist is named.
+# The chain list is refused before the top netlist is read.
 SCAN_CHAIN_CASES := scan_chains_unparsed.txt:unparsed scan_chains_missing_chain.txt:lists \
   scan_chains_unknown_field.txt:unknown
 SCAN_CUT_CHAIN := 2
 GATE_CASES := $(GATE_DIR)/case
+GATE_CASE_TILE_NETLIST ?= $(TILE_FLOW)/4_2_cts.v
+GATE_CASE_TOP_NETLIST ?= $(SYNTH_DIR)/ecmp_classifier/synth.v
 
-check-scan-shift: $(GATE_NETLIST_bank_tile) $(SCAN_SHIFT_INPUTS)
+check-scan-shift: $(GATE_CASE_TILE_NETLIST) $(SCAN_SHIFT_INPUTS)
 	@mkdir -p $(GATE_CASES)
 	rm -f $(GATE_DIR)/$@.txt
 	for case in $(SCAN_CHAIN_CASES) missing:missing; do \
 	  file=tests/cases/$${case%%:*}; word=$${case##*:}; \
 	  [ $$word != missing ] || file=$(GATE_CASES)/no_chains.txt; \
-	  if python3 scripts/scan_shift.py expect --level ecmp_classifier --tile-netlist $(GATE_NETLIST_bank_tile) \
-	      --top-netlist $(GATE_NETLIST_ecmp_classifier) --chains $$file --json $(GATE_CASES)/chains.json \
+	  if python3 scripts/scan_shift.py expect --level ecmp_classifier --tile-netlist $(GATE_CASE_TILE_NETLIST) \
+	      --top-netlist $(GATE_CASE_TOP_NETLIST) --chains $$file --json $(GATE_CASES)/chains.json \
 	      --plusargs $(GATE_CASES)/chains.plusargs > $(GATE_CASES)/chains.txt; then \
 	    echo "$$file passed and must fail"; exit 1; \
 	  fi; \
 	  tail -n 1 $(GATE_CASES)/chains.txt | grep -q "FAIL.*$$word" || { echo "$$file failed for another reason:"; tail -n 1 $(GATE_CASES)/chains.txt; exit 1; }; \
 	  echo "$$file: $$(tail -n 1 $(GATE_CASES)/chains.txt)" | tee -a $(GATE_DIR)/$@.txt; \
 	done
-	python3 scripts/scan_shift.py cut-hop --netlist $(GATE_NETLIST_bank_tile) --module bank_tile \
+	python3 scripts/scan_shift.py cut-hop --netlist $(GATE_CASE_TILE_NETLIST) --module bank_tile \
 	  --chain $(SCAN_CUT_CHAIN) --out $(GATE_CASES)/cut_hop.v
 	if { $(call scan_shift,case/scan-shift-cut,bank_tile,$(GATE_CASES)/cut_hop.v,); } > /dev/null; then \
 	  echo "the netlist with a cut hop passed and must fail"; exit 1; \
@@ -161,10 +165,10 @@ check-scan-shift: $(GATE_NETLIST_bank_tile) $(SCAN_SHIFT_INPUTS)
 # on that output alone.
 XCHECK_OPEN_PORT := res1_out_hit
 
-check-xcheck: $(GATE_NETLIST_bank_tile) tb/gate/xcheck_tile.f tb/gate/xcheck_tile_tb.sv $(XCHECK_INPUTS)
+check-xcheck: $(GATE_CASE_TILE_NETLIST) tb/gate/xcheck_tile.f tb/gate/xcheck_tile_tb.sv $(XCHECK_INPUTS)
 	@mkdir -p $(GATE_CASES)
 	rm -f $(GATE_DIR)/$@.txt
-	python3 scripts/scan_shift.py open-register --netlist $(GATE_NETLIST_bank_tile) --module bank_tile \
+	python3 scripts/scan_shift.py open-register --netlist $(GATE_CASE_TILE_NETLIST) --module bank_tile \
 	  --port $(XCHECK_OPEN_PORT) --out $(GATE_CASES)/open_register.v
 	if { $(call xcheck,case/xcheck-open,bank_tile,$(GATE_CASES)/open_register.v); } > /dev/null; then \
 	  echo "the netlist with an open register passed and must fail"; exit 1; \
@@ -197,7 +201,11 @@ GATE_WORKLOAD_CLEAN_workload := tests/cases/gate_workload_clean.txt
 GATE_WORKLOAD_CLEAN_insert := tests/cases/gate_insert_clean.txt
 GATE_WORKLOAD_CLEAN_RUNS = $(foreach run,$(GATE_WORKLOAD_RUNS),--run $(run) $(GATE_WORKLOAD_CLEAN_$(run)) 0)
 
-check-gate-workload: $(GATE_NETLISTS_ecmp_classifier) $(GATE_WORKLOAD_INPUTS)
+# CI routes no level, so the stuck output is tried on the top's synthesized netlist with the
+# tile after its clock tree.
+check-gate-workload: GATE_NETLIST_ecmp_classifier = $(GATE_CASE_TOP_NETLIST)
+check-gate-workload: GATE_NETLIST_bank_tile = $(GATE_CASE_TILE_NETLIST)
+check-gate-workload: $(GATE_CASE_TOP_NETLIST) $(GATE_CASE_TILE_NETLIST) $(GATE_WORKLOAD_INPUTS)
 	@mkdir -p $(GATE_CASES)
 	rm -f $(GATE_DIR)/$@.txt
 	$(call gate_workload_judge,$(GATE_WORKLOAD_CLEAN_RUNS),$(GATE_CASES)/workload.txt) | tail -n 1 \
@@ -228,8 +236,11 @@ check-gate-workload: $(GATE_NETLISTS_ecmp_classifier) $(GATE_WORKLOAD_INPUTS)
 	echo "gate workload check: PASS, every bad log refused and $(GATE_STUCK_OUTPUT) stuck at 0 failed both runs" \
 	  | tee -a $(GATE_DIR)/$@.txt
 
+CHECK_TARGETS += check-scan-shift check-xcheck
+
 clean::
 	rm -rf $(GATE_DIR)
 
 .PHONY: scan-shift-tile scan-shift-top xcheck-tile xcheck-top check-scan-shift check-xcheck gate-workload-top \
   check-gate-workload
+CHECK_TARGETS += check-gate-workload

@@ -58,9 +58,17 @@ The test command, which CI runs, is:
 
     make ci
 
-It builds the cell list, synthesizes both levels and takes both to their GDS, proves the placed tile equal to its RTL, checks both placements against the floorplan and scan targets, runs the early sign-off of both levels, runs the bench, coverage and the mutants through the sign-off command, runs the project's own checks on the final layouts (scan shift, four-state reset run, gate-level workload and insert runs, flat timing, layout report, cell-list report), and sees each of the project's own checks fail on its bad input in tests/cases/. It took 38 minutes on 15 cores at commit `54daed8`, a quarter of it in the mutants.
+CI runs three parts side by side, each into its own log in build/ci/, and names any part that failed:
 
-`make signoff` rebuilds both levels from a clean checkout to their GDS and views, runs the sign-off command on the tile and then on the top, and then the project's own reports and the hand-off folders (`make handoff`: GDS, LEF, Liberty for each corner, netlist, SPEF and stand-alone SDC of each mode and corner for each level, and the cell lists, cell reports and run table, in build/handoff/; see doc/integration.rst, Hand-off views). It takes about an hour and a half on 15 cores: about 30 minutes to rebuild, 25 for the tile's run and 40 for the top's, most of it the DRC deck's 429 windows, at 12 cores a run.
+| Part | What it runs |
+|---|---|
+| function-top | bench, coverage and mutants of the top through the sign-off command (`--only`) |
+| function-tile | bench and coverage of the tile through the sign-off command |
+| layout | cell list, synthesis of both levels, the tile's flow through global placement with its floorplan and scan check, equivalence of the placed tile with its RTL, the early sign-off of the placed tile and of the top's synthesized netlist, and the bad-input runs of the project's own checks (`make check`, cases in tests/cases/) |
+
+The tile is taken on through scan stitching and its clock tree in CI only to feed the bad-input runs and the views of the tile that the top's early sign-off reads (build/flow/bank_tile/placed_views/, passed to signoff/ecmp_classifier.toml as `tile_views`). A check added to `CHECK_TARGETS` joins CI, and must take its input from what CI builds. A clean clone with an empty build took 15 minutes on 15 cores, set by the top's bench, coverage and mutants (about 14 minutes at 4 cores). The layout part took under 10 minutes and the tile's function checks under 3.
+
+`make signoff` rebuilds both levels from a clean checkout to their GDS and views, runs the sign-off command on the tile and then on the top, and then the project's own checks on the final layouts (flat timing, scan shift, four-state reset runs, layout reports, cell-list reports, the top's floorplan check, the IR picture) and the hand-off folder (`make handoff`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level in build/handoff/). Routing, GDS, the tile's routed views and the top's flow run there alone. It takes about an hour and a half on 15 cores: about 30 minutes to rebuild, 25 for the tile's run and 40 for the top's, most of it the DRC deck's 429 windows, at 12 cores a run.
 
 `make` builds everything from the committed files into `build/`. Each stage is redone when the content of its inputs changes.
 
