@@ -75,7 +75,8 @@
       "+test=reset_reg",
       "+test=reset_min",
       "+test=bloom",
-      "+test=flood"
+      "+test=flood",
+      "+test=corners"
     ]
   },
   "spec": "doc/plan.rst",

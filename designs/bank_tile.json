@@ -64,7 +64,8 @@
       "+test=reset_reg",
       "+test=reset_min",
       "+test=bloom",
-      "+test=flood"
+      "+test=flood",
+      "+test=corners"
     ]
   },
   "spec": "doc/plan.rst",

@@ -53,7 +53,7 @@ signoff-top: flow-top-final flow-tile-views
 SIGNOFF_REPORTS := flat-timing layout-report-tile layout-report-top scan-shift-tile scan-shift-top \
   xcheck-tile xcheck-top gate-workload-top ir-picture floorplan-check-top \
   $(foreach level,bank_tile ecmp_classifier,cell-report-final-$(level)) cell-report-placed-ecmp_classifier \
-  hold-classes handoff check-handoff-sdc handoff-read pin-map check-handoff-sdc-case check-handoff-read
+  hold-classes prove-path-index handoff check-handoff-sdc handoff-read pin-map check-handoff-sdc-case check-handoff-read
 
 signoff:
 	$(MAKE) --no-print-directory signoff-tile

@@ -1403,6 +1403,145 @@ package ecmp_bench_pkg;
       core_cycles(LATENCY + 2);
     endtask
 
+    // CORNER TESTS
+
+    localparam int INSERT_GOAL = 512;          // cycles, the insert goal at 90% load
+    localparam int MISS_FLOOD_CYCLES = 1200;   // longer than the goal and the command's register accesses
+    localparam int HIGH_BLOCKS = 4;            // top blocks of the bitmap, the last that a clear reaches
+
+    // Every SRAM of every tile is filled with ones, a start state that only a clear makes valid.
+    task fill_memories_with_ones();
+      for (int t = 0; t < NUM_TILES; t++) begin
+        for (int copy = 0; copy < 2; copy++) begin
+          for (int sram = 0; sram < 2; sram++)
+            for (int b = 0; b < BUCKETS_PER_TILE; b++)
+              mem_image_pkg::bucket_image[t][copy][sram][b] = '1;
+          for (int block = 0; block < 128; block++)
+            mem_image_pkg::bitmap_image[t][copy][block] = '1;
+        end
+        for (int a = 0; a < 256; a++)
+          mem_image_pkg::counter_image[t][a] = '1;
+      end
+      for (int role = 0; role < NUM_TILES * mem_image_pkg::ROLES_PER_TILE; role++)
+        mem_image_pkg::role_loads[role] = 0;
+      mem_image_pkg::unmatched_loads = 0;
+      mem_image_pkg::load_epoch++;
+      core_cycles(2);
+      for (int role = 0; role < NUM_TILES * mem_image_pkg::ROLES_PER_TILE; role++)
+        if (mem_image_pkg::role_loads[role] != 1)
+          fail($sformatf("memory %s of tile %0d was filled %0d times", mem_image_pkg::role_name(role),
+                         role / mem_image_pkg::ROLES_PER_TILE, mem_image_pkg::role_loads[role]));
+    endtask
+
+    // An absent key whose way-0 bucket lies in tile 0, with the given Bloom block (any block
+    // below 0 but the high ones), in another bucket than avoid_bucket.
+    function key_t tile0_key(int block, int avoid_bucket);
+      key_t   key;
+      bloom_t bloom;
+      forever begin
+        key = source.key();
+        bloom = bloom_hash(key);
+        if (model.present(key) || model.pending.exists(key) || candidate_tile(0, key) != 0
+            || candidate_bucket(0, key) == avoid_bucket)
+          continue;
+        if (block >= 0 ? int'(bloom.block) == block : int'(bloom.block) < 128 - HIGH_BLOCKS)
+          return key;
+      end
+    endfunction
+
+    // Like tile0_key, with positions 1 and 2 among the set bits and position 0 clear.
+    function key_t tile0_key_on_bits(int block, int avoid_bucket, bit [63:0] set_bits);
+      key_t   key;
+      bloom_t bloom;
+      forever begin
+        key = tile0_key(block, avoid_bucket);
+        bloom = bloom_hash(key);
+        if (set_bits[bloom.pos1] && set_bits[bloom.pos2] && !set_bits[bloom.pos0])
+          return key;
+      end
+    endfunction
+
+    // Both ports alternate two absent keys of tile 0 that miss its Bloom filter. The bitmap
+    // block stays the same, so each port reads it once and then keeps the held word, and a
+    // missed key reads no bucket. Tile 0's copies are therefore free for the insert.
+    task insert_under_miss_flood(key_t first, key_t second, key_t key, string what);
+      key_t    keys [$];
+      slot_t   operands;
+      status_t status;
+      longint  command_req;
+      longint  command_ack;
+      for (int i = 0; i < MISS_FLOOD_CYCLES; i++) begin
+        keys.push_back(i % 2 == 0 ? first : second);
+        keys.push_back(i % 2 == 0 ? second : first);
+      end
+      operands = random_entry(source, key);
+      write_operands(OP_INSERT, operands);
+      fork
+        sweep(keys);
+        begin
+          core_cycles(2 * LATENCY);
+          model.begin_command(OP_INSERT, operands);
+          reg_write_word(REG_COMMAND, {30'h0, OP_INSERT});
+          command_req = last_req_cycle;
+          command_ack = last_ack_cycle;
+          finish_command(OP_INSERT, operands, command_req, command_ack, status);
+        end
+      join
+      if (status.outcome != OUTCOME_INSERTED || !model.places.exists(key) || model.places[key].tile != 0)
+        fail($sformatf("%s: the insert of %06h did not go to tile 0", what, key));
+      if (int'(status.cycles) > INSERT_GOAL)
+        fail($sformatf("%s: the insert into tile 0 took %0d cycles under keys that miss the Bloom filter",
+                       what, status.cycles));
+    endtask
+
+    // Ones in every SRAM, then a clear. The bitmap's high blocks must be zero after it, and so
+    // must the counters, whose stale values would set whole bitmap words at the next update.
+    task clear_then_miss_floods();
+      status_t     status;
+      key_t        first;
+      key_t        second;
+      key_t        key;
+      bloom_t      bloom;
+      bit [63:0]   set_bits;
+      int          block;
+      fill_memories_with_ones();
+      key_command(OP_CLEAR, '0, status);
+      set_enable(1'b1);
+
+      // HIGH BITMAP BLOCKS, NEVER UPDATED SINCE THE CLEAR
+      block = 128 - HIGH_BLOCKS + int'(source.below(HIGH_BLOCKS));
+      first = tile0_key(block, -1);
+      second = tile0_key(block, candidate_bucket(0, first));
+      insert_under_miss_flood(first, second, tile0_key(-1, -1), "high bitmap blocks after a clear");
+
+      // A BLOCK UPDATED SINCE THE CLEAR
+      do
+        block = int'(source.below(128 - HIGH_BLOCKS));
+      while (block == 0 || block == int'(bloom_hash(model.key_list[0]).block));
+      set_bits = '0;
+      for (int i = 0; i < 8; i++) begin
+        key = tile0_key(block, -1);
+        insert_key(key, status);
+        bloom = bloom_hash(key);
+        set_bits[bloom.pos0] = 1'b1;
+        set_bits[bloom.pos1] = 1'b1;
+        set_bits[bloom.pos2] = 1'b1;
+      end
+      first = tile0_key_on_bits(block, -1, set_bits);
+      second = tile0_key_on_bits(block, candidate_bucket(0, first), set_bits);
+      do
+        key = tile0_key(-1, -1);
+      while (int'(bloom_hash(key).block) == block);
+      insert_under_miss_flood(first, second, key, "a block updated after a clear");
+      sweep_stored();
+    endtask
+
+    task test_corners();
+      clear_then_miss_floods();
+      traffic = TRAFFIC_IDLE;
+      core_cycles(LATENCY + 2);
+    endtask
+
     function new(virtual ecmp_bench_if bus, string test_name, int unsigned seed, real core_period);
       this.bus = bus;
       this.test_name = test_name;
@@ -1426,6 +1565,7 @@ package ecmp_bench_pkg;
         "reset_min": test_reset_min();
         "bloom": test_bloom();
         "flood": test_flood();
+        "corners": test_corners();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
