@@ -1,33 +1,33 @@
 name,figure,value
-bank_tile,bench_insert_cycles,272
+bank_tile,bench_insert_cycles,246
 bank_tile,bench_latency_cycles,14
 bank_tile,bench_lookups_per_cycle,2
-bank_tile,cell_area_um2,2498.22
+bank_tile,cell_area_um2,2434.06
 bank_tile,core_area_um2,20603.3
 bank_tile,die_area_um2,20914.7
 bank_tile,excepted_endpoints,12
 bank_tile,exceptions,5
-bank_tile,hold_slack_ns,0.008696
+bank_tile,hold_slack_ns,0.01002
 bank_tile,max_delays_ns,0.909
 bank_tile,period_ns,0.909
-bank_tile,power_mw,33.2349
-bank_tile,setup_slack_ns,0.01137
+bank_tile,power_mw,33.1948
+bank_tile,setup_slack_ns,0.05306
 bank_tile,synth_cells,11898
 bank_tile,timed_endpoints,21222
-bank_tile,wire_length_um,272229
-ecmp_classifier,bench_insert_cycles,272
+bank_tile,wire_length_um,272764
+ecmp_classifier,bench_insert_cycles,246
 ecmp_classifier,bench_latency_cycles,14
 ecmp_classifier,bench_lookups_per_cycle,2
-ecmp_classifier,cell_area_um2,3415.69
+ecmp_classifier,cell_area_um2,3358.82
 ecmp_classifier,core_area_um2,208903
 ecmp_classifier,die_area_um2,209952
 ecmp_classifier,excepted_endpoints,344
 ecmp_classifier,exceptions,23
-ecmp_classifier,hold_slack_ns,0.01177
+ecmp_classifier,hold_slack_ns,0.009515
 ecmp_classifier,max_delays_ns,4.909
 ecmp_classifier,period_ns,0.909
-ecmp_classifier,power_mw,272.235
-ecmp_classifier,setup_slack_ns,0.103093
-ecmp_classifier,synth_cells,15603
-ecmp_classifier,timed_endpoints,23905
-ecmp_classifier,wire_length_um,247088
+ecmp_classifier,power_mw,272.127
+ecmp_classifier,setup_slack_ns,0.076494
+ecmp_classifier,synth_cells,15881
+ecmp_classifier,timed_endpoints,24088
+ecmp_classifier,wire_length_um,252254
