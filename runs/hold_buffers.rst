@@ -227,12 +227,74 @@ Flat hold fails at the fast corner on the top's result outputs. Flat timing coun
 
 Runtimes at 4 threads: the tile from floorplan to views 105 s, the top from floorplan to final 104 s, the four flat timing runs 146 s, both scan shift runs 14 s, the class report about 3 s a level.
 
+Hold split between tiles and the final layouts
+----------------------------------------------
+
+The scratch run above showed the tile edge class to be a budget artefact: a hop between two tiles was budgeted as if the neighbour's flop switched at the clock edge itself. Each hop now has a 20 ps hold split (ECMP classifier constraints, section Tile port budgets): the sending tile holds its outputs for 20 ps after the clock, which a flop's clock-to-output covers with no buffer, and the receiving tile counts on them, in both modes. The flat timing runs check every hop with both tiles' real delays.
+
+The flat hold failure on the ``res*`` outputs came from the reference, not from the layout. Flat timing read the sign-off constraints, whose procedures take the mean clock arrival over every register of the flat design, the tiles' 28,160 included, while the port budgets count from the top's own registers, as sign-off does with the tiles as views and as the chip will. Flat timing now reads the hand-off constraints of each mode and corner, which hold the top's own mean arrival as numbers (ECMP classifier integration notes, section Timing model), and its report gives both means. On the final layouts they lie 3.6 ps apart at the fast corner.
+
+The final layouts also carry the move engine with overlapped moves (run record Insert time). Figures of the build that the whole sign-off runs judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Tile, final
+     - Top, final
+   * - register to register
+     - 92
+     - 188
+   * - scan shift hop
+     - 108
+     - 112
+   * - several (register and scan)
+     - 4
+     - 1
+   * - tile edge
+     - 615
+     - 166
+   * - top port
+     -
+     - 1,083
+   * - register port
+     -
+     - 983
+   * - total
+     - 819
+     - 2,533
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First route
+     - Final
+   * - tile: hold buffers, placed cells
+     - 1,535, 15,507
+     - 819, 14,719
+   * - top: hold buffers, clock tree cells, placed cells
+     - 3,420, 411, 24,241
+     - 2,533, 409, 23,387
+   * - design: hold buffers, placed cells
+     - 15,700, 148,297
+     - 9,085, 141,139
+   * - sign-off: tile setup, hold
+     - +11.4, +8.7 ps
+     - +53.1, +10.0 ps
+   * - sign-off: top setup, hold
+     - +103.1, +11.8 ps
+     - +76.5, +9.5 ps
+   * - flat timing, func SS: setup, hold
+     - +61.7, +34.1 ps
+     - +59.4, +31.6 ps
+   * - flat timing, FF hold, both modes
+     - +9.4 ps
+     - +10.1 ps
+
 Not done
 --------
 
-* The tile edge class (852 a tile) and the top's key input class (836) come from minimum port delays of 0 against the registers' mean arrival. A scratch run with a minimum input delay of 20 ps on the tile's registered and crossing inputs took the tile to 629 hold buffers (+10.1 ps setup at SS, +9.6 ps hold at FF), and with the present buffers flat timing reads at least +50.4 ps on every hold path across a tile edge. The budgets were not changed here.
-* The register port class (993) follows from the 100 ps uncertainty of ``clk_reg``, which the plan sets (ECMP classifier plan, section Clocks, resets and modes) and the constraints apply to hold as well.
-* The tree builder's options for skew on purpose changed nothing in the tile (the same 1,029 buffers). Hanging the port registers on earlier taps, as the SRAM clocks are, was not tried. The port budgets count from the registers' mean arrival, and the plan keeps registers on port paths within 30 ps of it (ECMP classifier plan, section Floorplan). The 248 tile registers that capture port paths under the margin also launch paths with only 17.5 ps of hold slack or more at the fast corner, so a lead would move part of the requirement onto those.
-* The flat hold failure on the ``res*`` outputs above is open.
-* ``hold-classes`` and ``check-hold-classes`` are not in the CI target list yet.
-* No whole sign-off run was made on these layouts, and the early sign-off of the top's new placement was not run (its floorplan check and both levels' layout reports pass).
+* The top port class (1,083) comes from a minimum delay of 0 on the key inputs, which the specification gives no hold budget for, and the register port class (983) from the 100 ps uncertainty of ``clk_reg``, which the plan sets (ECMP classifier plan, section Clocks, resets and modes) and the constraints apply to hold as well. Both are left as they are. The top's count moves by a few hundred between layouts with little change in the design.
+* The tile's remaining tile edge buffers (615) sit on inputs whose capturing flop is clocked later than the reference register. Hanging the port registers on earlier taps was not tried, because the plan keeps registers on port paths within 30 ps of the mean arrival.
+* The tree builder's options for skew on purpose changed nothing in the tile.

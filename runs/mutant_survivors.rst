@@ -7,6 +7,8 @@ We added one bench run, ``+test=corners``, to the plusargs of both design files.
 
 Each kill was shown in two ways. First, the mutation was applied by hand to a copy of ``rtl/`` in the build folder. A ``MUTANT`` parameter limits it to the named instance and tile. The copy was run in Verilator (with the sign-off's build options and ``+verilator+rand+reset+1``) and in the simulator. Second, the sign-off's own mutated netlist was rebuilt with this bench and run with ``+signoff_mutant=N``.
 
+The top's draw changed once the move engine overlapped its moves (run record Insert time), because the draw follows the RTL. The table gives the survivors of the whole runs on the final RTL, before the ``corners`` run was added; the tile's draw did not change. Numbers of the earlier top draw are given where the same mutant was drawn under another number.
+
 .. list-table::
    :header-rows: 1
 
@@ -36,37 +38,17 @@ Each kill was shown in two ways. First, the mutation was applied by hand to a co
      - killed by ``corners``. A held word of ones passes the flood keys (1,174 cycles). A held word of zeros drops a stored key (``gave hit 0``), and in the simulator's four-state start the hit is X.
      - hand mutant in Verilator and the simulator, sign-off netlist
    * - top
-     - 14
+     - 13 (earlier 14)
      - ``dest_index[0]`` stuck at 0 in the ``dest_index == 8`` compare of ``engine_path``
      - proved unobservable: it differs only for index 9, and ``make prove-path-index`` proves that no move state holds index 9
-     - formal proof (PASS in 37 s). ``check-prove-path-index`` finds a trace for index 1.
+     - formal proof, rerun on the final engine (PASS). ``check-prove-path-index`` finds a trace for index 1.
    * - top
      - 6
      - tile 1 loads a write, counter or clear response while its held response is still waiting
      - unobservable (argument below)
      - argument
    * - top
-     - 8
-     - ``u_ack_watch.seen`` stuck at 0
-     - unobservable (argument below)
-     - argument
-   * - top
-     - 92
-     - ``u_ack_watch.due`` set to 1 at the arm
-     - unobservable (argument below)
-     - argument
-   * - top
-     - 98
-     - ``u_ack_watch.seen`` set by any response of the tile while armed
-     - open: observable, not yet killed
-     - argument for the test that it needs
-   * - top
-     - 110
-     - ``move_count`` cleared in idle cycles without a command, not at the accept
-     - open: observable, not yet killed
-     - argument for the test that it needs
-   * - top
-     - 12
+     - 11 (earlier 12)
      - first stage of the register-side core reset synchronizer never reset
      - unobservable in function (argument below)
      - argument
@@ -80,23 +62,37 @@ Each kill was shown in two ways. First, the mutation was applied by hand to a co
      - response data not zeroed outside CAPTURE
      - unobservable (argument below)
      - argument
+   * - top
+     - 21
+     - ``u_ack_watch.start_ahead`` bit 0 stuck at 1, so the watch miscounts the responses ahead of the write
+     - open: not killed, no argument
+     - none
+   * - top
+     - 92
+     - ``u_ack_watch.due`` set to 1 at the arm
+     - open: the earlier argument rested on the state order of the engine before its moves overlapped and no longer holds
+     - none
+   * - top
+     - 110
+     - ``move_count`` cleared in idle cycles without a command, not at the accept
+     - open: observable, not yet killed
+     - argument for the test that it needs (below)
+   * - top
+     - earlier 8 and 98
+     - ``u_ack_watch.seen`` stuck at 0, or set by any response of the tile while armed
+     - not drawn on the final RTL: the engine no longer reads the acknowledgement watch's ``seen``
+     - none needed
 
 Arguments
 ---------
 
-Top 14. The mutated compare sees index 9 as 8, and the two designs differ only there. The engine reads ``dest_position`` only in MOVE_INCREMENT, MOVE_WRITE, MOVE_DECREMENT and MOVE_FINISH. ``tb/formal/path_index.sby`` proves with PDR that in those states ``dest_index`` is never 9 from any state after a reset, with every input of ``move_engine`` free. The wrapper names the states by their position in ``state_t``, so a reordering of that enum needs the wrapper updated.
+Top 13 (earlier 14). The mutated compare sees index 9 as 8, and the two designs differ only there. The engine reads ``dest_position`` only in MOVE_INCREMENT and MOVE_WRITE, and keeps it as the written position for the decrement and the finish. ``tb/formal/path_index.sby`` proves with PDR that in MOVE_INCREMENT, MOVE_WRITE, MOVE_DECREMENT and MOVE_FINISH ``dest_index`` is never 9 from any state after a reset, with every input of ``move_engine`` free. The wrapper names the states by their position in ``state_t``, so a reordering of that enum needs the wrapper updated.
 
 Top 6. A tile's held response waits only while a response from the west passes. Tile 1 has only tile 0 to its west, and tile 0 loads a response at most every third cycle, so tile 1's held response is sent within two cycles of its load. After tile 1's own load, the next write, counter or clear command cannot finish in less than five cycles (start, READ, CAPTURE, WRITE_BUCKET, done flag). The engine never sends an unknown operation, which alone would finish at once. So ``finished`` and ``response_busy`` are never high together in tile 1.
 
-Top 8. ``seen`` matters only if the acknowledgement arrives before MOVE_ACK, that is, during MOVE_DECREMENT. The decrement goes to the tile of the write. At that time that tile has at most the move's own increment and write outstanding. Consecutive path positions lie in different ways, and the earlier moves' commands have returned before this move's read data came back. The decrement therefore has credit and leaves in its first cycle, in which ``due`` is still 0. So MOVE_ACK is always entered before the acknowledgement.
-
-Top 92. The mutant raises ``hit`` only in the cycle after the arm, and only if a response of the watched tile arrives in that cycle. For a first move the engine is then in MOVE_ACK, but the watched tile holds only the increment and the write, sent one and two cycles before, and no response returns that fast. For a later move the engine is then in MOVE_DECREMENT. The extra ``hit`` only reloads the drain counter, which the real acknowledgement reloads again before any state reads it.
-
-Top 98. The mutant leaves MOVE_ACK on the increment's response. The real acknowledgement still starts the drain, so the next overwrite of the old slot is early only if the write's response trails the increment's by more than the next read's round trip. A kill needs that write held by searches that read one bucket copy of the destination tile in every cycle with changing buckets, while the bitmap copies stay free and the next destination tile is left alone. A lookup of the moving entry must fall in that window. This needs a preloaded table that fixes the path's tiles and a flood built like the one in ``corners``. It was not done in the time given.
-
 Top 110. The move count of a command leaks into the next only when that command is accepted in the first idle cycle after the previous one ended. The model then flags ``moves reported for a command that relocates nothing``. A host write lands on one core cycle in about 35. A kill needs a path insert followed by a COMMAND write that lands exactly one cycle after busy falls. Random retries would take about 100 path inserts (several seconds of bench time) for a likely hit. A deterministic version would need the end of the insert pinned to the write by key traffic. Neither was built.
 
-Top 12. The mutant releases the register side's view of the core reset one ``clk_reg`` cycle early, at the third register edge after ``rst_core_n`` rises instead of the fourth. That is at least 8 ns after the release. The core leaves reset within four core cycles (3.6 ns), so a request that the register side launches early still finds the core out of reset. The only port effect is a held access acknowledged one register cycle sooner. The interface specification gives no exact access time (about 8 ``clk_reg`` cycles), so no test from the specification can see it.
+Top 11 (earlier 12). The mutant releases the register side's view of the core reset one ``clk_reg`` cycle early, at the third register edge after ``rst_core_n`` rises instead of the fourth. That is at least 8 ns after the release. The core leaves reset within four core cycles (3.6 ns), so a request that the register side launches early still finds the core out of reset. The only port effect is a held access acknowledged one register cycle sooner. The interface specification gives no exact access time (about 8 ``clk_reg`` cycles), so no test from the specification can see it.
 
 Tile 6. With the clock inverted, ``work`` loads at the falling edge of the cycle in which its enable is high, half a cycle early, and with the same value. No reader samples ``work`` at the end of a loading cycle. The SRAM writes take it in WRITE_BUCKET, COUNT_WRITE_LOW, COUNT_WRITE_HIGH, WRITE_BITMAP and CLEAR, where it does not load. ``counter_old`` samples it in COUNT_UPDATE, where only the position being written changes, and that position is already bypassed with the new counter. The inputs of ``work_next`` are flops and SRAM outputs that change only at rising edges. This holds in a zero-delay simulation, and the mutant's timing is not covered by this argument.
 
