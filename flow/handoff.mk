@@ -72,11 +72,15 @@ check-handoff-sdc: $(HANDOFF_CHECKS)
 
 # The tile's slow hand-off constraints with one output delay raised by 20 ps must fail on
 # that port alone, and figures with lines missing or unreadable must fail as well.
-HANDOFF_CASE_SDC := tests/cases/handoff_port_delay_slow.sdc
+# The case is written from the built constraints, so that it follows the layout.
+HANDOFF_CASE_SDC := $(HANDOFF_CHECK_DIR)/case_port_delay_slow.sdc
+HANDOFF_CASE_PORT := res0_out_group[2]
 HANDOFF_CASE_REFERENCE = $(call handoff_check,bank_tile,func,SS)_signoff.figures
 HANDOFF_FIGURE_CASES := handoff_missing.figures:'is missing from the hand-off figures' handoff_unparsed.figures:"can't be read"
 
 check-handoff-sdc-case: $(call handoff_check,bank_tile,func,SS).txt
+	python3 scripts/raise_output_delay.py $(call handoff_sdc,bank_tile,func,SS) --port '$(HANDOFF_CASE_PORT)' --by 20 \
+	  --out $(HANDOFF_CASE_SDC)
 	$(call slack_figures,bank_tile,SS,$(HANDOFF_CASE_SDC),$(HANDOFF_CHECK_DIR)/case.figures)
 	if python3 scripts/compare_slack.py $(HANDOFF_CASE_REFERENCE) $(HANDOFF_CHECK_DIR)/case.figures --label case \
 	    > $(HANDOFF_CHECK_DIR)/case.txt; then \
