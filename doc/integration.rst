@@ -3,6 +3,20 @@ ECMP classifier integration notes
 
 The classifier sits in each pipe between the parser, which abuts its west edge, and the ECMP member selector on its east edge. It is delivered as one hard macro, ``ecmp_classifier``, with eight copies of the hardened ``bank_tile`` inside. These notes cover what the chip has to provide around it. Port behaviour is given in the interface specification.
 
+Outline and pins
+----------------
+
+The macro is a 2:1 rectangle of 648 x 324 um, long west to east, with its origin at the south-west corner. It uses M1 to M7 for signals and M8 and M9 for its supplies. Keys and the core clock enter on the west edge, results leave on the east edge, the register port is at the north end of the east strip, and the scan pins are on the south edge below it. The table below is written from the final abstract; positions are the pin centres along their edge.
+
+.. include:: pin_map.rst
+
+Supplies and IR drop
+--------------------
+
+``VDD`` and ``VSS`` are full-height M9 straps, alternating every 5.4 um over the whole macro, and the macro's pins are those straps. M8 is closed over the tiles, so the chip must feed the straps from above, on M9 or through its own bumps, and not along M8.
+
+The IR figures assume bumps at a 50 um pitch for each rail: 16 um pads in columns every 50 um from 10 um to 610 um off the west edge, shared by both rails, with the two rails' rows 25 um apart (91 ``VDD`` and 78 ``VSS`` pads). Each strip between and beside the tiles needs pads of both rails above it. The 2.5% static IR-drop limit of the specification is shared as 0.8% inside each tile and 1.7% in the top, at the SS corner with the specification's SRAM powers. The pads are taken as ideal sources. The worst drop across both levels is then 0.66% of the supply, so the chip's bumps and grid above the pads may add up to 1.84% (11.6 mV at 0.63 V) before the specification's 2.5% is reached.
+
 Clocks
 ------
 
@@ -12,17 +26,20 @@ Clocks
    * - Clock
      - Frequency
      - Entry
+     - Insertion delay to the registers, SS / TT / FF (ps)
      - Notes
    * - ``clk_core``
      - 1.1 GHz (909 ps)
      - west edge, mid-height
+     - 580 / 421 / 330
      - launches and captures the key and result ports
    * - ``clk_reg``
      - 250 MHz
      - north edge
+     - 250 / 179 / 139
      - asynchronous to ``clk_core``; launches and captures the register port
 
-Both clocks run at 100 MHz in scan shift. Port budgets are counted from the mean clock arrival at the macro's own port registers, which are balanced within 30 ps of that mean, so the chip's tree should deliver ``clk_core`` to the parser's launching flops and the member selector's capturing flops with the same insertion delay as to the macro's clock pin.
+The insertion delays are the mean clock arrival at the top's own registers in the layout report of the final top. Port budgets are counted from that mean, and the registers on port paths lie within 30 ps of it, so the chip's tree should deliver ``clk_core`` to the parser's launching flops and the member selector's capturing flops that much later than to the macro's clock pin. Both clocks run at 100 MHz in scan shift, in phase, from the tester's shift clock.
 
 Port budgets
 ------------
@@ -43,29 +60,44 @@ Port budgets
 
 Every input is characterized with a ``BUFx4_ASAP7_75t_R`` driver; outputs drive 4 fF (10 fF on ``reg_*``).
 
-Resets and start-up
--------------------
+Resets
+------
 
-``rst_core_n`` and ``rst_reg_n`` can be driven asynchronously; they are synchronized inside. ``rst_core_n`` must stay low for at least 32 ``clk_core`` cycles and 4 ``clk_reg`` cycles, ``rst_reg_n`` for at least 4 ``clk_reg`` cycles and 8 ``clk_core`` cycles.
+``rst_core_n`` and ``rst_reg_n`` are active low and can be asserted asynchronously. Each is synchronized in its own domain and released synchronously inside the macro.
 
-The SRAM contents are undefined after a core reset. Software brings the table up as follows:
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Alone, it
+   * - ``rst_core_n``
+     - 32 ``clk_core`` cycles and 4 ``clk_reg`` cycles
+     - takes effect at the third ``clk_core`` edge, drops keys and results in flight, returns every core register to its reset value, leaves the SRAM contents undefined and sets STATUS bit 10. The core leaves reset three ``clk_core`` cycles after the release. Register accesses wait for it; a read in flight is performed afterwards and a write in flight is acknowledged without being performed.
+   * - ``rst_reg_n``
+     - 4 ``clk_reg`` cycles and 8 ``clk_core`` cycles
+     - holds ``reg_ack`` low and clears the register side of the port. Lookups and commands in the core go on. A write in flight may or may not have been performed.
+
+The interface specification, section Resets, gives the cycle-exact behaviour, with both resets together. After a core reset the host brings the table up as follows:
 
 1. Leave CTRL.enable at 0 (its reset value). Keys still return results, all misses.
 2. Write COMMAND = clear and poll STATUS until busy is 0 and the outcome is cleared (about 300 core cycles).
 3. Write 1 to STATUS bit 10 to clear the reset flag.
 4. Insert the entries, then set CTRL.enable.
 
-A core reset later in operation is reported by STATUS bit 10. A register write that the reset interrupted was not performed and must be repeated.
+Register port
+-------------
+
+The register port is a four-phase handshake in the ``clk_reg`` domain (interface specification, section Register port). The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The host then drops ``reg_req`` and waits for ``reg_ack`` to fall before the next request. An access takes about 8 ``clk_reg`` cycles.
+
+The port's input and output registers are in the ``clk_reg`` domain and the register file is in the ``clk_core`` domain. The request level crosses into the core through a two-flop synchronizer, with address, write flag and data held stable beside it as qualified data, and the acknowledgement crosses back through a two-flop synchronizer. The chip needs no relation between the two clocks. Every path between them is bounded to one core period, so the macro's constraints hold for any phase.
 
 Scan
 ----
 
-The macro has four scan chains, ``scan_in[k]`` to ``scan_out[k]``, of 7,905 or 7,906 flops. Each runs through chain k of tiles 0 to 7 and then through a quarter of the top's own registers, with a lockup latch wherever it changes between ``clk_core`` and ``clk_reg``, and ends on a ``clk_core`` flop. The scan flops have only an inverted output, so chains 0 and 2 invert the shifted data and chains 1 and 3 do not. ``scan_en`` must be held at 0 in functional mode, and both clocks must run in phase from the tester's shift clock while shifting. Clock gates open when ``scan_en`` is 1.
+The macro has four scan chains, ``scan_in[k]`` to ``scan_out[k]``, of 7,914 or 7,915 flops. Each runs through chain k of tiles 0 to 7 and then through a quarter of the top's own registers, with a lockup latch wherever it changes between ``clk_core`` and ``clk_reg``, and ends on a ``clk_core`` flop. The scan flops have only an inverted output, so chains 0 and 2 invert the shifted data and chains 1 and 3 do not.
 
-Physical
---------
-
-The macro is a 2:1 rectangle of 648 x 324 um, long west to east. Signals use M1 to M7; the supplies are on full-height M9 straps, VDD and VSS alternating every 5.4 um. The IR figures assume bumps at a 50 um pitch for each rail, 16 um pads in columns from 10 um to 610 um off the west edge shared by both rails, with the rails' rows 25 um apart. Each strip between and beside the tiles needs pads of both rails above it, because M8 is closed over the tiles. The 2.5% static IR-drop budget is shared as 0.8% inside each tile and 1.7% in the top, so the chip's grid above the macro must add no drop of its own beyond the bumps.
+In shift mode the tester holds ``scan_en`` at 1 and drives ``clk_core`` and ``clk_reg`` from one shift clock of at most 100 MHz, in phase, so that the lockup latches hand the data across the two domains. The chains shift one bit a clock. Clock gates are open while ``scan_en`` is 1. In functional mode ``scan_en`` must be held at 0, and ``scan_in`` must still be driven or tied, because the macro has no pull cells.
 
 Timing model
 ------------
@@ -109,3 +141,12 @@ Hand-off views
      - the cell-list script, the approved and banned cell lists with their table, the cell-list reports of both final layouts and the run table (``runs.rst``, ``signoff.csv``)
 
 The flow extracts one set of parasitics, because the kit has one set of extraction rules, and every corner reads it. Each level therefore has one SPEF, which serves the slow, typical and fast corners alike. ``make handoff-read`` copies each level's folder to a scratch folder, checks its checksums there and reads every SDC in a session that takes nothing else but the kit's libraries. The figures it reports match those of the routed database.
+
+Limitations
+-----------
+
+* A search mix that reads one SRAM copy of a tile in every cycle with a changing address leaves no free cycle for that copy. Commands for it then wait, the engine stays busy and later commands are refused until the traffic changes. Searches keep their results. No time-out is built (plan, section Limitations).
+* The SRAM contents are undefined after a core reset. The host must clear the table before it enables lookups.
+* Every timing figure that rests on the SRAMs is an estimate, because the kit has typical views of them only.
+* Sign-off's DRC deck runs on windows drawn at random. Three draws of each level were run for the release, with no marker beyond a stock block's rules. The tile's three draws covered 88 of its 224 windows (39.3%), all clean. The other windows have not been checked.
+* The kit has no LVS deck. Sign-off's LVS traces the GDS's metal and vias to every pin without extracting devices, and at the top it traces to the tiles' pins without looking inside them; the tile's own run traces the tile.

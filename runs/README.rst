@@ -188,6 +188,27 @@ One row a run that decided something. Slack is at the SS corner with both modes'
      - 22,961
      - 209,952 die
 
+   * - release 1.0, tile (clean rebuild, --release)
+     - bank_tile
+     - SIGNOFF PASS
+     - +53.1 (sign-off)
+     - 0
+     - +10.0 (fast, sign-off)
+     - 0
+     - 0 (router), deck clean on 45 of 224 windows
+     - 14,719
+     - 20,915 die
+   * - release 1.0, top (clean rebuild, --release)
+     - ecmp_classifier
+     - SIGNOFF PASS
+     - +76.5 (sign-off)
+     - 0
+     - +9.5 (fast, sign-off), flat +10.1
+     - 0
+     - 0 (router), deck clean on 429 of 2,145 windows
+     - 23,387
+     - 209,952 die
+
 Records:
 
 * First synthesis: cells by unit against the plan, and the stash depth.
@@ -198,3 +219,4 @@ Records:
 * Top tree and open tile outputs: buffers that drove nothing, and the port registers against the mean clock arrival.
 * Insert time: the insert distribution over 200 seeds, the acknowledgement waits of the move engine and its overlapped moves.
 * Hold buffers: hold buffers by cause at both levels, and the scan order by clock leaf.
+* Release 1.0: the clean rebuild that signs off both levels under the release bars, with every project check, the further DRC draws and the hand-off.

@@ -106,3 +106,10 @@ Not checked
 * Every register starts at X. Random and all-ones start states were not run here; the sign-off gate simulation runs them at each level.
 * Scan is held off. The chains are shifted by ``scan-shift-top``.
 * The insert figure covers these 57 inserts, 12 of which moved eight entries. The margin to 512 cycles at gate level rests on one seed.
+
+Final layouts
+-------------
+
+The release run (run record Release 1.0) repeated both runs on the final netlists, with the move engine's overlapped moves and the hold work in place::
+
+    gate workload: PASS 2.000 lookups per cycle, latency 14 cycles, worst of 57 inserts 401 cycles
