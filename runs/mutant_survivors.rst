@@ -65,18 +65,18 @@ The top's draw changed once the move engine overlapped its moves (run record Ins
    * - top
      - 21
      - ``u_ack_watch.start_ahead`` bit 0 stuck at 1, so the watch miscounts the responses ahead of the write
-     - open: not killed, no argument
-     - none
+     - unobservable in function (argument below): the acknowledgement is found at a later response of the same tile, and only the next slot write waits longer
+     - argument. A hand mutant passes the 12 runs in Verilator with the RTL assertions on, with longer inserts.
    * - top
      - 92
      - ``u_ack_watch.due`` set to 1 at the arm
-     - open: the earlier argument rested on the state order of the engine before its moves overlapped and no longer holds
-     - none
+     - open: observable, not killed (argument below for the test that it needs)
+     - hand mutant in Verilator: ``arm_while_idle`` fails in four runs, and without assertions all 12 runs pass
    * - top
      - 110
      - ``move_count`` cleared in idle cycles without a command, not at the accept
-     - open: observable, not yet killed
-     - argument for the test that it needs (below)
+     - proved unobservable: every acceptance follows two idle cycles without reset or acceptance, so ``move_count`` is already zero when the next command is accepted
+     - formal proof (PASS). ``check-prove-command-gap`` finds a trace for three idle cycles.
    * - top
      - earlier 8 and 98
      - ``u_ack_watch.seen`` stuck at 0, or set by any response of the tile while armed
@@ -90,7 +90,11 @@ Top 13 (earlier 14). The mutated compare sees index 9 as 8, and the two designs 
 
 Top 6. A tile's held response waits only while a response from the west passes. Tile 1 has only tile 0 to its west, and tile 0 loads a response at most every third cycle, so tile 1's held response is sent within two cycles of its load. After tile 1's own load, the next write, counter or clear command cannot finish in less than five cycles (start, READ, CAPTURE, WRITE_BUCKET, done flag). The engine never sends an unknown operation, which alone would finish at once. So ``finished`` and ``response_busy`` are never high together in tile 1.
 
-Top 110. The move count of a command leaks into the next only when that command is accepted in the first idle cycle after the previous one ended. The model then flags ``moves reported for a command that relocates nothing``. A host write lands on one core cycle in about 35. A kill needs a path insert followed by a COMMAND write that lands exactly one cycle after busy falls. Random retries would take about 100 path inserts (several seconds of bench time) for a likely hit. A deterministic version would need the end of the insert pinned to the write by key traffic. Neither was built.
+Top 110. The mutant clears ``move_count`` in every IDLE cycle without an acceptance and leaves it alone at the acceptance. Neither version resets it, and it is read only in FINISH. If the cycle before every acceptance is an IDLE cycle out of reset without an acceptance, the mutant's ``move_count`` is zero at the acceptance, the original's is zero from the next cycle, and the two agree until the next IDLE. This holds because the register file clears its own busy flag only on ``done``, which the engine raises in its first IDLE cycle. A COMMAND write is accepted only with that flag low and reaches the engine as ``cmd_start`` one cycle later, so the engine spends at least two quiet IDLE cycles between commands. After a reset the request synchronizer and the access register give the same two cycles. ``tb/formal/command_gap.sby`` proves with PDR that every acceptance follows two such cycles, with the register file and the move engine connected as in the top and all their other inputs free. The register file's clock gates are replaced by the clock, so its gated registers load from free inputs in every cycle, which only adds behaviour. The earlier plan for this mutant, a COMMAND write that lands in the first idle cycle, cannot be built: such a write is refused.
+
+Top 21. The mutant starts the count of responses ahead of a slot write at an odd value (``outstanding - 1`` with bit 0 set), so it is one too high when zero or two responses are ahead and correct otherwise. It never finds the acknowledgement early. The first table write of a path leaves the cycle after its increment to the same tile and cannot meet that increment's response two cycles later, so exactly one response is ahead and both versions count one. Every later table write is followed in the same tile by the decrement of the entry that it replaced, and possibly by the next slot read before it. Both leave without waiting for the acknowledgement, so the mutant's late hit comes at one of those responses, after the write has landed in both copies. The next slot write then waits for the drain from that later point, and MOVE_FINISH waits for all responses, so ``ack_pending`` is clear at FINISH as before. Commands, their order and every slot and counter value are those of the original; only STATUS cycles grows. The interface specification gives no cycle count for a command. In Verilator with seed 1 and random start values the worst inserts grew from 401 to 427 cycles (insert run), 408 to 454 (stash) and 396 to 425 (moves), and all 12 runs pass.
+
+Top 92. The mutant takes a response of the tile that arrives in the cycle after the arm as the acknowledgement. Such a response is the increment of the same write, when its answer meets the write's issue exactly. An exploratory probe counted 3 to 8 such cycles in each of the insert, moves, stash and cycle runs, and in a hand mutant the next slot write then leaves before the real acknowledgement, which the RTL assertion ``arm_while_idle`` reports. The real acknowledgement still comes and restarts the drain. The early write overwrites the slot that the stalled write copies from, so an entry is missing from one copy only while that copy of the destination tile has no free cycle. Without SRAM waits the stalled write reaches its tile (at most 6 cycles after its issue) before the early one leaves the engine (at least 10 cycles after it), and lands several cycles ahead of it, more than the column skew of one search. A kill therefore needs three things at once: the increment's answer in the arm's next cycle, a search port that reads the destination tile's bucket copy in every cycle with changing buckets (keys that pass that tile's filter), and a search of the moved entry on that port after the early write lands. The victim choice follows a free-running LFSR, so the bench knows neither the destination tile nor the moved entry in advance, and random searches hold a copy for several cycles too rarely. A test needs a preloaded geometry in which every choice of victim gives the same tiles, and a stall of those tiles whose keys pass their filters. Neither was built.
 
 Top 11 (earlier 12). The mutant releases the register side's view of the core reset one ``clk_reg`` cycle early, at the third register edge after ``rst_core_n`` rises instead of the fourth. That is at least 8 ns after the release. The core leaves reset within four core cycles (3.6 ns), so a request that the register side launches early still finds the core out of reset. The only port effect is a held access acknowledged one register cycle sooner. The interface specification gives no exact access time (about 8 ``clk_reg`` cycles), so no test from the specification can see it.
 
@@ -105,5 +109,7 @@ Reruns
 
    make prove-path-index          # build/formal/path_index.log: DONE (PASS, rc=0)
    make check-prove-path-index    # bounded run with index 1: DONE (FAIL, rc=2), trace written
+   make prove-command-gap         # build/formal/command_gap.log: DONE (PASS, rc=0), 6 s
+   make check-prove-command-gap   # bounded run asking for three idle cycles: DONE (FAIL, rc=2), trace at step 3
 
 The 12 bench runs of ``design.json`` pass in Verilator with the new run. Their wall times are 0.07 s to 3.05 s, and the new run adds 0.24 s.

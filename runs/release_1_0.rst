@@ -103,7 +103,16 @@ Sign-off's DRC deck checks a fifth of each die's 10 um windows, drawn by seed. `
    bank_tile_drc_seed2: drc pass, 45 windows, 16 of them new, 0 markers beyond a stock block's rules
    drc draws: 3 draws covered 88 of 224 windows (39.3%)
 
-The top's three draws (seeds 0, 1 and 2, 429 windows each) all passed with no marker beyond a stock block's rules; the share of the top's windows that they cover together was not counted, because the counting run did not finish before the release was cut.
+The top's draw of seed 1 passed before the release was cut. The draw of seed 2 had been stopped with the release and left no verdict, so the statement made then that it passed was wrong. It was run again on the same GDS (sha256 ``734603d3...``) at 8 cores in 44 minutes, and the count of the three draws followed:
+
+.. code-block:: text
+
+   ecmp_classifier: drc pass, 429 windows, 429 of them new, 0 markers beyond a stock block's rules
+   ecmp_classifier_drc_seed1: drc pass, 429 windows, 279 of them new, 0 markers beyond a stock block's rules
+   ecmp_classifier_drc_seed2: drc pass, 429 windows, 242 of them new, 0 markers beyond a stock block's rules
+   drc draws: 3 draws covered 950 of 2145 windows (44.3%)
+
+Every draw at both levels is clean of markers beyond a stock block's rules.
 
 Not run
 -------

@@ -33,8 +33,37 @@ check-prove-path-index: $(PATH_INDEX_INPUTS) tests/cases/path_index_reachable.sb
 ALL_TARGETS += prove-path-index
 CHECK_TARGETS += check-prove-path-index
 
+# COMMAND GAP PROOF
+# Every acceptance of the move engine follows two idle cycles without reset or acceptance,
+# because the register file clears its busy flag only on done (see Mutant survivors, top
+# survivor 110). The register file's clock gates are replaced by the clock itself, so its gated
+# registers load in every cycle from free inputs, which only adds behaviour.
+COMMAND_GAP_INPUTS := tb/formal/command_gap.sby tb/formal/command_gap_check.sv tb/formal/clock_pass.sv \
+  $(RTL_PACKAGE) rtl/lib/sync_2ff.sv rtl/top/reg_file.sv $(wildcard rtl/top/engine_*.sv) rtl/top/move_engine.sv
+
+$(FORMAL_DIR)/command_gap.passed: $(COMMAND_GAP_INPUTS)
+	@rm -f $@
+	$(call prove,command_gap,tb/formal/command_gap.sby) && \
+	  if [ $$status -ne 0 ] || ! tail -n 1 $(FORMAL_DIR)/command_gap.log | grep -q 'DONE (PASS'; then \
+	    echo "command gap proof: no PASS verdict, exit code $$status"; exit 1; \
+	  fi
+	@touch $@
+
+prove-command-gap: $(FORMAL_DIR)/command_gap.passed
+
+# Three quiet cycles are not always there: the first acceptance after a reset can come two
+# cycles after it, so a bounded run that asks for three must find a trace.
+check-prove-command-gap: $(COMMAND_GAP_INPUTS) tests/cases/command_gap_tight.sby
+	$(call prove,command_gap_tight,tests/cases/command_gap_tight.sby) && \
+	  if [ $$status -eq 0 ] || ! tail -n 1 $(FORMAL_DIR)/command_gap_tight.log | grep -q 'DONE (FAIL'; then \
+	    echo "tests/cases/command_gap_tight.sby did not fail with a trace, exit code $$status"; exit 1; \
+	  fi
+
+ALL_TARGETS += prove-command-gap
+CHECK_TARGETS += check-prove-command-gap
+
 
 clean::
 	rm -rf $(FORMAL_DIR)
 
-.PHONY: prove-path-index check-prove-path-index
+.PHONY: prove-path-index check-prove-path-index prove-command-gap check-prove-command-gap

@@ -78,7 +78,7 @@ The project needs the machine's `signoff` command (the sign-off), the ASAP7 plat
 | Folder | Contents |
 |---|---|
 | rtl/ | the RTL: package, wrappers (rtl/lib), tile (rtl/tile), top (rtl/top) |
-| model/, tb/ | reference model, testbench, SRAM models with the preload hook, gate-level testbenches (tb/gate), the path-index proof (tb/formal) |
+| model/, tb/ | reference model, testbench, SRAM models with the preload hook, gate-level testbenches (tb/gate), the path-index and command-gap proofs (tb/formal) |
 | constraints/ | SDC of both levels, functional and scan shift modes |
 | flow/ | layout scripts of both levels, from floorplan to GDS and views |
 | scripts/ | cell list and report, floorplan check, flat timing, layout report, hold-buffer classes, scan shift, bump feed points, IR picture, hand-off constraints, insert-time distribution, DRC draws, pin map |
