@@ -134,3 +134,78 @@ Second reading
      - Over 200 seeds of the insert and workload runs, two inserts of eight moves took 513 cycles. The engine sent each move's slot read only after the previous slot write was acknowledged, and that acknowledgement waited behind the write's own counter update in the tile.
      - The next slot read and counter updates leave while the acknowledgement is still due; only the next slot write waits for it and for the drain. The engine's own worst case for eight moves is 484 cycles (plan, section Insert time).
      - ``make insert-distribution`` (every insert of the insert and workload runs over 200 seeds within 512 cycles); engine assertion that no acknowledgement is still due when a command ends; ``moves``
+
+Command time-out
+----------------
+
+The specification change for release 1.1 (interface specification, section Command time-out, and plan, section Command time-out) was reviewed against the RTL of release 1.0 before the change was built. Each finding came with a failing case. The bench runs named below hold the time-out tests as phases: ``cycle`` holds the starvation, sweep, repair and clear phases after its own, and ``reset_core`` the core reset phase. Every timed-out command in every run is checked for STATUS cycles from the limit plus 3 to the limit plus 9, every normal end for at most the limit plus 13 and for the PROGRESS step count of a normal end, and every result against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 27 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - medium
+     - A TIMEOUT write after firing lowered the expiry level again, so a command could send steps after the limit or end far before it. Cycles saturate at 65,535, so limits from 65,527 up broke the stated bound.
+     - The engine latches an expiry flag in the cycle in which the count reaches the limit, cleared only at the next acceptance and by a core reset. A TIMEOUT write changes only a command whose flag has not latched. The bound is counted from the count at firing, and saturation is stated.
+     - ``cycle``: a starved delete with a TIMEOUT write of 0 as the limit moves past the write a cycle at a time, a limit written below the running count, and the limit 65,535
+   * - T2
+     - medium
+     - The expiry level was not gated by busy and compared STATUS cycles, which keeps the last command's value, so a command after a long one timed out at once.
+     - The running count is cleared at acceptance and the compare is gated by busy.
+     - ``cycle``: commands right after timed-out ones, a find after TIMEOUT was lowered below the last command's cycles while idle, and the cycles check on every timed-out command
+   * - T3
+     - medium
+     - The outcome was ambiguous where every step was sent and only answers or the drain were due, and cutting a refill in its drain left an avoidable second copy.
+     - A normal outcome needs no answer still due. The refill's drain and stash release run on after firing and end as deleted.
+     - ``cycle`` sweep (over seeds 1 to 3, time-outs with the normal step count in ``INSERT_WAIT`` and ``MOVE_FINISH``, and one in ``REFILL_WAIT`` with its second copy); the PROGRESS check on every normal end. Open: no seed times out in ``UPDATE_WAIT`` or reaches a refill's drain at firing, and a copy of the RTL that cuts the drain passes
+   * - T4
+     - medium
+     - With a key stored twice, the lookup kept the last response with a match, so which copy a find, delete or update used depended on response timing.
+     - A lookup round keeps the lowest way's match, the table before the stash. The interface specification states this order.
+     - ``cycle``: every second copy is found, repaired and found again, and the copy left must lie in a higher way or the stash. The insert into the freed bucket that the review proposed is not written
+   * - T5
+     - medium
+     - A repair delete that timed out after a step, repeated by the general rule, removed the last copy.
+     - The specification says that such a repair removed one copy and must not be repeated.
+     - ``cycle``: the first two second copies are repaired under starvation of the copy's tile, timing out at 1 step (bucket and bitmap copies held) and at 2 steps (bitmap copy held); the key is then found and COUNTS is exact
+   * - T6
+     - medium
+     - The victim choice after a time-out in a path round could not be followed by the host or a model.
+     - The choice is left out of the interface, as the model of release 1.0 already did, and a path search sends no step. The model checks outcome, counts, candidate slot and lookups.
+     - ``cycle`` sweep: time-outs during the path search with moves 0 to 7 and after it with 1 to 8, followed by inserts of up to eight moves checked against the model
+   * - T7
+     - low
+     - The compare, the wire from the register file, the credit mask and a test of the next state against the current one made about 10 to 12 levels on the state register's path.
+     - The compare is made one cycle early and registered beside the engine, and a per-state waiting decode drives the forced transition.
+     - top synthesis before and after: state register +2.1 ps by ideal clocks (release 1.0 -15.8 ps), expiry flag +1.9 ps, 367 cells more (plan, section Size)
+   * - T8
+     - low
+     - The clear was worded inconsistently: 0 steps said nothing changed, time-outs with 0 steps were said to show search traffic, the clear time and the longer clear after a timed-out clear were missing, and a clear repeated under the same low limit loops.
+     - Reworded, with the clear times and the rule to raise TIMEOUT before the clear is written again.
+     - ``cycle``: two clears time out under a limit of 100 and the third, at 1,024, ends cleared
+   * - T9
+     - low
+     - The plan's COUNTS column mixed two conventions.
+     - Every row is taken against the value before the command.
+     - document change
+   * - T10
+     - low
+     - The margin ignored the victim choice held back in every round and the clear after a timed-out clear.
+     - The engine's worst case is 540 cycles, which leaves 484 cycles for SRAM waits at 1,024, and the random-load estimate is given.
+     - document change
+   * - T11
+     - low
+     - Several sentences contradicted the time-out: lookups after a command, outcome 5 for a repair, the single-copy rule, PROGRESS missing from the updated fields, reads of PROGRESS while busy, STATUS bit 11 access, counters one high adding up, LOCATION after a timed-out clear, moves on a time-out and the limitation with TIMEOUT at 0.
+     - Each sentence is corrected. STATUS bit 11 is read-only, and moves on a time-out gives the path rounds completed.
+     - ``registers`` (TIMEOUT and PROGRESS reset values and access, STATUS bits); ``cycle``
+   * - T12
+     - low
+     - A driver of release 1.0 could receive outcome 10 and an unflagged second copy, and the integration notes still said that no time-out was built.
+     - The integration notes and the interface specification tell such a driver to write 0 to TIMEOUT after each core reset or to handle release 1.1.
+     - document change

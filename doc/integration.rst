@@ -145,7 +145,7 @@ The flow extracts one set of parasitics, because the kit has one set of extracti
 Limitations
 -----------
 
-* A search mix that reads one SRAM copy of a tile in every cycle with a changing address leaves no free cycle for that copy. Commands for it then wait, the engine stays busy and later commands are refused until the traffic changes. Searches keep their results. No time-out is built (plan, section Limitations).
+* A search mix that reads one SRAM copy of a tile in every cycle with a changing address leaves no free cycle for that copy. In release 1.0 commands for it wait, the engine stays busy and later commands are refused until the traffic changes. Release 1.1 ends such a command after the limit in TIMEOUT, 1,024 cycles from reset, with outcome timed out, and may leave one key stored twice, flagged by STATUS bit 11. A driver written for release 1.0 must therefore either handle outcome 10 and the second copy as the interface specification describes (section Command time-out) or write 0 to TIMEOUT after each core reset. Searches keep their results in both releases (plan, section Limitations).
 * The SRAM contents are undefined after a core reset. The host must clear the table before it enables lookups.
 * Every timing figure that rests on the SRAMs is an estimate, because the kit has typical views of them only.
 * Sign-off's DRC deck runs on windows drawn at random. Three draws of each level were run for the release, with no marker beyond a stock block's rules. The tile's three draws covered 88 of its 224 windows (39.3%), all clean. The other windows have not been checked.

@@ -149,12 +149,12 @@ A key is offered by setting ``keyN_valid`` with the key fields for one ``clk_cor
 
 ``resN_hit`` is 1 when lookups are enabled and a stored entry matches: its key equals ``keyN_exact`` and at least one of its valid tails holds the selected port (source or destination, by the tail's port select) inside [low, high], bounds included. ``resN_group`` is then the group of the matching tail; if both tails match, the higher priority wins, and tail 0 wins a tie. While the enable bit is 0 every valid key returns ``resN_valid`` = 1 with ``resN_hit`` = 0 and its tag.
 
-A lookup sees every entry that was stored before it and not deleted, including while other entries are relocated by an insert. Two keys that search one bucket in the same cycle, on the two ports or on one port in consecutive cycles, get independent and correct results. The lookup of an entry that is being inserted, updated or deleted in the same cycles may see the old or the new content; the order is free, and after the command completes every later lookup sees the new content.
+A lookup sees every entry that was stored before it and not deleted, including while other entries are relocated by an insert. Two keys that search one bucket in the same cycle, on the two ports or on one port in consecutive cycles, get independent and correct results. The lookup of an entry that is being inserted, updated or deleted in the same cycles may see the old or the new content; the order is free. Once the command's steps have completed, every later lookup sees the new content. A command that ends with any outcome but timed out has completed its steps when busy falls; a timed-out command may leave steps queued in a tile (see Command time-out).
 
 Register port
 -------------
 
-The register port uses a four-phase handshake in the ``clk_reg`` domain. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The host then drops ``reg_req``, and ``reg_ack`` falls. The host must wait for ``reg_ack`` to fall before the next request. An access takes about 8 ``clk_reg`` cycles. Reads of unmapped addresses return zero; writes to them and to read-only bits are ignored.
+The register port uses a four-phase handshake in the ``clk_reg`` domain. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The host then drops ``reg_req``, and ``reg_ack`` falls. The host must wait for ``reg_ack`` to fall before the next request. An access takes about 8 ``clk_reg`` cycles. Reads of unmapped addresses return zero; writes to them and to read-only bits are ignored. Registers and bits marked 1.1 were added in release 1.1, and release 1.0 reads them as zero.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -202,7 +202,7 @@ The register port uses a four-phase handshake in the ``clk_reg`` domain. The hos
    * - 0x07
      - STATUS
      - R, W1C
-     - [0] busy, [4:1] outcome, [8:5] moves, [9] refused, [10] core reset seen, [31:16] cycles
+     - [0] busy, [4:1] outcome, [8:5] moves, [9] refused, [10] core reset seen, [11] second copy (1.1), [31:16] cycles
      - 0x400
    * - 0x08
      - COUNTS
@@ -214,11 +214,21 @@ The register port uses a four-phase handshake in the ``clk_reg`` domain. The hos
      - R
      - [0] in stash, [3:1] tile, [9:4] bucket, [11:10] slot, [15:12] stash index
      - 0
+   * - 0x0A
+     - TIMEOUT (1.1)
+     - RW
+     - [15:0] command limit in core cycles, 0 for no limit
+     - 0x400
+   * - 0x0B
+     - PROGRESS (1.1)
+     - R
+     - [4:0] steps of the last command, [31:8] key held twice
+     - 0
 
 Commands
 ~~~~~~~~
 
-A write to COMMAND while busy is 0 starts the command with the operands held in KEY and the tail registers at that moment, sets busy, and clears the refused bit. The engine copies the operands, so they may be rewritten while it is busy. When the command ends, busy falls and outcome, moves, cycles and LOCATION are updated together. Cycles counts core cycles from the acceptance to the end, saturating at 65,535. Moves counts the entries relocated by an insert.
+A write to COMMAND while busy is 0 starts the command with the operands held in KEY and the tail registers at that moment, sets busy, and clears the refused bit. The engine copies the operands, so they may be rewritten while it is busy. When the command ends, busy falls and outcome, moves, the second copy bit, cycles, LOCATION and PROGRESS are updated together. Cycles counts core cycles from the acceptance to the end, saturating at 65,535. Moves counts the entries relocated by an insert. After a time-out it gives the path rounds completed, which is the path length once the path search has ended. STATUS bit 11 is read-only and changes only when a command ends.
 
 A write to COMMAND while busy is 1 is refused: the running command goes on unchanged, and the refused bit is set until the next accepted command or a write of 1 to it.
 
@@ -245,7 +255,7 @@ A write to COMMAND while busy is 1 is refused: the running command goes on uncha
      - no path within eight moves and the stash is full; table and stash unchanged
    * - 5
      - deleted
-     - the key was removed; LOCATION gives where it was
+     - the key was removed, or one copy of a key stored twice; LOCATION gives the slot that was cleared
    * - 6
      - not found
      - delete or find of an absent key; nothing changed
@@ -258,10 +268,200 @@ A write to COMMAND while busy is 1 is refused: the running command goes on uncha
    * - 9
      - refused
      - clear written while lookups are enabled; nothing changed
+   * - 10
+     - timed out
+     - the limit in TIMEOUT was reached while the command still needed a tile (release 1.1, see Command time-out)
 
-Insert of a present key rewrites its slot in place and keeps the entry count. A delete of an absent key returns not found and changes nothing. After a delete the engine may move one stash entry back into the table before busy falls; COUNTS then shows it. A find changes nothing.
+A find, a delete and an insert of a present key use the copy that the lookup finds first: a table copy before a stash copy, and of two table copies the one in the lower way. Two copies of one key are never in one way. Insert of a present key rewrites its slot in place and keeps the entry count. A delete of an absent key returns not found and changes nothing. After a delete the engine may move one stash entry back into the table before busy falls; COUNTS then shows it. A find changes nothing.
 
 The table is valid only after a clear. After a core reset the SRAM contents are undefined: the host clears the table with lookups disabled and then sets the enable bit.
+
+Command time-out
+~~~~~~~~~~~~~~~~
+
+Release 1.1 bounds the time of a command. A search mix that reads one SRAM copy of a tile in every cycle with changing addresses leaves no free cycle for that copy, and a command that needs it would wait without end (ECMP classifier plan, section Limitations). Such a command now ends with outcome timed out, busy falls and the next command is accepted. Searches never give way to commands and are not affected by the time-out. Both ports take a key in every cycle, the latency stays 14 cycles and every result is the one that the stored entries give, whether the time-out is off, counting or firing.
+
+TIMEOUT holds the limit in core cycles, and 0 turns the time-out off as in release 1.0. The reset value, 1,024, is twice the specification's insert time of 512 cycles. A command needs at most 540 cycles of the engine's own time (a clear that follows a timed-out clear about 530), so 1,024 leaves at least 484 cycles of waiting for free SRAM cycles, which random searches do not come near (ECMP classifier plan, section Command time-out). With a limit below the time of a clear, about 290 cycles, every clear times out.
+
+Firing
+^^^^^^
+
+The command's count starts at 0 in the core cycle after the COMMAND write is accepted and rises by one each core cycle, in step with STATUS cycles. The count of the previous command plays no part. The time-out fires in the first cycle in which the count has reached a limit other than zero, and once fired it holds until the command ends. A write to TIMEOUT while busy is 1 therefore changes only a command whose time-out has not fired. If it writes a limit at or below the count already reached, the time-out fires two core cycles after the write reaches the core.
+
+From the firing cycle on, the engine sends no step to the tiles. It ends the command with outcome timed out in the first cycle in which it needs a tile to go on: a step to send, the answer of a step that was sent, a slot read or a round of key reads. Work that needs no tile goes on (a stash write, the evaluation of a finished lookup, the drain and stash release of a refill whose write has been answered). A command whose remaining work needs no tile ends with its normal outcome. This covers a find or a delete of an absent key whose lookup has ended, an update of a stash entry, and a delete whose refill write has been answered. A command that has sent every step but still waits for an answer ends timed out, and PROGRESS then shows the step count of a normal end.
+
+Counted from the firing cycle's count, a timed-out command ends 3 to 9 cycles later and a command with its normal outcome at most 13 cycles later, as STATUS cycles shows. With the limit reached in the normal way this gives STATUS cycles from the limit plus 3 to the limit plus 9 for a time-out. STATUS cycles saturates at 65,535, so for limits above 65,526 a timed-out command shows 65,535.
+
+A step that was sent is never cut. Each tile completes the steps that it holds in its own order, writes each SRAM copy in a free cycle of that copy, and answers every step. A command accepted after a time-out first waits until every step of earlier commands has been answered, and only then sends its own, so an answer that arrives after its command has ended is never taken by a later command. This wait counts toward the later command's cycles and limit. While the traffic still holds the copy, later commands therefore time out with no step sent and nothing changed.
+
+Until the steps sent have completed, lookups of the command's own key may see the old or the new content, and the two ports may differ. Every other key is found with its tails and group at every moment.
+
+Registers after a time-out
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Field
+     - After a time-out
+   * - STATUS
+     - busy
+     - 0
+   * - STATUS
+     - outcome
+     - 10, timed out
+   * - STATUS
+     - moves
+     - the path rounds completed, which is the path length m once the path search has ended
+   * - STATUS
+     - second copy
+     - 1 when the steps sent leave one key stored twice, otherwise 0
+   * - STATUS
+     - cycles
+     - as for every command, within the bounds given above
+   * - COUNTS
+     - both
+     - the entries that the table and the stash hold once the steps sent have completed, where a key stored twice counts twice
+   * - LOCATION
+     -
+     - the slot that the lookup found (insert of a present key, delete) or chose (insert into a free slot), zero if the lookup had not ended, for an insert with moves and for a clear
+   * - PROGRESS
+     - steps
+     - the steps sent, as listed below
+   * - PROGRESS
+     - key
+     - the key stored twice while the second copy bit is 1, otherwise zero
+
+PROGRESS describes the last command, whatever its outcome. The host reads it while busy is 0 and before it writes the next command. A read while busy is 1 returns the steps sent so far, with a key field that is not yet valid.
+
+A step is a counter increment, a slot write or a counter decrement sent to a tile, or a write of a stash entry. Lookups and slot reads are not steps, and a clear counts none.
+
+.. list-table:: Steps of each command
+   :header-rows: 1
+
+   * - Command
+     - Steps in order
+     - Steps at a normal end
+   * - insert of a key in the table
+     - 1 slot write
+     - 1
+   * - insert of a key in the stash
+     - 1 stash write
+     - 1
+   * - insert of an absent key with m moves (m = 0 for a free slot)
+     - as given below
+     - 3m + 2
+   * - delete of a key in the table
+     - 1 slot write of zeros, 2 decrement, then the refill: 3 increment, 4 slot write, 5 release of the stash entry
+     - 2, or 5 with a refill
+   * - delete of a key in the stash
+     - 1 stash write, then the refill: 2 increment, 3 slot write, 4 release of the stash entry
+     - 1, or 4 with a refill
+   * - find, clear, refused clear, full insert, delete of an absent key
+     - none
+     - 0
+
+The entries of an insert with m moves are numbered from the free end of the path (ECMP classifier plan, section Insert). Entry 1 moves into the free slot or the stash, entry j moves into the slot that entry j-1 left, and entry m+1 is the new key, written into the slot that entry m left. Steps 1 and 2 increment entry 1's counters and write entry 1 at its new place. A move into the stash has no increment, and its stash write counts as both steps. For j from 2 to m+1, step 3j-3 increments entry j's counters in the tile of its new slot, step 3j-2 writes entry j there, and step 3j-1 decrements the counters of entry j-1, which that write replaced, in the same tile.
+
+The victim choice of a path search follows a free-running sequence that the host cannot follow, so a repeated insert may take another path. A path search sends no step, so an insert that times out during it has changed nothing. A reference model therefore checks the outcome, the counts, the candidate slot and every lookup, and not the path.
+
+State left behind
+^^^^^^^^^^^^^^^^^
+
+The tables below give the table, the stash and the counters once the steps sent have completed, and every COUNTS change is taken against the value before the command. Both copies of every SRAM are then equal again, and every bitmap bit is 1 exactly when its counter is not zero. A counter that is one high only lets the Bloom filter pass keys that it would otherwise stop. It never causes a miss and needs no action. Such counters can add up over repeated time-outs until they saturate at 15, and they stay until the next clear.
+
+A command that times out with 0 steps has changed nothing, with the exception of a clear (see below). An insert of a key in the table that times out has either the old content (0 steps) or the new content (1 step). An insert of a key in the stash and a find never time out once their lookup has ended, because nothing that follows needs a tile.
+
+For an insert of an absent key with m moves, let n be the steps sent and w the writes sent, with w = 0 for n up to 1 and w = 1 + floor((n - 1) / 3) above. Entries 1 to w are at their new places and entries w+1 to m in their old slots. For w from 1 to m, entry w is also still in its old slot. The new key is stored only when w = m+1. COUNTS shows one entry more than before the command once w is at least 1, in the stash if entry 1 went there and in the table otherwise.
+
+.. list-table:: Insert of an absent key after n steps
+   :header-rows: 1
+
+   * - n
+     - Key stored twice
+     - Counters one high
+   * - 0
+     - none
+     - none
+   * - 1
+     - none
+     - entry 1, in the tile of its new slot
+   * - n mod 3 = 2
+     - entry w, unless w = m+1
+     - none
+   * - n mod 3 = 0, n at least 3
+     - entry w
+     - entry w+1, in the tile of its new slot
+   * - n mod 3 = 1, n at least 4
+     - entry w, unless w = m+1
+     - entry w-1, in the tile of the slot that write w took from it
+
+The delete table describes one copy: the copy that the lookup found, which for a key stored twice is the one that the repair removes.
+
+.. list-table:: Delete after n steps
+   :header-rows: 1
+
+   * - n, key in the table
+     - n, key in the stash
+     - Table and stash
+     - Counters one high
+     - COUNTS
+   * - 0
+     - 0
+     - unchanged
+     - none
+     - unchanged
+   * - 1
+     -
+     - the copy removed
+     - the deleted key, in the tile of its slot
+     - table one less
+   * - 2
+     - 1
+     - the copy removed
+     - none
+     - one less where the copy was
+   * - 3
+     - 2
+     - the copy removed
+     - the stash entry being refilled, in the tile of its new slot
+     - one less where the copy was
+   * - 4
+     - 3
+     - the copy removed, and the stash entry being refilled is both in the stash and in its new slot
+     - none
+     - unchanged for a copy in the table, stash one less and table one more for a copy in the stash
+
+A clear that times out leaves the SRAMs, the stash and the counters undefined, even with 0 steps, because its clear commands may already be running in the tiles. COUNTS is unchanged and LOCATION is zero. Lookups are disabled during a clear, so a clear times out only when the limit is below its own time. The host sets a limit of at least 600 cycles, or 0, and then writes the clear again. A clear that follows a timed-out clear first waits for the earlier clear's work in the tiles and takes up to about 530 cycles. A clear repeated under the same low limit times out again.
+
+Second copy
+^^^^^^^^^^^
+
+When STATUS bit 11 is 1, the key in PROGRESS is stored twice with equal tails and groups, in two table slots of different ways or in a table slot and a stash entry. Both copies are counted in the Bloom counters and in COUNTS, and lookups of the key are exact. The host repairs it with one delete of that key. The delete removes the copy that the lookup finds first (the table copy if the other is in the stash, else the copy in the lower way) and ends as deleted. The key stays stored with its tails and group in the other copy, with exact counters and COUNTS. Until the repair the host must not insert that key, because an update would rewrite only one copy. A find of the key reports the copy that the delete would remove.
+
+A repair delete that times out with 1 step or more has removed one copy, and the key is still stored once. It must not be repeated, since a second delete would remove the last copy. A repair that times out with 0 steps has changed nothing and is repeated.
+
+Host procedure
+^^^^^^^^^^^^^^
+
+After a time-out the host:
+
+* reads STATUS, COUNTS, LOCATION and PROGRESS;
+* repairs a second copy as above;
+* repeats the command if it still needs it, since an insert of a key that the time-out left stored rewrites it in place and a delete of a key that it removed reports not found, but never repeats a repair delete that sent a step;
+* after a clear that timed out, raises TIMEOUT as above and writes the clear again.
+
+Time-outs of inserts, deletes and finds that repeat with 0 steps show that the search traffic still takes every cycle of one SRAM copy. The waiting steps complete as soon as the traffic changes or lookups are disabled.
+
+Other cases
+^^^^^^^^^^^
+
+Busy stays 1 until the command has ended. A COMMAND write in the cycle in which the time-out fires, or later while busy is still 1, is refused as for any running command and sets the refused bit.
+
+A core reset ends a running command without an outcome and stops its time-out. Every register returns to its reset value (TIMEOUT to 1,024), and the steps still held in the tiles are dropped with the SRAM contents. A command accepted in the first cycle after the reset counts its cycles from zero and has no earlier step to wait for.
+
+A host written for release 1.0 receives outcome 10 and STATUS bit 11 from release 1.1, because the reset value turns the time-out on. Such a host writes 0 to TIMEOUT after each core reset to keep the behaviour of release 1.0.
 
 Resets
 ------

@@ -46,7 +46,7 @@ Way ``w`` (0 to 3) lives in tiles ``2w`` and ``2w+1``. The way hash gives 7 bits
    * - 9:0
      - ECMP group
 
-A search hits when a valid slot's key equals the exact part and at least one valid tail holds the selected L4 port inside [low, high], bounds included. If both tails of the slot match, the higher priority wins and tail 0 wins a tie. A key is stored at most once across the table and the stash, except during a relocation, when both copies are identical, so the merges take any hit.
+A search hits when a valid slot's key equals the exact part and at least one valid tail holds the selected L4 port inside [low, high], bounds included. If both tails of the slot match, the higher priority wins and tail 0 wins a tie. A key is stored at most once across the table and the stash, except during a relocation and after a time-out that leaves a second copy. Both copies are then identical, so the merges take any hit.
 
 Hash functions
 ~~~~~~~~~~~~~~
@@ -118,7 +118,7 @@ Key valid always travels to the result. A separate search flag, set in the west 
 Held words
 ~~~~~~~~~~
 
-Each search port of a tile keeps the last bitmap word and the last bucket words that it read, with their addresses and a held flag. A search whose block (or bucket) equals the held one uses the held word and leaves the SRAM copy free for a command. Any command write to that copy clears the held flag, so a held word always equals the SRAM's content. This keeps a flood of one repeated key from locking the move engine out of the copies that the key reads. A mix of keys that reads one copy in every cycle with changing addresses still takes every cycle of that copy; commands for that copy then wait, and searches are never affected (see Limitations).
+Each search port of a tile keeps the last bitmap word and the last bucket words that it read, with their addresses and a held flag. A search whose block (or bucket) equals the held one uses the held word and leaves the SRAM copy free for a command. Any command write to that copy clears the held flag, so a held word always equals the SRAM's content. This keeps a flood of one repeated key from locking the move engine out of the copies that the key reads. A mix of keys that reads one copy in every cycle with changing addresses still takes every cycle of that copy; commands for that copy then wait until the command time-out ends them (or, with the time-out off, until the traffic changes), and searches are never affected (see Command time-out and Limitations).
 
 Table updates
 -------------
@@ -297,6 +297,198 @@ We bound the engine's own time for an insert of eight moves with every tile of t
 
 The bound leaves out one rare case: slots already on the path that lie in a round's candidate buckets hold the victim choice back by one more cycle each, at most seven in a round. A path that ends in the stash has one table write fewer. Its stash write comes 15 cycles after the last round and its first table write 16 cycles later, so it totals 470 cycles. An insert of eight moves therefore costs the engine at most 484 cycles, 30 a move once the moves overlap, and leaves 28 cycles for SRAM waits against 512 in this worst geometry. Typical paths use nearer columns, and the bench measures the waits: over 200 seeds of the insert and workload runs under random searches, inserts of eight moves took 389 cycles at the median and 424 at worst (see the run record Insert time).
 
+Command time-out
+~~~~~~~~~~~~~~~~
+
+Release 1.1 adds a time-out that ends a command after the number of core cycles in the TIMEOUT register, with outcome timed out. Its behaviour at the registers is specified in the interface specification, section Command time-out. Searches keep every SRAM cycle that they need, so the time-out never takes a cycle from them. It stops the engine from sending further steps and leaves the steps already sent to the tiles.
+
+* The register file holds the limit and compares it with the command's running count one cycle ahead. The count is cleared when the command is accepted, so the previous command's cycles play no part, and the compare is gated by busy. The engine registers the result as an expiry flag, which is set in the cycle in which the count reaches the limit, holds until the next acceptance and is cleared by a core reset. A later TIMEOUT write therefore cannot clear it.
+* While the flag is set the engine sees no credit at any tile, so neither a round nor a single command can leave. A command word already in the issue register still goes out. It was counted in the credits when it left, so its answer is expected.
+* A per-state decode marks the cycles in which the engine waits for a tile: a step to send, an answer, a slot read or a round. With the flag set, such a cycle sends the engine to ``FINISH`` with outcome timed out, in front of the state register, and the state machine is otherwise unchanged. The same cycle applies the count change of the writes that have left and sets the second copy flag where a write has left a key in two places. States that do not wait run as before, so a stash write, an evaluation, and the drain and stash release of a refill whose write has been answered still take place.
+* A command's first round (``HASH``) and a clear's start (``CLEAR_START``) now wait until the credits show no command outstanding. Every round already waits for that before its evaluation, but it takes every response that arrives while it runs, so a late answer of a timed-out command would otherwise be read as a key read. In release 1.0 every command ended with nothing outstanding, so this wait adds no cycle there. The slot-read and acknowledgement watches find a response by its place among the responses of its tile. A watch that a time-out leaves armed is satisfied by the late answer before the next command passes its first round, so the watches are unchanged.
+* A lookup round keeps the match of the lowest way, so a find, a delete and an insert of a key stored twice always use the same copy. In release 1.0 the last response with a match was kept, which no host could predict once two copies exist.
+* A 5-bit count of the steps sent and the key of the last path or refill write are read through the PROGRESS register. The refill write now loads the write key, which only path writes loaded before.
+
+The tile is unchanged. It cannot drop a queued command and does not need to, because the engine keeps counting the steps of a timed-out command in its credits until they are answered, and every step is answered exactly once. The change stays in the register file and the move engine of the top, and no port or pin of either level changes. Its cost is given in section Size.
+
+.. list-table:: Where a command can end on a time-out
+   :header-rows: 1
+
+   * - Engine state
+     - Waits for
+     - Steps sent
+     - COUNTS change
+     - Second copy
+   * - ``HASH``, ``ROUND`` of a lookup or path round
+     - no earlier step outstanding, key reads, victim choice
+     - 0
+     - none
+     - no
+   * - ``CLEAR_START``, ``CLEAR``
+     - no earlier step outstanding, stash clearing, clear answers
+     - 0
+     - none, SRAMs and stash undefined
+     - no
+   * - ``UPDATE_WRITE``, ``UPDATE_WAIT``
+     - credit, answer
+     - 0, 1
+     - none
+     - no
+   * - ``INSERT_INCREMENT``, ``INSERT_WRITE``
+     - credit
+     - 0, 1
+     - none
+     - no
+   * - ``INSERT_WAIT``
+     - answers
+     - 2
+     - table +1
+     - no
+   * - ``DELETE_WRITE``
+     - credit
+     - 0
+     - none
+     - no
+   * - ``DELETE_WAIT``, ``DELETE_DECREMENT``
+     - answer, credit
+     - 1
+     - table -1
+     - no
+   * - ``DELETE_DECREMENT_WAIT``
+     - answer
+     - 2
+     - table -1
+     - no
+   * - ``HASH``, ``ROUND``, ``REFILL_INCREMENT`` of a refill
+     - as above, credit
+     - 2, or 1 after a stash delete
+     - table -1, or stash -1
+     - no
+   * - ``REFILL_WRITE``
+     - credit
+     - 3, or 2
+     - table -1, or stash -1
+     - no
+   * - ``REFILL_WAIT``
+     - answers
+     - 4, or 3
+     - none, or stash -1 and table +1
+     - yes, the refill entry
+   * - ``REFILL_DRAIN``, ``REFILL_RELEASE``
+     - nothing from a tile, so the command ends as deleted
+     - 5, or 4
+     - as at a normal end
+     - no
+   * - ``MOVE_READ``, ``MOVE_DATA``, ``MOVE_INCREMENT`` before the first write
+     - credit, slot data
+     - 0
+     - none
+     - no
+   * - ``MOVE_WRITE`` of write 1
+     - credit
+     - 1
+     - none
+     - no
+   * - ``MOVE_READ``, ``MOVE_DECREMENT`` after write j
+     - credit
+     - 2 for j = 1, 3j-2 above
+     - +1 in the table, or in the stash for a path into the stash
+     - yes, unless write j was the new key's
+   * - ``MOVE_DATA``, ``MOVE_INCREMENT`` after write j
+     - slot data, credit
+     - 2 for j = 1, 3j-1 above
+     - as above
+     - yes
+   * - ``MOVE_WRITE`` of write j, j at least 2
+     - answer of write j-1, drain, credit
+     - 3j-3
+     - as above
+     - yes
+   * - ``MOVE_FINISH``, ``INSERT_WAIT``, ``UPDATE_WAIT``, ``DELETE_DECREMENT_WAIT``
+     - answers of steps that were all sent
+     - the count of a normal end
+     - as at a normal end
+     - no
+
+The COUNTS column is taken against the value before the command in every row. In the last row the steps are all sent but an answer is still due, so the command ends timed out with the step count of a normal end.
+
+The write of a path into the stash needs no credit, so a path into the stash passes from 0 to 2 steps without a cycle in which it could end. The longest run of states that need no tile and end timed out starts with a lookup round of a delete that finds its key in the stash and ends at the next round (``ROUND``, ``EVALUATE``, ``DELETE_STASH``, ``REFILL_SETTLE``, ``REFILL_CHECK``, ``HASH``, ``ROUND``). With the cycle in ``FINISH`` and the done pulse, a timed-out command therefore shows STATUS cycles 3 to 9 above the count at firing. A refill whose write is answered in the firing cycle runs its drain (9 cycles), the release and ``FINISH``, and ends as deleted 13 above it.
+
+Time of deletes and clears
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The limit must let every command end under random searches. The insert is bounded above, and the two other commands that write the table are bounded here in the same way, with every tile in column 0 and no wait for a free SRAM cycle.
+
+.. list-table:: Engine time of a delete from the table with a refill, column 0, no SRAM waits
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - acceptance
+     - 1
+   * - lookup round
+     - 18
+   * - slot write of zeros and its answer
+     - 16
+   * - decrement and its answer
+     - 22
+   * - refill check
+     - 2
+   * - refill lookup round
+     - 18
+   * - increment and slot write, with the write answered 26 cycles after the increment left, since it runs behind it in the same tile
+     - 27
+   * - drain, release of the stash entry and end of the command
+     - 11
+   * - total
+     - 115
+
+.. list-table:: Time of a clear, column 0
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - acceptance and start
+     - 2
+   * - first clear command sent (column 0 first)
+     - 1
+   * - command chain to column 0 and response chain back
+     - 10
+   * - clear in the tile: start, 256 counter words and the done flag
+     - 258
+   * - end of the command
+     - 2
+   * - total
+     - 273
+
+A clear runs with lookups disabled, so no search takes an SRAM cycle and random search traffic does not change its time. The bench measured 286 cycles. A clear that follows a timed-out insert or delete first waits for the earlier steps, at most four a tile of at most 11 cycles each in the tile, so it ends within about 330 cycles. A clear that follows a timed-out clear waits for the earlier clear's work in the tiles, up to 258 cycles, and then takes its own time, about 530 cycles in all. A delete waits for free SRAM cycles under random searches. The worst insert without moves took 59 cycles in the 200-seed runs (run record Insert time) against 48 of engine time (acceptance 1, lookup round 18, increment and write 27, end 2), and a delete whose waits grew in the same proportion would take about 140 cycles.
+
+.. list-table:: Longest command against the limit
+   :header-rows: 1
+
+   * - Command
+     - Engine time
+     - Measured under random searches
+     - Left for SRAM waits at 1,024
+   * - insert of eight moves
+     - 484, or 540 with the victim choice held back seven cycles in every round
+     - 424
+     - 484
+   * - insert that ends as full (nine rounds)
+     -
+     - 179
+     -
+   * - delete with a refill
+     - 115
+     -
+     - 909
+   * - clear
+     - 273, or about 530 after a timed-out clear
+     - 286, not affected by searches
+     - 494
+
+We set the reset value of TIMEOUT to 1,024 cycles, twice the specification's insert time of 512 cycles. The time-out then fires only for a command that has waited at least 484 cycles for free SRAM cycles. The worst insert of the 200-seed distribution (424 cycles) and the worst under aimed searches (421) stay under half of the limit. Under random keys a bitmap copy is busy at most half the cycles, and an estimate from that share puts the chance of 540 waiting cycles in one command between about 1e-98 and 1e-74, so the time-out at 1,024 does not fire under random load.
+
 Register port and clock crossing
 --------------------------------
 
@@ -349,6 +541,8 @@ Size
 
 The first synthesis gives 11,898 cells a tile. The first routed tile holds 15,507 placed cells, of which 322 are clock tree and 1,535 hold buffers, far below the 7,500 to 8,200 of tree, hold and repair that the original estimate of 18,000 a tile allowed for. With eight such tiles the design lands near 124,000 cells before the top. The stash depth is the sizing parameter; each entry costs about 690 cells at the top. At the largest accepted depth, 12, the top places 18,540 cells before its tree and hold repair, and the whole design is expected near 144,500 placed cells, still about 9% under the requirements' 159,000. The depth is therefore 12. The first routed top held 24,241 placed cells (411 clock tree and 3,420 hold buffers), so the design had 148,297 placed cells in all, about 7% under 159,000. Three later changes took cells out without taking function out: each scan chain segment is ordered leaf by leaf after the clock tree, each hop between tiles has a 20 ps hold split (ECMP classifier constraints, section Tile port budgets), and the tiles' open outputs have no nets, so no repair buffer drives nothing. The move engine's overlapped moves added a few registers. The final tile holds 14,719 placed cells (322 clock tree and 819 hold buffers) and the final top 23,387 (409 clock tree and 2,533 hold buffers), so the design has 141,139 placed cells, about 11% under 159,000 with the stash at its largest accepted depth. This is the corrected planned size.
 
+The command time-out of release 1.1 adds 25 registers to the top by the synthesis count, 7 in the engine (the step count, the expiry flag and the second copy flag) and 18 in the register file, most of them the 16 of the limit. Synthesis of the top gives 16,256 cells against 15,889 for release 1.0, 367 more: the move engine 6,734 against 6,385 and the register file 674 against 606, the rest at the top level. The PROGRESS read mux, the gating of its key, the refill's load of the write key, the idle checks, the forced transition and the COUNTS adjustments take most of it. The engine's state register has +2.1 ps of slack by ideal clocks before repair (-15.8 ps in release 1.0), and the expiry flag +1.9 ps. The layout estimate of the whole top falls from 12 to 1 ps of spare time.
+
 RTL freeze
 ----------
 
@@ -373,6 +567,7 @@ The RTL is frozen from the first routed top on. Later changes need a reason from
 Limitations
 -----------
 
-* A search mix that reads one SRAM copy of a tile in every cycle with a changing address leaves no free cycle for that copy. Commands for it then wait, the engine stays busy and later commands are refused until traffic changes. Searches keep their results. No time-out is built.
+* A search mix that reads one SRAM copy of a tile in every cycle with a changing address leaves no free cycle for that copy. A command for it waits until the command time-out ends it (with TIMEOUT at 0, until the traffic changes), and the commands that follow time out with nothing changed until the traffic changes or lookups are disabled. Searches keep their results. In release 1.0 there was no time-out, and such a command kept the engine busy until the traffic changed.
+* A time-out can leave one key stored twice, which the host repairs with a delete of that key, and Bloom counters one high, which stay until the next clear and only let more keys past the filter (interface specification, section Command time-out).
 * The insert time is held to 512 cycles under random searches only. Searches aimed at the buckets that a path reads and writes take the free cycles of exactly those SRAM copies, and each wait adds to the engine's own time. Under such traffic (the bench's moves run) the worst insert over 200 seeds took 421 cycles. The earlier engine, which waited for each acknowledgement before the next slot read, took 515 cycles once and 517 over the same 200 seeds.
 * The SRAM contents are undefined after a core reset; the host must clear the table before enabling lookups.
