@@ -83,8 +83,81 @@ The top's draw changed once the move engine overlapped its moves (run record Ins
      - not drawn on the final RTL: the engine no longer reads the acknowledgement watch's ``seen``
      - none needed
 
+Further draws of the top
+------------------------
+
+Two further draws of the top (``--seed 1`` and ``--seed 2``) on the release RTL left survivors in the search side. We extended ``corners`` with four phases, all within the same run:
+
+* The table is cleared with lookups disabled and preloaded. Each tile gets a Bloom block with eight stored keys, an absent key to insert there and a second absent key of another bucket. Both absent keys have Bloom positions 1 and 2 set and position 0 clear, and the second key's position 0 is none of the first key's positions. For a tile in way 1 to 3, the insert key's buckets in the lower ways are filled, so that the first free slot by way lies in that tile.
+* For each tile in turn, both ports alternate the two absent keys for 1,200 cycles while the first is inserted. The insert must finish within the 512-cycle goal and go to that tile. Its searches after the insert must hit.
+* For each tile, both ports alternate two other absent keys in two blocks of that tile, with positions 0 and 2 set and position 1 clear, so every search reads the bitmap copy and none uses a held word. The inserted key is written again in place (outcome updated), which needs both bucket copies and no bitmap write, and must also finish within 512 cycles.
+* Both key ports are idle while the fields of two stored keys of tile 0 in two buckets alternate on them, and a key is inserted into tile 0. The insert must finish within 512 cycles.
+
+The run now takes 1.0 s alone in Verilator (0.24 s before). Its inserts and rewrites under these floods take at most 49 cycles with bench seeds 1 to 3 and start values of zeros, ones and random. The kills were shown on the sign-off's mutated netlist of each draw, rebuilt with this bench from the draw's own build command and run as in its ``.cmd`` files (``+verilator+seed+1 +verilator+rand+reset+1 +test=corners +signoff_mutant=N``). The five kills also hold with start values of zeros and random. With those, number 5 is caught by a stored key that misses on port 1 instead of by the insert time. No hand mutants were run for these draws.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - No.
+     - Mutation
+     - Outcome
+     - How it was shown
+   * - seed 1
+     - 5
+     - clock pin of tile 1 port 1's held-bitmap clock gate stuck at 1, so the held word never loads
+     - killed by ``corners``, tile 1: the held word of ones passes the flood keys, and the insert takes 1,174 cycles
+     - sign-off netlist
+   * - seed 1
+     - 105
+     - tile 6 port 0's held-word test ignores Bloom position 0
+     - killed by ``corners``, tile 6: 1,174 cycles
+     - sign-off netlist
+   * - seed 2
+     - 91
+     - tile 2 port 0 sets its held-bitmap flag on a command write instead of clearing it
+     - killed by ``corners``, tile 2: the stale held word drops the inserted key (``gave hit 0, expected 1``, 20 errors)
+     - sign-off netlist
+   * - seed 2
+     - 94
+     - ``key_valid`` stuck at 1 in port 1's search flag, so port 1 searches whenever lookups are enabled
+     - killed by ``corners``, idle ports: port 1 searches the idle fields and the insert takes 1,028 cycles
+     - sign-off netlist
+   * - seed 2
+     - 103
+     - tile 5 port 1's test of the bitmap read ignores Bloom position 1
+     - killed by ``corners``, read flood of tile 5: the rewrite takes 1,174 cycles
+     - sign-off netlist
+   * - seed 2
+     - 8
+     - valid bit of slot 2 stuck at 1 in the key compare of tile 3 port 1
+     - unobservable (argument below)
+     - argument. The netlist passes ``corners``.
+   * - seed 1
+     - 100
+     - tile 4 port 1's ``bitmap_active`` set to 1 in reset instead of 0
+     - unobservable (argument below)
+     - argument. The netlist passes ``corners``.
+   * - seed 2
+     - 109
+     - tile 7 port 0's ``filter_pass`` set to 1 in reset instead of 0
+     - unobservable (argument below)
+     - argument. The netlist passes ``corners``.
+   * - seed 1
+     - 106
+     - tile 3 port 0's ``filter_pass`` not reset
+     - unobservable (argument below)
+     - argument. The netlist passes ``corners``.
+
 Arguments
 ---------
+
+Seed 2, 8. The mutant differs only for a slot whose valid bit is 0 and whose key equals the searched key, and a hit also needs a valid tail. The table is valid only after a clear, which writes zeros to every SRAM word. After that the engine writes a slot only in three ways: a new or moved entry with its valid bit set, and the zeros of a delete. A slot write replaces the whole slot in a read, replace and write of its bucket word, so the other slot of the word keeps its content. Every invalid slot is therefore all zeros, both of its tails are invalid, and the compare gives no hit in either version. Before a clear the results are undefined by the specification. The bench preload also writes invalid slots as zeros; that was read from the preload code and not checked by a run.
+
+Seed 1, 100, and seed 2, 109. Both mutants differ only while the tile is in reset and in the first cycles after its release. A held bucket or bitmap flag is reset in both versions. In reset the mutants may read the bucket copy of their port, and in the first cycle after the release one such read may load the bucket output registers, set the held-bucket flag and raise the tile's hit for about one cycle. The hit reaches the row's result chain at the fifth edge after the tile's release. The top and the tiles leave reset at the same edge, so the first key accepted after the release reaches the merge of column 0 at its ninth edge. The hit therefore travels with no valid key, and ``result_merge`` zeroes it because ``keep`` follows the key's valid chain. The held bucket word equals the SRAM word that it was read from. The enable bit resets to 0, so no search starts until the host has cleared the table, and the clear's first write to that copy drops the flag. A command can start no earlier than one register access after the release, which takes about 8 ``clk_reg`` cycles, long after the extra read. The bench preload writes the SRAMs without a command, so a preload after a core reset without a clear could meet a stale held bucket. That start state is outside the specification, which requires a clear after every core reset. The edge counts in this argument were read from the RTL and not traced in a run.
+
+Seed 1, 106. The mutant keeps loading ``filter_pass`` in reset. ``bitmap_active`` is reset at the first reset edge, so ``filter_pass`` may stay 1 for exactly one cycle after that edge and is 0 from the second. The specification's minimum core reset of 32 cycles reaches the tile as at least 32 reset cycles. The one extra bucket read happens in reset, and ``read_active``, ``bucket_was_read`` and the held-bucket flag are reset at the next edge, so the bucket output registers and the compare do not load. What does change is ``read_key`` and ``bucket_held_address``. ``read_key`` is read only when ``read_active`` is set, which needs a later ``filter_pass`` that reloads it. ``bucket_held_address`` is compared only while the held flag is set, and the bucket read that sets the flag loads the address in the same edge. The SRAM output registers are loaded again by every later read before their data are used.
+
 
 Top 13 (earlier 14). The mutated compare sees index 9 as 8, and the two designs differ only there. The engine reads ``dest_position`` only in MOVE_INCREMENT and MOVE_WRITE, and keeps it as the written position for the decrement and the finish. ``tb/formal/path_index.sby`` proves with PDR that in MOVE_INCREMENT, MOVE_WRITE, MOVE_DECREMENT and MOVE_FINISH ``dest_index`` is never 9 from any state after a reset, with every input of ``move_engine`` free. The wrapper names the states by their position in ``state_t``, so a reordering of that enum needs the wrapper updated.
 
@@ -111,5 +184,7 @@ Reruns
    make check-prove-path-index    # bounded run with index 1: DONE (FAIL, rc=2), trace written
    make prove-command-gap         # build/formal/command_gap.log: DONE (PASS, rc=0), 6 s
    make check-prove-command-gap   # bounded run asking for three idle cycles: DONE (FAIL, rc=2), trace at step 3
+
+For the further draws, all 12 runs pass on the clean RTL in Verilator with the sign-off's build options, and ``corners`` also passes with bench seeds 1 to 3 and start values of zeros, ones and random.
 
 The 12 bench runs of ``design.json`` pass in Verilator with the new run. Their wall times are 0.07 s to 3.05 s, and the new run adds 0.24 s.

@@ -104,6 +104,7 @@ package ecmp_bench_pkg;
     key_t     aimed_stored [$];          // stored keys of the full region
     key_t     aimed_spare [$];           // keys of the region that are not stored
     key_t     flood_key;
+    key_t     idle_fields [$];           // key fields driven with valid low, one per port and cycle
     bit       flood_on [2] = '{1'b1, 1'b0};   // ports that repeat the flood key
     logic [15:0] flood_src;
     logic [15:0] flood_dst;
@@ -190,6 +191,8 @@ package ecmp_bench_pkg;
           record.after_release = 1'b1;
         end
       end
+      if (!offer && idle_fields.size() > 0)
+        record.key = idle_fields.pop_front();
       bus.key_valid[port] = record.offered;
       bus.key_exact[port] = record.key;
       bus.key_src[port] = record.src;
@@ -1461,15 +1464,17 @@ package ecmp_bench_pkg;
       end
     endfunction
 
-    // Both ports alternate two absent keys of tile 0 that miss its Bloom filter. The bitmap
-    // block stays the same, so each port reads it once and then keeps the held word, and a
-    // missed key reads no bucket. Tile 0's copies are therefore free for the insert.
-    task insert_under_miss_flood(key_t first, key_t second, key_t key, string what);
+    // Both ports alternate two absent keys of one tile that miss its Bloom filter. With one
+    // bitmap block each port reads it once and then keeps the held word, and a missed key reads
+    // no bucket, so the tile's copies are free for the insert.
+    task insert_under_miss_flood(key_t first, key_t second, key_t key, int tile, string what);
       key_t    keys [$];
       slot_t   operands;
       status_t status;
       longint  command_req;
       longint  command_ack;
+      logic [3:0] outcome;
+      outcome = model.present(key) ? OUTCOME_UPDATED : OUTCOME_INSERTED;
       for (int i = 0; i < MISS_FLOOD_CYCLES; i++) begin
         keys.push_back(i % 2 == 0 ? first : second);
         keys.push_back(i % 2 == 0 ? second : first);
@@ -1487,11 +1492,11 @@ package ecmp_bench_pkg;
           finish_command(OP_INSERT, operands, command_req, command_ack, status);
         end
       join
-      if (status.outcome != OUTCOME_INSERTED || !model.places.exists(key) || model.places[key].tile != 0)
-        fail($sformatf("%s: the insert of %06h did not go to tile 0", what, key));
+      if (status.outcome != outcome || !model.places.exists(key) || int'(model.places[key].tile) != tile)
+        fail($sformatf("%s: the insert of %06h did not go to tile %0d", what, key, tile));
       if (int'(status.cycles) > INSERT_GOAL)
-        fail($sformatf("%s: the insert into tile 0 took %0d cycles under keys that miss the Bloom filter",
-                       what, status.cycles));
+        fail($sformatf("%s: the insert into tile %0d took %0d cycles under keys that miss the Bloom filter",
+                       what, tile, status.cycles));
     endtask
 
     // Ones in every SRAM, then a clear. The bitmap's high blocks must be zero after it, and so
@@ -1512,7 +1517,7 @@ package ecmp_bench_pkg;
       block = 128 - HIGH_BLOCKS + int'(source.below(HIGH_BLOCKS));
       first = tile0_key(block, -1);
       second = tile0_key(block, candidate_bucket(0, first));
-      insert_under_miss_flood(first, second, tile0_key(-1, -1), "high bitmap blocks after a clear");
+      insert_under_miss_flood(first, second, tile0_key(-1, -1), 0, "high bitmap blocks after a clear");
 
       // A BLOCK UPDATED SINCE THE CLEAR
       do
@@ -1532,12 +1537,201 @@ package ecmp_bench_pkg;
       do
         key = tile0_key(-1, -1);
       while (int'(bloom_hash(key).block) == block);
-      insert_under_miss_flood(first, second, key, "a block updated after a clear");
+      insert_under_miss_flood(first, second, key, 0, "a block updated after a clear");
       sweep_stored();
+    endtask
+
+    // EVERY TILE UNDER KEYS THAT MISS ITS FILTER
+    // Each tile gets a Bloom block with eight stored keys, an absent key to insert there and a
+    // second absent key of another bucket. Both have Bloom positions 1 and 2 set and position 0
+    // clear, so the filter drops them until the insert sets the first key's bits.
+
+    int   flood_block [NUM_TILES];
+    int   second_block [NUM_TILES];
+    key_t flood_insert [NUM_TILES];
+    key_t flood_other [NUM_TILES];
+    key_t flood_stored [NUM_TILES][$];
+    int   room_nodes [$];                  // buckets whose free slot an insert of this phase needs
+
+    function bit image_holds(key_t key);
+      int node [NUM_WAYS];
+      image.candidates(key, node);
+      for (int w = 0; w < NUM_WAYS; w++)
+        for (int s = 0; s < SLOTS_PER_BUCKET; s++)
+          if (image.slots[node[w] * SLOTS_PER_BUCKET + s].valid
+              && image.slots[node[w] * SLOTS_PER_BUCKET + s].key == key)
+            return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function int node_of(int way, key_t key);
+      return candidate_tile(way, key) * BUCKETS_PER_TILE + candidate_bucket(way, key);
+    endfunction
+
+    // An absent key whose bucket of the tile's way lies in that tile, in the tile's flood block,
+    // with positions 1 and 2 among the set bits and position 0 outside clear_bits.
+    function key_t filtered_key(int tile, bit [63:0] set_bits, bit [63:0] clear_bits, int avoid_bucket);
+      key_t   key;
+      bloom_t bloom;
+      forever begin
+        key = source.key();
+        bloom = bloom_hash(key);
+        if (candidate_tile(tile / 2, key) != tile || int'(bloom.block) != flood_block[tile]
+            || candidate_bucket(tile / 2, key) == avoid_bucket)
+          continue;
+        if (set_bits[bloom.pos1] && set_bits[bloom.pos2] && !set_bits[bloom.pos0] && !clear_bits[bloom.pos0]
+            && !image_holds(key))
+          return key;
+      end
+    endfunction
+
+    // Absent keys into every free slot of one bucket, none of them in the tile's flood block.
+    function void fill_node(int node);
+      int tile = node / BUCKETS_PER_TILE;
+      int slot = image.free_slot(node);
+      while (slot >= 0) begin
+        key_t key = source.key();
+        if (node_of(tile / 2, key) == node && int'(bloom_hash(key).block) != flood_block[tile]
+            && !image_holds(key)) begin
+          image.slots[node * SLOTS_PER_BUCKET + slot] = random_entry(source, key);
+          slot = image.free_slot(node);
+        end
+      end
+    endfunction
+
+    // The insert key of a tile in way w has full buckets in the ways below w, so that the
+    // first free slot by way lies in that tile.
+    task build_tile_floods();
+      bit [63:0] set_bits;
+      bit        blocked;
+      image = new();
+      room_nodes.delete();
+      for (int t = 0; t < NUM_TILES; t++)
+        flood_block[t] = int'(source.below(128));
+      for (int t = 0; t < NUM_TILES; t++)
+        second_block[t] = (flood_block[t] + 1 + int'(source.below(127))) % 128;
+      for (int t = 0; t < NUM_TILES; t++) begin
+        key_t placed [$];
+        image.place_in_tile(t, flood_block[t], 8, source, flood_stored[t]);
+        image.place_in_tile(t, second_block[t], 8, source, placed);
+      end
+      image.count_bloom();
+      for (int t = 0; t < NUM_TILES; t++) begin
+        set_bits = image.bitmap_word(t, flood_block[t]);
+        do begin
+          flood_insert[t] = filtered_key(t, set_bits, '0, -1);
+          blocked = image.free_slot(node_of(t / 2, flood_insert[t])) < 0;
+          for (int w = 0; w < t / 2; w++)
+            foreach (room_nodes[i])
+              if (node_of(w, flood_insert[t]) == room_nodes[i])
+                blocked = 1'b1;
+        end while (blocked);
+        room_nodes.push_back(node_of(t / 2, flood_insert[t]));
+        for (int w = 0; w < t / 2; w++)
+          fill_node(node_of(w, flood_insert[t]));
+      end
+      image.count_bloom();
+      for (int t = 0; t < NUM_TILES; t++) begin
+        bloom_t    bloom;
+        bit [63:0] inserted_bits;
+        bloom = bloom_hash(flood_insert[t]);
+        inserted_bits = '0;
+        inserted_bits[bloom.pos0] = 1'b1;
+        inserted_bits[bloom.pos1] = 1'b1;
+        inserted_bits[bloom.pos2] = 1'b1;
+        set_bits = image.bitmap_word(t, flood_block[t]);
+        flood_other[t] = filtered_key(t, set_bits, inserted_bits, candidate_bucket(t / 2, flood_insert[t]));
+      end
+    endtask
+
+    // The flood keys alternate on both ports while the first of them is inserted. After the
+    // insert the searches of that key must hit, so a held word that survives the bitmap write
+    // is seen as well as one that lets the keys through.
+    task tile_miss_floods();
+      status_t status;
+      set_enable(1'b0);
+      key_command(OP_CLEAR, '0, status);
+      build_tile_floods();
+      preload();
+      set_enable(1'b1);
+      for (int t = 0; t < NUM_TILES; t++)
+        insert_under_miss_flood(flood_insert[t], flood_other[t], flood_insert[t], t,
+                                $sformatf("tile %0d, block %0d", t, flood_block[t]));
+    endtask
+
+    // An absent key of the tile in the given block, with positions 0 and 2 among the set bits
+    // and position 1 clear.
+    function key_t position1_clear_key(int tile, int block, bit [63:0] set_bits, int avoid_bucket);
+      key_t   key;
+      bloom_t bloom;
+      forever begin
+        key = source.key();
+        bloom = bloom_hash(key);
+        if (candidate_tile(tile / 2, key) != tile || int'(bloom.block) != block
+            || candidate_bucket(tile / 2, key) == avoid_bucket)
+          continue;
+        if (set_bits[bloom.pos0] && set_bits[bloom.pos2] && !set_bits[bloom.pos1] && !model.present(key))
+          return key;
+      end
+    endfunction
+
+    // The flood keys change block in every cycle, so every search reads the bitmap copy and
+    // none uses a held word. The inserted key of each tile is written again in place, which
+    // needs the bucket copies and no bitmap write.
+    task tile_read_floods();
+      key_t      first;
+      key_t      second;
+      bloom_t    bloom;
+      bit [63:0] set_bits;
+      for (int t = 0; t < NUM_TILES; t++) begin
+        bloom = bloom_hash(flood_insert[t]);
+        set_bits = image.bitmap_word(t, flood_block[t]);
+        set_bits[bloom.pos0] = 1'b1;
+        set_bits[bloom.pos1] = 1'b1;
+        set_bits[bloom.pos2] = 1'b1;
+        first = position1_clear_key(t, flood_block[t], set_bits, -1);
+        second = position1_clear_key(t, second_block[t], image.bitmap_word(t, second_block[t]),
+                                     candidate_bucket(t / 2, first));
+        insert_under_miss_flood(first, second, flood_insert[t], t,
+                                $sformatf("tile %0d, blocks %0d and %0d", t, flood_block[t], second_block[t]));
+      end
+    endtask
+
+    // Stored keys of tile 0 in two buckets sit on both key ports with valid low while a key
+    // is inserted into tile 0. A port that searched them would take every cycle of its
+    // bucket copy.
+    task insert_beside_idle_fields();
+      status_t status;
+      key_t    first;
+      key_t    second;
+      key_t    key;
+      first = flood_stored[0][0];
+      second = first;
+      foreach (flood_stored[0][i])
+        if (candidate_bucket(0, flood_stored[0][i]) != candidate_bucket(0, first))
+          second = flood_stored[0][i];
+      do
+        key = tile0_key(-1, -1);
+      while (image.free_slot(node_of(0, key)) < 0 || node_of(0, key) inside {room_nodes});
+      traffic = TRAFFIC_IDLE;
+      for (int i = 0; i < MISS_FLOOD_CYCLES; i++) begin
+        idle_fields.push_back(i % 2 == 0 ? first : second);
+        idle_fields.push_back(i % 2 == 0 ? second : first);
+      end
+      insert_key(key, status);
+      idle_fields.delete();
+      if (status.outcome != OUTCOME_INSERTED || !model.places.exists(key) || model.places[key].tile != 0)
+        fail($sformatf("the insert of %06h beside idle key ports did not go to tile 0", key));
+      if (int'(status.cycles) > INSERT_GOAL)
+        fail($sformatf("the insert into tile 0 took %0d cycles with both key ports idle", status.cycles));
     endtask
 
     task test_corners();
       clear_then_miss_floods();
+      tile_miss_floods();
+      tile_read_floods();
+      insert_beside_idle_fields();
+      sweep_stored();
       traffic = TRAFFIC_IDLE;
       core_cycles(LATENCY + 2);
     endtask
