@@ -149,6 +149,91 @@ The run now takes 1.0 s alone in Verilator (0.24 s before). Its inserts and rewr
      - unobservable (argument below)
      - argument. The netlist passes ``corners``.
 
+Command side
+~~~~~~~~~~~~
+
+Two more draws of the top (``--seed 1`` and ``--seed 2``) on the release RTL left six survivors on the command side. Three are killed by new phases of existing runs, and three are unobservable at the ports and registers (arguments below). No run was added, so the design files still list 12.
+
+The kills were shown on the sign-off's own mutated netlist of each draw. Each netlist was rebuilt with this bench, with the draw's own build commands, and run with ``+signoff_mutant=N``, ``+verilator+rand+reset+1`` and bench seeds 1, 2 and 3. No hand mutant was made for these six.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - No.
+     - Mutation
+     - Outcome
+     - How it was shown
+   * - seed 1
+     - 25
+     - bit 16 of the counter SRAM's write data stuck at 1 in tile 2, so counter 4 of every counter word written (bitmap bits 4 and 36 of the block) is odd
+     - killed by ``registers``, new phase: a clear leaves counter 4 at 1 in every word, the first update of a block sets bits 4 and 36, and two flood keys that need bit 4 or 36 pass the filter of tile 2. The insert under the flood takes 1,201 to 1,203 cycles (45 to 49 on the clean RTL).
+     - sign-off netlist, bench seeds 1 to 3
+   * - seed 2
+     - 1
+     - stash entry 1 loads on every stash write except its own
+     - killed by ``stash``, new phase. Entry 1 holds a copy of the last entry written, so the stash is full at 11 keys. Deleting a key from another entry clears entry 1 too, the reinsert's spill goes to entry 1 and is dropped, and a region key then misses (``gave hit 0 group 0, expected 1/546``). A key found in entry 1 is such a copy, and its delete changes nothing.
+     - sign-off netlist, bench seeds 1 to 3
+   * - seed 2
+     - 25
+     - slot 1's valid bit ignored in the key match of row 0's key-read scan
+     - killed by ``registers``, new phase: in the empty table a find of key 0 matches the cleared slot 1 of bucket 0 in tile 0 (``find of an absent key was not 'not found'``, 15 errors)
+     - sign-off netlist, bench seeds 1 to 3
+   * - seed 2
+     - 31
+     - tile 4's queue entry 3 also loads at every push into entry 2
+     - unobservable (argument below)
+     - argument. The sign-off netlist passes all 12 runs with this bench.
+   * - seed 2
+     - 90
+     - tile 4's counter SRAM enable stuck at 1
+     - unobservable (argument below)
+     - argument. The sign-off netlist passes all 12 runs with this bench.
+   * - seed 2
+     - 92
+     - tile 3's ``command_slot`` loads the queue head in every cycle, not only at a start
+     - unobservable (argument below)
+     - argument. The sign-off netlist passes all 12 runs with this bench.
+
+Command-side phases
+^^^^^^^^^^^^^^^^^^^
+
+``registers``, key zero in an empty table. After the run's last clear the table is empty, and every cleared slot holds key 0 with its valid bit low. A find of key 0, a delete, an insert, a find, a delete and a find follow, and the model expects not found, not found, inserted, found, deleted and not found. Key 0 is a legal KEY value, and its four way hashes are all 0.
+
+``registers``, counter words after a clear. The run then enables lookups and pushes four keys into one Bloom block of tile 2. A way-0 bucket is filled with four other keys first, so the four keys with the same way-0 bucket go to way 1 (tile 2). None of them has a Bloom position on bit 4 or 36 of the block. Two absent keys of the same block and different way-1 buckets are chosen, each with one position on bit 4 or 36 and the others on bits that the four keys set. These keys must miss the filter, so the SRAM copies of tile 2 stay free while both ports alternate them for 1,200 cycles. An insert whose way-1 bucket is in tile 2 must meet the 512-cycle insert goal under that flood. The keys of the way-0 bucket avoid the block, so the flood keys also miss in tiles 0 and 1.
+
+``stash``, one entry deleted and refilled. Once the region has filled the stash, region keys are found until one lies in a stash entry other than entry 0. That key is deleted, found (not found), inserted again, which refills the stash, and then every region key is searched on both ports.
+
+Command-side arguments
+^^^^^^^^^^^^^^^^^^^^^^
+
+Seed 2, 92. The mutant loads ``command_slot`` from ``head_slot`` at every edge instead of only at the start. ``command_slot`` is read only in READ (``uses_a``, ``uses_b`` of the read), CAPTURE (``read_word``, ``work_next`` and ``response_data``) and WRITE_BUCKET (``uses_a``, ``uses_b``). In CLEAR both enables are forced by ``clearing``, and in IDLE and the counter states no bucket grant or read grant exists. A command runs from its start until its pop, and it stays the queue head all that time, because ``read_pointer`` moves only at a pop. The head entry is not rewritten while it is valid: an entry is written only where ``write_pointer`` points, which equals ``read_pointer`` only with the queue empty or full, and a full queue takes no push. So from the start edge to the pop ``head_slot`` equals the slot sampled at the start, and both versions hold the same ``command_slot`` in every state that reads it. After the pop the state is IDLE, and the next start loads ``command_slot`` in both versions.
+
+Seed 2, 31. The mutant writes queue entry 3 of tile 4 at every push into entry 2 as well. This matters only if entry 3 holds a command that is still to be read, which means entries 3, 0 and 1 are queued when entry 2 is pushed, so four commands are outstanding at the engine and the one in entry 3 is the head. A head is started in the first cycle in which it is the head, because the state is IDLE exactly when no command runs (the state returns to IDLE at the edge of a pop and leaves it at the next start), and a start samples the head before the edge that writes entry 2. After the start only a write slot reads the queue again, ``head_data`` in CAPTURE. So the mutant changes behaviour only if a write slot W in entry 3 is still before CAPTURE when three more commands for tile 4 arrive, and the engine has sent those three after W and before W's response. The engine never does so:
+
+* UPDATE_WRITE, INSERT_WRITE, DELETE_WRITE and REFILL_WRITE go to their WAIT states, which send nothing until ``idle``.
+* After MOVE_WRITE the engine sends at most the slot read of MOVE_READ (to any tile) and the decrement of MOVE_DECREMENT (to ``written_position``, W's own tile). MOVE_INCREMENT then goes to the next destination, which is the source of the entry that W moved. That source lies in the victim's way, and the round that found W's slot read only the victim's three other ways, so it is another tile. The next MOVE_WRITE waits for ``!ack_pending``, which W's response clears, and MOVE_DECREMENT of the last write goes on to MOVE_FINISH, which waits for ``idle``.
+
+At most three commands, W included, are therefore queued in a tile while W waits, so entry 2 is never pushed while a write slot in entry 3 waits for CAPTURE.
+
+Seed 2, 90. ``counter_enable`` drives only the counter SRAM's enable and the toggle of ``counter_address[0]``. With it stuck at 1 the counter SRAM of tile 4 reads in every cycle without a write, and ``counter_address[0]`` toggles in every cycle that is neither a start nor a clear grant. Writes are unchanged, because ``counter_write`` does not use the enable. Reads only add outputs: ``counter_read_data`` is taken only in COUNT_READ_HIGH and COUNT_CAPTURE, from the reads in COUNT_READ_LOW and COUNT_READ_HIGH, which both versions make at ``{block, 0}`` and ``{block, 1}``. Between COUNT_READ_HIGH and COUNT_WRITE_LOW lie exactly five cycles (COUNT_CAPTURE, COUNT_SELECT and three COUNT_UPDATE cycles, since ``update_step`` counts 0 to 2), so the mutant writes ``{block, 1}`` in COUNT_WRITE_LOW and ``{block, 0}`` in COUNT_WRITE_HIGH. ``counter_write_data`` selects ``work`` by ``counter_address[0]``, so each word gets its own counters, and the two words are written in swapped order within two cycles. No read falls between them, and the bitmap writes use ``work`` alone. A clear grants the counter SRAM in every cycle until ``counter_done``, so the address walks as before, and afterwards the toggling only adds reads. Every start loads the address again. The tile's scan outputs are tied to zero in the RTL, so the differing address flop is not seen there either.
+
+Command-side reruns
+^^^^^^^^^^^^^^^^^^^
+
+.. code-block:: text
+
+   clean RTL, 12 runs, bench seeds 1 to 3, +verilator+rand+reset+1 and +2 (ones, random): 72 of 72 BENCH PASS
+   clean RTL, 12 runs, bench seed 1, zero start values: 12 of 12 BENCH PASS
+   seed 1, +signoff_mutant=25, registers, bench seeds 1 to 3: BENCH FAIL (insert of 1,203, 1,203 and 1,201 cycles)
+   seed 2, +signoff_mutant=1, stash, bench seeds 1 to 3: BENCH FAIL (8, 9 and 5 errors)
+   seed 2, +signoff_mutant=25, registers, bench seeds 1 to 3: BENCH FAIL (15 errors each)
+   seed 2, +signoff_mutant=31, 90 and 92, 12 runs each, bench seed 1: BENCH PASS
+
+Verilator CPU time with bench seed 1, three runs each on a shared machine: ``registers`` went from 0.29 to 0.31 s (0.54 s once) to 0.66 to 0.94 s, and ``stash`` stayed within its spread of 0.82 to 1.14 s. The additions therefore cost about 0.4 s in all.
+
+Open: no formal proof backs the three arguments, and no hand mutant was run for these six mutants.
+
 Arguments
 ---------
 

@@ -765,6 +765,36 @@ package ecmp_bench_pkg;
       end
     endtask
 
+    // A stash key whose entry is not the first one, found among the region keys. The refill
+    // of its entry then writes the middle of the stash rather than its lowest entry.
+    task find_later_stash_entry(output key_t found, output bit ok);
+      status_t status;
+      key_t    candidates [$];
+      ok = 1'b0;
+      foreach (model.stash_keys[i]) begin
+        key_t key = model.stash_keys[i];
+        if (model.places.exists(key) && model.places[key].stash_index != 0) begin
+          found = key;
+          ok = 1'b1;
+          return;
+        end
+      end
+      candidates = region_subset(model.key_list);
+      while (candidates.size() > 0) begin
+        int   index = int'(source.below(candidates.size()));
+        key_t key = candidates[index];
+        candidates.delete(index);
+        if (model.places.exists(key))
+          continue;
+        key_command(OP_FIND, key, status);
+        if (model.places.exists(key) && model.places[key].in_stash && model.places[key].stash_index != 0) begin
+          found = key;
+          ok = 1'b1;
+          return;
+        end
+      end
+    endtask
+
     task test_stash();
       status_t status;
       int stashed;
@@ -788,6 +818,19 @@ package ecmp_bench_pkg;
         fail("the full region gave no stash spill or no failed insert");
       repeat (4)
         sweep(region_subset(model.key_list));
+
+      // FULL STASH, ONE ENTRY DELETED AND REFILLED
+      // The key's own entry must be freed, and the next spill must land in a free entry
+      // without touching the others, so every region key still hits afterwards.
+      find_later_stash_entry(key, ok);
+      if (!ok) begin
+        fail("no stash entry beyond the first found among the region keys");
+      end else begin
+        key_command(OP_DELETE, key, status);
+        key_command(OP_FIND, key, status);
+        insert_key(key, status);
+        sweep(region_subset(model.key_list));
+      end
 
       // UPDATE, FIND AND DELETE IN THE STASH
       find_stash_entry(key, ok);
@@ -1089,6 +1132,144 @@ package ecmp_bench_pkg;
           key_command(OP_FIND, absent_key(), status);
         end
       end
+
+      // KEY ZERO IN AN EMPTY TABLE
+      // A cleared slot holds key zero with its valid bit low, which must never match.
+      key_command(OP_FIND, '0, status);
+      key_command(OP_DELETE, '0, status);
+      insert_key('0, status);
+      key_command(OP_FIND, '0, status);
+      key_command(OP_DELETE, '0, status);
+      key_command(OP_FIND, '0, status);
+
+      set_enable(1'b1);
+      counters_after_clear();
+      traffic = TRAFFIC_IDLE;
+      core_cycles(LATENCY + 2);
+    endtask
+
+    // COUNTER WORDS AFTER A CLEAR
+
+    localparam int UPDATED_TILE = 2;         // a way-1 tile, reached once the way-0 bucket is full
+    localparam int UPDATED_KEYS = 4;
+
+    function bit on_positions(key_t key, bit [63:0] bits);
+      bloom_t bloom;
+      bloom = bloom_hash(key);
+      return bits[bloom.pos0] && bits[bloom.pos1] && bits[bloom.pos2];
+    endfunction
+
+    // An absent key that reaches the given way-1 tile with the given Bloom block (any block when
+    // below 0), with a way-0 place that is given too or avoided.
+    function key_t way1_key(int tile, int block, int way0_place, bit avoid_place);
+      key_t key;
+      int   place;
+      forever begin
+        key = source.key();
+        if (candidate_tile(1, key) != tile || model.present(key))
+          continue;
+        if (block >= 0 && int'(bloom_hash(key).block) != block)
+          continue;
+        place = candidate_tile(0, key) * BUCKETS_PER_TILE + candidate_bucket(0, key);
+        if (way0_place >= 0 && (place == way0_place) == avoid_place)
+          continue;
+        return key;
+      end
+    endfunction
+
+    // Both ports alternate two absent keys while the key is inserted. Keys that miss the Bloom
+    // filter read no bucket, so the insert must meet the insert goal.
+    task insert_while_flooded(key_t first, key_t second, key_t key, string what);
+      key_t    keys [$];
+      slot_t   operands;
+      status_t status;
+      longint  command_req;
+      longint  command_ack;
+      for (int i = 0; i < MISS_FLOOD_CYCLES; i++) begin
+        keys.push_back(i % 2 == 0 ? first : second);
+        keys.push_back(i % 2 == 0 ? second : first);
+      end
+      operands = random_entry(source, key);
+      write_operands(OP_INSERT, operands);
+      fork
+        sweep(keys);
+        begin
+          core_cycles(2 * LATENCY);
+          model.begin_command(OP_INSERT, operands);
+          reg_write_word(REG_COMMAND, {30'h0, OP_INSERT});
+          command_req = last_req_cycle;
+          command_ack = last_ack_cycle;
+          finish_command(OP_INSERT, operands, command_req, command_ack, status);
+        end
+      join
+      if (int'(status.cycles) > INSERT_GOAL)
+        fail($sformatf("%s: the insert of %06h took %0d cycles under keys that miss the Bloom filter",
+                       what, key, status.cycles));
+    endtask
+
+    // After a clear every counter of tile 2 is zero. Keys are inserted into one Bloom block of
+    // the tile, and two absent keys of that block are chosen with two positions on the bits
+    // that those keys set and one on bit 4 or 36, which nothing sets. Bits 4 and 36 are
+    // counter 4 of the block's low and high counter words, both rewritten at every update.
+    task counters_after_clear();
+      status_t   status;
+      key_t      updated [$];
+      key_t      first;
+      key_t      second;
+      key_t      key;
+      bloom_t    bloom;
+      bit [63:0] unused_bits;
+      bit [63:0] set_bits;
+      int        block;
+      int        way0_place;
+      unused_bits = '0;
+      unused_bits[4] = 1'b1;
+      unused_bits[36] = 1'b1;
+
+      // KEYS OF ONE BLOCK, PUSHED INTO WAY 1
+      do
+        key = way1_key(UPDATED_TILE, -1, -1, 1'b0);
+      while (!on_positions(key, ~unused_bits));
+      block = int'(bloom_hash(key).block);
+      way0_place = candidate_tile(0, key) * BUCKETS_PER_TILE + candidate_bucket(0, key);
+      updated.push_back(key);
+      while (updated.size() < UPDATED_KEYS) begin
+        key = way1_key(UPDATED_TILE, block, way0_place, 1'b0);
+        if (on_positions(key, ~unused_bits) && !(key inside {updated}))
+          updated.push_back(key);
+      end
+      for (int i = 0; i < SLOTS_PER_BUCKET; i++) begin
+        do
+          key = source.key();
+        while (model.present(key) || key inside {updated}
+               || candidate_tile(0, key) * BUCKETS_PER_TILE + candidate_bucket(0, key) != way0_place
+               || int'(bloom_hash(key).block) == block);
+        insert_key(key, status);
+      end
+      set_bits = '0;
+      foreach (updated[i]) begin
+        insert_key(updated[i], status);
+        if (!model.places.exists(updated[i]) || model.places[updated[i]].tile != UPDATED_TILE)
+          fail($sformatf("key %06h did not go to tile %0d", updated[i], UPDATED_TILE));
+        bloom = bloom_hash(updated[i]);
+        set_bits[bloom.pos0] = 1'b1;
+        set_bits[bloom.pos1] = 1'b1;
+        set_bits[bloom.pos2] = 1'b1;
+      end
+
+      // FLOOD KEYS ON ONE UNUSED BIT
+      do
+        first = way1_key(UPDATED_TILE, block, -1, 1'b0);
+      while (!on_positions(first, set_bits | unused_bits) || on_positions(first, set_bits));
+      do
+        second = way1_key(UPDATED_TILE, block, -1, 1'b0);
+      while (!on_positions(second, set_bits | unused_bits) || on_positions(second, set_bits)
+             || candidate_bucket(1, second) == candidate_bucket(1, first));
+      do
+        key = way1_key(UPDATED_TILE, -1, way0_place, 1'b1);
+      while (int'(bloom_hash(key).block) == block);
+      insert_while_flooded(first, second, key, "a block of tile 2 updated after a clear");
+      sweep_stored();
     endtask
 
     // Dense Bloom blocks. Each tile gets one block whose counters sit at one and two, then
