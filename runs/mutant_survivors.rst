@@ -70,8 +70,8 @@ The top's draw changed once the move engine overlapped its moves (run record Ins
    * - top
      - 92
      - ``u_ack_watch.due`` set to 1 at the arm
-     - open: observable, not killed (argument below for the test that it needs)
-     - hand mutant in Verilator: ``arm_while_idle`` fails in four runs, and without assertions all 12 runs pass
+     - killed by the early-acknowledgement phase of ``moves`` (below): a first victim misses on port 0 (``gave hit 0``), 15 errors
+     - hand mutant in Verilator with assertions off, sign-off netlist
    * - top
      - 110
      - ``move_count`` cleared in idle cycles without a command, not at the accept
@@ -252,7 +252,13 @@ Top 110. The mutant clears ``move_count`` in every IDLE cycle without an accepta
 
 Top 21. The mutant starts the count of responses ahead of a slot write at an odd value (``outstanding - 1`` with bit 0 set), so it is one too high when zero or two responses are ahead and correct otherwise. It never finds the acknowledgement early. The first table write of a path leaves the cycle after its increment to the same tile and cannot meet that increment's response two cycles later, so exactly one response is ahead and both versions count one. Every later table write is followed in the same tile by the decrement of the entry that it replaced, and possibly by the next slot read before it. Both leave without waiting for the acknowledgement, so the mutant's late hit comes at one of those responses, after the write has landed in both copies. The next slot write then waits for the drain from that later point, and MOVE_FINISH waits for all responses, so ``ack_pending`` is clear at FINISH as before. Commands, their order and every slot and counter value are those of the original; only STATUS cycles grows. The interface specification gives no cycle count for a command. In Verilator with seed 1 and random start values the worst inserts grew from 401 to 427 cycles (insert run), 408 to 454 (stash) and 396 to 425 (moves), and all 12 runs pass.
 
-Top 92. The mutant takes a response of the tile that arrives in the cycle after the arm as the acknowledgement. Such a response is the increment of the same write, when its answer meets the write's issue exactly. An exploratory probe counted 3 to 8 such cycles in each of the insert, moves, stash and cycle runs, and in a hand mutant the next slot write then leaves before the real acknowledgement, which the RTL assertion ``arm_while_idle`` reports. The real acknowledgement still comes and restarts the drain. The early write overwrites the slot that the stalled write copies from, so an entry is missing from one copy only while that copy of the destination tile has no free cycle. Without SRAM waits the stalled write reaches its tile (at most 6 cycles after its issue) before the early one leaves the engine (at least 10 cycles after it), and lands several cycles ahead of it, more than the column skew of one search. A kill therefore needs three things at once: the increment's answer in the arm's next cycle, a search port that reads the destination tile's bucket copy in every cycle with changing buckets (keys that pass that tile's filter), and a search of the moved entry on that port after the early write lands. The victim choice follows a free-running LFSR, so the bench knows neither the destination tile nor the moved entry in advance, and random searches hold a copy for several cycles too rarely. A test needs a preloaded geometry in which every choice of victim gives the same tiles, and a stall of those tiles whose keys pass their filters. Neither was built.
+Top 92. The mutant takes a response of the tile that arrives in the cycle after the arm as the acknowledgement. Such a response is the increment of the same write, when its answer meets the write's issue exactly. An exploratory probe counted 3 to 8 such cycles in each of the insert, moves, stash and cycle runs, and in a hand mutant the next slot write then leaves before the real acknowledgement, which the RTL assertion ``arm_while_idle`` reports. The real acknowledgement still comes and restarts the drain. The early write overwrites the slot that the stalled write copies from, so an entry is missing from one copy only while that copy of the destination tile has no free cycle. Without SRAM waits the stalled write reaches its tile (at most 6 cycles after its issue) before the early one leaves the engine (at least 10 cycles after it), and lands several cycles ahead of it, more than the column skew of one search. A kill therefore needs three things at once: the increment's answer in the arm's next cycle, a search port that reads the destination tile's bucket copy in every cycle with changing buckets (keys that pass that tile's filter), and a search of the moved entry on that port after the early write lands. The victim choice follows a free-running LFSR, so the bench knows neither the destination tile nor the moved entry in advance, and random searches hold a copy for several cycles too rarely. A test needs a preloaded geometry in which every choice of victim gives the same tiles, and a stall of those tiles whose keys pass their filters.
+
+The ``moves`` run now ends with such a phase. The new key has the even tile in every way, and its four buckets are full of entries whose other buckets lie in odd tiles. Those buckets are full as well, of entries whose other buckets are free buckets of even tiles. Every victim choice therefore gives a path of two moves, and only its middle write goes to an odd tile. A second victim's bucket in the first victim's way is filled when that way comes first, because the path must not end in the tile that the first victim is read from. The first victims and the stream keys of the odd tiles share one Bloom block, whose bits are set in every odd tile.
+
+Port 1 first reads bucket copy 1 of the even tiles in every cycle, so the first write waits in its tile. Port 0 reads bitmap copy 0 of the odd tiles with a new block in every cycle, so the middle write's increment waits. Port 0 is released 11 cycles after port 1. The increment then answers in the cycle after the middle write leaves the engine. The offset does not depend on the column, because a key reaches column c after c cycles and the answer returns over 3 - c tiles, and it was seen to hold for middle writes into tiles 3 and 5. From then on port 0 reads bucket copy 0 of the odd tiles in every cycle with a new bucket and looks up the first victims in between. The clean engine holds the last write until the middle write has landed, so port 0 finds the first victim in its old slot. The mutant sends the last write early, and the first victim misses on port 0.
+
+A first victim of the way in which the path turns reads the even tile of that way, which leaves the middle write a free cycle. Each variant therefore leaves out the first victims of one way. The phase runs 12 variants, three for each way left out, each after a core reset and a new preload. The insert must report two moves in every variant. In Verilator the run now simulates 19 us instead of 10 us and takes 0.9 s to 1.4 s instead of 0.64 s. It passes on the clean RTL with bench seeds 1 to 3 and start values of ones and random, and fails with 15 errors for the hand mutant and for the sign-off netlist with ``+signoff_mutant=92``.
 
 Top 11 (earlier 12). The mutant releases the register side's view of the core reset one ``clk_reg`` cycle early, at the third register edge after ``rst_core_n`` rises instead of the fourth. That is at least 8 ns after the release. The core leaves reset within four core cycles (3.6 ns), so a request that the register side launches early still finds the core out of reset. The only port effect is a held access acknowledged one register cycle sooner. The interface specification gives no exact access time (about 8 ``clk_reg`` cycles), so no test from the specification can see it.
 

@@ -24,8 +24,14 @@ package ecmp_bench_pkg;
     TRAFFIC_RANDOM,
     TRAFFIC_AIMED,
     TRAFFIC_SWEEP,
-    TRAFFIC_FLOOD
+    TRAFFIC_FLOOD,
+    TRAFFIC_SCRIPT
   } traffic_t;
+
+  typedef struct {
+    bit   valid;
+    key_t key;
+  } scripted_t;
 
   typedef struct {
     bit          offered;
@@ -40,6 +46,98 @@ package ecmp_bench_pkg;
     result_t     second;
     bit          miss_allowed;
   } expect_t;
+
+  // Keys whose hash bits take chosen values. Every hash is linear over GF(2), so these keys
+  // form an affine subspace, kept as one member and a basis of the differences.
+  class key_space;
+
+    key_t rows [$];
+    bit   values [$];
+    key_t base;
+    key_t basis [$];
+
+    function void fix(int row, bit value);
+      rows.push_back(H3_ROWS[row]);
+      values.push_back(value);
+    endfunction
+
+    function void fix_way(int way, logic [WAY_HASH_W-1:0] hash);
+      for (int i = 0; i < WAY_HASH_W; i++)
+        fix(way * WAY_HASH_W + i, hash[i]);
+    endfunction
+
+    function void fix_tile(int way, bit select);
+      fix(way * WAY_HASH_W + WAY_HASH_W - 1, select);
+    endfunction
+
+    function void fix_block(int block);
+      for (int i = 0; i < BLOCK_W; i++)
+        fix(NUM_WAYS * WAY_HASH_W + i, 1'(block >> i));
+    endfunction
+
+    // Gauss-Jordan elimination. Returns 0 when the values contradict each other.
+    function bit reduce();
+      int pivots [$];
+      int r = 0;
+      for (int c = 0; c < KEY_W; c++) begin
+        int found = -1;
+        for (int i = r; i < rows.size(); i++)
+          if (rows[i][c]) begin
+            found = i;
+            break;
+          end
+        if (found < 0)
+          continue;
+        begin
+          key_t row = rows[found];
+          bit value = values[found];
+          rows[found] = rows[r];
+          values[found] = values[r];
+          rows[r] = row;
+          values[r] = value;
+        end
+        for (int i = 0; i < rows.size(); i++)
+          if (i != r && rows[i][c]) begin
+            rows[i] = rows[i] ^ rows[r];
+            values[i] = values[i] ^ values[r];
+          end
+        pivots.push_back(c);
+        r++;
+      end
+      for (int i = r; i < rows.size(); i++)
+        if (values[i])
+          return 0;
+
+      base = '0;
+      foreach (pivots[i])
+        base[pivots[i]] = values[i];
+      basis.delete();
+      for (int f = 0; f < KEY_W; f++) begin
+        key_t vector;
+        bit is_pivot = 0;
+        foreach (pivots[i])
+          if (pivots[i] == f)
+            is_pivot = 1;
+        if (is_pivot)
+          continue;
+        vector = '0;
+        vector[f] = 1'b1;
+        foreach (pivots[i])
+          vector[pivots[i]] = rows[i][f];
+        basis.push_back(vector);
+      end
+      return 1;
+    endfunction
+
+    function key_t pick(random_source source);
+      key_t key = base;
+      foreach (basis[i])
+        if (source.below(2) == 1)
+          key = key ^ basis[i];
+      return key;
+    endfunction
+
+  endclass
 
   class ecmp_bench;
 
@@ -105,6 +203,7 @@ package ecmp_bench_pkg;
     key_t     aimed_spare [$];           // keys of the region that are not stored
     key_t     flood_key;
     key_t     idle_fields [$];           // key fields driven with valid low, one per port and cycle
+    scripted_t script [2][$];           // one entry a cycle on each port
     bit       flood_on [2] = '{1'b1, 1'b0};   // ports that repeat the flood key
     logic [15:0] flood_src;
     logic [15:0] flood_dst;
@@ -150,14 +249,22 @@ package ecmp_bench_pkg;
     endfunction
 
     function void drive_port(int port);
-      expect_t record;
-      bit      offer;
+      expect_t   record;
+      bit        offer;
+      scripted_t scripted;
       record = '{default: 0};
       offer = 1'b0;
-      if (traffic == TRAFFIC_SWEEP)
+      scripted.valid = 1'b0;
+      scripted.key = '0;
+      if (traffic == TRAFFIC_SWEEP) begin
         offer = sweep_queue.size() > 0;
-      else if (traffic != TRAFFIC_IDLE)
+      end else if (traffic == TRAFFIC_SCRIPT) begin
+        if (script[port].size() > 0)
+          scripted = script[port].pop_front();
+        offer = scripted.valid;
+      end else if (traffic != TRAFFIC_IDLE) begin
         offer = 1'b1;
+      end
 
       // PROBE FOR LATENCY
       if (traffic == TRAFFIC_IDLE && probe_request && idle_cycles >= 2 * LATENCY) begin
@@ -170,12 +277,13 @@ package ecmp_bench_pkg;
 
       if (offer) begin
         record.offered = 1'b1;
-        record.key = random_key_for(port, traffic);
+        record.key = traffic == TRAFFIC_SCRIPT ? scripted.key : random_key_for(port, traffic);
         if (traffic == TRAFFIC_FLOOD && flood_on[port]) begin
           record.src = flood_src;
           record.dst = flood_dst;
         end else begin
-          model.ports_for(record.key, source, record.src, record.dst, traffic == TRAFFIC_SWEEP ? 0 : 20);
+          model.ports_for(record.key, source, record.src, record.dst,
+                          traffic == TRAFFIC_SWEEP || traffic == TRAFFIC_SCRIPT ? 0 : 20);
         end
         record.tag = 8'(source.next());
         model.expected(record.key, record.src, record.dst, record.first, record.second);
@@ -510,11 +618,12 @@ package ecmp_bench_pkg;
         $display("INSERT moves %0d cycles %0d outcome %s traffic %s", status.moves, status.cycles,
                  outcome_name(status.outcome), traffic.name());
       // The insert goal holds under random searches, so inserts under aimed searches or a flood are
-      // reported apart from the figure.
+      // reported apart from the figure. A scripted stream holds inserts on purpose, so they count
+      // in neither.
       if (op == OP_INSERT && (traffic == TRAFFIC_AIMED || traffic == TRAFFIC_FLOOD)) begin
         if (int'(status.cycles) > aimed_insert_max)
           aimed_insert_max = int'(status.cycles);
-      end else if (op == OP_INSERT && int'(status.cycles) > insert_cycles_max) begin
+      end else if (op == OP_INSERT && traffic != TRAFFIC_SCRIPT && int'(status.cycles) > insert_cycles_max) begin
         insert_cycles_max = int'(status.cycles);
       end
     endtask
@@ -907,6 +1016,329 @@ package ecmp_bench_pkg;
       return chosen;
     endfunction
 
+    // EARLY ACKNOWLEDGEMENT
+    // The new key's buckets lie in even tiles and are full. Every entry there has its other
+    // buckets in odd tiles, also full, and the entries of those have free buckets in even tiles
+    // again. So every insert of the key is a path of two moves, and its middle write goes to an
+    // odd tile. While port 0 reads bucket copy 0 of the odd tiles in every cycle, that write
+    // cannot land in copy 0. Its acknowledgement is then due only after the stream, and until
+    // then the first victim must stay in its old slot, so that port 0 still finds it.
+
+    localparam int EARLY_VARIANTS = 12;
+    localparam int EARLY_HOLD_CYCLES = 240;     // well after the first write has left
+    localparam int EARLY_QUIET_CYCLES = 40;     // starving keys alone, until the last write could land
+    localparam int EARLY_LOOKUP_ROUNDS = 3;
+    // The odd tiles' bitmap is released this many cycles after the even tiles' copy 1. The
+    // increment of the middle write then answers in the cycle after that write leaves the engine.
+    // A key reaches column c after c cycles and the answer returns over 3 - c tiles, so the
+    // value does not depend on the column.
+    localparam int EARLY_OFFSET = 11;
+
+    slot_t early_entry;
+    key_t  early_first [NUM_WAYS][$];          // entries of the new key's buckets, by way
+    int    early_block [2];                    // dense Bloom block of the even and of the odd tiles
+    bit    early_reserved [];                  // even buckets that must keep a free slot
+    bit    early_filled [];                    // even buckets that must be full
+    bit [63:0] early_bits [NUM_TILES];         // set bits of each tile's dense block
+
+    function int node_of(int way, key_t key);
+      return candidate_tile(way, key) * BUCKETS_PER_TILE + candidate_bucket(way, key);
+    endfunction
+
+    function bit node_full(int node);
+      return image.free_slot(node) < 0;
+    endfunction
+
+    function bit stored_in_image(key_t key);
+      int node [NUM_WAYS];
+      image.candidates(key, node);
+      for (int w = 0; w < NUM_WAYS; w++)
+        for (int s = 0; s < SLOTS_PER_BUCKET; s++)
+          if (image.slots[node[w] * SLOTS_PER_BUCKET + s].valid
+              && image.slots[node[w] * SLOTS_PER_BUCKET + s].key == key)
+            return 1;
+      return 0;
+    endfunction
+
+    function void put(int node, key_t key);
+      int slot = image.free_slot(node);
+      image.slots[node * SLOTS_PER_BUCKET + slot] = two_tail_entry(source, key);
+    endfunction
+
+    function void fill_bucket(int way, int node);
+      key_space space;
+      space = new();
+      space.fix_way(way, WAY_HASH_W'(node % (2 * BUCKETS_PER_TILE)));
+      void'(space.reduce());
+      while (!node_full(node)) begin
+        key_t key = space.pick(source);
+        if (!stored_in_image(key))
+          put(node, key);
+      end
+    endfunction
+
+    // Entries in the tile's dense block until all of its bits are set, or as many as keys of
+    // the tile can reach, so that most keys of that block pass the tile's filter.
+    function void cover_block(int tile);
+      key_space space;
+      bit [63:0] set_bits;
+      int        block;
+      int        way = tile / 2;
+      block = early_block[tile % 2];
+      set_bits = '0;
+      for (int b = 0; b < BUCKETS_PER_TILE; b++)
+        for (int s = 0; s < SLOTS_PER_BUCKET; s++) begin
+          slot_t entry = image.slots[(tile * BUCKETS_PER_TILE + b) * SLOTS_PER_BUCKET + s];
+          bloom_t bloom = bloom_hash(entry.key);
+          if (entry.valid && int'(bloom.block) == block) begin
+            set_bits[bloom.pos0] = 1'b1;
+            set_bits[bloom.pos1] = 1'b1;
+            set_bits[bloom.pos2] = 1'b1;
+          end
+        end
+      space = new();
+      space.fix_tile(way, 1'(tile % 2));
+      space.fix_block(block);
+      void'(space.reduce());
+      for (int attempt = 0; attempt < 20000 && set_bits != '1; attempt++) begin
+        key_t   key = space.pick(source);
+        bloom_t bloom = bloom_hash(key);
+        int     node = node_of(way, key);
+        if (set_bits[bloom.pos0] && set_bits[bloom.pos1] && set_bits[bloom.pos2])
+          continue;
+        if (node_full(node) || early_reserved[node] || stored_in_image(key))
+          continue;
+        put(node, key);
+        set_bits[bloom.pos0] = 1'b1;
+        set_bits[bloom.pos1] = 1'b1;
+        set_bits[bloom.pos2] = 1'b1;
+      end
+      early_bits[tile] = set_bits;
+    endfunction
+
+    function void build_early_geometry();
+      key_space space;
+      key_t     key;
+      int       node;
+      image = new();
+      early_reserved = new[image.node_count];
+      early_filled = new[image.node_count];
+      early_block[0] = int'(source.below(128));
+      early_block[1] = (early_block[0] + 1 + int'(source.below(127))) % 128;
+
+      // NEW KEY, EVEN TILES
+      space = new();
+      for (int w = 0; w < NUM_WAYS; w++)
+        space.fix_tile(w, 1'b0);
+      void'(space.reduce());
+      early_entry = two_tail_entry(source, space.pick(source));
+
+      // FIRST VICTIMS, ODD TILES IN THEIR OTHER WAYS
+      for (int w = 0; w < NUM_WAYS; w++) begin
+        early_first[w].delete();
+        space = new();
+        space.fix_way(w, way_hash(w, early_entry.key));
+        for (int v = 0; v < NUM_WAYS; v++)
+          if (v != w)
+            space.fix_tile(v, 1'b1);
+        space.fix_block(early_block[1]);
+        if (!space.reduce())
+          fail($sformatf("no first victims for way %0d", w));
+        node = node_of(w, early_entry.key);
+        for (int attempt = 0; !node_full(node); attempt++) begin
+          bit shared = 1'b0;
+          if (attempt == 10000) begin
+            fail($sformatf("too few first victims for way %0d", w));
+            break;
+          end
+          key = space.pick(source);
+          for (int v = 0; v < NUM_WAYS; v++)
+            if (v != w && image.free_slot(node_of(v, key)) != 0)
+              shared = 1'b1;
+          if (key == early_entry.key || stored_in_image(key) || shared)
+            continue;
+          put(node, key);
+          early_first[w].push_back(key);
+        end
+      end
+
+      // SECOND VICTIMS
+      // The path ends in the lowest way with a free slot. That must not be the first victim's
+      // way, because the first victim is read from its tile after the first write, which waits
+      // there. So a second victim's bucket in a lower first-victim way is filled.
+      for (int w = 0; w < NUM_WAYS; w++)
+        foreach (early_first[w][i])
+          for (int v = 0; v < NUM_WAYS; v++) begin
+            int last_way;
+            if (v == w)
+              continue;
+            last_way = 0;
+            while (last_way == v || last_way == w)
+              last_way++;
+            node = node_of(v, early_first[w][i]);
+            space = new();
+            space.fix_way(v, way_hash(v, early_first[w][i]));
+            for (int u = 0; u < NUM_WAYS; u++)
+              if (u != v)
+                space.fix_tile(u, 1'b0);
+            space.fix_block(early_block[1]);
+            if (!space.reduce())
+              fail($sformatf("no second victims for way %0d", v));
+            for (int attempt = 0; !node_full(node); attempt++) begin
+              int free_node;
+              int full_node;
+              if (attempt == 10000) begin
+                fail($sformatf("too few second victims for way %0d", v));
+                break;
+              end
+              key = space.pick(source);
+              free_node = node_of(last_way, key);
+              full_node = node_of(w, key);
+              if (stored_in_image(key) || node_full(free_node) || early_filled[free_node])
+                continue;
+              if (w < last_way && !node_full(full_node) && (early_reserved[full_node] || full_node == free_node))
+                continue;
+              put(node, key);
+              early_reserved[free_node] = 1'b1;
+              if (w < last_way) begin
+                early_filled[full_node] = 1'b1;
+                fill_bucket(w, full_node);
+              end
+            end
+          end
+
+      // DENSE BLOCKS
+      for (int t = 0; t < NUM_TILES; t++)
+        cover_block(t);
+    endfunction
+
+    // Some positions of a block cannot be reached by keys of one tile, so the dense block of an
+    // even tile may keep a few bits clear. Stream keys must pass every filter of their parity.
+    function bit early_passes(int parity, key_t key);
+      bloom_t bloom = bloom_hash(key);
+      for (int w = 0; w < NUM_WAYS; w++) begin
+        bit [63:0] bits = early_bits[2 * w + parity];
+        if (!bits[bloom.pos0] || !bits[bloom.pos1] || !bits[bloom.pos2])
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    // A key of the given parity in every way and of the given block (any block below 0), whose
+    // buckets all differ from those of the previous key and from the avoided ones.
+    function key_t early_stream_key(int parity, int block, key_t previous, bit [BUCKETS_PER_TILE-1:0] avoid [NUM_WAYS]);
+      key_space space;
+      space = new();
+      for (int w = 0; w < NUM_WAYS; w++)
+        space.fix_tile(w, 1'(parity));
+      if (block >= 0)
+        space.fix_block(block);
+      void'(space.reduce());
+      forever begin
+        key_t key = space.pick(source);
+        bit   clash = model.present(key);
+        for (int w = 0; w < NUM_WAYS; w++)
+          if (candidate_bucket(w, key) == candidate_bucket(w, previous) || avoid[w][candidate_bucket(w, key)])
+            clash = 1'b1;
+        if (block < 0 && bloom_hash(key).block == bloom_hash(previous).block)
+          clash = 1'b1;
+        if (block >= 0 && !early_passes(parity, key))
+          clash = 1'b1;
+        if (!clash)
+          return key;
+      end
+    endfunction
+
+    function void script_push(int port, bit valid, key_t key);
+      scripted_t entry;
+      entry.valid = valid;
+      entry.key = key;
+      script[port].push_back(entry);
+    endfunction
+
+    // Port 1 holds bucket copy 1 of the even tiles, so the first write waits in its tile, and
+    // port 0 holds bitmap copy 0 of the odd tiles, so the middle write's increment waits. Then
+    // port 0 reads bucket copy 0 of the odd tiles in every cycle with a new bucket, and looks
+    // up the first victims in between. The victims of the given way are left out, because they
+    // do not read that way's odd tile, which is the middle write's when the path turns there.
+    function void early_script(int way);
+      bit [BUCKETS_PER_TILE-1:0] avoid [NUM_WAYS];
+      bit [BUCKETS_PER_TILE-1:0] none [NUM_WAYS];
+      key_t previous;
+      key_t lookups [$];
+      for (int w = 0; w < NUM_WAYS; w++) begin
+        avoid[w] = '0;
+        none[w] = '0;
+      end
+      for (int w = 0; w < NUM_WAYS; w++)
+        foreach (early_first[w][i])
+          for (int v = 0; v < NUM_WAYS; v++)
+            if (v != w)
+              avoid[v][candidate_bucket(v, early_first[w][i])] = 1'b1;
+      for (int w = 0; w < NUM_WAYS; w++)
+        if (w != way)
+          foreach (early_first[w][i])
+            lookups.push_back(early_first[w][i]);
+      script[0].delete();
+      script[1].delete();
+
+      previous = early_entry.key;
+      for (int i = 0; i < EARLY_HOLD_CYCLES; i++) begin
+        previous = early_stream_key(0, early_block[0], previous, none);
+        script_push(1, 1'b1, previous);
+      end
+      previous = early_entry.key;
+      for (int i = 0; i < EARLY_HOLD_CYCLES + EARLY_OFFSET; i++) begin
+        previous = early_stream_key(1, -1, previous, none);
+        script_push(0, 1'b1, previous);
+      end
+      for (int i = 0; i < EARLY_QUIET_CYCLES; i++) begin
+        previous = early_stream_key(1, early_block[1], previous, avoid);
+        script_push(0, 1'b1, previous);
+      end
+      for (int round = 0; round < EARLY_LOOKUP_ROUNDS; round++)
+        foreach (lookups[i]) begin
+          script_push(0, 1'b1, lookups[i]);
+          previous = early_stream_key(1, early_block[1], lookups[i], avoid);
+          script_push(0, 1'b1, previous);
+        end
+    endfunction
+
+    task early_acknowledgement();
+      status_t status;
+      logic [31:0] data;
+      int access;
+      longint command_req;
+      longint command_ack;
+      build_early_geometry();
+      for (int variant = 0; variant < EARLY_VARIANTS; variant++) begin
+        int way = variant % NUM_WAYS;
+        traffic = TRAFFIC_IDLE;
+        core_reset_pulse(CORE_RESET_MIN);
+        reg_access(1'b0, REG_STATUS, 32'h0, data, access, 1'b1);
+        if (access != 0 || data !== STATUS_RESET)
+          fail($sformatf("first access after a core reset: status %0d, STATUS %h", access, data));
+        reg_write_word(REG_STATUS, 32'h0000_0400);
+        preload();
+        set_enable(1'b1);
+        write_operands(OP_INSERT, early_entry);
+        early_script(way);
+        traffic = TRAFFIC_SCRIPT;
+        core_cycles(4);
+        model.begin_command(OP_INSERT, early_entry);
+        reg_write_word(REG_COMMAND, {30'h0, OP_INSERT});
+        command_req = last_req_cycle;
+        command_ack = last_ack_cycle;
+        finish_command(OP_INSERT, early_entry, command_req, command_ack, status);
+        wait (script[0].size() == 0 && script[1].size() == 0);
+        core_cycles(LATENCY + 2);
+        if (status.outcome != OUTCOME_INSERTED || status.moves != 2)
+          fail($sformatf("early acknowledgement variant %0d: %s with %0d moves, expected two moves",
+                         variant, outcome_name(status.outcome), status.moves));
+      end
+      traffic = TRAFFIC_IDLE;
+    endtask
+
     task test_moves();
       status_t status;
       slot_t original;
@@ -991,6 +1423,7 @@ package ecmp_bench_pkg;
         region_inserts(1, 2, stashed, full, eight_moves);
       end
       sweep_stored();
+      early_acknowledgement();
       traffic = TRAFFIC_IDLE;
       core_cycles(LATENCY + 2);
     endtask
@@ -1743,10 +2176,6 @@ package ecmp_bench_pkg;
               && image.slots[node[w] * SLOTS_PER_BUCKET + s].key == key)
             return 1'b1;
       return 1'b0;
-    endfunction
-
-    function int node_of(int way, key_t key);
-      return candidate_tile(way, key) * BUCKETS_PER_TILE + candidate_bucket(way, key);
     endfunction
 
     // An absent key whose bucket of the tile's way lies in that tile, in the tile's flood block,
