@@ -33,6 +33,7 @@ prove_equal = python3 tools/equiv/equiv.py --top $(1) --netlist $(2) --work $(4)
   --rtl $(SYNTH_RTL_$(1)) --libs $(KIT_SS_LIBS) --macro-libs $(KIT_MACRO_LIBS) $(SYNTH_BLOCK_LIBS_$(1)) \
   $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$(1))) $(addprefix --clock ,$(EQUIV_CLOCKS_$(1))) \
   $(addprefix --hold ,$(EQUIV_HOLD_$(1))) $(addprefix --drop-port ,$(EQUIV_DROP_PORTS_$(1))) \
+  $(addprefix --reset ,$(EQUIV_RESET_$(1))) \
   $(if $(3),--hints $(3)) --threads $(THREADS) --wall $(EQUIV_WALL)
 
 # VERSIONS

@@ -129,6 +129,10 @@ def write_job(arguments, work, golden_x, physical):
         raise EquivError("the job template has a field that was not filled")
     if arguments.hints:
         job += "hints: ['in/hints']\n"
+    # A level whose registers start in no state of their own is compared from its reset.
+    if arguments.reset:
+        job += "reset: {" + ", ".join(f"{name}: {value}" for name, value in (reset.split("=") for reset in arguments.reset)) + "}\n"
+        job += f"reset_cycles: {arguments.reset_cycles}\n"
     # Crossings between clocks are left to the sign-off crossing check.
     if len(arguments.clock) > 1:
         job += "control_rule: off\n"
@@ -150,6 +154,9 @@ def main():
     parser.add_argument("--blackbox", action="append", default=[])
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--hold", action="append", default=[], help="input held at a constant, as name=value")
+    parser.add_argument("--reset", action="append", default=[], help="reset input and its active value, as name=value")
+    parser.add_argument("--reset-cycles", type=int, default=8,
+                        help="ticks for which the reset is held, enough for the reset synchronizers")
     parser.add_argument("--drop-port", action="append", default=[], help="output left out of the comparison")
     parser.add_argument("--hints", help="stages folder of the synthesis run")
     parser.add_argument("--threads", type=int, required=True)
