@@ -1,0 +1,65 @@
+Functional ECO
+==============
+
+A change after release 1.0 is made on the routed 1.0 database of the top, so that the
+tiles and every 1.0 stage keep their inputs and ``make signoff`` still rebuilds the
+release. The change itself is kept here as patches.
+
+Patches
+-------
+
+Each ``eco/*.patch`` is a unified diff against the repository root, as ``git diff`` writes
+it (``a/`` and ``b/`` prefixes, applied with ``-p1``). It may change files under ``rtl/``,
+``tb/`` and ``model/`` and nothing else. The patches are applied in name order to a copy of
+those trees in ``build/eco/src``, and the repository's own files are never changed. A
+patch that touches a source of the tile (the package, ``rtl/lib`` or ``rtl/tile``) is
+refused, because only the top is edited. A new RTL file also has to be listed, by hand, in
+the ECO level's design file (``designs/ecmp_classifier_eco.json``).
+
+Steps
+-----
+
+``make eco`` runs these steps, each redone only when the content of its inputs changes:
+
+1. The patches are applied (``build/eco/patched`` lists the changed files).
+2. The top is synthesized from the copy with the project's own recipe and constraints
+   (``build/eco/synth``).
+3. ``scripts/eco_diff.py`` compares the routed 1.0 netlist with the new synthesis, endpoint
+   by endpoint (register and macro inputs, output ports). Each net gets a key for its
+   function: an exact truth table where it depends on 14 leaves or fewer, and otherwise a
+   key over its inputs' keys with AND and OR trees flattened. Where a changed endpoint's
+   new logic has a net whose key is already in the database, that net is used, and the
+   rest of the cone is copied from the new synthesis. Registers keep their names and new
+   registers take theirs from synthesis. Only endpoints in the modules whose files the
+   patch changes are edited. Others that differ in structure alone are left as they are
+   and proved by the equivalence job.
+4. ``flow/ecmp_classifier/eco.tcl`` applies the edit to ``6_final.odb`` of the top, sweeps
+   the cells left without a load and checks that no logic cell is left without one. Fill
+   and decaps are taken out, and the new cells are placed with every other cell locked.
+   Timing is repaired on placement parasitics with the old cells dont-touch, any old cell
+   that repair pushed aside is put back, the rows are filled again and the touched nets
+   are routed incrementally. The result is saved as ``5_2_route`` in ``build/eco/flow``.
+5. The 1.0 finish stage runs unchanged on that folder, and the GDS is merged with the
+   tile's as for 1.0.
+
+``make eco-equiv`` proves the ECO netlist equal to the patched RTL, with the tile as a
+black box, ``scan_en`` held at 0 and the scan outputs left out. ``make signoff-eco`` runs
+the sign-off of the ECO level (``signoff/ecmp_classifier_eco.toml``), which reads the
+patched copy through ``designs/ecmp_classifier_eco.json``. ``make check-eco-diff`` shows
+that the difference refuses a netlist that it cannot read.
+
+Limits
+------
+
+* The difference matches deep logic by structure, not by proof. Two syntheses of the same
+  RTL can factor a cone differently, and such cones are copied again even where their
+  function is unchanged, so the edit is larger than the function needs.
+* New registers are plain flops and stay off the scan chains.
+* Where the incremental detailed route does not close, the stage takes out every signal
+  wire and routes the whole top again. That keeps the router clean but lets every net
+  move, and the bound on rerouted nets then fails. It was needed only while the new cells
+  were placed at the centre of the tiles they connect to.
+* Repair on the routed layout (extracted parasitics) is left out, because it moves locked
+  cells. Setup is repaired on placement with a 45 ps margin instead.
+* Fill and decaps are placed anew over the whole top, so the base layers change
+  everywhere. Sign-off's frozen placement does not count fill.
