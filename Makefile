@@ -161,7 +161,10 @@ check-equiv-tile: $(SYNTH_DIR)/bank_tile/synth.v
 
 # FRAGMENTS
 -include flow/flow.mk
--include $(filter-out tools/tools.mk flow/flow.mk,$(wildcard */*.mk tb/*/*.mk))
+-include $(filter-out tools/tools.mk flow/flow.mk eco/checks.mk,$(wildcard */*.mk tb/*/*.mk))
+
+# The ECO checks reuse the rules of every fragment, so they are read last.
+-include eco/checks.mk
 
 # TOP TARGETS
 ALL_TARGETS += cells synth-tile synth-top equiv-tile

@@ -356,6 +356,33 @@ def open_register(args):
     print(f"xcheck: {args.port} of {args.module} is driven by {cell} {name}, whose data input is now open")
 
 
+# PLAIN REGISTERS
+# A flop that is not a scan flop is on no chain, and the shift can't see it. Only the
+# reset synchronizers may keep plain flops.
+PLAIN_FLOP = re.compile(r"^DFF")
+
+
+def plain_registers(args):
+    global CHECK
+    CHECK = "scan registers"
+    if not Path(args.netlist).is_file():
+        fail(f"netlist {args.netlist} is missing")
+    _, found = modules(args.netlist)
+    if args.module not in found:
+        fail(f"{args.netlist} holds no module {args.module}")
+    instances = found[args.module]
+    exempt = re.compile(args.exempt)
+    plain = [name for cell, name, *_ in instances if PLAIN_FLOP.match(cell) and not exempt.search(name)]
+    kept = sum(1 for cell, name, *_ in instances if PLAIN_FLOP.match(cell) and exempt.search(name))
+    scan = len(scan_flops(instances))
+    for name in plain:
+        print(f"plain register: {name}")
+    if plain:
+        fail(f"{args.module}: {len(plain)} plain registers outside the reset synchronizers are on no scan chain, "
+             f"{', '.join(plain[:3])}{' and more' if len(plain) > 3 else ''}")
+    print(f"{CHECK}: PASS {args.module}: {scan} scan flops, {kept} plain flops in the reset synchronizers")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -388,6 +415,11 @@ def main():
     command.add_argument("--port", required=True)
     command.add_argument("--out", required=True)
 
+    command = commands.add_parser("plain-registers")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--module", required=True)
+    command.add_argument("--exempt", required=True, help="regular expression of the instances that may stay plain")
+
     args = parser.parse_args()
     if args.command == "expect":
         if args.level == "ecmp_classifier" and not (args.top_netlist and args.chains):
@@ -397,6 +429,8 @@ def main():
         verdict(args)
     elif args.command == "cut-hop":
         cut_hop(args)
+    elif args.command == "plain-registers":
+        plain_registers(args)
     else:
         open_register(args)
 

@@ -91,6 +91,7 @@ xcheck-top: $(GATE_DIR)/xcheck-top.passed
 # and holds scan_en and scan_in at 0. The workload run has its full length: a window of
 # 15,000 cycles of random searches and commands, then a sweep of every stored key.
 GATE_WORKLOAD_RUNS := workload insert
+GATE_WORKLOAD_LIST ?= tb/gate/workload.f
 GATE_LOOKUPS_MIN := 2.0
 GATE_LATENCY := 14
 GATE_INSERT_LIMIT := 512
@@ -103,7 +104,7 @@ gate_workload_judge = python3 tb/gate/gate_workload.py judge $(1) --lookups-min 
 
 # $(call gate_workload,NAME,TILE_NETLIST) runs both tests and judges them into NAME.txt. It
 # is one shell command, so that a check can expect it to fail.
-gate_workload = $(call gate_filelist,$(GATE_DIR)/$(1).f,tb/gate/workload.f,$(GATE_NETLIST_ecmp_classifier) $(2)) && \
+gate_workload = $(call gate_filelist,$(GATE_DIR)/$(1).f,$(GATE_WORKLOAD_LIST),$(GATE_NETLIST_ecmp_classifier) $(2)) && \
   runs="$(addprefix --netlist ,$(GATE_NETLIST_ecmp_classifier) $(2))" && \
   for run in $(GATE_WORKLOAD_RUNS); do \
     status=0; \
@@ -112,7 +113,7 @@ gate_workload = $(call gate_filelist,$(GATE_DIR)/$(1).f,tb/gate/workload.f,$(GAT
   done && \
   $(call gate_workload_judge,$$runs,$(GATE_DIR)/$(1).txt)
 
-GATE_WORKLOAD_INPUTS = tb/gate/gate_workload.py tb/gate/workload.f $(shell cat tb/gate/workload.f) $(GATE_BENCH_INPUTS)
+GATE_WORKLOAD_INPUTS = tb/gate/gate_workload.py $(GATE_WORKLOAD_LIST) $(shell cat $(GATE_WORKLOAD_LIST)) $(GATE_BENCH_INPUTS)
 
 $(GATE_DIR)/workload-top.passed: $(GATE_NETLISTS_ecmp_classifier) $(GATE_WORKLOAD_INPUTS)
 	@rm -f $@

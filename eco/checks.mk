@@ -1,0 +1,190 @@
+# ECO CHECKS
+# The project's own checks of the top, repeated on the ECO layout with the tile's 1.0
+# netlist, parasitics and views. Most run the 1.0 target in a second make with the top's
+# inputs and the report folder overridden, so that no 1.0 output is touched. The gate-level
+# runs read the patched bench and model from the ECO copy.
+ifdef ECO_FLOW
+
+ECO_REPORTS_DIR := $(ECO_DIR)/reports
+ECO_GATE := eco
+ECO_POWER_DIR := $(ECO_DIR)/power
+
+# STAND-ALONE CONSTRAINTS
+# The flat runs take the top's clock arrivals from the ECO layout, since the new registers
+# join the top's clock trees. STAGE_DIR is given once more after the session's own, so that
+# the script reads the ECO database.
+eco_handoff_sdc = $(ECO_DIR)/handoff/$(ECO_LEVEL)$(if $(filter shift,$(1)),_shift)_$(call handoff_corner,$(2)).sdc
+eco_handoff_inputs = scripts/handoff_sdc.tcl $(call handoff_mode_sdc,$(ECO_LEVEL),$(1)) $(SDC_SOURCE_DIR)/sdc.tcl \
+  $(subst $(TOP_FLOW)/,$(ECO_FLOW)/,$(call handoff_layout,$(ECO_LEVEL),$(2)))
+
+define eco_handoff_rules
+$(call eco_handoff_sdc,$(1),$(2)).sha256: $(call eco_handoff_inputs,$(1),$(2)) FORCE
+	$$(call content_hash,$(call eco_handoff_inputs,$(1),$(2)),$(1) $(2) $(KIT_DIR) $(PNR))
+
+$(call eco_handoff_sdc,$(1),$(2)): $(call eco_handoff_sdc,$(1),$(2)).sha256
+	$(call handoff_session,$(ECO_LEVEL),$(2),scripts/handoff_sdc.tcl,STAGE_DIR=$(ECO_FLOW) \
+	  SDC=$(call handoff_mode_sdc,$(ECO_LEVEL),$(1)) OUTPUT=$$@,$$@.log)
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call eco_handoff_rules,$(mode),$(corner)))))
+
+# TIMING AND LAYOUT REPORTS
+# The flat runs' rules are made before this file is read, so the second make gets the
+# constraints' name as text to expand.
+eco_report_overrides = REPORTS_DIR=$(ECO_REPORTS_DIR) \
+  FLAT_TOP_NETLIST=$(ECO_FLOW)/6_final.v FLAT_TOP_SPEF=$(ECO_FLOW)/6_final.spef \
+  'flat_sdc=$(value eco_handoff_sdc)' \
+  LAYOUT_DATABASE_$(ECO_LEVEL)=$(ECO_FLOW)/6_final.odb LAYOUT_SPEF_$(ECO_LEVEL)=$(ECO_FLOW)/6_final.spef
+
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing $(eco_report_overrides)
+
+layout-report-eco:
+	$(MAKE) --no-print-directory layout-report-top $(eco_report_overrides)
+
+# The report is named for the ECO, so that the 1.0 report of the top stays as it is.
+cell-report-final-eco: $(ECO_FLOW)/6_final.def $(CELL_LISTS)
+	$(MAKE) --no-print-directory cell-report LEVEL=$(ECO_LEVEL)_eco CELL_REPORT_INPUT=$(ECO_FLOW)/6_final.def
+
+# HOLD CLASSES
+# The ECO sweeps the hold buffers of the logic that it replaced, so the count is that of the
+# 1.0 stages and the ECO's own hold repair less the buffers swept, given as one stage log.
+ECO_HOLD_REPORT := $(ECO_REPORTS_DIR)/hold_classes_$(ECO_LEVEL)_eco.txt
+ECO_HOLD_LOGS = $(call hold_count_logs,$(ECO_LEVEL),6_final) $(ECO_FLOW)/5_2_route.log
+ECO_HOLD_COUNT := $(ECO_REPORTS_DIR)/hold_count.log
+
+$(ECO_HOLD_COUNT): $(ECO_HOLD_LOGS) $(ECO_FLOW)/eco_swept.txt
+	@mkdir -p $(@D)
+	inserted=$$(sed -n 's/^flow: \([0-9]*\) hold cells inserted by hold repair$$/\1/p' $(ECO_HOLD_LOGS) | awk '{ s += $$1 } END { print s }'); \
+	swept=$$(grep -cE '^hold[0-9]+$$' $(ECO_FLOW)/eco_swept.txt || true); \
+	{ echo "flow: $$(( inserted - swept )) hold cells inserted by hold repair"; \
+	  echo "count: $$inserted inserted by hold repair in $(ECO_HOLD_LOGS), $$swept swept by the ECO"; } > $@
+	cat $@
+
+$(ECO_HOLD_REPORT): $(ECO_FLOW)/6_final.odb scripts/hold_classes.tcl $(REPORT_SCRIPT_INPUTS) \
+  $(HOLD_SDC_$(ECO_LEVEL)) $(HOLD_VIEWS_$(ECO_LEVEL)) $(ECO_HOLD_COUNT)
+	@mkdir -p $(@D)
+	rm -f $@
+	-$(call hold_classes,$(ECO_LEVEL),$<,$(HOLD_SDC_$(ECO_LEVEL)),$(ECO_HOLD_COUNT),$@,$(word \
+	  1,$(HOLD_VIEWS_$(ECO_LEVEL))),$(word 2,$(HOLD_VIEWS_$(ECO_LEVEL)))) > $(@:.txt=.log) 2>&1
+	$(call report_verdict,$@,$(@:.txt=.log))
+
+hold-classes-eco: $(ECO_HOLD_REPORT)
+	@tail -n 1 $< | grep -q ': PASS$$'
+
+# SCAN
+# The chain list is the ECO's own where its layout step writes one, else the 1.0 list.
+# Every flop of the top outside the reset synchronizers must be a scan flop, because the
+# shift can't see a register that no chain passes.
+ECO_CHAINS ?= $(firstword $(wildcard $(ECO_FLOW)/scan_chains.txt) $(GATE_CHAINS))
+SCAN_EXEMPT_PATTERN := reset.*_sync\.
+
+scan_registers = python3 scripts/scan_shift.py plain-registers --netlist $(1) --module $(ECO_LEVEL) \
+  --exempt '$(SCAN_EXEMPT_PATTERN)'
+
+$(GATE_DIR)/$(ECO_GATE)/scan-shift-top.passed: GATE_CHAINS := $(ECO_CHAINS)
+$(GATE_DIR)/$(ECO_GATE)/scan-shift-top.passed: $(ECO_FLOW)/6_final.v $(GATE_NETLIST_bank_tile) $(ECO_CHAINS) \
+  $(SCAN_SHIFT_INPUTS)
+	@rm -f $@
+	@mkdir -p $(@D)
+	$(call scan_registers,$<) > $(@D)/scan-registers.txt || { tail -n 1 $(@D)/scan-registers.txt; exit 1; }
+	tail -n 1 $(@D)/scan-registers.txt
+	$(call scan_shift,$(ECO_GATE)/scan-shift-top,$(ECO_LEVEL),$(GATE_NETLIST_bank_tile),$<)
+	@touch $@
+
+scan-shift-eco: $(GATE_DIR)/$(ECO_GATE)/scan-shift-top.passed
+
+# A small netlist with one plain register outside the synchronizers must fail.
+check-scan-registers: scripts/scan_shift.py tests/cases/scan_plain_register.v
+	@mkdir -p $(GATE_CASES)
+	if $(call scan_registers,tests/cases/scan_plain_register.v) > $(GATE_CASES)/scan-registers.txt; then \
+	  echo "tests/cases/scan_plain_register.v passed and must fail"; exit 1; \
+	fi
+	tail -n 1 $(GATE_CASES)/scan-registers.txt | grep '^scan registers: FAIL .*: 1 plain registers .*timeout_count\[0\]'
+
+# RESET RUN
+$(GATE_DIR)/$(ECO_GATE)/xcheck-top.passed: $(ECO_FLOW)/6_final.v $(GATE_NETLIST_bank_tile) tb/gate/xcheck_top.f \
+  tb/gate/xcheck_top_tb.sv $(XCHECK_INPUTS)
+	@rm -f $@
+	@mkdir -p $(@D)
+	$(call xcheck,$(ECO_GATE)/xcheck-top,$(ECO_LEVEL),$< $(GATE_NETLIST_bank_tile))
+	@touch $@
+
+xcheck-eco: $(GATE_DIR)/$(ECO_GATE)/xcheck-top.passed
+
+# WORKLOAD, INSERT AND STARVATION RUNS
+# The bench's file list with the bench and model taken from the ECO copy.
+ECO_WORKLOAD_LIST := $(GATE_DIR)/$(ECO_GATE)/workload.f
+$(ECO_WORKLOAD_LIST): tb/gate/workload.f $(ECO_DIR)/patched
+	@mkdir -p $(@D)
+	sed -E 's#^(tb|model)/#$(ECO_SOURCE)/\1/#' $< > $@
+	xargs ls < $@ > /dev/null
+
+eco_gate_inputs = $(ECO_FLOW)/6_final.v $(GATE_NETLIST_bank_tile) $(ECO_WORKLOAD_LIST) $(GATE_BENCH_INPUTS) \
+  tb/gate/gate_workload.py
+
+$(GATE_DIR)/$(ECO_GATE)/workload-top.passed: GATE_WORKLOAD_LIST := $(ECO_WORKLOAD_LIST)
+$(GATE_DIR)/$(ECO_GATE)/workload-top.passed: GATE_NETLIST_ecmp_classifier := $(ECO_FLOW)/6_final.v
+$(GATE_DIR)/$(ECO_GATE)/workload-top.passed: $(eco_gate_inputs)
+	@rm -f $@
+	$(call gate_workload,$(ECO_GATE)/workload-top,$(GATE_NETLIST_bank_tile))
+	@touch $@
+
+gate-workload-eco: $(GATE_DIR)/$(ECO_GATE)/workload-top.passed
+
+# The starvation phase of the bench's cycle run alone. The bench checks the outcome, steps
+# and cycles of every command itself. The run must also show the first starved delete
+# ended by the time-out with its one step sent and its slot write queued.
+GATE_STARVE_PLUSARGS := +test=cycle +starvation_only
+GATE_STARVE_LINE := ^command 1 key [0-9a-f]*: timed out, .*, 1 steps$$
+
+# $(call starve_judge,LOG,STATUS,SUMMARY)
+starve_judge = { \
+  if [ ! -s $(1) ]; then echo "gate starvation: FAIL the log $(1) is missing"; \
+  elif [ $(2) -ne 0 ]; then echo "gate starvation: FAIL exit code $(2), $$(grep -c 'ERROR\|FAIL' $(1) || true) error lines"; \
+  elif ! grep -q '^BENCH PASS' $(1); then echo "gate starvation: FAIL no bench verdict in $(1)"; \
+  elif ! grep -q '$(GATE_STARVE_LINE)' $(1); then echo "gate starvation: FAIL no delete ended by the time-out in $(1)"; \
+  else echo "gate starvation: PASS $$(grep -m 1 '$(GATE_STARVE_LINE)' $(1))"; fi; } > $(3); \
+  cat $(3); grep -q ': PASS ' $(3)
+
+$(GATE_DIR)/$(ECO_GATE)/starve-top.passed: $(eco_gate_inputs)
+	@rm -f $@
+	$(call gate_filelist,$(@D)/starve-top.f,$(ECO_WORKLOAD_LIST),$(ECO_FLOW)/6_final.v $(GATE_NETLIST_bank_tile))
+	status=0; \
+	$(call gate_simulate,$(@D)/starve-top.f,ecmp_classifier_tb,$(@D)/starve-top.log,,$(GATE_STARVE_PLUSARGS)) || status=$$?; \
+	$(call starve_judge,$(@D)/starve-top.log,$$status,$(@D)/starve-top.txt)
+	@touch $@
+
+gate-starve-eco: $(GATE_DIR)/$(ECO_GATE)/starve-top.passed
+
+# A log whose delete ended normally, and one with a bench error, must be refused.
+STARVE_CASES := gate_starve_not_timed_out.txt:0:time-out gate_starve_error.txt:1:exit.code
+
+check-gate-starve:
+	@mkdir -p $(GATE_CASES)
+	$(call starve_judge,tests/cases/gate_starve_clean.txt,0,$(GATE_CASES)/starve.txt)
+	for case in $(STARVE_CASES); do \
+	  IFS=: read -r file status words <<< "$$case"; \
+	  if { $(call starve_judge,tests/cases/$$file,$$status,$(GATE_CASES)/starve.txt); } > /dev/null; then \
+	    echo "tests/cases/$$file passed and must fail"; exit 1; \
+	  fi; \
+	  grep -q "FAIL .*$$words" $(GATE_CASES)/starve.txt || { echo "tests/cases/$$file failed for another reason:"; \
+	    cat $(GATE_CASES)/starve.txt; exit 1; }; \
+	  echo "tests/cases/$$file: $$(cat $(GATE_CASES)/starve.txt)"; \
+	done
+
+# IR DROP
+# The top's run is the ECO sign-off's, with the tile's 1.0 run.
+ir-picture-eco:
+	$(MAKE) --no-print-directory ir-picture POWER_DIR=$(ECO_POWER_DIR) IR_TOP_DEF=$(ECO_FLOW)/6_final.def \
+	  IR_TOP_DIR=$(SIGNOFF_OUT)/$(ECO_LEVEL)_eco/ir
+
+ECO_REPORTS := flat-timing-eco layout-report-eco cell-report-final-eco hold-classes-eco scan-shift-eco xcheck-eco \
+  gate-workload-eco gate-starve-eco ir-picture-eco
+
+CHECK_TARGETS += check-scan-registers check-gate-starve
+
+.PHONY: flat-timing-eco layout-report-eco cell-report-final-eco hold-classes-eco scan-shift-eco xcheck-eco \
+  gate-workload-eco gate-starve-eco ir-picture-eco check-scan-registers check-gate-starve
+
+endif
