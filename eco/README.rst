@@ -27,18 +27,30 @@ Steps
 3. ``scripts/eco_diff.py`` compares the routed 1.0 netlist with the new synthesis, endpoint
    by endpoint (register and macro inputs, output ports). Each net gets a key for its
    function: an exact truth table where it depends on 14 leaves or fewer, and otherwise a
-   key over its inputs' keys with AND and OR trees flattened. Where a changed endpoint's
-   new logic has a net whose key is already in the database, that net is used, and the
-   rest of the cone is copied from the new synthesis. Registers keep their names and new
-   registers take theirs from synthesis. Only endpoints in the modules whose files the
-   patch changes are edited. Others that differ in structure alone are left as they are
-   and proved by the equivalence job.
+   key over its inputs' keys with AND and OR trees flattened. Deeper nets are also
+   simulated in both netlists on the same 2,048 random words at their shared leaves, and
+   a new net whose signature equals or inverts that of a database net is proved equal to
+   it by the SMT solver z3 on the two cones. Where a changed endpoint's new logic has a
+   net whose key is already in the database, or that is proved equal to one, that net is
+   used (through an inverter where it is the complement), and the rest of the cone is
+   copied from the new synthesis. An endpoint whose new logic is proved equal to its old
+   logic is left alone. Registers keep their names and new registers take theirs from
+   synthesis. A new clock gate joins the clock leaf of the nearest old gate and takes
+   its test enable from that gate's scan_en net, and the new gate's flops hang on its
+   output. Only endpoints in the modules whose files the patch changes are edited.
+   Others that differ in structure alone are left as they are and proved by the
+   equivalence job.
 4. ``flow/ecmp_classifier/eco.tcl`` applies the edit to ``6_final.odb`` of the top, sweeps
-   the cells left without a load and checks that no logic cell is left without one. Fill
-   and decaps are taken out, and the new cells are placed with every other cell locked.
+   the cells left without a load and checks that no logic cell is left without one. New
+   flops are swapped for their scan twins and a new clock gate takes the cell of an old
+   gate on its clock leaf. Fill and decaps are taken out, and the new cells are placed
+   with every other cell locked. Each new flop then goes into the scan chain just ahead
+   of the nearest chained flop of its own clock, so that it stays in that clock's part of
+   the chain, and no chain takes more than an even share.
    Timing is repaired on placement parasitics with the old cells dont-touch, any old cell
    that repair pushed aside is put back, the rows are filled again and the touched nets
-   are routed incrementally. The result is saved as ``5_2_route`` in ``build/eco/flow``.
+   are routed incrementally. The result is saved as ``5_2_route`` in ``build/eco/flow``,
+   with the chain list ``scan_chains.txt`` in the 1.0 stitch stage's format beside it.
 5. The 1.0 finish stage runs unchanged on that folder, and the GDS is merged with the
    tile's as for 1.0.
 
@@ -51,10 +63,11 @@ that the difference refuses a netlist that it cannot read.
 Limits
 ------
 
-* The difference matches deep logic by structure, not by proof. Two syntheses of the same
-  RTL can factor a cone differently, and such cones are copied again even where their
-  function is unchanged, so the edit is larger than the function needs.
-* New registers are plain flops and stay off the scan chains.
+* A simulated match that the solver does not prove within 2 s is dropped, and its cone is
+  copied. On the time-out patch this left 864 cells to add for a synthesis change of
+  367 cells (2,764 before the simulated matches were added).
+* New flops are stitched by distance alone, without the leaf order of the 1.0 clock tree
+  stage, so a new scan hop can cross clock leaves and take hold buffers.
 * Where the incremental detailed route does not close, the stage takes out every signal
   wire and routes the whole top again. That keeps the router clean but lets every net
   move, and the bound on rerouted nets then fails. It was needed only while the new cells

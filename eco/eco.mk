@@ -167,10 +167,14 @@ clean::
 # BAD INPUT
 # The difference must refuse a netlist with a statement that it can't read, rather than
 # take the rest as the whole design. The clean pair must give its one changed register.
+# A parity tree that synthesis built again in another shape is deeper than a truth
+# table, so it is matched only by proof: without a solver the difference must fail, and
+# with one the register must be left alone.
 ECO_CASE_OPTIONS = $(addprefix --lef ,$(KIT_CELL_LEFS)) $(addprefix --liberty ,$(KIT_SS_LIBS)) \
   --out $(ECO_DIR)/case/edit.txt --summary $(ECO_DIR)/case/diff.txt
 
-check-eco-diff: scripts/eco_diff.py tests/cases/eco_routed.v tests/cases/eco_patched.v tests/cases/eco_unparsed.v
+check-eco-diff: scripts/eco_diff.py tests/cases/eco_routed.v tests/cases/eco_patched.v tests/cases/eco_unparsed.v \
+  tests/cases/eco_chain_routed.v tests/cases/eco_tree_patched.v
 	@mkdir -p $(ECO_DIR)/case
 	if python3 scripts/eco_diff.py --routed tests/cases/eco_routed.v --new tests/cases/eco_unparsed.v $(ECO_CASE_OPTIONS) \
 	    > $(ECO_DIR)/case/unparsed.txt; then \
@@ -180,6 +184,14 @@ check-eco-diff: scripts/eco_diff.py tests/cases/eco_routed.v tests/cases/eco_pat
 	python3 scripts/eco_diff.py --routed tests/cases/eco_routed.v --new tests/cases/eco_patched.v $(ECO_CASE_OPTIONS)
 	grep -q '1 changed, 0 registers added' $(ECO_DIR)/case/diff.txt
 	grep -q '^disconnect count_reg\[1\] D$$' $(ECO_DIR)/case/edit.txt
+	if python3 scripts/eco_diff.py --routed tests/cases/eco_chain_routed.v --new tests/cases/eco_tree_patched.v \
+	    $(ECO_CASE_OPTIONS) --solver false > $(ECO_DIR)/case/no_solver.txt; then \
+	  echo "a match without a proof passed and must fail"; exit 1; \
+	fi
+	grep 'FAIL read: the solver gave 0 answers' $(ECO_DIR)/case/no_solver.txt
+	python3 scripts/eco_diff.py --routed tests/cases/eco_chain_routed.v --new tests/cases/eco_tree_patched.v $(ECO_CASE_OPTIONS)
+	grep -q '0 changed, 0 registers added' $(ECO_DIR)/case/diff.txt
+	grep -q '1 endpoints proved unchanged' $(ECO_DIR)/case/diff.txt
 
 CHECK_TARGETS += check-eco-diff
 

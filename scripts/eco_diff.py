@@ -2,8 +2,11 @@
 import argparse
 import fnmatch
 import gzip
+import random
 import re
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 DRIVE = re.compile(r"(x\d+(p\d+)?|xp\d+)$")
@@ -457,6 +460,173 @@ class Literal:
         return (self & ~other) | (~self & other)
 
 
+# PROVEN MATCHES
+# Deep nets whose structural keys differ can still compute the same function. Both
+# netlists are simulated on the same random words at their shared leaves, and a new net
+# whose signature equals (or inverts) that of a database net is a candidate. Each
+# candidate pair is then proved by an SMT solver on the two cones before it is used.
+
+SIMULATION_BITS = 2048
+
+
+class Simulation:
+    def __init__(self, keys, seed_words):
+        self.keys = keys
+        self.words = seed_words
+        self.mask = (1 << SIMULATION_BITS) - 1
+        self.values = {}
+
+    def leaf(self, word):
+        if word[0] == "const":
+            return self.mask if word[1] == "1" else 0
+        if word not in self.words:
+            self.words[word] = random.Random(repr(word)).getrandbits(SIMULATION_BITS)
+        return self.words[word]
+
+    def value(self, net):
+        keys = self.keys
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            word = keys.leaf_word(current)
+            if word is not None:
+                self.values[current] = self.leaf(word)
+                stack.pop()
+                continue
+            pending = [child for child in keys.children(current) if child not in self.values]
+            if pending:
+                stack.extend(pending)
+                continue
+            name, pin = keys.driver[current]
+            inputs = keys.inputs(name)
+            if keys.kind(name) == "buffer":
+                result = self.values[next(iter(inputs.values()))]
+            else:
+                function = keys.functions.get(keys.netlist.cells[name], {}).get(pin)
+                if function is None:
+                    raise DiffError(f"{keys.netlist.path}: no Liberty function for {keys.netlist.cells[name]}/{pin}")
+                result = eval(function, {}, {"v": {p: self.values[n] for p, n in inputs.items()}}) & self.mask
+            self.values[current] = result
+            stack.pop()
+        return self.values[net]
+
+
+class Term:
+    def __init__(self, text):
+        self.text = text
+
+    def __invert__(self):
+        return Term(f"(not {self.text})")
+
+    def __and__(self, other):
+        return Term(f"(and {self.text} {term(other).text})")
+
+    def __or__(self, other):
+        return Term(f"(or {self.text} {term(other).text})")
+
+    def __xor__(self, other):
+        return Term(f"(xor {self.text} {term(other).text})")
+
+    __rand__ = __and__
+    __ror__ = __or__
+    __rxor__ = __xor__
+
+
+def term(value):
+    """A Term, or a Liberty constant as one."""
+    if isinstance(value, Term):
+        return value
+    return Term("true" if value & 1 else "false")
+
+
+class Cones:
+    """SMT definitions of the nets of both netlists, each written once."""
+
+    def __init__(self):
+        self.lines = []
+        self.names = {}
+        self.leaves = {}
+
+    def leaf(self, word):
+        if word[0] == "const":
+            return "true" if word[1] == "1" else "false"
+        if word not in self.leaves:
+            self.leaves[word] = f"l{len(self.leaves)}"
+            self.lines.append(f"(declare-const {self.leaves[word]} Bool)")
+        return self.leaves[word]
+
+    def define(self, keys, tag, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (tag, current) in self.names:
+                stack.pop()
+                continue
+            word = keys.leaf_word(current)
+            if word is not None:
+                self.names[(tag, current)] = self.leaf(word)
+                stack.pop()
+                continue
+            pending = [child for child in keys.children(current) if (tag, child) not in self.names]
+            if pending:
+                stack.extend(pending)
+                continue
+            name, pin = keys.driver[current]
+            inputs = keys.inputs(name)
+            if keys.kind(name) == "buffer":
+                self.names[(tag, current)] = self.names[(tag, next(iter(inputs.values())))]
+            else:
+                function = keys.functions[keys.netlist.cells[name]][pin]
+                arguments = {p: Term(self.names[(tag, n)]) for p, n in inputs.items()}
+                symbol = f"{tag}{len(self.names)}"
+                self.lines.append(f"(define-fun {symbol} () Bool {term(eval(function, {}, {'v': arguments})).text})")
+                self.names[(tag, current)] = symbol
+            stack.pop()
+        return self.names[(tag, net)]
+
+
+def prove_pairs(pairs, routed_keys, new_keys, solver, timeout_ms):
+    """The pairs (new net, database net, inverted) that the solver proves."""
+    if not pairs:
+        return []
+    cones = Cones()
+    queries = []
+    for new_net, routed_net, inverted in pairs:
+        left = cones.define(new_keys, "n", new_net)
+        right = cones.define(routed_keys, "r", routed_net)
+        relation = "=" if inverted else "distinct"
+        queries.append(f"(push 1)(assert ({relation} {left} {right}))(check-sat)(pop 1)")
+    with tempfile.NamedTemporaryFile("w", suffix=".smt2", delete=False) as handle:
+        handle.write(f"(set-option :timeout {timeout_ms})\n")
+        handle.write("\n".join(cones.lines + queries) + "\n")
+        script = handle.name
+    try:
+        result = subprocess.run([solver, "-smt2", script], capture_output=True, text=True, check=False)
+    except OSError as error:
+        raise DiffError(f"the solver {solver} does not run: {error}")
+    answers = result.stdout.split()
+    if len(answers) != len(pairs):
+        raise DiffError(f"the solver gave {len(answers)} answers for {len(pairs)} pairs: {result.stderr.strip()[:200]}")
+    return [pair for pair, answer in zip(pairs, answers) if answer == "unsat"]
+
+
+def fanin_nets(keys, roots):
+    """Every net in the combinational fan-in of the roots, leaves included."""
+    seen = set()
+    stack = [net for net in roots if net is not None]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if keys.leaf_word(net) is None:
+            stack.extend(child for child in keys.children(net) if child is not None)
+    return seen
+
+
 # ENDPOINTS
 # Register and macro inputs (scan pins aside) and output ports, by name in both netlists.
 
@@ -538,6 +708,8 @@ class Patch:
         self.cells_added = 0
         self.registers_added = []
         self.pending_registers = []
+        self.proven = {}         # new netlist net -> (database net, inverted)
+        self.inverters = 0
         # One net of the routed design for each key, driven by a gate rather than a
         # buffer where there is one.
         self.by_key = {}
@@ -573,6 +745,20 @@ class Patch:
         if key in self.by_key:
             self.made[net] = self.by_key[key][0]
             return self.made[net]
+        if net in self.proven:
+            routed_net, inverted = self.proven[net]
+            if not inverted:
+                self.made[net] = routed_net
+                return routed_net
+            cell = self.cell_name(f"{module_of(net)}._inverter_")
+            self.lines.append(f"cell {cell} {INVERTER}")
+            self.cells_added += 1
+            self.inverters += 1
+            output = self.new_net(net)
+            self.lines.append(f"connect {cell} Y {output}")
+            self.lines.append(f"connect {cell} A {routed_net}")
+            self.made[net] = output
+            return output
         driver = self.new_keys.driver.get(net)
         if driver is None:
             raise DiffError(f"net {net} of the new netlist has no driver and no match")
@@ -618,22 +804,119 @@ class Patch:
 
     def clock_net(self, name, pin, net):
         """A register's clock joins a leaf of the routed tree that carries the same clock."""
+        driver = self.new_keys.driver.get(net)
+        if driver is not None and driver[0] in self.registers_added and is_clock_gate(self.new.cells[driver[0]]):
+            return self.made[net]
         key = self.new_keys.key(net)
+        gate = is_clock_gate(self.new.cells[name])
         candidates = [cell for cell, master in self.routed.cells.items()
-                      if REGISTER.match(master) and not master.startswith("ICG")
+                      if REGISTER.match(master) and (gate or not is_clock_gate(master))
                       and self.routed.pins[cell].get("CLK") is not None
                       and self.routed_keys.key(self.routed.pins[cell]["CLK"]) == key]
         if not candidates:
             raise DiffError(f"no register of the routed design shares the clock of {name}/{pin}")
-        nearest = max(candidates, key=lambda cell: (common_prefix(cell, name), cell))
+        # A new clock gate sits beside the old gates of its module, one level above their flops.
+        nearest = max(candidates, key=lambda cell: (is_clock_gate(self.routed.cells[cell]) == gate,
+                                                    common_prefix(cell, name), cell))
         return self.routed.pins[nearest]["CLK"]
+
+    def neighbour_net(self, name, pin, net):
+        """The net on the same pin of the nearest old cell of the same kind, where it carries the same function."""
+        key = self.new_keys.key(net)
+        kind = base_of(self.new.cells[name])[:3]
+        candidates = [cell for cell, master in self.routed.cells.items()
+                      if base_of(master)[:3] == kind and self.routed.pins[cell].get(pin) is not None
+                      and self.routed_keys.key(self.routed.pins[cell][pin]) == key]
+        if not candidates:
+            return None
+        nearest = max(candidates, key=lambda cell: (common_prefix(cell, name), cell))
+        return self.routed.pins[nearest][pin]
 
     def connect_register_inputs(self, name):
         for pin, net in sorted(self.new_keys.inputs(name).items()):
             if pin == "CLK":
                 self.lines.append(f"connect {name} {pin} {self.clock_net(name, pin, net)}")
             elif net is not None:
-                self.lines.append(f"connect {name} {pin} {self.realize(net)}")
+                # A test enable or reset joins the buffer tree where its neighbours take it,
+                # rather than the root that the function key finds first.
+                reused = self.neighbour_net(name, pin, net) if pin != "D" else None
+                self.lines.append(f"connect {name} {pin} {reused or self.realize(net)}")
+
+
+INVERTER = "INVx1_ASAP7_75t_R"
+
+
+def swept_count(patch, disconnected):
+    """Database gates that the edit leaves without a load, as the layout's sweep finds them."""
+    keys = patch.routed_keys
+    loads = {net: len(pins) for net, pins in keys.loads.items()}
+    for bit, direction in patch.routed.ports.items():
+        if direction == "output":
+            loads[bit] = loads.get(bit, 0) + 1
+    for line in patch.lines:
+        words = line.split()
+        if words[0] == "connect" and words[3] in keys.driver:
+            loads[words[3]] = loads.get(words[3], 0) + 1
+    released = []
+    for name, pin in disconnected:
+        net = patch.routed.pins[name][pin]
+        loads[net] -= 1
+        released.append(net)
+    swept = set()
+    while released:
+        net = released.pop()
+        if loads.get(net, 0) > 0 or net not in keys.driver:
+            continue
+        name = keys.driver[net][0]
+        if name in swept or keys.is_leaf_cell(name):
+            continue
+        outputs = [n for p, n in patch.routed.pins[name].items() if n is not None and keys.driver.get(n) == (name, p)]
+        if any(loads.get(n, 0) > 0 for n in outputs):
+            continue
+        swept.add(name)
+        for child in keys.inputs(name).values():
+            if child is not None:
+                loads[child] -= 1
+                released.append(child)
+    return len(swept)
+
+
+def find_proven(patch, roots, endpoint_pairs, solver, timeout_ms):
+    """Candidate pairs for the nets of the changed cones, by simulation, kept where proved.
+    Returns the counts and the endpoints whose new logic is proved equal to the old."""
+    words = {}
+    routed_simulation = Simulation(patch.routed_keys, words)
+    new_simulation = Simulation(patch.new_keys, words)
+    by_signature = {}
+    for routed_net, rooted in patch.by_key.values():
+        signature = routed_simulation.value(routed_net)
+        if signature not in by_signature or (rooted and not by_signature[signature][1]):
+            by_signature[signature] = (routed_net, rooted)
+    mask = routed_simulation.mask
+    pairs = []
+    for net in sorted(fanin_nets(patch.new_keys, roots)):
+        if patch.new_keys.key(net) in patch.by_key or patch.new_keys.leaf_word(net) is not None:
+            continue
+        signature = new_simulation.value(net)
+        if signature in by_signature:
+            pairs.append((net, by_signature[signature][0], False))
+        elif signature ^ mask in by_signature:
+            pairs.append((net, by_signature[signature ^ mask][0], True))
+    endpoints = {(new_net, routed_net): point for point, new_net, routed_net in endpoint_pairs
+                 if new_simulation.value(new_net) == routed_simulation.value(routed_net)}
+    proved = prove_pairs(pairs + [(new_net, routed_net, None) for new_net, routed_net in endpoints],
+                         patch.routed_keys, patch.new_keys, solver, timeout_ms)
+    same = set()
+    for net, routed_net, inverted in proved:
+        if inverted is None:
+            same.add(endpoints[(net, routed_net)])
+        else:
+            patch.proven[net] = (routed_net, inverted)
+    return len(pairs), len(patch.proven), same
+
+
+def is_clock_gate(master):
+    return master.startswith("ICG")
 
 
 def common_prefix(first, second):
@@ -657,6 +940,8 @@ def main():
     parser.add_argument("--hier", help="hierarchical netlist of the new synthesis, for --scope")
     parser.add_argument("--scope", action="append", default=[],
                         help="module whose source the patch changes; endpoints elsewhere are left to the equivalence proof")
+    parser.add_argument("--solver", default="z3", help="SMT solver that proves the simulated matches")
+    parser.add_argument("--solver-timeout", type=int, default=2000, help="limit of one proof in ms")
     parser.add_argument("--out", required=True, help="edit list for the layout")
     parser.add_argument("--summary", required=True)
     arguments = parser.parse_args()
@@ -696,18 +981,31 @@ def main():
                           and not any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.layout_cells)})
 
         patch = Patch(routed, new, routed_keys, new_keys)
+        roots = [new_points[point] for point in changed]
+        roots += [net for name in added for pin, net in new_keys.inputs(name).items() if pin != "CLK"]
+        endpoint_pairs = [(point, new_points[point], routed_points[point]) for point in changed]
+        candidates, proved, same = find_proven(patch, roots, endpoint_pairs, arguments.solver, arguments.solver_timeout)
         for name in added:
             if name not in patch.registers_added:
                 patch.add_register(name)
+        unchanged = []
         for name, pin in changed:
             if name == "port":
                 raise DiffError(f"output {pin} changes; an ECO of an output port's logic is not supported")
+            if (name, pin) in same:
+                unchanged.append((name, pin))
+                continue
             if pin == "CLK":
                 net = patch.clock_net(name, pin, new_points[(name, pin)])
             else:
                 net = patch.realize(new_points[(name, pin)])
+            if net == routed_points[(name, pin)]:
+                unchanged.append((name, pin))
+                continue
             patch.lines.append(f"disconnect {name} {pin}")
             patch.lines.append(f"connect {name} {pin} {net}")
+        changed = [point for point in changed if point not in unchanged]
+        swept = swept_count(patch, changed)
         while patch.pending_registers:
             patch.connect_register_inputs(patch.pending_registers.pop(0))
         for name in removed:
@@ -730,8 +1028,10 @@ def main():
         summary.append(f"eco diff: {len(unscoped)} endpoints outside the changed modules differ in structure alone "
                        "and are left to the equivalence proof")
     summary += [f"eco diff: changed {name}/{pin}" for name, pin in changed]
-    summary.append(f"eco diff: {patch.cells_added} cells to add, of them {len(patch.registers_added)} registers, "
-                   f"{patch.net_count} new nets")
+    summary.append(f"eco diff: {candidates} nets of the new cones match a database net in simulation, "
+                   f"{proved} of them proved, {len(unchanged)} endpoints proved unchanged")
+    summary.append(f"eco diff: {patch.cells_added} cells to add, of them {len(patch.registers_added)} registers "
+                   f"and {patch.inverters} inverters, {patch.net_count} new nets, {swept} cells left without a load")
     summary.append(f"eco diff: PASS, edit in {arguments.out}")
     with open(arguments.summary, "w") as handle:
         handle.write("\n".join(summary) + "\n")

@@ -7,6 +7,7 @@ apply_cell_list
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
+free_scan_enable
 set_parasitics_model
 
 set block [ord::get_db_block]
@@ -187,6 +188,57 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 puts "flow: edit applied, [llength $added] cells added, $removed registers removed, [llength $released] pins released"
 
+# SCAN TWINS
+# Synthesis gives plain flops. Each new one is swapped for its scan twin under the same
+# name, as in the 1.0 scan stage, and is stitched once it is placed.
+set new_flops {}
+set swapped_added {}
+foreach inst $added {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $scan_pairs $master_name]} {
+    if {[regexp {^(DFF|DHL|DLL|ASYNC_DFF)} $master_name]} {
+      error "new register [$inst getName] ($master_name) has no scan twin"
+    }
+    lappend swapped_added $inst
+    continue
+  }
+  set name [$inst getName]
+  set pins {}
+  foreach pin {CLK D QN} {
+    dict set pins $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block [$db findMaster [dict get $scan_pairs $master_name]] $name]
+  dict for {pin net} $pins {
+    if {$net ne "NULL"} {
+      [$scan findITerm $pin] connect $net
+    }
+  }
+  dict set instances $name $scan
+  lappend swapped_added $scan
+  lappend new_flops $scan
+}
+set added $swapped_added
+puts "flow: [llength $new_flops] new registers swapped to scan flops"
+
+# NEW CLOCK GATES
+# Synthesis gives the weakest clock gate, which the 1.0 clock tree had replaced. A new
+# gate takes the cell of an old gate on the same clock leaf.
+foreach inst $added {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  foreach iterm [$leaf getITerms] {
+    set other [$iterm getInst]
+    if {$other ne $inst && [string match ICG* [[$other getMaster] getName]]} {
+      $inst swapMaster [$other getMaster]
+      break
+    }
+  }
+  puts "flow: new clock gate [$inst getName] is [[$inst getMaster] getName] on [$leaf getName]"
+}
+
 # SWEEP
 # A logic cell that the edit left without a load goes, and the cells before it follow
 # once they have no load either.
@@ -242,8 +294,12 @@ foreach inst $added {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
       continue
     }
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in {SI SE} && $inst in $new_flops} {
+      continue
+    }
     if {[$iterm getNet] eq "NULL" && [$iterm isInputSignal]} {
-      error "new cell [$inst getName] has its input [[$iterm getMTerm] getName] open"
+      error "new cell [$inst getName] has its input $pin open"
     }
   }
 }
@@ -339,6 +395,138 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 puts "flow: [llength $added] new cells placed with [llength $locked] cells locked, [moved_count] kept cells moved"
+
+# SCAN CHAINS
+# Each chain is walked back from its scan_out port to tile 7. Its flops after the
+# latch scan_lockup_<k>_core and before scan_lockup_<k>_register are clocked by
+# clk_core, and those between the two latches by clk_reg.
+proc walk_chain {k} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_out\[$k\]"] getNet]
+  set clock clk_core
+  set flops {}
+  set lockups {}
+  set inversions 0
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      error "chain $k reaches net [$net getName], which has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      break
+    }
+    if {[string match scan_lockup_* [$inst getName]]} {
+      lappend lockups [$inst getName]
+      set clock [expr {[string match *_core [$inst getName]] ? "clk_reg" : "clk_core"}]
+      set net [[$inst findITerm D] getNet]
+    } elseif {[is_scan_flop $inst]} {
+      lappend flops [list $inst $clock]
+      incr inversions
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match INV* $master]} {
+      incr inversions
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "chain $k passes [$inst getName] ($master)"
+    }
+    if {$net eq "NULL"} {
+      error "chain $k is open at [$inst getName]"
+    }
+  }
+  return [list [lreverse $flops] $inversions [lreverse $lockups]]
+}
+
+# The clock port that reaches a register through buffers, inverters and clock gates.
+proc clock_port {inst} {
+  set iterm [$inst findITerm CLK]
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      set iterm [$source findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set iterm [$source findITerm CLK]
+    } else {
+      return ""
+    }
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each new flop goes in just ahead of the nearest chained flop of its own clock, so it
+# stays in that clock's part of the chain, takes that flop's scan input and scan enable
+# leaf, and drives its scan input. No chain takes more than an even share, which keeps
+# the four within one flop of each other, as the 1.0 stitch does.
+set chained {}
+set chain_flops {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  lassign [walk_chain $k] flops
+  dict set chain_flops $k [llength $flops]
+  foreach entry $flops {
+    lassign $entry inst clock
+    lappend chained [list $inst $clock $k {*}[centre $inst]]
+  }
+}
+set share [expr {([tcl::mathop::+ {*}[dict values $chain_flops]] + [llength $new_flops] + $chain_count - 1) / $chain_count}]
+foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_flops] {
+  set clock [clock_port $flop]
+  lassign [centre $flop] x y
+  set best {}
+  set best_distance Inf
+  foreach entry $chained {
+    lassign $entry inst inst_clock k inst_x inst_y
+    if {$inst_clock ne $clock || [dict get $chain_flops $k] >= $share} {
+      continue
+    }
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $entry
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    error "no scan chain takes [$flop getName], clocked from '$clock'"
+  }
+  lassign $best next - k
+  set next_input [$next findITerm SI]
+  set chain_net [$next_input getNet]
+  $next_input disconnect
+  [$flop findITerm SI] connect $chain_net
+  set output [[$flop findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "[plain_name [$flop getName]]_scan"]
+    [$flop findITerm QN] connect $output
+  }
+  $next_input connect $output
+  set enable [[$next findITerm SE] getNet]
+  [$flop findITerm SE] connect $enable
+  foreach net [list $chain_net $output $enable] {
+    dict set touched [$net getName] 1
+  }
+  dict incr chain_flops $k
+  lappend chained [list $flop $clock $k $x $y]
+}
+puts "flow: [llength $new_flops] new scan flops stitched, chains hold [join [dict values $chain_flops] {, }] top flops"
 
 # TIMING REPAIR
 # The new cones are timed on placement parasitics and repaired like the 1.0 global
@@ -473,4 +661,17 @@ if {$markers > 0} {
 
 check_wiring
 puts "flow: [expr {[count_cells] - $cells_before}] cells more than at the start, [count_cells] in all"
+
+# CHAIN LIST
+# The same lines as the 1.0 stitch stage writes, for the scan-shift run on the ECO netlist.
+set handle [open $stage_dir/scan_chains.txt w]
+for {set k 0} {$k < $chain_count} {incr k} {
+  lassign [walk_chain $k] flops inversions lockups
+  set line "chain $k top_flops [llength $flops] top_inversions $inversions"
+  foreach lockup $lockups {
+    append line " lockup $lockup"
+  }
+  puts $handle "$line tiles 8"
+}
+close $handle
 save_stage 5_2_route
