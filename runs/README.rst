@@ -208,6 +208,26 @@ One row a run that decided something. Slack is at the SS corner with both modes'
      - 0 (router), deck clean on 429 of 2,145 windows
      - 23,387
      - 209,952 die
+   * - release 1.0.1, tile (clean rebuild, --release)
+     - bank_tile
+     - SIGNOFF PASS, GDS equal to 1.0
+     - +53.1 (sign-off)
+     - 0
+     - +10.0 (fast, sign-off)
+     - 0
+     - 0 (router), deck clean on 88 of 224 windows in three draws
+     - 14,719
+     - 20,915 die
+   * - release 1.0.1, top (clean rebuild, --release)
+     - ecmp_classifier
+     - SIGNOFF PASS, GDS equal to 1.0
+     - +76.5 (sign-off)
+     - 0
+     - +9.5 (fast, sign-off), flat +10.1
+     - 0
+     - 0 (router), deck clean on 950 of 2,145 windows in three draws
+     - 23,387
+     - 209,952 die
 
 Records:
 
@@ -220,3 +240,4 @@ Records:
 * Insert time: the insert distribution over 200 seeds, the acknowledgement waits of the move engine and its overlapped moves.
 * Hold buffers: hold buffers by cause at both levels, and the scan order by clock leaf.
 * Release 1.0: the clean rebuild that signs off both levels under the release bars, with every project check, the further DRC draws and the hand-off.
+* Release 1.0.1: the same clean rebuild with the new bench phases, the survivors of three top draws and the top's DRC window count.

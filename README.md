@@ -8,7 +8,7 @@ The picture is made by `make flow-top-final` (flow/image.tcl) in the release run
 
 ## Targets and results
 
-This is release 1.0. Every figure below comes from one clean rebuild at commit `bc05bc7`: a fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--release`, which rebuilt both levels, ran the sign-off command with the release bars on the tile and then on the top, and then every project check on the final layouts. One check, the bad-input case of the hand-off constraints, failed there on a committed case file written from an earlier layout; commit `5e2418b` writes the case from the built constraints, and every report then passed in the same build (run record Release 1.0). The GDS of both levels is byte for byte that of the build that wrote the sign-off record. Timing is at SS, 0.63 V, 100 C (hold also at FF) with 5% OCV, 10% on the SRAMs' typical-only views and the clock uncertainty, on extracted parasitics. The SRAM views are typical-only models, so every SRAM path is an estimate.
+This is release 1.0.1, which changes only the testbench, the proofs and the records of release 1.0; the RTL and the layout are those of 1.0. Every figure below comes from one clean rebuild at commit `170899a`: a fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--release`, which rebuilt both levels, ran the sign-off command with the release bars on the tile and then on the top, and then every project check on the final layouts (run record Release 1.0.1). Its GDS is byte for byte that of release 1.0: sha256 `734603d314936f9f5c3e958106b91f95436af0e781ea84b234cced9dae2c2c63` for the top and `1da6f2d194bd246f9f3a352c0075e4ad05c0d24ae64d233f3745c93e33f09651` for the tile. Release 1.0 was the same rebuild at commit `bc05bc7` (run record Release 1.0). Timing is at SS, 0.63 V, 100 C (hold also at FF) with 5% OCV, 10% on the SRAMs' typical-only views and the clock uncertainty, on extracted parasitics. The SRAM views are typical-only models, so every SRAM path is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -23,13 +23,13 @@ This is release 1.0. Every figure below comes from one clean rebuild at commit `
 | Top outline | 2:1, channels at most 12 um, frozen at 209,953 um2 | 648 x 324 um (209,952 um2), channels 11.88 um | top sign-off (goal), floorplan check |
 | Routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7; no router violation at either level | final stages |
 | Static IR drop | 0.8% tile, 1.7% top, 2.5% in all | tile 0.655%, top 0.661%; 0.66% across both levels, with bumps at a 50 um pitch a rail | sign-off; IR picture |
-| DRC and LVS | no class beyond a stock block's; LVS clean | both pass at both levels; DRC on drawn windows (see Open) | sign-off |
+| DRC and LVS | no class beyond a stock block's; LVS clean | both pass at both levels; DRC on drawn windows: three draws each, tile 88 of 224 windows (39.3%), top 950 of 2,145 (44.3%), all clean | sign-off; `make drc-draws` on the 1.0 GDS |
 | Banned cells | zero at every level | zero in every synthesized, placed and routed netlist | cell-list report |
 | SLVT share | at most 32% a level | final layouts: tile 0.3%, top 2.5% | cell-list report |
 | Size | about 159,000 placed cells | 141,139 placed cells: 14,719 a tile and 23,387 at the top, at stash depth 12, the largest accepted; about 11% under (plan, section Size) | final stages |
 | Scan | four chains a tile, four at the top, shift at 100 MHz | tile 4 x 880 flops; top 7,914 to 7,915 flops a chain through all eight tiles; every chain shifts a 512-bit burst intact | scan shift runs |
 | Clock tree | registers on port paths within 30 ps of the mean arrival | top: 28.6 ps at SS, 7.8 ps at FF; tile: 9.5 ps at SS | layout reports |
-| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 18 of 20; tile 28 of 30, 20 of 20 | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 19 of 20; tile 28 of 30, 20 of 20; further top draws: seed 1 30 of 30, 18 of 20; seed 2 28 of 30, 17 of 20 | sign-off; `--only bench,mutants,coverage --seed N` at `ab7837a` |
 | Coverage | 90% lines and branches | top 98.9% lines, 97.0% branches; tile 97.3% lines, 98.1% branches | sign-off |
 | Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (29 checks); top: SIGNOFF PASS (30 checks); both under `--release` | sign-off |
 
@@ -39,11 +39,11 @@ Signed off: both levels give SIGNOFF PASS under the release bars in one clean re
 
 Open, with the reasons:
 
-- DRC runs on windows drawn at random, a fifth of each die a draw. The tile's three draws covered 88 of its 224 windows (39.3%), all clean. The top's three draws (seeds 0, 1 and 2, 429 windows each) all passed with no marker beyond a stock block's rules; the share of the top's windows that they cover together was not counted, because the counting run did not finish before the release was cut.
+- DRC runs on windows drawn at random, a fifth of each die a draw. Three draws of each level, all clean, covered 88 of the tile's 224 windows (39.3%) and 950 of the top's 2,145 (44.3%). The other windows have not been checked by the deck. The top's third draw had been stopped with release 1.0, whose record called it clean before it had a verdict; it was run again on the same GDS for 1.0.1 and passed (run record Release 1.0).
 - ASAP7 has no LVS deck. LVS traces the GDS's metal and vias to every pin without extracting devices, and at the top it traces to the tiles' pins without looking inside them (the tile's own run traces the tile).
 - The IR picture adds the top's drop at each tile as one value to the tile's own drop map, which the tile's run computes with ideal M9 pins.
 - The hand-off constraints hold the clock arrivals of the flow's own extraction. Sign-off extracts its own, and its mean arrivals differ by a few ps (up to 9.7 ps on `clk_reg` at the top, doc/constraints.rst), so the hand-off port delays sit that far from the budgets that sign-off judges.
-- Mutants left alive in the top's draw on the final RTL: three in the move engine's acknowledgement watch and move count have no test yet (runs/mutant_survivors.rst). The others are proved or argued unobservable there.
+- Mutants left alive in the top's default draw on the final RTL (6, 11, 13, 21 and 110) and in its further draws (seed 1: 100, 106; seed 2: 8, 31, 90, 92, 109) have no killing test. Each has a proof (13, 110) or a written argument that it cannot be seen at the ports and registers (runs/mutant_survivors.rst); the arguments are not proofs, and the parts of them that no run checked are named there.
 - A search mix that reads one SRAM copy in every cycle with a changing address holds off commands for that copy (plan, section Limitations). Inserts under search traffic aimed at the tiles being written took up to 421 cycles over 200 seeds; that case is outside the requirement's random load.
 - The top's hold buffers (2,533) are mostly on the key inputs, whose minimum delay of 0 the specification leaves open, and on the register port, whose 100 ps uncertainty applies to hold (runs/hold_buffers.rst).
 - The top's registers on port paths lie 28.6 ps from the mean clock arrival at SS, inside the plan's 30 ps but with little margin. The tree builder does not aim at this figure; the layout report fails when it passes 30 ps (runs/top_tree.rst).
