@@ -24,6 +24,13 @@ foreach net [$block getNets] {
   dict set nets [plain_name [$net getName]] $net
 }
 
+# A new cell or net takes the database's form of its name, with the brackets escaped as
+# the 1.0 netlist reader left them. Extraction writes every name escaped, so a bare
+# bracket leaves the pins of the new cell out of the sign-off parasitics.
+proc database_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc edit_instance {name} {
   global instances
   if {![dict exists $instances $name]} {
@@ -137,7 +144,7 @@ foreach line [split [read $handle] "\n"] {
       if {[dict exists $instances $name]} {
         error "edit line $number: cell $name exists already"
       }
-      set inst [odb::dbInst_create $block $master $name]
+      set inst [odb::dbInst_create $block $master [database_name $name]]
       dict set instances $name $inst
       lappend added $inst
     }
@@ -146,7 +153,7 @@ foreach line [split [read $handle] "\n"] {
       if {[dict exists $nets $name]} {
         error "edit line $number: net $name exists already"
       }
-      dict set nets $name [odb::dbNet_create $block $name]
+      dict set nets $name [odb::dbNet_create $block [database_name $name]]
     }
     connect {
       lassign $words - name pin net_name
@@ -514,7 +521,7 @@ foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   [$flop findITerm SI] connect $chain_net
   set output [[$flop findITerm QN] getNet]
   if {$output eq "NULL"} {
-    set output [odb::dbNet_create $block "[plain_name [$flop getName]]_scan"]
+    set output [odb::dbNet_create $block "[$flop getName]_scan"]
     [$flop findITerm QN] connect $output
   }
   $next_input connect $output
