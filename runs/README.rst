@@ -228,6 +228,16 @@ One row a run that decided something. Slack is at the SS corner with both modes'
      - 0 (router), deck clean on 950 of 2,145 windows in three draws
      - 23,387
      - 209,952 die
+   * - time-out ECO on the 1.0 top
+     - ecmp_classifier
+     - ECO routed, GDS, ECO level sign-off
+     - +27.1 (sign-off)
+     - 0
+     - +9.5 (fast, sign-off), flat +10.1
+     - 0
+     - 0 (router), deck clean on 429 of 2,145 windows
+     - 23,843
+     - 209,952 die
 
 Records:
 
@@ -241,3 +251,4 @@ Records:
 * Hold buffers: hold buffers by cause at both levels, and the scan order by clock leaf.
 * Release 1.0: the clean rebuild that signs off both levels under the release bars, with every project check, the further DRC draws and the hand-off.
 * Release 1.0.1: the same clean rebuild with the new bench phases, the survivors of three top draws and the top's DRC window count.
+* Time-out ECO: the netlist difference by simulation and proof, new clock gates and scan flops, the escaped names of new cells, and the ECO level's sign-off and checks.

@@ -55,11 +55,15 @@ SIGNOFF_REPORTS := flat-timing layout-report-tile layout-report-top scan-shift-t
   $(foreach level,bank_tile ecmp_classifier,cell-report-final-$(level)) cell-report-placed-ecmp_classifier \
   hold-classes prove-path-index handoff check-handoff-sdc handoff-read pin-map check-handoff-sdc-case check-handoff-read
 
+# The release 1.0 levels first, then the functional ECO of the top on the routed 1.0
+# database, its own sign-off under the same flags and the checks on the ECO layout.
 signoff:
 	$(MAKE) --no-print-directory signoff-tile
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory $(SIGNOFF_REPORTS)
-	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/bank_tile.log $(SIGNOFF_OUT)/ecmp_classifier.log
+	$(MAKE) --no-print-directory $(SIGNOFF_REPORTS) prove-command-gap
+	$(MAKE) --no-print-directory signoff-eco ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+	$(MAKE) --no-print-directory $(ECO_REPORTS)
+	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/bank_tile.log $(SIGNOFF_OUT)/ecmp_classifier.log $(SIGNOFF_OUT)/ecmp_classifier_eco.log
 
 cell-report-final-%: $(FLOW_DIR)/%/6_final.def $(CELL_LISTS)
 	$(MAKE) --no-print-directory cell-report LEVEL=$* CELL_REPORT_INPUT=$(FLOW_DIR)/$*/6_final.def

@@ -44,10 +44,25 @@ Open, with the reasons:
 - The IR picture adds the top's drop at each tile as one value to the tile's own drop map, which the tile's run computes with ideal M9 pins.
 - The hand-off constraints hold the clock arrivals of the flow's own extraction. Sign-off extracts its own, and its mean arrivals differ by a few ps (up to 9.7 ps on `clk_reg` at the top, doc/constraints.rst), so the hand-off port delays sit that far from the budgets that sign-off judges.
 - Mutants left alive in the top's default draw on the final RTL (6, 11, 13, 21 and 110) and in its further draws (seed 1: 100, 106; seed 2: 8, 31, 90, 92, 109) have no killing test. Each has a proof (13, 110) or a written argument that it cannot be seen at the ports and registers (runs/mutant_survivors.rst); the arguments are not proofs, and the parts of them that no run checked are named there.
-- A search mix that reads one SRAM copy in every cycle with a changing address holds off commands for that copy (plan, section Limitations). Inserts under search traffic aimed at the tiles being written took up to 421 cycles over 200 seeds; that case is outside the requirement's random load.
+- In release 1.0 a search mix that reads one SRAM copy in every cycle with a changing address holds off commands for that copy without bound (plan, section Limitations); the time-out of release 1.1 (below) bounds it. Inserts under search traffic aimed at the tiles being written took up to 421 cycles over 200 seeds; that case is outside the requirement's random load.
 - The top's hold buffers (2,533) are mostly on the key inputs, whose minimum delay of 0 the specification leaves open, and on the register port, whose 100 ps uncertainty applies to hold (runs/hold_buffers.rst).
 - The top's registers on port paths lie 28.6 ps from the mean clock arrival at SS, inside the plan's 30 ps but with little margin. The tree builder does not aim at this figure; the layout report fails when it passes 30 ps (runs/top_tree.rst).
 - The design is about 11% under the planned size at the largest stash depth; the corrected planned size is 141,100 placed cells.
+
+## Release 1.1 in progress: command time-out
+
+Release 1.1 bounds the time of a register command, so that a search mix that starves one SRAM copy can no longer hold busy high without end (interface specification, section Command time-out). It adds TIMEOUT (reset 1,024 core cycles), PROGRESS, STATUS bit 11 and outcome 10, and changes no port or pin at either level. The change was reviewed before it was built (doc/design_review.rst, Command time-out). It is kept as a patch on the 1.0 sources (eco/timeout.patch) and made as a functional ECO on the routed 1.0 top (eco/README.rst), so that `make signoff` still rebuilds release 1.0 first. The tile does not change.
+
+State at commit `5fd1fc4`, from `make eco` and the ECO level's own runs in the working build (run record Time-out ECO):
+
+| Item | Result |
+|---|---|
+| Patched RTL | all 12 bench runs pass, seeds 1 to 3; the top synthesizes 367 cells larger |
+| ECO edit | 864 cells added by the edit and 129 by repair, 537 swept, no kept cell moved, 2,662 nets rerouted (sign-off's count); bounds 1,100, 600, 0 and 4,000 |
+| ECO sign-off | whole run under `--release` at `5fd1fc4`: 29 checks pass, among them frozen, equiv, rtl, bench, coverage, mutants (26 of 30, 20 of 20), gatesim, slack (setup +27.1 ps, hold +9.5 ps), parasitics, drc (429 windows), lvs, power and IR; SIGNOFF FAIL on two: goals, because the bench counted the deliberately starved insert of the time-out phase (1,027 cycles) in the insert figure, which the patch then corrected (bench alone: worst 411 cycles; goals not rerun), and record, because runs/signoff.csv has no row for the ECO level yet |
+| Own checks on the ECO layout | flat timing (func SS setup +20.2 ps, FF hold +10.1 ps), scan shift of all four chains with the 24 new scan flops, four-state reset run, gate-level workload (2.000 lookups a cycle, latency 14, worst insert 401 cycles) and starvation run (the starved command times out at 1,027 cycles with the specified state), layout, cell-list and hold-class reports: all pass |
+
+Open for 1.1: no clean rebuild has run `make signoff` through the ECO, so 1.1 is not released; the hand-off folders hold the 1.0 views; the project's own equivalence job on the whole ECO netlist gave no answer within its budget (sign-off's equiv and rtl checks stand in); the edit is 2.4 times the synthesis change; two review cases have no test (a time-out in UPDATE_WAIT or in a refill's drain, and the insert into a bucket freed by a repair), and a copy of the RTL that cuts the refill drain passes the bench (doc/design_review.rst, T3 and T4).
 
 ## Building and testing
 
@@ -65,7 +80,7 @@ CI runs three parts side by side, each into its own log in build/ci/, and names 
 
 The tile is taken on through scan stitching and its clock tree in CI only to feed the bad-input runs and the views of the tile that the top's early sign-off reads (build/flow/bank_tile/placed_views/, passed to signoff/ecmp_classifier.toml as `tile_views`). A check added to `CHECK_TARGETS` joins CI, and must take its input from what CI builds. A clean clone of commit `1cfbbdc` with an empty build and an empty HOME took 22 minutes on 15 cores while a sign-off run shared the machine (15 minutes alone at an earlier commit), set by the top's bench, coverage and mutants at 4 cores.
 
-`make signoff` rebuilds both levels from a clean checkout to their GDS and views, runs the sign-off command on the tile and then on the top, and then the project's own checks on the final layouts (flat timing, scan shift, four-state reset runs, the gate-level workload and insert runs of the whole design, layout reports, hold-buffer classes, cell-list reports, the top's floorplan check, the IR picture, the path-index proof, the pin map) and the hand-off folders (`make handoff`, with the stand-alone constraints compared with sign-off's slack and read from the folder alone; see doc/integration.rst, Hand-off views). `make signoff SIGNOFF_FLAGS=--release` applies the release bars. The release run took 56 minutes on 15 cores, about 10 of them for the tile's run and 30 for the top's at 12 cores, most of that the DRC deck's 429 windows.
+`make signoff` rebuilds both levels from a clean checkout to their GDS and views, runs the sign-off command on the tile and then on the top, and then the project's own checks on the final layouts (flat timing, scan shift, four-state reset runs, the gate-level workload and insert runs of the whole design, layout reports, hold-buffer classes, cell-list reports, the top's floorplan check, the IR picture, the path-index proof, the pin map) and the hand-off folders (`make handoff`, with the stand-alone constraints compared with sign-off's slack and read from the folder alone; see doc/integration.rst, Hand-off views). It then applies the functional ECO of release 1.1 to the routed top (`make eco`), runs the sign-off command on the ECO level (signoff/ecmp_classifier_eco.toml) with the same flags, and the project's checks on the ECO layout (`ECO_REPORTS` in eco/checks.mk). `make signoff SIGNOFF_FLAGS=--release` applies the release bars. The release run took 56 minutes on 15 cores, about 10 of them for the tile's run and 30 for the top's at 12 cores, most of that the DRC deck's 429 windows.
 
 Outside both: `make insert-distribution` measures insert time by move count over 200 seeds (about 6 minutes), and `make drc-draws` runs two further DRC draws of each level and counts the windows that the three draws cover.
 
