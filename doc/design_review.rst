@@ -138,7 +138,7 @@ Second reading
 Command time-out
 ----------------
 
-The specification change for release 1.1 (interface specification, section Command time-out, and plan, section Command time-out) was reviewed against the RTL of release 1.0 before the change was built. Each finding came with a failing case. The bench runs named below hold the time-out tests as phases: ``cycle`` holds the starvation, sweep, repair and clear phases after its own, and ``reset_core`` the core reset phase. Every timed-out command in every run is checked for STATUS cycles from the limit plus 3 to the limit plus 9, every normal end for at most the limit plus 13 and for the PROGRESS step count of a normal end, and every result against the model.
+The specification change for release 1.1 (interface specification, section Command time-out, and plan, section Command time-out) was reviewed against the RTL of release 1.0 before the change was built. Each finding came with a failing case. The bench runs named below hold the time-out tests as phases: ``cycle`` holds the starvation, sweep, repair and clear phases after its own, followed by the update wait, freed slot and refill drain phases on a freshly preloaded table whose places the bench keeps, and ``reset_core`` holds the core reset phase. Every timed-out command in every run is checked for STATUS cycles from the limit plus 3 to the limit plus 9, every normal end for at most the limit plus 13 and for the PROGRESS step count of a normal end, and every result against the model.
 
 .. list-table::
    :header-rows: 1
@@ -163,12 +163,12 @@ The specification change for release 1.1 (interface specification, section Comma
      - medium
      - The outcome was ambiguous where every step was sent and only answers or the drain were due, and cutting a refill in its drain left an avoidable second copy.
      - A normal outcome needs no answer still due. The refill's drain and stash release run on after firing and end as deleted.
-     - ``cycle`` sweep (over seeds 1 to 3, time-outs with the normal step count in ``INSERT_WAIT`` and ``MOVE_FINISH``, and one in ``REFILL_WAIT`` with its second copy); the PROGRESS check on every normal end. Open: no seed times out in ``UPDATE_WAIT`` or reaches a refill's drain at firing, and a copy of the RTL that cuts the drain passes
+     - ``cycle`` sweep (over seeds 1 to 3, time-outs with the normal step count in ``INSERT_WAIT`` and ``MOVE_FINISH``); ``cycle`` update wait phase (an update whose slot write waits for a starved bucket copy ends timed out in ``UPDATE_WAIT`` with 1 step, the LOCATION of its slot and COUNTS unchanged, and the key then holds the new tails); ``cycle`` refill drain phase (the limit of a delete that starts a refill rises a cycle at a time through ``REFILL_WAIT``, where each delete ends timed out with 4 steps and the refilled entry twice, and the first limit past the refill's answer ends as deleted with 5 steps 13 cycles above the limit, with the entry in its new slot, the stash empty and no copy left after one more delete); the PROGRESS check on every normal end. A copy of the RTL that ends the drain as timed out fails the refill drain phase, and one without ``UPDATE_WAIT`` in the waiting decode fails the update wait phase. Not covered: a firing in the stash release cycle, and the drain of a refill after a delete of a stash entry
    * - T4
      - medium
      - With a key stored twice, the lookup kept the last response with a match, so which copy a find, delete or update used depended on response timing.
      - A lookup round keeps the lowest way's match, the table before the stash. The interface specification states this order.
-     - ``cycle``: every second copy is found, repaired and found again, and the copy left must lie in a higher way or the stash. The insert into the freed bucket that the review proposed is not written
+     - ``cycle``: every second copy is found, repaired and found again, and the copy left must lie in a higher way or the stash; ``cycle`` freed slot phase (a path of one move held after its first write leaves the moved entry in two ways, the repair removes the lower copy, a new key whose other three buckets are full goes without a move into exactly that slot, and the copy left is still found in the higher way, with COUNTS checked against the model); ``cycle`` refill drain phase (an entry both in the stash and in the table is found in the table)
    * - T5
      - medium
      - A repair delete that timed out after a step, repeated by the general rule, removed the last copy.
