@@ -126,7 +126,7 @@ Every figure that rests on the SRAMs is an estimate. The kit has a typical view 
 Hand-off views
 --------------
 
-``make handoff`` fills three folders under build/handoff/, each with a MANIFEST of sha256 checksums:
+``make handoff`` fills three folders under build/handoff/1.1/, each with a MANIFEST of sha256 checksums. Release 1.1 takes the top from the ECO layout and the tile from release 1.0, whose layout it keeps. ``make handoff HANDOFF_RELEASE=1.0`` fills build/handoff/1.0/ with the views of release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ Hand-off views
    * - ``design/``
      - the cell-list script, the approved and banned cell lists with their table, the cell-list reports of both final layouts and the run table (``runs.rst``, ``signoff.csv``)
 
-The flow extracts one set of parasitics, because the kit has one set of extraction rules, and every corner reads it. Each level therefore has one SPEF, which serves the slow, typical and fast corners alike. ``make handoff-read`` copies each level's folder to a scratch folder, checks its checksums there and reads every SDC in a session that takes nothing else but the kit's libraries. The figures it reports match those of the routed database.
+The flow extracts one set of parasitics, because the kit has one set of extraction rules, and every corner reads it. Each level therefore has one SPEF, which serves the slow, typical and fast corners alike. The top's abstract and pin map are those of release 1.0. ``make handoff-read`` copies each level's folder to a scratch folder, checks its checksums there and reads every SDC in a session that takes nothing else but the kit's libraries. The figures it reports match those of the routed database.
 
 Limitations
 -----------

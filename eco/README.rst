@@ -53,11 +53,15 @@ Steps
    with the chain list ``scan_chains.txt`` in the 1.0 stitch stage's format beside it.
 5. The 1.0 finish stage runs unchanged on that folder, and the GDS is merged with the
    tile's as for 1.0.
+6. The top's view stage writes the abstract and the timing views at SS, TT and FF from
+   the ECO layout (``make eco-views``), one corner a session. The abstract is that of 1.0.
 
 ``make eco-equiv`` proves the ECO netlist equal to the patched RTL, with the tile as a
 black box, ``scan_en`` held at 0 and the scan outputs left out. ``make signoff-eco`` runs
 the sign-off of the ECO level (``signoff/ecmp_classifier_eco.toml``), which reads the
-patched copy through ``designs/ecmp_classifier_eco.json``. ``make check-eco-diff`` shows
+patched copy through ``designs/ecmp_classifier_eco.json``. ``make handoff`` delivers release 1.1: the tile's 1.0 folder and the top's folder from
+the ECO layout and views, with the hand-off constraints written on the ECO layout
+(integration notes, section Hand-off views). ``make check-eco-diff`` shows
 that the difference refuses a netlist that it cannot read.
 
 Limits

@@ -11,22 +11,8 @@ ECO_POWER_DIR := $(ECO_DIR)/power
 
 # STAND-ALONE CONSTRAINTS
 # The flat runs take the top's clock arrivals from the ECO layout, since the new registers
-# join the top's clock trees. STAGE_DIR is given once more after the session's own, so that
-# the script reads the ECO database.
-eco_handoff_sdc = $(ECO_DIR)/handoff/$(ECO_LEVEL)$(if $(filter shift,$(1)),_shift)_$(call handoff_corner,$(2)).sdc
-eco_handoff_inputs = scripts/handoff_sdc.tcl $(call handoff_mode_sdc,$(ECO_LEVEL),$(1)) $(SDC_SOURCE_DIR)/sdc.tcl \
-  $(subst $(TOP_FLOW)/,$(ECO_FLOW)/,$(call handoff_layout,$(ECO_LEVEL),$(2)))
-
-define eco_handoff_rules
-$(call eco_handoff_sdc,$(1),$(2)).sha256: $(call eco_handoff_inputs,$(1),$(2)) FORCE
-	$$(call content_hash,$(call eco_handoff_inputs,$(1),$(2)),$(1) $(2) $(KIT_DIR) $(PNR))
-
-$(call eco_handoff_sdc,$(1),$(2)): $(call eco_handoff_sdc,$(1),$(2)).sha256
-	$(call handoff_session,$(ECO_LEVEL),$(2),scripts/handoff_sdc.tcl,STAGE_DIR=$(ECO_FLOW) \
-	  SDC=$(call handoff_mode_sdc,$(ECO_LEVEL),$(1)) OUTPUT=$$@,$$@.log)
-endef
-
-$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call eco_handoff_rules,$(mode),$(corner)))))
+# join the top's clock trees. The hand-off rules make them for the ECO source.
+eco_handoff_sdc = $(call handoff_sdc,$(ECO_LEVEL)_eco,$(1),$(2))
 
 # TIMING AND LAYOUT REPORTS
 # The flat runs' rules are made before this file is read, so the second make gets the
@@ -179,12 +165,29 @@ ir-picture-eco:
 	$(MAKE) --no-print-directory ir-picture POWER_DIR=$(ECO_POWER_DIR) IR_TOP_DEF=$(ECO_FLOW)/6_final.def \
 	  IR_TOP_DIR=$(SIGNOFF_OUT)/$(ECO_LEVEL)_eco/ir
 
+# PIN MAP
+# The ECO top's abstract must give the pin map of release 1.0.
+pin-map-eco: $(ECO_VIEWS)/$(ECO_LEVEL).lef
+	$(MAKE) --no-print-directory pin-map PIN_MAP_LEF=$< DOC_BUILD_DIR=$(ECO_REPORTS_DIR)/doc
+
+# INSERT TIME
+# The 200-seed insert distribution on the patched RTL and bench. An insert that timed out
+# at the reset limit would take over 1,024 cycles and fail the 512-cycle bound.
+insert-distribution-eco: $(ECO_DIR)/patched
+	$(MAKE) --no-print-directory insert-distribution INSERT_DESIGN=designs/$(ECO_LEVEL)_eco.json INSERT_DIR=$(ECO_DIR)/insert
+
+# HAND-OFF
+# Release 1.1: the folders, the slack of the hand-off constraints against sign-off's and
+# the reading of each folder alone.
+handoff-eco:
+	$(MAKE) --no-print-directory handoff check-handoff-sdc handoff-read HANDOFF_RELEASE=1.1
+
 ECO_REPORTS := flat-timing-eco layout-report-eco cell-report-final-eco hold-classes-eco scan-shift-eco xcheck-eco \
-  gate-workload-eco gate-starve-eco ir-picture-eco
+  gate-workload-eco gate-starve-eco ir-picture-eco pin-map-eco handoff-eco
 
 CHECK_TARGETS += check-scan-registers check-gate-starve
 
 .PHONY: flat-timing-eco layout-report-eco cell-report-final-eco hold-classes-eco scan-shift-eco xcheck-eco \
-  gate-workload-eco gate-starve-eco ir-picture-eco check-scan-registers check-gate-starve
+  gate-workload-eco gate-starve-eco ir-picture-eco pin-map-eco handoff-eco insert-distribution-eco check-scan-registers check-gate-starve
 
 endif

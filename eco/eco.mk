@@ -86,11 +86,11 @@ $(ECO_DIR)/edit.txt: $(ECO_DIR)/diff.sha256
 eco_environment = PLATFORM_DIR=$(KIT_DIR) STAGE_DIR=$(ECO_FLOW) CELLS_DIR=$(CELLS_DIR) SDC=$(FLOW_SDC_$(ECO_LEVEL)) \
   TILE_VIEWS=$(TILE_VIEWS) START_DATABASE=$(ECO_START).odb EDIT=$(ECO_DIR)/edit.txt
 
-# $(call eco_run,SCRIPT,LOG)
+# $(call eco_run,SCRIPT,LOG,ENVIRONMENT)
 define eco_run
 	@test -n "$(PNR)" || { echo "PNR, the layout command, is not set"; exit 1; }
 	@mkdir -p $(ECO_FLOW)
-	$(eco_environment) $(PNR) -no_init -threads $(FLOW_THREADS) -exit flow/$(ECO_LEVEL)/$(1).tcl \
+	$(eco_environment) $(3) $(PNR) -no_init -threads $(FLOW_THREADS) -exit flow/$(ECO_LEVEL)/$(1).tcl \
 	  > $(ECO_FLOW)/$(2).log 2>&1 || { tail -n 30 $(ECO_FLOW)/$(2).log; exit 1; }
 	@grep -h '^flow:' $(ECO_FLOW)/$(2).log || true
 endef
@@ -122,6 +122,27 @@ $(ECO_FLOW)/6_final.gds: $(subst $(TOP_FLOW)/6_final.def,$(ECO_FLOW)/6_final.def
 	  > $(ECO_FLOW)/gds.log 2>&1 || { cat $(ECO_FLOW)/gds.log; rm -f $@; exit 1; }
 	grep '^gds:' $(ECO_FLOW)/gds.log
 
+# VIEWS
+# The top's view stage on the ECO layout, one corner a session.
+ECO_VIEWS := $(ECO_FLOW)/views
+eco_view_inputs = flow/$(ECO_LEVEL)/views.tcl $(call flow_common,$(ECO_LEVEL)) $(FLOW_SDC_$(ECO_LEVEL)) \
+  $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.spef $(TILE_VIEWS)/bank_tile.lef \
+  $(addprefix $(TILE_VIEWS)/bank_tile_,slow.lib typical.lib fast.lib)
+
+$(ECO_VIEWS)/inputs.sha256: $(eco_view_inputs) FORCE
+	$(call content_hash,$(eco_view_inputs),$(KIT_DIR) $(FLOW_THREADS))
+
+$(ECO_VIEWS)/$(ECO_LEVEL)_slow.lib $(ECO_VIEWS)/$(ECO_LEVEL).lef &: $(ECO_VIEWS)/inputs.sha256
+	$(call eco_run,views,views_slow,CORNER=SS)
+
+$(ECO_VIEWS)/$(ECO_LEVEL)_typical.lib: $(ECO_VIEWS)/inputs.sha256
+	$(call eco_run,views,views_typical,CORNER=TT)
+
+$(ECO_VIEWS)/$(ECO_LEVEL)_fast.lib: $(ECO_VIEWS)/inputs.sha256
+	$(call eco_run,views,views_fast,CORNER=FF)
+
+eco-views: $(addprefix $(ECO_VIEWS)/$(ECO_LEVEL),.lef _slow.lib _typical.lib _fast.lib)
+
 # EQUIVALENCE
 # The ECO netlist against the patched RTL, with the tile as a black box, from both
 # resets. Scan is held off and its outputs are not compared.
@@ -148,7 +169,7 @@ $(ECO_EQUIV)/passed: $(ECO_EQUIV)/inputs.sha256
 ECO_SIGNOFF_CORES ?= 12
 ECO_SIGNOFF_FLAGS ?=
 
-signoff-eco: eco
+signoff-eco: eco flow-tile-views
 	@mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF) run signoff/$(ECO_LEVEL)_eco.toml -j $(ECO_SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_LEVEL)_eco \
 	  | tee $(SIGNOFF_OUT)/$(ECO_LEVEL)_eco.log
@@ -162,7 +183,7 @@ eco: $(ECO_SYNTH)/cell_report.txt $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.sp
 clean::
 	rm -rf $(ECO_DIR)
 
-.PHONY: eco eco-diff eco-route eco-equiv signoff-eco
+.PHONY: eco eco-diff eco-route eco-views eco-equiv signoff-eco
 
 # BAD INPUT
 # The difference must refuse a netlist with a statement that it can't read, rather than

@@ -1,25 +1,35 @@
 # HAND-OFF
 # Each level's GDS, abstract, timing views, netlist, parasitics and stand-alone constraints,
 # as chip integration takes them, and once for the design its cell list, the cell reports
-# of the final layouts and the run table.
+# of the final layouts and the run table. Release 1.1 takes the top from the ECO layout and
+# keeps the tile of release 1.0. A source is a level's layout: the tile, the 1.0 top or the
+# ECO top (ecmp_classifier_eco).
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_SOURCES_1.0 := bank_tile ecmp_classifier
+HANDOFF_SOURCES_1.1 := bank_tile ecmp_classifier_eco
+HANDOFF_SOURCES := bank_tile ecmp_classifier ecmp_classifier_eco
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 
+handoff_level = $(patsubst %_eco,%,$(1))
+handoff_stage = $(if $(filter ecmp_classifier_eco,$(1)),$(ECO_FLOW),$(FLOW_DIR)/$(1))
+handoff_views = $(if $(filter bank_tile,$(1)),$(TILE_VIEWS),$(call handoff_stage,$(1))/views)
 handoff_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 handoff_mode_sdc = constraints/$(1)$(if $(filter shift,$(2)),_shift).sdc
-handoff_sdc = $(FLOW_DIR)/$(1)/handoff/$(1)$(if $(filter shift,$(2)),_shift)_$(call handoff_corner,$(3)).sdc
-handoff_layout = $(FLOW_DIR)/$(1)/6_final.odb $(FLOW_DIR)/$(1)/6_final.spef flow/common.tcl \
-  $(if $(filter ecmp_classifier,$(1)),$(TILE_VIEWS)/bank_tile.lef $(TILE_VIEWS)/bank_tile_$(call handoff_corner,$(2)).lib)
+handoff_sdc = $(call handoff_stage,$(1))/handoff/$(call handoff_level,$(1))$(if $(filter shift,$(2)),_shift)_$(call handoff_corner,$(3)).sdc
+handoff_layout = $(call handoff_stage,$(1))/6_final.odb $(call handoff_stage,$(1))/6_final.spef flow/common.tcl \
+  $(if $(filter ecmp_classifier%,$(1)),$(TILE_VIEWS)/bank_tile.lef $(TILE_VIEWS)/bank_tile_$(call handoff_corner,$(2)).lib)
 
-# $(call handoff_session,LEVEL,CORNER,SCRIPT,ENVIRONMENT,LOG) runs one timing session on a routed level.
-handoff_session = PLATFORM_DIR=$(KIT_DIR) STAGE_DIR=$(FLOW_DIR)/$(1) TILE_VIEWS=$(TILE_VIEWS) LEVEL=$(1) CORNER=$(2) $(4) \
+# $(call handoff_session,SOURCE,CORNER,SCRIPT,ENVIRONMENT,LOG) runs one timing session on a routed level.
+handoff_session = PLATFORM_DIR=$(KIT_DIR) STAGE_DIR=$(call handoff_stage,$(1)) TILE_VIEWS=$(TILE_VIEWS) \
+  LEVEL=$(call handoff_level,$(1)) CORNER=$(2) $(4) \
   $(PNR) -no_init -threads $(FLOW_THREADS) -exit $(3) > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
 
 # STAND-ALONE CONSTRAINTS
 # The sign-off constraints are read on the routed level, one corner a session, and written
 # again with the clock arrivals that the port budgets count from as plain numbers.
-handoff_sdc_inputs = scripts/handoff_sdc.tcl $(call handoff_mode_sdc,$(1),$(2)) $(SDC_SOURCE_DIR)/sdc.tcl \
+handoff_sdc_inputs = scripts/handoff_sdc.tcl $(call handoff_mode_sdc,$(call handoff_level,$(1)),$(2)) $(SDC_SOURCE_DIR)/sdc.tcl \
   $(call handoff_layout,$(1),$(3))
 
 define handoff_sdc_rules
@@ -27,16 +37,16 @@ $(call handoff_sdc,$(1),$(2),$(3)).sha256: $(call handoff_sdc_inputs,$(1),$(2),$
 	$$(call content_hash,$(call handoff_sdc_inputs,$(1),$(2),$(3)),$(1) $(2) $(3) $(KIT_DIR) $(PNR))
 
 $(call handoff_sdc,$(1),$(2),$(3)): $(call handoff_sdc,$(1),$(2),$(3)).sha256
-	$(call handoff_session,$(1),$(3),scripts/handoff_sdc.tcl,SDC=$(call handoff_mode_sdc,$(1),$(2)) OUTPUT=$$@,$$@.log)
+	$(call handoff_session,$(1),$(3),scripts/handoff_sdc.tcl,SDC=$(call handoff_mode_sdc,$(call handoff_level,$(1)),$(2)) OUTPUT=$$@,$$@.log)
 endef
 
-$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))))))
+$(foreach source,$(HANDOFF_SOURCES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rules,$(source),$(mode),$(corner))))))
 
 handoff_sdc_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(1),$(mode),$(corner))))
 
 # SLACK COMPARISON
-# Each level, mode and corner is timed with the sign-off constraints and with the hand-off
+# Each source, mode and corner is timed with the sign-off constraints and with the hand-off
 # ones, and the worst setup and hold slack of every path group and every port must agree.
 HANDOFF_CHECK_DIR := $(FLOW_DIR)/handoff_check
 HANDOFF_TOLERANCE := 1.0
@@ -52,22 +62,23 @@ $(call handoff_check,$(1),$(2),$(3)).sha256: $(call handoff_check_inputs,$(1),$(
 	$$(call content_hash,$(call handoff_check_inputs,$(1),$(2),$(3)),$(1) $(2) $(3) $(HANDOFF_TOLERANCE) $(KIT_DIR) $(PNR))
 
 $(call handoff_check,$(1),$(2),$(3)).txt: $(call handoff_check,$(1),$(2),$(3)).sha256
-	$(call slack_figures,$(1),$(3),$(call handoff_mode_sdc,$(1),$(2)),$(call handoff_check,$(1),$(2),$(3))_signoff.figures)
+	$(call slack_figures,$(1),$(3),$(call handoff_mode_sdc,$(call handoff_level,$(1)),$(2)),$(call handoff_check,$(1),$(2),$(3))_signoff.figures)
 	$(call slack_figures,$(1),$(3),$(call handoff_sdc,$(1),$(2),$(3)),$(call handoff_check,$(1),$(2),$(3))_handoff.figures)
 	python3 scripts/compare_slack.py $(call handoff_check,$(1),$(2),$(3))_signoff.figures \
 	  $(call handoff_check,$(1),$(2),$(3))_handoff.figures --label '$(1) $(2) $(3)' --tolerance $(HANDOFF_TOLERANCE) \
 	  > $$@ || { head -n 20 $$@; exit 1; }
 endef
 
-$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_check_rules,$(level),$(mode),$(corner))))))
+$(foreach source,$(HANDOFF_SOURCES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_check_rules,$(source),$(mode),$(corner))))))
 
-HANDOFF_CHECKS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(call handoff_check,$(level),$(mode),$(corner)).txt)))
+HANDOFF_CHECKS := $(foreach source,$(HANDOFF_SOURCES_$(HANDOFF_RELEASE)),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_check,$(source),$(mode),$(corner)).txt)))
 
 .NOTPARALLEL: $(HANDOFF_CHECKS)
 
 check-handoff-sdc: $(HANDOFF_CHECKS)
+	@test -n "$(HANDOFF_SOURCES_$(HANDOFF_RELEASE))" || { echo "no release $(HANDOFF_RELEASE) to hand off"; exit 1; }
 	cat $^
 
 # The tile's slow hand-off constraints with one output delay raised by 20 ps must fail on
@@ -98,49 +109,55 @@ check-handoff-sdc-case: $(call handoff_check,bank_tile,func,SS).txt
 	done
 
 # FOLDERS
-handoff_files_bank_tile = $(TILE_FLOW)/6_final.gds $(TILE_VIEWS)/bank_tile.lef \
-  $(addprefix $(TILE_VIEWS)/bank_tile_,slow.lib typical.lib fast.lib) $(TILE_FLOW)/6_final.v $(TILE_FLOW)/6_final.spef \
-  $(call handoff_sdc_files,bank_tile)
+# $(call handoff_copies,SOURCE) pairs each file of a level's folder with its name there.
+# The top's folder also holds the tile's abstract and timing views, which its netlist
+# needs for timing.
+handoff_copies = $(call handoff_stage,$(1))/6_final.gds:$(call handoff_level,$(1)).gds \
+  $(call handoff_views,$(1))/$(call handoff_level,$(1)).lef:$(call handoff_level,$(1)).lef \
+  $(foreach corner,slow typical fast,$(call handoff_views,$(1))/$(call handoff_level,$(1))_$(corner).lib:$(call handoff_level,$(1))_$(corner).lib) \
+  $(call handoff_stage,$(1))/6_final.v:$(call handoff_level,$(1)).v \
+  $(call handoff_stage,$(1))/6_final.spef:$(call handoff_level,$(1)).spef \
+  $(foreach file,$(call handoff_sdc_files,$(1)),$(file):$(notdir $(file))) \
+  $(if $(filter ecmp_classifier%,$(1)),$(foreach file,bank_tile.lef bank_tile_slow.lib bank_tile_typical.lib bank_tile_fast.lib,\
+    $(TILE_VIEWS)/$(file):$(file)))
 
-# The top's folder also holds the tile's abstract and timing views, which its netlist needs for timing.
-handoff_files_ecmp_classifier = $(TOP_FLOW)/6_final.gds $(TOP_VIEWS)/ecmp_classifier.lef \
-  $(addprefix $(TOP_VIEWS)/ecmp_classifier_,slow.lib typical.lib fast.lib) $(TOP_FLOW)/6_final.v $(TOP_FLOW)/6_final.spef \
-  $(call handoff_sdc_files,ecmp_classifier) $(addprefix $(TILE_VIEWS)/bank_tile,.lef _slow.lib _typical.lib _fast.lib)
-
-handoff_files_design = scripts/cell_list.py $(addprefix $(CELLS_DIR)/,approved.txt dont_use.txt cells.tsv) \
-  $(FLOW_DIR)/bank_tile/cell_report_final.txt $(FLOW_DIR)/ecmp_classifier/cell_report_final.txt \
-  runs/README.rst runs/signoff.csv
+handoff_design_copies = scripts/cell_list.py:cell_list.py \
+  $(foreach file,approved.txt dont_use.txt cells.tsv,$(CELLS_DIR)/$(file):$(file)) \
+  $(foreach source,$(HANDOFF_SOURCES_$(1)),\
+    $(call handoff_stage,$(source))/cell_report_final.txt:cell_report_$(call handoff_level,$(source)).txt) \
+  runs/README.rst:runs.rst runs/signoff.csv:signoff.csv
 
 $(FLOW_DIR)/%/cell_report_final.txt: $(FLOW_DIR)/%/6_final.def $(CELL_LISTS)
 	$(MAKE) --no-print-directory cell-report-final-$*
 	cp $(CELLS_DIR)/report_$*.txt $@
 
+$(ECO_FLOW)/cell_report_final.txt: $(ECO_FLOW)/6_final.def $(CELL_LISTS)
+	$(MAKE) --no-print-directory cell-report-final-eco
+	cp $(CELLS_DIR)/report_$(ECO_LEVEL)_eco.txt $@
+
 # The flow extracts one set of parasitics, which every corner reads, so each level has one SPEF.
 # A folder is written again when a file's content or the list of files changes.
+# $(call handoff_rules,RELEASE,FOLDER,COPIES)
 define handoff_rules
-$(HANDOFF_DIR)/$(1).sha256: $(handoff_files_$(1)) FORCE
-	$$(call content_hash,$(handoff_files_$(1)),)
+$(HANDOFF_DIR)/$(1)/$(2).sha256: $(foreach pair,$(3),$(firstword $(subst :, ,$(pair)))) FORCE
+	$$(call content_hash,$(foreach pair,$(3),$(firstword $(subst :, ,$(pair)))),$(3))
 
-$(HANDOFF_DIR)/$(1)/MANIFEST: $(HANDOFF_DIR)/$(1).sha256
+$(HANDOFF_DIR)/$(1)/$(2)/MANIFEST: $(HANDOFF_DIR)/$(1)/$(2).sha256
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
-	for file in $(handoff_files_$(1)); do \
-	  case $$$$file in \
-	    */6_final.gds) cp $$$$file $$(@D)/$(1).gds ;; \
-	    */6_final.v) cp $$$$file $$(@D)/$(1).v ;; \
-	    */6_final.spef) cp $$$$file $$(@D)/$(1).spef ;; \
-	    runs/README.rst) cp $$$$file $$(@D)/runs.rst ;; \
-	    */cell_report_final.txt) cp $$$$file $$(@D)/cell_report_$$$$(basename $$$$(dirname $$$$file)).txt ;; \
-	    *) cp $$$$file $$(@D)/ ;; \
-	  esac; \
-	done
+	for pair in $(3); do cp $$$${pair%%:*} $$(@D)/$$$${pair#*:}; done
 	cd $$(@D) && sha256sum $$$$(ls | grep -v MANIFEST) > MANIFEST.new && mv MANIFEST.new MANIFEST
 	cat $$@
 endef
 
-$(foreach folder,$(LEVELS) design,$(eval $(call handoff_rules,$(folder))))
+$(foreach release,1.0 1.1,$(foreach source,$(HANDOFF_SOURCES_$(release)),\
+  $(eval $(call handoff_rules,$(release),$(call handoff_level,$(source)),$(call handoff_copies,$(source))))))
+$(foreach release,1.0 1.1,$(eval $(call handoff_rules,$(release),design,$(call handoff_design_copies,$(release)))))
 
-handoff: $(foreach folder,$(LEVELS) design,$(HANDOFF_DIR)/$(folder)/MANIFEST)
+handoff_folders = $(foreach folder,$(LEVELS) design,$(HANDOFF_DIR)/$(1)/$(folder)/MANIFEST)
+
+handoff: $(call handoff_folders,$(HANDOFF_RELEASE))
+	@test -n "$(HANDOFF_SOURCES_$(HANDOFF_RELEASE))" || { echo "no release $(HANDOFF_RELEASE) to hand off"; exit 1; }
 
 # STAND-ALONE READING
 # Each level's folder is copied to a scratch folder and its checksums are checked there.
@@ -152,30 +169,31 @@ HANDOFF_SCRATCH := $(BUILD)/handoff_scratch
 handoff_read = cd $(1) && PLATFORM_DIR=$(KIT_DIR) SDC=$(2) \
   $(PNR) -no_init -threads $(FLOW_THREADS) -exit $(CURDIR)/scripts/handoff_read.tcl > $(CURDIR)/$(3) 2>&1
 
+# $(call handoff_read_rules,RELEASE,LEVEL)
 define handoff_read_rules
-handoff-read-$(1): $(HANDOFF_DIR)/$(1)/MANIFEST scripts/handoff_read.tcl
-	rm -rf $(HANDOFF_SCRATCH)/$(1) $(HANDOFF_SCRATCH)/$(1)_logs
-	mkdir -p $(HANDOFF_SCRATCH)/$(1)_logs
-	cp -r $(HANDOFF_DIR)/$(1) $(HANDOFF_SCRATCH)/$(1)
-	cd $(HANDOFF_SCRATCH)/$(1) && sha256sum --quiet -c MANIFEST
-	for sdc in $(notdir $(call handoff_sdc_files,$(1))); do \
-	  ( $(call handoff_read,$(HANDOFF_SCRATCH)/$(1),$$$$sdc,$(HANDOFF_SCRATCH)/$(1)_logs/$$$${sdc%.sdc}.log) ) \
-	    || { tail -n 20 $(HANDOFF_SCRATCH)/$(1)_logs/$$$${sdc%.sdc}.log; exit 1; }; \
-	  grep '^handoff read:' $(HANDOFF_SCRATCH)/$(1)_logs/$$$${sdc%.sdc}.log; \
+handoff-read-$(1)-$(2): $(HANDOFF_DIR)/$(1)/$(2)/MANIFEST scripts/handoff_read.tcl
+	rm -rf $(HANDOFF_SCRATCH)/$(1)/$(2) $(HANDOFF_SCRATCH)/$(1)/$(2)_logs
+	mkdir -p $(HANDOFF_SCRATCH)/$(1)/$(2)_logs
+	cp -r $(HANDOFF_DIR)/$(1)/$(2) $(HANDOFF_SCRATCH)/$(1)/$(2)
+	cd $(HANDOFF_SCRATCH)/$(1)/$(2) && sha256sum --quiet -c MANIFEST
+	for sdc in $(notdir $(call handoff_sdc_files,$(2))); do \
+	  ( $(call handoff_read,$(HANDOFF_SCRATCH)/$(1)/$(2),$$$$sdc,$(HANDOFF_SCRATCH)/$(1)/$(2)_logs/$$$${sdc%.sdc}.log) ) \
+	    || { tail -n 20 $(HANDOFF_SCRATCH)/$(1)/$(2)_logs/$$$${sdc%.sdc}.log; exit 1; }; \
+	  grep '^handoff read:' $(HANDOFF_SCRATCH)/$(1)/$(2)_logs/$$$${sdc%.sdc}.log; \
 	done
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call handoff_read_rules,$(level))))
+$(foreach release,1.0 1.1,$(foreach level,$(LEVELS),$(eval $(call handoff_read_rules,$(release),$(level)))))
 
-handoff-read: $(foreach level,$(LEVELS),handoff-read-$(level))
+handoff-read: $(foreach level,$(LEVELS),handoff-read-$(HANDOFF_RELEASE)-$(level))
 
 # Constraints that source another file, or name a port that the netlist lacks, must fail.
 HANDOFF_READ_CASES := handoff_sources_file_slow.sdc:'reads another file' handoff_unknown_port_slow.sdc:'key2_in_valid'
 
-check-handoff-read: handoff-read-bank_tile
+check-handoff-read: handoff-read-$(HANDOFF_RELEASE)-bank_tile
 	for case in $(HANDOFF_READ_CASES); do \
-	  file=$${case%%:*}; message=$${case#*:}; log=$(HANDOFF_SCRATCH)/bank_tile_logs/case.log; \
-	  if ( $(call handoff_read,$(HANDOFF_SCRATCH)/bank_tile,$(CURDIR)/tests/cases/$$file,$$log) ); then \
+	  file=$${case%%:*}; message=$${case#*:}; log=$(HANDOFF_SCRATCH)/$(HANDOFF_RELEASE)/bank_tile_logs/case.log; \
+	  if ( $(call handoff_read,$(HANDOFF_SCRATCH)/$(HANDOFF_RELEASE)/bank_tile,$(CURDIR)/tests/cases/$$file,$$log) ); then \
 	    echo "tests/cases/$$file passed and must fail"; exit 1; \
 	  fi; \
 	  grep -q "^handoff read: FAIL.*$$message" $$log || { echo "tests/cases/$$file failed for another reason:"; tail -n 5 $$log; exit 1; }; \
@@ -187,5 +205,5 @@ check-handoff-read: handoff-read-bank_tile
 clean::
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR) $(HANDOFF_SCRATCH)
 
-.PHONY: handoff handoff-read $(foreach level,$(LEVELS),handoff-read-$(level)) check-handoff-sdc check-handoff-sdc-case \
-  check-handoff-read
+.PHONY: handoff handoff-read check-handoff-sdc check-handoff-sdc-case check-handoff-read \
+  $(foreach release,1.0 1.1,$(foreach level,$(LEVELS),handoff-read-$(release)-$(level)))

@@ -2,8 +2,10 @@
 # The bench's insert and workload runs, both preloaded to 90% and under random searches, are
 # repeated over SEEDS seeds, INSERT_JOBS runs at a time, and every insert's STATUS line is
 # collected into build/insert/distribution.txt. Every run is redone on each call, and 200 seeds
-# take about six minutes. Not part of CI.
-INSERT_DIR := $(BUILD)/insert
+# take about six minutes. Not part of CI. INSERT_DESIGN names the design file whose sources
+# and bench are run.
+INSERT_DIR ?= $(BUILD)/insert
+INSERT_DESIGN ?= design.json
 INSERT_TESTS := insert workload
 SEEDS ?= 200
 INSERT_JOBS ?= 3
@@ -13,11 +15,11 @@ KIT_SEQ_MODELS = $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.
 
 # BENCH FILE LIST
 # The design's sources, then the bench's, then the SRAM models, which use the bench's preload package.
-$(INSERT_DIR)/bench.f: design.json scripts/insert_time.mk
+$(INSERT_DIR)/bench.f: $(INSERT_DESIGN) scripts/insert_time.mk
 	@mkdir -p $(@D)
 	@test $(words $(KIT_SEQ_MODELS)) -eq 1 || { echo "no single SEQ cell model under $(KIT_DIR)/verilog/stdcell"; exit 1; }
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	  print("\n".join(design["files"] + design["bench"]["files"] + sys.argv[2:]))' design.json $(sort $(wildcard tb/macros/*.sv)) > $@
+	  print("\n".join(design["files"] + design["bench"]["files"] + sys.argv[2:]))' $(INSERT_DESIGN) $(sort $(wildcard tb/macros/*.sv)) > $@
 
 # ONE RUN
 # The run's name is TEST-SEED. A run always leaves its log, ended by the simulator's exit code,

@@ -60,7 +60,7 @@ SIGNOFF_REPORTS := flat-timing layout-report-tile layout-report-top scan-shift-t
 signoff:
 	$(MAKE) --no-print-directory signoff-tile
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory $(SIGNOFF_REPORTS) prove-command-gap
+	$(MAKE) --no-print-directory $(SIGNOFF_REPORTS) prove-command-gap HANDOFF_RELEASE=1.0
 	$(MAKE) --no-print-directory signoff-eco ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 	$(MAKE) --no-print-directory $(ECO_REPORTS)
 	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/bank_tile.log $(SIGNOFF_OUT)/ecmp_classifier.log $(SIGNOFF_OUT)/ecmp_classifier_eco.log
