@@ -31,3 +31,19 @@ ecmp_classifier,setup_slack_ns,0.076494
 ecmp_classifier,synth_cells,15881
 ecmp_classifier,timed_endpoints,24088
 ecmp_classifier,wire_length_um,252254
+ecmp_classifier_eco,bench_insert_cycles,150
+ecmp_classifier_eco,bench_latency_cycles,14
+ecmp_classifier_eco,bench_lookups_per_cycle,2
+ecmp_classifier_eco,cell_area_um2,3406.65
+ecmp_classifier_eco,core_area_um2,208903
+ecmp_classifier_eco,die_area_um2,209952
+ecmp_classifier_eco,excepted_endpoints,344
+ecmp_classifier_eco,exceptions,23
+ecmp_classifier_eco,hold_slack_ns,0.009515
+ecmp_classifier_eco,max_delays_ns,4.909
+ecmp_classifier_eco,period_ns,0.909
+ecmp_classifier_eco,power_mw,272.192
+ecmp_classifier_eco,setup_slack_ns,0.027106
+ecmp_classifier_eco,synth_cells,16248
+ecmp_classifier_eco,timed_endpoints,24211
+ecmp_classifier_eco,wire_length_um,264623
