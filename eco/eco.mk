@@ -164,6 +164,31 @@ $(ECO_EQUIV)/passed: $(ECO_EQUIV)/inputs.sha256
 	$(call prove_equal,$(ECO_LEVEL),$(ECO_FLOW)/6_final.v,,$(@D)/job) --tie-open-scan-inputs
 	touch $@
 
+# The patched synthesis against the patched RTL, with the synthesis stages as hints. The
+# routed ECO netlist above gets no register pairing without them, so this proves the
+# netlist that the difference copies from, and a copy with one gate changed must fail.
+ECO_EQUIV_SYNTH := $(ECO_DIR)/equiv_synth
+eco_equiv_synth_inputs = tools/equiv/equiv.py tools/equiv/job.yaml $(ECO_SYNTH)/synth.v $(ECO_DIR)/patched \
+  $(KIT_SS_LIBS) $(KIT_MACRO_LIBS)
+
+$(ECO_EQUIV_SYNTH)/inputs.sha256 $(ECO_EQUIV_SYNTH)/passed check-eco-equiv-synth: private SYNTH_RTL_$(ECO_LEVEL) = $(ECO_RTL)
+
+$(ECO_EQUIV_SYNTH)/inputs.sha256: $(ECO_SYNTH)/synth.v $(ECO_DIR)/patched FORCE
+	$(call content_hash,$(eco_equiv_synth_inputs) $(ECO_RTL),$(EQUIV_RESET_$(ECO_LEVEL)) $(EQUIV_WALL) $(EQUIV_TOOL_VERSION) $(SYNTH_TOOL_VERSION))
+
+$(ECO_EQUIV_SYNTH)/passed: $(ECO_EQUIV_SYNTH)/inputs.sha256
+	rm -f $@
+	$(call prove_equal,$(ECO_LEVEL),$(ECO_SYNTH)/synth.v,$(ECO_SYNTH)/stages,$(@D)/job)
+	touch $@
+
+check-eco-equiv-synth: $(ECO_SYNTH)/synth.v
+	mkdir -p $(ECO_EQUIV_SYNTH)/mutant
+	sed '0,/XOR2x2_ASAP7_75t_/s//XNOR2x2_ASAP7_75t_/' $< > $(ECO_EQUIV_SYNTH)/mutant/synth.v
+	! cmp -s $< $(ECO_EQUIV_SYNTH)/mutant/synth.v
+	if $(call prove_equal,$(ECO_LEVEL),$(ECO_EQUIV_SYNTH)/mutant/synth.v,$(ECO_SYNTH)/stages,$(ECO_EQUIV_SYNTH)/mutant/job); then \
+	  echo "the changed netlist passed and must fail"; exit 1; \
+	fi
+
 # SIGN-OFF
 # The ECO level has its own configuration, whose design file names the patched copy.
 ECO_SIGNOFF_CORES ?= 12
@@ -178,12 +203,13 @@ signoff-eco: eco flow-tile-views
 eco-diff: $(ECO_DIR)/edit.txt
 eco-route: $(ECO_FLOW)/5_2_route.odb
 eco-equiv: $(ECO_EQUIV)/passed
+eco-equiv-synth: $(ECO_EQUIV_SYNTH)/passed
 eco: $(ECO_SYNTH)/cell_report.txt $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.spef
 
 clean::
 	rm -rf $(ECO_DIR)
 
-.PHONY: eco eco-diff eco-route eco-views eco-equiv signoff-eco
+.PHONY: eco eco-diff eco-route eco-views eco-equiv eco-equiv-synth check-eco-equiv-synth signoff-eco
 
 # BAD INPUT
 # The difference must refuse a netlist with a statement that it can't read, rather than
