@@ -122,6 +122,15 @@ $(ECO_FLOW)/6_final.gds: $(subst $(TOP_FLOW)/6_final.def,$(ECO_FLOW)/6_final.def
 	  > $(ECO_FLOW)/gds.log 2>&1 || { cat $(ECO_FLOW)/gds.log; rm -f $@; exit 1; }
 	grep '^gds:' $(ECO_FLOW)/gds.log
 
+# PICTURE
+$(ECO_FLOW)/routed.png: $(ECO_FLOW)/6_final.def flow/image.tcl
+	PLATFORM_DIR=$(KIT_DIR) STAGE_DIR=$(ECO_FLOW) IMAGE_DEF=$< IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=1200 IMAGE_DENSITY=0 \
+	  TILE_LEF=$(TILE_VIEWS)/bank_tile.lef QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image.tcl \
+	  > $(ECO_FLOW)/routed_image.log 2>&1 || { tail -n 20 $(ECO_FLOW)/routed_image.log; exit 1; }
+	test -s $@
+
+eco-picture: $(ECO_FLOW)/routed.png
+
 # VIEWS
 # The top's view stage on the ECO layout, one corner a session.
 ECO_VIEWS := $(ECO_FLOW)/views
@@ -209,7 +218,7 @@ eco: $(ECO_SYNTH)/cell_report.txt $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.sp
 clean::
 	rm -rf $(ECO_DIR)
 
-.PHONY: eco eco-diff eco-route eco-views eco-equiv eco-equiv-synth check-eco-equiv-synth signoff-eco
+.PHONY: eco eco-diff eco-route eco-picture eco-views eco-equiv eco-equiv-synth check-eco-equiv-synth signoff-eco
 
 # BAD INPUT
 # The difference must refuse a netlist with a statement that it can't read, rather than
