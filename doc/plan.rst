@@ -541,7 +541,7 @@ Size
 
 The first synthesis gives 11,898 cells a tile. The first routed tile holds 15,507 placed cells, of which 322 are clock tree and 1,535 hold buffers, far below the 7,500 to 8,200 of tree, hold and repair that the original estimate of 18,000 a tile allowed for. With eight such tiles the design lands near 124,000 cells before the top. The stash depth is the sizing parameter; each entry costs about 690 cells at the top. At the largest accepted depth, 12, the top places 18,540 cells before its tree and hold repair, and the whole design is expected near 144,500 placed cells, still about 9% under the requirements' 159,000. The depth is therefore 12. The first routed top held 24,241 placed cells (411 clock tree and 3,420 hold buffers), so the design had 148,297 placed cells in all, about 7% under 159,000. Three later changes took cells out without taking function out: each scan chain segment is ordered leaf by leaf after the clock tree, each hop between tiles has a 20 ps hold split (ECMP classifier constraints, section Tile port budgets), and the tiles' open outputs have no nets, so no repair buffer drives nothing. The move engine's overlapped moves added a few registers. The final tile holds 14,719 placed cells (322 clock tree and 819 hold buffers) and the final top 23,387 (409 clock tree and 2,533 hold buffers), so the design has 141,139 placed cells, about 11% under 159,000 with the stash at its largest accepted depth. This is the corrected planned size.
 
-The command time-out of release 1.1 adds 25 registers to the top by the synthesis count, 7 in the engine (the step count, the expiry flag and the second copy flag) and 18 in the register file, most of them the 16 of the limit. Synthesis of the top gives 16,256 cells against 15,889 for release 1.0, 367 more: the move engine 6,734 against 6,385 and the register file 674 against 606, the rest at the top level. The PROGRESS read mux, the gating of its key, the refill's load of the write key, the idle checks, the forced transition and the COUNTS adjustments take most of it. The engine's state register has +2.1 ps of slack by ideal clocks before repair (-15.8 ps in release 1.0), and the expiry flag +1.9 ps. The layout estimate of the whole top falls from 12 to 1 ps of spare time.
+The command time-out of release 1.1 adds 25 registers to the top by the synthesis count, 7 in the engine (the step count, the expiry flag and the second copy flag) and 18 in the register file, most of them the 16 of the limit. Synthesis of the top gives 16,256 cells against 15,889 for release 1.0, 367 more: the move engine 6,734 against 6,385 and the register file 674 against 606, the rest at the top level. The PROGRESS read mux, the gating of its key, the refill's load of the write key, the idle checks, the forced transition and the COUNTS adjustments take most of it. The engine's state register has +2.1 ps of slack by ideal clocks before repair (-15.8 ps in release 1.0), and the expiry flag +1.9 ps. The layout estimate of the whole top falls from 12 to 1 ps of spare time. On the routed 1.0 top the ECO adds 993 cells and sweeps 537, so the ECO top holds 23,843 placed cells and release 1.1 has 141,595 in all. Its sign-off setup slack is +27.1 ps (run record Release 1.1).
 
 RTL freeze
 ----------

@@ -238,6 +238,16 @@ One row a run that decided something. Slack is at the SS corner with both modes'
      - 0 (router), deck clean on 429 of 2,145 windows
      - 23,843
      - 209,952 die
+   * - release 1.1, ECO top (clean rebuild, --release; tile and 1.0 top also SIGNOFF PASS, GDS equal to 1.0)
+     - ecmp_classifier
+     - SIGNOFF PASS
+     - +27.1 (sign-off)
+     - 0
+     - +9.5 (fast, sign-off), flat +10.1
+     - 0
+     - 0 (router), deck clean on 429 of 2,145 windows
+     - 23,843
+     - 209,952 die
 
 Records:
 
@@ -252,3 +262,4 @@ Records:
 * Release 1.0: the clean rebuild that signs off both levels under the release bars, with every project check, the further DRC draws and the hand-off.
 * Release 1.0.1: the same clean rebuild with the new bench phases, the survivors of three top draws and the top's DRC window count.
 * Time-out ECO: the netlist difference by simulation and proof, new clock gates and scan flops, the escaped names of new cells, and the ECO level's sign-off and checks.
+* Release 1.1: the clean rebuild that signs off the tile, the 1.0 top and the ECO top under the release bars, with the checks on the ECO layout, the insert distribution of the patched bench and the hand-off of release 1.1.

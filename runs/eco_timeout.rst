@@ -89,8 +89,39 @@ Whole sign-off of the ECO level
 
 The 1,027 cycles are the starved insert of the time-out phase, which the specification's insert goal does not cover. The patched bench already kept aimed, flooded and scripted inserts out of the figure, but not starved ones. It now keeps those out as well, and the bench alone then gives a worst insert of 411 cycles. The goals check was not run again. The mutants of the patched RTL gave 26 of 30 and 20 of 20, with the survivors of the 1.0 draw (6, 11, 13, 21). The IR picture across both levels with the ECO top reads 0.66%.
 
+Recorded run
+------------
+
+At ``7a90c48``, on a new machine with an empty build folder, ``make eco`` rebuilt the 1.0 levels and the ECO in under 3 minutes and gave the ECO GDS of the earlier build byte for byte (sha256 ``003c4fcf...d52a``). After the tile's whole sign-off, ``make signoff-eco ECO_SIGNOFF_FLAGS=--record`` ran every check in 33 minutes at 10 cores. All 30 checks passed but record, which failed only because its pending row was still listed, and the run wrote the level's 16 figures to runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  goals        8 of 8 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row ecmp_classifier_eco:record: remove the row
+   figures: bench_lookups_per_cycle=2 bench_latency_cycles=14 bench_insert_cycles=150 synth_cells=16248 ...
+     setup_slack_ns=0.027106 hold_slack_ns=0.009515 timed_endpoints=24211
+
+The row was then committed and the pending row removed (``0191bed``). The insert figure is the worst insert of the workload run at seed 1, which is 246 cycles for release 1.0 and 150 here. The patched bench draws its random command stream differently (24 inserts in that run against 31), so the figure moved. The 200-seed distribution keeps the median, 99th percentile and worst of release 1.0 (run record Release 1.1).
+
+Tests added after the first sign-off
+------------------------------------
+
+The review's cases T3 and T4 had no test (Design review of the ECMP classifier plan, section Command time-out). The ``cycle`` run now ends with three phases on a freshly preloaded table whose every place the bench knows:
+
+* Update wait. An update whose slot write waits for a starved bucket copy ends timed out in ``UPDATE_WAIT`` with 1 step, the LOCATION of its slot and COUNTS unchanged, and the key then holds its new tails.
+* Refill drain. The limit of a delete that starts a refill rises a cycle at a time through ``REFILL_WAIT``, where each delete ends timed out with 4 steps and the refilled entry twice. The first limit past the refill's answer must end as deleted with 5 steps, 13 cycles above the limit, and leave the entry in its new slot with the stash empty.
+* Freed slot. A one-move insert held after its first write leaves the moved entry in two ways. The repair removes the lower copy, a new key goes without a move into exactly the freed slot, and the copy left is still found in the higher way.
+
+A scratch copy of the RTL that ends the drain as timed out fails the refill drain phase (``no limit of the refill sweep fell in the drain``), and one without ``UPDATE_WAIT`` in the waiting decode fails the update wait phase (``still busy after 20000 cycles``). The bench before these phases passed the first copy. All 12 runs pass on seeds 1 to 3, and ``cycle`` also on seeds 4 to 16. The phases change no RTL line of the patch, so the ECO netlist is unchanged, and no insert figure moved. Not covered: a firing in the stash release cycle itself, and the drain of a refill after the delete of a stash entry.
+
+Release
+-------
+
+The clean rebuild at ``0191bed`` signed off the ECO level under the release bars, with every check on the ECO layout, the 200-seed insert distribution of the patched bench and the hand-off of release 1.1 (run record Release 1.1).
+
 Not run or open
 ---------------
 
-* The project's own equivalence job on the whole ECO netlist gave no answer within its budget (1,591 s) on the stand-in patch and was not run on this one. Sign-off's equiv (the ECO netlist against the patched synthesis) and rtl (against the patched RTL) passed on the ECO layout before the name fix; the name fix changes no connection.
-* No clean rebuild has run ``make signoff`` through the ECO.
+* The project's own equivalence job on the routed ECO netlist (``make eco-equiv``) gives no answer. At ``bc50423`` it stopped after about 18 minutes at 3 threads with ``INCONCLUSIVE (exit 2): no relation between the registers was found``, because it runs without the synthesis stages as hints and found no register pairing in the routed netlist. The earlier stand-in patch had run out of its budget instead. The routed ECO netlist is proved only by sign-off's equiv (against the patched synthesis) and rtl (against the patched RTL), which pass in every run above. ``make eco-equiv-synth`` proves the patched synthesis equal to the patched RTL (``EQUIVALENT (exit 0)`` in under a minute), and ``make check-eco-equiv-synth`` shows that a copy with one XOR gate changed to XNOR fails (``NOT-EQUIVALENT (exit 1)``), both at ``fd62384``.
+* The edit adds 864 cells for a synthesis change of 367, because the changed cones of the state register and the step counter are copied whole.
