@@ -38,8 +38,8 @@ Steps
    synthesis. A new clock gate joins the clock leaf of the nearest old gate and takes
    its test enable from that gate's scan_en net, and the new gate's flops hang on its
    output. Only endpoints in the modules whose files the patch changes are edited.
-   Others that differ in structure alone are left as they are and proved by the
-   equivalence job.
+   Others that differ in structure alone are left as they are, and sign-off's
+   equivalence checks prove the whole ECO netlist.
 4. ``flow/ecmp_classifier/eco.tcl`` applies the edit to ``6_final.odb`` of the top, sweeps
    the cells left without a load and checks that no logic cell is left without one. New
    flops are swapped for their scan twins and a new clock gate takes the cell of an old
@@ -56,13 +56,18 @@ Steps
 6. The top's view stage writes the abstract and the timing views at SS, TT and FF from
    the ECO layout (``make eco-views``), one corner a session. The abstract is that of 1.0.
 
-``make eco-equiv`` proves the ECO netlist equal to the patched RTL, with the tile as a
-black box, ``scan_en`` held at 0 and the scan outputs left out. ``make signoff-eco`` runs
-the sign-off of the ECO level (``signoff/ecmp_classifier_eco.toml``), which reads the
-patched copy through ``designs/ecmp_classifier_eco.json``. ``make handoff`` delivers release 1.1: the tile's 1.0 folder and the top's folder from
-the ECO layout and views, with the hand-off constraints written on the ECO layout
-(integration notes, section Hand-off views). ``make check-eco-diff`` shows
-that the difference refuses a netlist that it cannot read.
+``make eco-equiv`` runs the project's equivalence job on the ECO netlist against the
+patched RTL, with the tile as a black box, ``scan_en`` held at 0 and the scan outputs left
+out. It gives no answer, because without the synthesis stages as hints it pairs no
+registers of the routed netlist, so the ECO netlist rests on sign-off's equiv and rtl
+checks. ``make eco-equiv-synth`` proves the patched synthesis equal to the patched RTL.
+``make signoff-eco`` runs the sign-off of the ECO level (``signoff/ecmp_classifier_eco.toml``),
+which reads the patched copy through ``designs/ecmp_classifier_eco.json``.
+
+``make handoff`` delivers release 1.1: the tile's 1.0 folder and the top's folder from the
+ECO layout and views, with the hand-off constraints written on the ECO layout (integration
+notes, section Hand-off views). ``make check-eco-diff`` shows that the difference refuses
+a netlist that it cannot read.
 
 Limits
 ------

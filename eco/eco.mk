@@ -62,8 +62,7 @@ eco-synth: $(ECO_SYNTH)/cell_report.txt
 
 # NETLIST DIFFERENCE
 # The routed 1.0 netlist against the new synthesis. Endpoints of modules that the patch
-# does not change are left as they are, since their logic can differ in structure alone,
-# and the equivalence job below proves them.
+# does not change are left as they are, since their logic can differ in structure alone.
 ECO_START := $(TOP_FLOW)/6_final
 ECO_LEFS = $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(TILE_VIEWS)/bank_tile.lef
 ECO_LAYOUT_CELLS := scan_lockup_*
