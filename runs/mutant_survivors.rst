@@ -279,3 +279,16 @@ Reruns
 For the further draws, all 12 runs pass on the clean RTL in Verilator with the sign-off's build options, and ``corners`` also passes with bench seeds 1 to 3 and start values of zeros, ones and random.
 
 The 12 bench runs of ``design.json`` pass in Verilator with the new run. Their wall times are 0.07 s to 3.05 s, and the new run adds 0.24 s.
+
+Release 1.1
+-----------
+
+The draw follows the RTL, so the patched RTL of release 1.1 gets draws of its own. The ECO level's sign-off in the release run (run record Release 1.1) drew the default seed: 26 of 30 and 20 of 20, with survivors 6, 11, 13 and 21, the same mutants as the 1.0 top's default draw. We also drew seed 1 on the patched RTL at ``dbcaef0`` (``--only bench,mutants,coverage --seed 1``): 30 of 30 and 18 of 20, with two survivors in the control draw.
+
+.. code-block:: text
+
+   note: survivor 101 (control): tile_search.sv:155: bit 0 of a constant inverted in 'bitmap_active <= 1'b0;', in the logic of gen_tile[4].u_tile.u_search1.bitmap_active
+   note: survivor 106 (control): tile_search.sv:213: gen_tile[3].u_tile.reset stuck at 0 as the condition of 'filter_pass <= 1'b0;', in the logic of gen_tile[3].u_tile.u_search0.filter_pass
+
+Number 101 is the mutant that the 1.0 top's seed-1 draw numbered 100 (tile 4 port 1's ``bitmap_active`` set to 1 in reset), and 106 is the same mutant as there. Both sit in the tile, which the patch does not change, and the arguments above stand for them. Seed 2 was not drawn on the patched RTL.
+
