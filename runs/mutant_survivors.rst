@@ -290,5 +290,7 @@ The draw follows the RTL, so the patched RTL of release 1.1 gets draws of its ow
    note: survivor 101 (control): tile_search.sv:155: bit 0 of a constant inverted in 'bitmap_active <= 1'b0;', in the logic of gen_tile[4].u_tile.u_search1.bitmap_active
    note: survivor 106 (control): tile_search.sv:213: gen_tile[3].u_tile.reset stuck at 0 as the condition of 'filter_pass <= 1'b0;', in the logic of gen_tile[3].u_tile.u_search0.filter_pass
 
-Number 101 is the mutant that the 1.0 top's seed-1 draw numbered 100 (tile 4 port 1's ``bitmap_active`` set to 1 in reset), and 106 is the same mutant as there. Both sit in the tile, which the patch does not change, and the arguments above stand for them. Seed 2 was not drawn on the patched RTL.
+Number 101 is the mutant that the 1.0 top's seed-1 draw numbered 100 (tile 4 port 1's ``bitmap_active`` set to 1 in reset), and 106 is the same mutant as there. Both sit in the tile, which the patch does not change, and the arguments above stand for them.
+
+Seed 2 on the patched RTL, also at ``dbcaef0``, gave 29 of 30 and 17 of 20, with survivors 8 (all) and 90, 92 and 109 (control). They carry the same numbers and mutations as in the 1.0 seed-2 draw (slot 2's valid bit in tile 3's port 1 compare, tile 4's counter SRAM enable, tile 3's ``command_slot`` load and tile 7's ``filter_pass`` in reset), all in the tile, and their arguments above stand. Mutant 31 of that draw did not survive here.
 

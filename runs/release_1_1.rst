@@ -125,4 +125,4 @@ Not run or open
 * The DRC deck ran on the default draw of 429 of the ECO top's 2,145 windows, all clean. No further draw was run on the ECO GDS.
 * The project's own equivalence job on the routed ECO netlist gives no answer (run record Time-out ECO). The routed ECO netlist is proved by sign-off's equiv and rtl checks alone.
 * The review cases of a firing in the stash release cycle, and of the drain of a refill after the delete of a stash entry, have no test (Design review of the ECMP classifier plan, section Command time-out, T3).
-* The four mutant survivors are those of release 1.0 at the same draw, with the arguments and proofs of the run record Mutant survivors. A seed-1 draw on the patched RTL after the run left two survivors of the tile, the same as the 1.0 seed-1 draw (run record Mutant survivors, section Release 1.1); seed 2 was not drawn on it.
+* The four mutant survivors are those of release 1.0 at the same draw, with the arguments and proofs of the run record Mutant survivors. Draws of seeds 1 and 2 on the patched RTL after the run left only tile mutants that the 1.0 draws of the same seeds had left (run record Mutant survivors, section Release 1.1).

@@ -30,7 +30,7 @@ Every figure below comes from one clean rebuild at commit `0191bed`: a fresh clo
 | Size (1.1) | about 159,000 placed cells | 141,595 placed cells: 14,719 a tile and 23,843 at the ECO top (23,387 in 1.0), at stash depth 12, the largest accepted; about 11% under (plan, section Size) | final stages |
 | Scan (1.1) | four chains a tile, four at the top, shift at 100 MHz | tile 4 x 880 flops; top 7,920 to 7,921 flops a chain through all eight tiles, with the 24 new flops of the ECO; every chain shifts a 512-bit burst intact | scan shift runs |
 | Clock tree (1.1) | registers on port paths within 30 ps of the mean arrival | top: 27.8 ps at SS, 8.2 ps at FF; tile: 9.5 ps at SS | layout reports |
-| Mutants (1.1) | 85% of 30, 70% of 20 in control | ECO top 26 of 30, 20 of 20; tile 28 of 30, 20 of 20; patched RTL seed 1: 30 of 30, 18 of 20; 1.0 top further draws: seed 1 30 of 30, 18 of 20; seed 2 28 of 30, 17 of 20 | sign-off; `--only bench,mutants,coverage --seed N` at `dbcaef0` (1.1) and `ab7837a` (1.0) |
+| Mutants (1.1) | 85% of 30, 70% of 20 in control | ECO top 26 of 30, 20 of 20; tile 28 of 30, 20 of 20; patched RTL further draws: seed 1 30 of 30, 18 of 20; seed 2 29 of 30, 17 of 20; 1.0 top further draws: seed 1 30 of 30, 18 of 20; seed 2 28 of 30, 17 of 20 | sign-off; `--only bench,mutants,coverage --seed N` at `dbcaef0` (1.1) and `ab7837a` (1.0) |
 | Coverage (1.1) | 90% lines and branches | ECO top 99.0% lines, 98.3% branches; tile 97.3% lines, 98.1% branches | sign-off |
 | Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (29 checks); 1.0 top: SIGNOFF PASS (30 checks); ECO top: SIGNOFF PASS (31 checks, frozen among them); all under `--release` | sign-off |
 
@@ -44,7 +44,7 @@ Open, with the reasons:
 - ASAP7 has no LVS deck. LVS traces the GDS's metal and vias to every pin without extracting devices, and at the top it traces to the tiles' pins without looking inside them (the tile's own run traces the tile).
 - The IR picture adds the top's drop at each tile as one value to the tile's own drop map, which the tile's run computes with ideal M9 pins.
 - The hand-off constraints hold the clock arrivals of the flow's own extraction. Sign-off extracts its own, and its mean arrivals differ by a few ps (up to 9.7 ps on `clk_reg` at the top, ECMP classifier constraints), so the hand-off port delays sit that far from the budgets that sign-off judges.
-- Mutants left alive in the ECO top's draw (6, 11, 13 and 21, the same as in the 1.0 top's draw, where 110 also survived) and in the 1.0 top's further draws (seed 1: 100, 106; seed 2: 8, 31, 90, 92, 109) have no killing test. Each has a proof (13, 110) or a written argument that it cannot be seen at the ports and registers (run record Mutant survivors); the arguments are not proofs, and the parts of them that no run checked are named there. The patched RTL's seed-1 draw left 101 and 106, the same two mutants as the 1.0 seed-1 draw (where 101 was numbered 100); seed 2 was not drawn on it.
+- Mutants left alive in the ECO top's draw (6, 11, 13 and 21, the same as in the 1.0 top's draw, where 110 also survived) and in the 1.0 top's further draws (seed 1: 100, 106; seed 2: 8, 31, 90, 92, 109) have no killing test. Each has a proof (13, 110) or a written argument that it cannot be seen at the ports and registers (run record Mutant survivors); the arguments are not proofs, and the parts of them that no run checked are named there. The patched RTL's further draws left the same tile mutants as the 1.0 draws: 101 and 106 at seed 1 (101 was numbered 100 there), 8, 90, 92 and 109 at seed 2.
 - The project's own equivalence job on the routed ECO netlist gives no answer, because without synthesis hints it finds no register pairing. The routed ECO netlist is proved only by sign-off's equiv and rtl checks; `make eco-equiv-synth` proves the patched synthesis against the patched RTL (run record Time-out ECO).
 - The ECO's edit adds 864 cells for a synthesis change of 367, because the changed cones of the engine's state register and step counter are copied whole. Its setup margin at the top fell from 76.5 to 27.1 ps, on the engine's `found_slot` register that the new lookup order feeds.
 - Two review cases of the time-out have no test: a firing in the stash release cycle itself, and the drain of a refill after the delete of a stash entry (Design review of the ECMP classifier plan, section Command time-out, T3).
