@@ -5,21 +5,23 @@ DRC_SEEDS := 1 2
 DRC_CORES ?= 12
 DRC_OUTLINE_bank_tile := --width 139.32 --height 150.12
 DRC_OUTLINE_ecmp_classifier := --width 648 --height 324
+DRC_OUTLINE_ecmp_classifier_eco := $(DRC_OUTLINE_ecmp_classifier)
+drc_gds = $(if $(filter ecmp_classifier_eco,$(1)),$(ECO_FLOW)/6_final.gds,$(FLOW_DIR)/$(1)/6_final.gds)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 define drc_draw_rules
-$(SIGNOFF_OUT)/$(1)_drc_seed$(2)/report.json: $(FLOW_DIR)/$(1)/6_final.gds
+$(SIGNOFF_OUT)/$(1)_drc_seed$(2)/report.json: $(call drc_gds,$(1))
 	$(SIGNOFF) run signoff/$(1).toml --only drc --seed $(2) -j $(DRC_CORES) --out $(SIGNOFF_OUT)/$(1)_drc_seed$(2) \
 	  | tee $(SIGNOFF_OUT)/$(1)_drc_seed$(2).log
 	tail -n 1 $(SIGNOFF_OUT)/$(1)_drc_seed$(2).log | grep -q '^SIGNOFF PARTIAL '
 endef
 
-$(foreach level,bank_tile ecmp_classifier,$(foreach seed,$(DRC_SEEDS),$(eval $(call drc_draw_rules,$(level),$(seed)))))
+$(foreach level,bank_tile ecmp_classifier ecmp_classifier_eco,$(foreach seed,$(DRC_SEEDS),$(eval $(call drc_draw_rules,$(level),$(seed)))))
 
 drc-draws-%: $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/%_drc_seed$(seed)/report.json)
 	$(KLAYOUT_PYTHON) scripts/drc_draws.py $(SIGNOFF_OUT)/$*/report.json $^ $(DRC_OUTLINE_$*) | tee $(SIGNOFF_OUT)/$*_drc_draws.txt
 
-drc-draws: drc-draws-bank_tile drc-draws-ecmp_classifier
+drc-draws: drc-draws-bank_tile drc-draws-ecmp_classifier drc-draws-ecmp_classifier_eco
 
 # A report without its window count must fail.
 check-drc-draws:
