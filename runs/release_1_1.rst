@@ -23,6 +23,11 @@ We cloned commit ``0191bed`` into a new folder with an empty build and ran ``mak
    * - ``ecmp_classifier``, 1.1 (ECO)
      - ``003c4fcfcb51137a011e3f040f95373920d625276fdbaac4135452b2bf87d52a``, as in the two working builds before
 
+Second rebuild
+--------------
+
+A second fresh clone, of ``dbcaef0``, ran the same ``make signoff SIGNOFF_FLAGS=--release`` with the sign-off runs at 10 cores while mutant draws shared the machine. It took 63 minutes and exited 0 with the same three SIGNOFF PASS lines, the same three GDS checksums and the same figures in every sign-off report and project check. Its ``make signoff`` also ran the 200-seed insert distribution of the patched bench, with the result given below. The README's figures name this run.
+
 ECO figures
 -----------
 
@@ -109,7 +114,7 @@ Hand-off
 Insert time
 -----------
 
-``make insert-distribution-eco`` ran the 200-seed insert and workload runs on the patched RTL and bench in the same build after the run, because the commit of the run named the target but left it out of ``make signoff`` (it is in since ``7258dfd``). No insert timed out (outcomes: 6,005 inserted, 2,403 stashed, 1,380 updated, 476 full), and the eight-move inserts have the median, 99th percentile and worst of release 1.0 (389, 413 and 424 cycles, over 2,409 inserts against 2,407):
+In the first rebuild ``make insert-distribution-eco`` ran the 200-seed insert and workload runs on the patched RTL and bench in the same build after the run, because that commit named the target but left it out of ``make signoff``. The second rebuild ran it inside ``make signoff`` and gave the same table. No insert timed out (outcomes: 6,005 inserted, 2,403 stashed, 1,380 updated, 476 full), and the eight-move inserts have the median, 99th percentile and worst of release 1.0 (389, 413 and 424 cycles, over 2,409 inserts against 2,407):
 
 .. code-block:: text
 

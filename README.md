@@ -8,7 +8,7 @@ This is release 1.1, which adds a command time-out as a functional ECO on the ro
 
 ## Targets and results
 
-Every figure below comes from one clean rebuild at commit `0191bed`: a fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--release`, which rebuilt both 1.0 levels, ran the sign-off command with the release bars on the tile and the 1.0 top, applied the ECO, ran the sign-off command with the same bars on the ECO level, and ran every project check on the final layouts of both releases (run record Release 1.1). The tile and the 1.0 top came out byte for byte as in release 1.0 (sha256 `1da6f2d1...9651` and `734603d3...2c63`); the ECO top's GDS has sha256 `003c4fcfcb51137a011e3f040f95373920d625276fdbaac4135452b2bf87d52a`. The tile's rows and every row not marked 1.1 hold for both releases. Timing is at SS, 0.63 V, 100 C (hold also at FF) with 5% OCV, 10% on the SRAMs' typical-only views and the clock uncertainty, on extracted parasitics. The SRAM views are typical-only models, so every SRAM path is an estimate. Release 1.0.1, at commit `170899a`, is recorded in the run record Release 1.0.1.
+Every figure below comes from one clean rebuild at commit `dbcaef0`: a fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--release`, which rebuilt both 1.0 levels, ran the sign-off command with the release bars on the tile and the 1.0 top, applied the ECO, ran the sign-off command with the same bars on the ECO level, and ran every project check on the final layouts of both releases, the 200-seed insert distribution of the patched bench among them (run record Release 1.1). The same rebuild at `0191bed`, whose make signoff did not yet run the insert distribution, gave the same GDS, verdicts and figures. The tile and the 1.0 top came out byte for byte as in release 1.0 (sha256 `1da6f2d1...9651` and `734603d3...2c63`); the ECO top's GDS has sha256 `003c4fcfcb51137a011e3f040f95373920d625276fdbaac4135452b2bf87d52a`. The tile's rows and every row not marked 1.1 hold for both releases. Timing is at SS, 0.63 V, 100 C (hold also at FF) with 5% OCV, 10% on the SRAMs' typical-only views and the clock uncertainty, on extracted parasitics. The SRAM views are typical-only models, so every SRAM path is an estimate. Release 1.0.1, at commit `170899a`, is recorded in the run record Release 1.0.1.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -57,7 +57,7 @@ Open, with the reasons:
 
 Release 1.1 bounds the time of a register command, so that a search mix that starves one SRAM copy can no longer hold busy high without end (interface specification, section Command time-out). It adds TIMEOUT (reset 1,024 core cycles), PROGRESS, STATUS bit 11 and outcome 10, and changes no port or pin at either level, so chip integration takes it with the pin map of 1.0. The change was reviewed before it was built (Design review of the ECMP classifier plan, section Command time-out). It is kept as a patch on the 1.0 sources (eco/timeout.patch) and made as a functional ECO on the routed 1.0 top (Functional ECO, in eco/), so that `make signoff` still rebuilds release 1.0 first. The tile does not change.
 
-| ECO figure | Result (release run at `0191bed`) |
+| ECO figure | Result (release run at `dbcaef0`) |
 |---|---|
 | Cells added | 993 (864 by the edit, 129 by repair; bound 1,100) |
 | Cells removed | 537 (bound 600) |
@@ -83,7 +83,7 @@ CI runs three parts side by side, each into its own log in build/ci/, and names 
 
 The tile is taken on through scan stitching and its clock tree in CI only to feed the bad-input runs and the views of the tile that the top's early sign-off reads (build/flow/bank_tile/placed_views/, passed to signoff/ecmp_classifier.toml as `tile_views`). A check added to `CHECK_TARGETS` joins CI, and must take its input from what CI builds. A clean clone of commit `1cfbbdc` with an empty build and an empty HOME took 22 minutes on 15 cores while a sign-off run shared the machine (15 minutes alone at an earlier commit), set by the top's bench, coverage and mutants at 4 cores.
 
-`make signoff` rebuilds both levels from a clean checkout to their GDS and views, runs the sign-off command on the tile and then on the top, and then the project's own checks on the final layouts (flat timing, scan shift, four-state reset runs, the gate-level workload and insert runs of the whole design, layout reports, hold-buffer classes, cell-list reports, the top's floorplan check, the IR picture, the path-index and command-gap proofs, the pin map) and the hand-off folders of release 1.0 (with the stand-alone constraints compared with sign-off's slack and read from the folder alone; see the integration notes, section Hand-off views). It then applies the functional ECO of release 1.1 to the routed top (`make eco`), runs the sign-off command on the ECO level (signoff/ecmp_classifier_eco.toml) with the same flags, and the project's checks on the ECO layout (`ECO_REPORTS` in eco/checks.mk): the same layout checks, the gate-level starvation run, the pin map of the ECO abstract, the 200-seed insert distribution of the patched bench and the hand-off of release 1.1. `make signoff SIGNOFF_FLAGS=--release` applies the release bars. The release 1.1 run took 57 minutes on 15 cores, about 6 of them for the tile's run, 20 for the 1.0 top's and 20 for the ECO level's at 12 cores, most of the last two the DRC deck's 429 windows.
+`make signoff` rebuilds both levels from a clean checkout to their GDS and views, runs the sign-off command on the tile and then on the top, and then the project's own checks on the final layouts (flat timing, scan shift, four-state reset runs, the gate-level workload and insert runs of the whole design, layout reports, hold-buffer classes, cell-list reports, the top's floorplan check, the IR picture, the path-index and command-gap proofs, the pin map) and the hand-off folders of release 1.0 (with the stand-alone constraints compared with sign-off's slack and read from the folder alone; see the integration notes, section Hand-off views). It then applies the functional ECO of release 1.1 to the routed top (`make eco`), runs the sign-off command on the ECO level (signoff/ecmp_classifier_eco.toml) with the same flags, and the project's checks on the ECO layout (`ECO_REPORTS` in eco/checks.mk): the same layout checks, the gate-level starvation run, the pin map of the ECO abstract, the 200-seed insert distribution of the patched bench and the hand-off of release 1.1. `make signoff SIGNOFF_FLAGS=--release` applies the release bars. The first release 1.1 rebuild (at `0191bed`) took 57 minutes on 15 cores, about 6 of them for the tile's run, 20 for the 1.0 top's and 20 for the ECO level's at 12 cores, most of the last two the DRC deck's 429 windows.
 
 Outside both: `make insert-distribution` measures insert time by move count over 200 seeds (about 6 minutes), and `make drc-draws` runs two further DRC draws of each level and counts the windows that the three draws cover.
 
