@@ -245,7 +245,7 @@ One row a run that decided something. Slack is at the SS corner with both modes'
      - 0
      - +9.5 (fast, sign-off), flat +10.1
      - 0
-     - 0 (router), deck clean on 429 of 2,145 windows
+     - 0 (router), deck clean on 950 of 2,145 windows in three draws
      - 23,843
      - 209,952 die
 

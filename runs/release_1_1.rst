@@ -127,7 +127,13 @@ In the first rebuild ``make insert-distribution-eco`` ran the 200-seed insert an
 Not run or open
 ---------------
 
-* The DRC deck ran on the default draw of 429 of the ECO top's 2,145 windows, all clean. No further draw was run on the ECO GDS.
+* The DRC deck ran on the default draw of 429 of the ECO top's 2,145 windows, all clean. ``make drc-draws-ecmp_classifier_eco`` at ``a0155b0`` added seeds 1 and 2 on the same GDS (sha256 ``003c4fcf...d52a``), both clean, and the three draws covered 950 windows (44.3%). The other windows have not been checked:
+
+  .. code-block:: text
+
+     ecmp_classifier_eco_drc_seed1/report.json: drc pass, 429 windows, 279 of them new, 0 markers beyond a stock block's rules
+     ecmp_classifier_eco_drc_seed2/report.json: drc pass, 429 windows, 242 of them new, 0 markers beyond a stock block's rules
+     drc draws: 3 draws covered 950 of 2145 windows (44.3%)
 * The project's own equivalence job on the routed ECO netlist gives no answer (run record Time-out ECO). The routed ECO netlist is proved by sign-off's equiv and rtl checks alone.
 * The review cases of a firing in the stash release cycle, and of the drain of a refill after the delete of a stash entry, have no test (Design review of the ECMP classifier plan, section Command time-out, T3).
 * The four mutant survivors are those of release 1.0 at the same draw, with the arguments and proofs of the run record Mutant survivors. Draws of seeds 1 and 2 on the patched RTL after the run left only tile mutants that the 1.0 draws of the same seeds had left (run record Mutant survivors, section Release 1.1).

@@ -24,7 +24,7 @@ Every figure below comes from one clean rebuild at commit `dbcaef0`: a fresh clo
 | Top outline | 2:1, channels at most 12 um, frozen at 209,953 um2 | 648 x 324 um (209,952 um2), channels 11.88 um; the ECO changes no port, pin or outline | sign-off (goal, frozen), floorplan check |
 | Routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7; no router violation at either level, nor after the ECO | final stages |
 | Static IR drop (1.1) | 0.8% tile, 1.7% top, 2.5% in all | tile 0.65%, ECO top 0.66%; 0.66% across both levels, with bumps at a 50 um pitch a rail | sign-off; IR picture |
-| DRC and LVS | no class beyond a stock block's; LVS clean | both pass at every level; DRC on drawn windows: tile 88 of 224 windows (39.3%) in three draws, 1.0 top 950 of 2,145 (44.3%) in three draws, ECO top 429 of 2,145 (20.0%) in one draw, all clean | sign-off; `make drc-draws` on the 1.0 GDS |
+| DRC and LVS | no class beyond a stock block's; LVS clean | both pass at every level; DRC on drawn windows: tile 88 of 224 windows (39.3%) in three draws, 1.0 top 950 of 2,145 (44.3%) in three draws, ECO top 950 of 2,145 (44.3%) in three draws, all clean | sign-off; `make drc-draws` on the release GDS (ECO top at `a0155b0`) |
 | Banned cells | zero at every level | zero in every synthesized, placed and routed netlist, the ECO's included | cell-list report |
 | SLVT share | at most 32% a level | final layouts: tile 0.3%, top 2.5% (1.0) and 2.8% (1.1) | cell-list report |
 | Size (1.1) | about 159,000 placed cells | 141,595 placed cells: 14,719 a tile and 23,843 at the ECO top (23,387 in 1.0), at stash depth 12, the largest accepted; about 11% under (plan, section Size) | final stages |
@@ -40,7 +40,7 @@ Signed off: release 1.1. The tile, the 1.0 top and the ECO top give SIGNOFF PASS
 
 Open, with the reasons:
 
-- DRC runs on windows drawn at random, a fifth of each die a draw. Three draws each covered 88 of the tile's 224 windows (39.3%) and 950 of the 1.0 top's 2,145 (44.3%); the ECO top had one draw of 429 windows. All were clean. The other windows have not been checked by the deck.
+- DRC runs on windows drawn at random, a fifth of each die a draw. Three draws each covered 88 of the tile's 224 windows (39.3%) and 950 of the 1.0 top's 2,145 (44.3%); three draws of the ECO top covered 950 of its 2,145. All were clean. The other windows have not been checked by the deck.
 - ASAP7 has no LVS deck. LVS traces the GDS's metal and vias to every pin without extracting devices, and at the top it traces to the tiles' pins without looking inside them (the tile's own run traces the tile).
 - The IR picture adds the top's drop at each tile as one value to the tile's own drop map, which the tile's run computes with ideal M9 pins.
 - The hand-off constraints hold the clock arrivals of the flow's own extraction. Sign-off extracts its own, and its mean arrivals differ by a few ps (up to 9.7 ps on `clk_reg` at the top, ECMP classifier constraints), so the hand-off port delays sit that far from the budgets that sign-off judges.
