@@ -1,7 +1,7 @@
 ECMP classifier constraints
 ===========================
 
-The classifier is constrained at two levels, the hardened ``bank_tile`` and the top ``ecmp_classifier``, each in a functional mode (``func``) and a scan shift mode (``shift``). The top's port budgets are those of the interface specification. The tile's budgets are not given there, so we derive them below from the chains that join the tiles at the top.
+The classifier is constrained at two levels, the hardened ``bank_tile`` and the top ``ecmp_classifier``, each in a functional mode (``func``) and a scan shift mode (``shift``). The top's port budgets are those of the interface specification. The tile's budgets are not given there, so they are derived below from the chains that join the tiles at the top.
 
 Clocks and modes
 ----------------
@@ -29,7 +29,7 @@ In shift mode the tester must drive both clocks from one shift clock, in phase. 
 Tile port budgets
 -----------------
 
-Every chain that joins the tiles is registered in each tile (ECMP classifier plan, sections Search pipeline and Table updates). With the floorplan's 140 um tiles and 12 um channels, every signal between tiles is then a register-to-register hop of one tile width plus one channel in one core cycle. Of the 909 ps cycle, the 30 ps setup uncertainty leaves 879 ps, which we split three ways:
+Every chain that joins the tiles is registered in each tile (ECMP classifier plan, sections Search pipeline and Table updates). With the floorplan's 140 um tiles and 12 um channels, every signal between tiles is then a register-to-register hop of one tile width plus one channel in one core cycle. Of the 909 ps cycle, the 30 ps setup uncertainty leaves 879 ps, which is split three ways:
 
 * the tile side that crosses the tile gets 500 ps,
 * the tile side that meets a register at its pin gets 299 ps,

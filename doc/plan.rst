@@ -257,7 +257,7 @@ The moves are executed from the free end backwards, so that every entry stays fi
 3. Wait the drain time, then overwrite P with the next entry of the path (or with the new key, at the end).
 4. Decrement E's counters in P's tile.
 
-In-order execution makes step 1 visible in both copies before step 2 is acknowledged. The drain covers a search that read Q's bitmap before step 1 and reads P's bucket after step 3. It must be at least the bitmap-to-bucket spacing (2 cycles) plus the column skew between two tiles (3 cycles); we use 8 cycles. A move into the stash writes the stash entry, which the east strip compares from the next cycle, and then drains in the same way.
+In-order execution makes step 1 visible in both copies before step 2 is acknowledged. The drain covers a search that read Q's bitmap before step 1 and reads P's bucket after step 3. It must be at least the bitmap-to-bucket spacing (2 cycles) plus the column skew between two tiles (3 cycles); the plan uses 8 cycles. A move into the stash writes the stash entry, which the east strip compares from the next cycle, and then drains in the same way.
 
 The engine does not stop to wait for an acknowledgement. As soon as a slot write has left, it sends the slot read of the next victim, then the decrement of the entry that the write replaced, and then, once the read returns, step 1 of the next move. Only the next slot write waits for the acknowledgement and the drain. The early read cannot see a half-moved entry, because every position of a path is a different slot and a tile runs its commands in order. The early increment only sets Bloom bits ahead of time, which causes false positives and never a miss. The read goes ahead of the decrement so that a victim in the tile just written does not wait behind a counter update.
 
@@ -271,7 +271,7 @@ A clear writes zeros to every SRAM of every tile, invalidates every stash entry 
 Insert time
 ~~~~~~~~~~~
 
-We bound the engine's own time for an insert of eight moves with every tile of the path in column 0, the farthest from the engine, and no wait for a free SRAM cycle. A command to column 0 reaches the tile's queue after six cycles, and a response reaches the engine five cycles after the tile answers. A tile spends 3 cycles on a read, 5 on a slot write and 11 on a counter update, one command after the other, so a lone read to column 0 answers after 13 cycles, a write after 15 and a counter update after 21. Consecutive positions of a path lie in different ways and therefore in different tiles, but positions two apart may share a tile.
+The engine's own time for an insert of eight moves is bounded with every tile of the path in column 0, the farthest from the engine, and no wait for a free SRAM cycle. A command to column 0 reaches the tile's queue after six cycles, and a response reaches the engine five cycles after the tile answers. A tile spends 3 cycles on a read, 5 on a slot write and 11 on a counter update, one command after the other, so a lone read to column 0 answers after 13 cycles, a write after 15 and a counter update after 21. Consecutive positions of a path lie in different ways and therefore in different tiles, but positions two apart may share a tile.
 
 .. list-table:: Engine time of an insert of eight moves, column 0, no SRAM waits
    :header-rows: 1
@@ -487,7 +487,7 @@ A clear runs with lookups disabled, so no search takes an SRAM cycle and random 
      - 286, not affected by searches
      - 494
 
-We set the reset value of TIMEOUT to 1,024 cycles, twice the specification's insert time of 512 cycles. The time-out then fires only for a command that has waited at least 484 cycles for free SRAM cycles. The worst insert of the 200-seed distribution (424 cycles) and the worst under aimed searches (421) stay under half of the limit. Under random keys a bitmap copy is busy at most half the cycles, and an estimate from that share puts the chance of 540 waiting cycles in one command between about 1e-98 and 1e-74, so the time-out at 1,024 does not fire under random load.
+The reset value of TIMEOUT is set to 1,024 cycles, twice the specification's insert time of 512 cycles. The time-out then fires only for a command that has waited at least 484 cycles for free SRAM cycles. The worst insert of the 200-seed distribution (424 cycles) and the worst under aimed searches (421) stay under half of the limit. Under random keys a bitmap copy is busy at most half the cycles, and an estimate from that share puts the chance of 540 waiting cycles in one command between about 1e-98 and 1e-74, so the time-out at 1,024 does not fire under random load.
 
 Register port and clock crossing
 --------------------------------

@@ -6,7 +6,7 @@ The command time-out of release 1.1 is made as a functional ECO on the routed 1.
 Netlist difference
 ------------------
 
-The first difference matched the new synthesis to the routed netlist by structure alone, and copied every endpoint cone whose structure had changed. The patched synthesis factors many engine cones differently from 1.0, so 476 endpoints counted as changed and the edit added 2,764 cells, about seven times the function's size. We then matched nets by function: both netlists are simulated on the same random inputs, each candidate pair is proved equal by an SMT solver, and a proved old net is reused in place of a new one. 1,105 of 1,267 candidates were proved, and 280 endpoints turned out unchanged.
+The first difference matched the new synthesis to the routed netlist by structure alone, and copied every endpoint cone whose structure had changed. The patched synthesis factors many engine cones differently from 1.0, so 476 endpoints counted as changed and the edit added 2,764 cells, about seven times the function's size. Nets were then matched by function: both netlists are simulated on the same random inputs, each candidate pair is proved equal by an SMT solver, and a proved old net is reused in place of a new one. 1,105 of 1,267 candidates were proved, and 280 endpoints turned out unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,7 @@ The top missed by 129.2 ps on two endpoints::
     endpoint    u_key0_input.enable_local, u_key1_input.enable_local
     logic       one inverter and five buffers across 600 um; two buffers drive 50 fF each (330 ps)
 
-The enable bit leaves the register block at the north end of the east strip and is needed in the west strip. It changes only on a register write, so we added one register halfway (``lookup_enable_halfway``) and placed again. The enable now takes effect one cycle later, which no port can see, since a register write takes several cycles.
+The enable bit leaves the register block at the north end of the east strip and is needed in the west strip. It changes only on a register write, so one register was added halfway (``lookup_enable_halfway``) and the design was placed again. The enable now takes effect one cycle later, which no port can see, since a register write takes several cycles.
 
 .. list-table::
    :header-rows: 1

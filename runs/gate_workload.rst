@@ -1,14 +1,14 @@
 Gate-level workload and insert runs
 ===================================
 
-We repeated the top bench's workload and insert runs on the final netlists of both levels together: the top's routed netlist (24,241 standard cells) with the routed tile netlist (15,507 standard cells and seven SRAMs) in all eight tiles, 148,297 standard cells and 56 SRAM models in all. The sign-off gate simulation runs each level's final netlist with the other level in RTL, so this is the first run of the whole design with no RTL left in it. The netlists are those of the build at commit ``eda0801``.
+The top bench's workload and insert runs were repeated on the final netlists of both levels together: the top's routed netlist (24,241 standard cells) with the routed tile netlist (15,507 standard cells and seven SRAMs) in all eight tiles, 148,297 standard cells and 56 SRAM models in all. The sign-off gate simulation runs each level's final netlist with the other level in RTL, so this is the first run of the whole design with no RTL left in it. The netlists are those of the build at commit ``eda0801``.
 
 How it runs
 -----------
 
 ``make gate-workload-top`` writes one file list of the SRAM models with the preload hook, the cell models in ``build/gate/cells.v``, both netlists and the top bench, and runs ``+test=workload`` and ``+test=insert`` (seed 1, 0.909 ns core clock) in the four-state simulator through the ``gate_simulate`` recipe (Tools, section Gate-level runs). Every register and memory starts at X, and cells have no delay apart from the 10 ps clock-to-output of flops and latches. The bench holds ``scan_en`` and ``scan_in`` at 0 and loads its image into the SRAM models after reset, 1,843 of the 2,048 entries (90%), as in its RTL runs.
 
-The workload run has its full length: a window of 15,000 cycles of random searches on both ports and random commands, then a sweep of every stored key on both ports, 17,044 core cycles in all. The insert run fills one region, inserts into it until the stash spills and two inserts fail, sweeps the region and every stored key, and ends after 17,419 cycles. Each run takes about 5 s on two threads, compilation included, so we did not need the compiled simulator.
+The workload run has its full length: a window of 15,000 cycles of random searches on both ports and random commands, then a sweep of every stored key on both ports, 17,044 core cycles in all. The insert run fills one region, inserts into it until the stash spills and two inserts fail, sweeps the region and every stored key, and ends after 17,419 cycles. Each run takes about 5 s on two threads, compilation included, so the compiled simulator was not needed.
 
 ``tb/gate/gate_workload.py judge`` reads both logs into ``build/gate/workload-top.txt``. The target fails on a bench error against the reference model, a run without BENCH PASS, an exit code other than 0 (124 after ``GATE_TIMEOUT``), a missing or unparsed figure or command line, a preload of fewer than 1,843 entries, or a figure off its target:
 
@@ -59,7 +59,7 @@ Both runs passed::
      - 489 cycles
      - 489 cycles
 
-We also ran the same two tests on the RTL in the same simulator. Its logs match the gate-level logs line for line, so every command ended with the same outcome, move count and cycle count at gate level. A repeat of the workload run on one thread gave the same log as on two.
+The same two tests were also run on the RTL in the same simulator. Its logs match the gate-level logs line for line, so every command ended with the same outcome, move count and cycle count at gate level. A repeat of the workload run on one thread gave the same log as on two.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +77,7 @@ We also ran the same two tests on the RTL in the same simulator. Its logs match 
      - 21 s
      - 0.46 GB
 
-Times are the range over three repeats. The make call includes about 7 s for make to read the project's fragments. We ran with ``GATE_THREADS=2``, while ``make signoff`` runs the target at the default of four threads.
+Times are the range over three repeats. The make call includes about 7 s for make to read the project's fragments. The runs used ``GATE_THREADS=2``, while ``make signoff`` runs the target at the default of four threads.
 
 Bad inputs
 ----------

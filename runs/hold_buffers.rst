@@ -1,7 +1,7 @@
 Hold buffers
 ============
 
-The first routed layouts held 1,535 hold buffers in each tile (of 15,507 placed cells) and 3,420 in the top (of 24,241). We sorted them by the path that needed them, read the hold paths before repair at both stages that repair hold (after the clock tree and on global routes), and fixed the largest class that the flow itself causes. The other large classes follow from the port budgets and the register clock's uncertainty, and are left as they are.
+The first routed layouts held 1,535 hold buffers in each tile (of 15,507 placed cells) and 3,420 in the top (of 24,241). They were sorted by the path that needed them, the hold paths before repair were read at both stages that repair hold (after the clock tree and on global routes), and the largest class that the flow itself causes was fixed. The other large classes follow from the port budgets and the register clock's uncertainty, and are left as they are.
 
 Classes
 -------
@@ -104,7 +104,7 @@ Scan hops across clock leaves. The chains are stitched by location before the tr
    * - slack
      - -5.4
 
-Hold repair keeps more than the margin in hand on global routes. It pads ends that meet the margin narrowly, to cover the change from global routes to extracted wires. In the tile it found 56 ends under 6 ps, yet inserted 811 buffers, on 770 ends, most of which had 5 to 15 ps before it began (top: 1,307 buffers for 22 ends). The scan hops that crossed leaves made up most of these near-miss ends, so the padding was paid mostly on them. With the old scan order we tried limiting the repair to ends under the margin. With a margin of 10 ps the tile came out at 1,084 buffers but only +4.5 ps at the fast corner after routing, and with 13 ps at 1,492 buffers and +9.7 ps. The padding therefore does what a larger margin would, and we kept it.
+Hold repair keeps more than the margin in hand on global routes. It pads ends that meet the margin narrowly, to cover the change from global routes to extracted wires. In the tile it found 56 ends under 6 ps, yet inserted 811 buffers, on 770 ends, most of which had 5 to 15 ps before it began (top: 1,307 buffers for 22 ends). The scan hops that crossed leaves made up most of these near-miss ends, so the padding was paid mostly on them. With the old scan order, a repair limited to ends under the margin was tried. With a margin of 10 ps the tile came out at 1,084 buffers but only +4.5 ps at the fast corner after routing, and with 13 ps at 1,492 buffers and +9.7 ps. The padding therefore does what a larger margin would, and it was kept.
 
 Port budgets. Every tile input has a minimum delay of 0 against the registers' mean clock arrival (ECMP classifier constraints, section Tile port budgets). The reference register's clock is taken early and the capturing register's late, with no pessimism removed between them, so the 5% derates on 140 ps of insertion cost about 14 ps at the fast corner, and the capture leaf is often later than the reference. The worst port path after the tree, from ``cmd_in_data[45]`` into ``cmd_out_data[45]``, had a reference clock of 138.6 ps, data at D at 151.6 ps, a capture clock of 165.5 ps, 8.0 ps of uncertainty and 6.2 ps of hold time, and missed by 28.1 ps. At the top the key inputs meet the same budget at about 380 ps of insertion (missing by up to 50.5 ps before repair), and the register port inputs and scan hops of ``clk_reg`` meet its 100 ps uncertainty, which also applies to hold (up to 97.1 ps short).
 

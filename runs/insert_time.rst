@@ -74,7 +74,7 @@ The first 200-seed run, on the engine as frozen, failed::
 Cause
 -----
 
-We followed the engine's states through the 513-cycle insert of seed 24 with a probe module that was not kept::
+The engine's states were followed through the 513-cycle insert of seed 24 with a probe module that was not kept::
 
     command 0 key 887f57: stashed, 8 moves, 513 cycles, counts 7/3, tile 4 bucket 40 slot 1
 

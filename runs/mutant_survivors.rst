@@ -3,7 +3,7 @@ Mutant survivors
 
 These are the mutants that outlived the bench in the last whole runs of both levels. The sign-off command's numbers are used. Top mutants can sit anywhere in the design. Tile mutants sit in ``dut.gen_tile[0].u_tile`` and are judged through the same top bench.
 
-We added one bench run, ``+test=corners``, to the plusargs of both design files. It fills every SRAM with ones, which is a legal state only until the first clear. It then clears the table, enables lookups and floods both search ports with two absent keys of tile 0. The two keys share one Bloom block and use different way-0 buckets. Both keys miss the filter, so no bucket copy of tile 0 is read (ECMP classifier plan, Search pipeline and Held words). An insert into tile 0 must therefore finish within the 512-cycle insert goal while the flood runs. The flood is 1,200 cycles long. The run does this twice, once on one of the four high bitmap blocks and once on a block that eight inserts have updated since the clear. In the second case the flood keys have Bloom positions 1 and 2 set and position 0 clear. The run takes 0.24 s in Verilator and passes on the clean RTL. It also passes with bench seeds 1 to 5 and Verilator start values of ones and random.
+One bench run, ``+test=corners``, was added to the plusargs of both design files. It fills every SRAM with ones, which is a legal state only until the first clear. It then clears the table, enables lookups and floods both search ports with two absent keys of tile 0. The two keys share one Bloom block and use different way-0 buckets. Both keys miss the filter, so no bucket copy of tile 0 is read (ECMP classifier plan, Search pipeline and Held words). An insert into tile 0 must therefore finish within the 512-cycle insert goal while the flood runs. The flood is 1,200 cycles long. The run does this twice, once on one of the four high bitmap blocks and once on a block that eight inserts have updated since the clear. In the second case the flood keys have Bloom positions 1 and 2 set and position 0 clear. The run takes 0.24 s in Verilator and passes on the clean RTL. It also passes with bench seeds 1 to 5 and Verilator start values of ones and random.
 
 Each kill was shown in two ways. First, the mutation was applied by hand to a copy of ``rtl/`` in the build folder. A ``MUTANT`` parameter limits it to the named instance and tile. The copy was run in Verilator (with the sign-off's build options and ``+verilator+rand+reset+1``) and in the simulator. Second, the sign-off's own mutated netlist was rebuilt with this bench and run with ``+signoff_mutant=N``.
 
@@ -86,7 +86,7 @@ The top's draw changed once the move engine overlapped its moves (run record Ins
 Further draws of the top
 ------------------------
 
-Two further draws of the top (``--seed 1`` and ``--seed 2``) on the release RTL left survivors in the search side. We extended ``corners`` with four phases, all within the same run:
+Two further draws of the top (``--seed 1`` and ``--seed 2``) on the release RTL left survivors in the search side. The ``corners`` test was extended with four phases, all within the same run:
 
 * The table is cleared with lookups disabled and preloaded. Each tile gets a Bloom block with eight stored keys, an absent key to insert there and a second absent key of another bucket. Both absent keys have Bloom positions 1 and 2 set and position 0 clear, and the second key's position 0 is none of the first key's positions. For a tile in way 1 to 3, the insert key's buckets in the lower ways are filled, so that the first free slot by way lies in that tile.
 * For each tile in turn, both ports alternate the two absent keys for 1,200 cycles while the first is inserted. The insert must finish within the 512-cycle goal and go to that tile. Its searches after the insert must hit.
@@ -283,7 +283,7 @@ The 12 bench runs of ``design.json`` pass in Verilator with the new run. Their w
 Release 1.1
 -----------
 
-The draw follows the RTL, so the patched RTL of release 1.1 gets draws of its own. The ECO level's sign-off in the release run (run record Release 1.1) drew the default seed: 26 of 30 and 20 of 20, with survivors 6, 11, 13 and 21, the same mutants as the 1.0 top's default draw. We also drew seed 1 on the patched RTL at ``dbcaef0`` (``--only bench,mutants,coverage --seed 1``): 30 of 30 and 18 of 20, with two survivors in the control draw.
+The draw follows the RTL, so the patched RTL of release 1.1 gets draws of its own. The ECO level's sign-off in the release run (run record Release 1.1) drew the default seed: 26 of 30 and 20 of 20, with survivors 6, 11, 13 and 21, the same mutants as the 1.0 top's default draw. Seed 1 was also drawn on the patched RTL at ``dbcaef0`` (``--only bench,mutants,coverage --seed 1``): 30 of 30 and 18 of 20, with two survivors in the control draw.
 
 .. code-block:: text
 

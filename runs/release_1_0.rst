@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-We cloned commit ``bc05bc7`` into an empty folder, linked an empty build folder, and ran::
+Commit ``bc05bc7`` was cloned into an empty folder, an empty build folder was linked, and the release was run with::
 
     make signoff SIGNOFF_FLAGS=--release
 

@@ -3,7 +3,7 @@ Release 1.0.1
 
 Release 1.0.1 changes the testbench, adds two proofs and corrects the records of release 1.0. The RTL, the constraints and the layout scripts are those of 1.0, so the layout must come out as before.
 
-We ran the release the same way as 1.0: a fresh clone of commit ``170899a`` with an empty build folder, then ``make signoff SIGNOFF_FLAGS=--release``. It took 65 minutes on 15 cores, shared with other runs.
+The release was run the same way as 1.0: a fresh clone of commit ``170899a`` with an empty build folder, then ``make signoff SIGNOFF_FLAGS=--release``. It took 65 minutes on 15 cores, shared with other runs.
 
 .. code-block:: text
 

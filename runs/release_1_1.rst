@@ -3,7 +3,7 @@ Release 1.1
 
 Release 1.1 adds the command time-out (interface specification, section Command time-out) as a functional ECO on the routed top of release 1.0. The tile is that of 1.0.
 
-We cloned commit ``0191bed`` into a new folder with an empty build and ran ``make signoff SIGNOFF_FLAGS=--release``. It rebuilt both 1.0 levels, signed them off, ran the 1.0 checks and hand-off, applied the ECO, signed off the ECO level under the same bars and ran the checks on the ECO layout. It took 57 minutes on 15 cores and ended with:
+Commit ``0191bed`` was cloned into a new folder with an empty build, and ``make signoff SIGNOFF_FLAGS=--release`` was run. It rebuilt both 1.0 levels, signed them off, ran the 1.0 checks and hand-off, applied the ECO, signed off the ECO level under the same bars and ran the checks on the ECO layout. It took 57 minutes on 15 cores and ended with:
 
 .. code-block:: text
 

@@ -6,7 +6,7 @@ The tile was taken from placement through scan stitching, the clock tree, hold r
 Clock tree and hold
 -------------------
 
-The tree builder first put the seven SRAM clock pins (25 fF each) on the register tree as plain sinks. The SRAMs then clocked about as late as the flops, and every SRAM input needed some 50 ps of hold at the fast corner, so the first hold repair added 2,036 buffers, most of them on the 1,347 SRAM inputs. We gave each SRAM clock pin its own buffer, fed from a tree net that arrives early, so that the SRAMs lead the registers' mean by 27 to 43 ps at the fast corner. Only about ten hold chains now end at SRAM inputs; the rest end at scan inputs (about 700) and flop D pins (about 400).
+The tree builder first put the seven SRAM clock pins (25 fF each) on the register tree as plain sinks. The SRAMs then clocked about as late as the flops, and every SRAM input needed some 50 ps of hold at the fast corner, so the first hold repair added 2,036 buffers, most of them on the 1,347 SRAM inputs. Each SRAM clock pin was given its own buffer, fed from a tree net that arrives early, so that the SRAMs lead the registers' mean by 27 to 43 ps at the fast corner. Only about ten hold chains now end at SRAM inputs; the rest end at scan inputs (about 700) and flop D pins (about 400).
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ The whole run, made on the first try's database, gave SIGNOFF FAIL with 23 check
     FAIL  mutants     25 of 30 in the tile's own draw
     ERROR record      no runs/signoff.csv yet
 
-We then buffered every input port, built a tree for ``scan_en`` and left it free for repair, and moved the SRAM clocks as above. On the current database ``slack``, ``electrical`` and ``clocks`` pass, and so do ``placement``, ``grid``, ``routing``, ``drc``, ``lvs``, ``macros`` and ``ir``. The bench now holds the design's assertions off until the first core reset is released. A second whole run on the current database (commit ``fa07ebc``, with ``--record``, which wrote runs/signoff.csv) passed 26 checks, gatesim among them, and failed only mutants::
+Every input port was then buffered, a tree was built for ``scan_en`` and left free for repair, and the SRAM clocks were moved as above. On the current database ``slack``, ``electrical`` and ``clocks`` pass, and so do ``placement``, ``grid``, ``routing``, ``drc``, ``lvs``, ``macros`` and ``ir``. The bench now holds the design's assertions off until the first core reset is released. A second whole run on the current database (commit ``fa07ebc``, with ``--record``, which wrote runs/signoff.csv) passed 26 checks, gatesim among them, and failed only mutants::
 
     FAIL  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
           survivor 19: tile_search.sv:203  held bit test stuck at 1

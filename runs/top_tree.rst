@@ -6,7 +6,7 @@ The routed top of the first route had two faults that no check caught. It held 9
 Buffers without a load
 ----------------------
 
-We counted, in each stage's database of the top, the cells whose every output is open or on a net without a load or port. The placed, stitched and clock tree databases have none. All 90 appear in ``5_1_global``, named ``wire6715`` onwards, so they come from repair on global routes. Each of them sits at a tile edge on an output that the plan leaves open (ECMP classifier plan, section Table updates): 34 on the command outputs of tile 0, 34 on those of tile 4 and 22 on the key outputs of tile 7, the end of the south row.
+In each stage's database of the top, the cells whose every output is open or on a net without a load or port were counted. The placed, stitched and clock tree databases have none. All 90 appear in ``5_1_global``, named ``wire6715`` onwards, so they come from repair on global routes. Each of them sits at a tile edge on an output that the plan leaves open (ECMP classifier plan, section Table updates): 34 on the command outputs of tile 0, 34 on those of tile 4 and 22 on the key outputs of tile 7, the end of the south row.
 
 The netlist gives every such pin a net with a driver and no load, 424 nets in all (145 command bits at each of tiles 0 and 4, 132 key bits at tile 7 and one response data bit at each of tiles 3 and 7 that the move engine does not read). Repair on global routes buffers nets at the tiles' edges whether or not they have a load, so it took some of these as well.
 
