@@ -4,7 +4,15 @@ SHELL := /bin/bash
 .SUFFIXES:
 .DEFAULT_GOAL := all
 
-BUILD := build
+# SPEED GRADE
+# GRADE=1200 builds the 1.2 GHz grade in a folder of its own, with its own constraints and
+# sign-off configurations. Without it, the build is that of release 1.1.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+BUILD := build$(if $(GRADE),/grade$(GRADE_SUFFIX))
+level_sdc = constraints/$(1)$(GRADE_SUFFIX)$(if $(filter shift,$(2)),_shift).sdc
+level_config = signoff/$(1)$(GRADE_SUFFIX).toml
+level_limits = signoff/$(1)$(GRADE_SUFFIX).limits.toml
 THREADS ?= 4
 LEVELS := bank_tile ecmp_classifier
 
@@ -100,7 +108,7 @@ RTL_TOP = $(sort $(wildcard rtl/top/*.sv))
 SDC_SOURCE_DIR ?= /opt/signoff
 
 SYNTH_RTL_bank_tile = $(RTL_PACKAGE) $(RTL_LIB) $(RTL_TILE)
-SYNTH_SDC_bank_tile ?= constraints/bank_tile.sdc
+SYNTH_SDC_bank_tile ?= $(call level_sdc,bank_tile)
 
 # The top sees the tile by its RTL ports until the tile's timing view is chosen (TILE_MODEL=liberty).
 TILE_MODEL ?= rtl
@@ -108,7 +116,7 @@ TILE_LIB ?= $(BUILD)/flow/bank_tile/views/bank_tile_slow.lib
 SYNTH_RTL_ecmp_classifier = $(RTL_PACKAGE) $(RTL_LIB) $(RTL_TOP) $(if $(filter rtl,$(TILE_MODEL)),rtl/tile/bank_tile.sv)
 SYNTH_BLACKBOXES_ecmp_classifier = $(if $(filter rtl,$(TILE_MODEL)),bank_tile)
 SYNTH_BLOCK_LIBS_ecmp_classifier = $(if $(filter liberty,$(TILE_MODEL)),$(TILE_LIB))
-SYNTH_SDC_ecmp_classifier ?= constraints/ecmp_classifier.sdc
+SYNTH_SDC_ecmp_classifier ?= $(call level_sdc,ecmp_classifier)
 
 synth_inputs = tools/synth.tcl $(SYNTH_RTL_$(1)) $(SYNTH_SDC_$(1)) $(SYNTH_BLOCK_LIBS_$(1)) \
   $(KIT_SS_LIBS) $(KIT_MACRO_LIBS) $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) \
@@ -161,10 +169,11 @@ check-equiv-tile: $(SYNTH_DIR)/bank_tile/synth.v
 
 # FRAGMENTS
 -include flow/flow.mk
--include $(filter-out tools/tools.mk flow/flow.mk eco/checks.mk,$(wildcard */*.mk tb/*/*.mk))
+-include $(filter-out tools/tools.mk flow/flow.mk eco/checks.mk grade/grade.mk,$(wildcard */*.mk tb/*/*.mk))
 
-# The ECO checks reuse the rules of every fragment, so they are read last.
+# The ECO checks and the speed grades reuse the rules of every fragment, so they are read last.
 -include eco/checks.mk
+-include grade/grade.mk
 
 # TOP TARGETS
 ALL_TARGETS += cells synth-tile synth-top equiv-tile

@@ -11,8 +11,8 @@ FLOW_THREADS := 4
 
 FLOW_NETLIST_bank_tile ?= $(SYNTH_DIR)/bank_tile/synth.v
 FLOW_NETLIST_ecmp_classifier ?= $(SYNTH_DIR)/ecmp_classifier/synth.v
-FLOW_SDC_bank_tile ?= constraints/bank_tile.sdc
-FLOW_SDC_ecmp_classifier ?= constraints/ecmp_classifier.sdc
+FLOW_SDC_bank_tile ?= $(call level_sdc,bank_tile)
+FLOW_SDC_ecmp_classifier ?= $(call level_sdc,ecmp_classifier)
 FLOW_BLOCK_FILES_ecmp_classifier = $(TILE_VIEWS)/bank_tile.lef $(TILE_VIEWS)/bank_tile_slow.lib $(TILE_VIEWS)/bank_tile_fast.lib
 
 FLOW_STAGES := 1_floorplan 2_grid 3_scan 4_place
@@ -27,7 +27,7 @@ FLOW_EXTRA_4_place := 4_place.v
 FLOW_TIMED_STAGES := 4_place
 
 flow_environment = PLATFORM_DIR=$(KIT_DIR) STAGE_DIR=$(FLOW_DIR)/$(1) CELLS_DIR=$(CELLS_DIR) \
-  NETLIST=$(FLOW_NETLIST_$(1)) SDC=$(FLOW_SDC_$(1)) TILE_VIEWS=$(TILE_VIEWS)
+  NETLIST=$(FLOW_NETLIST_$(1)) SDC=$(FLOW_SDC_$(1)) TILE_VIEWS=$(TILE_VIEWS) $(if $(GRADE),GRADE=$(GRADE))
 
 # $(call flow_run,LEVEL,SCRIPT,LOG,ENVIRONMENT) runs one script of the flow at the pinned thread count.
 # PNR is the layout command, set with the other tool commands.
@@ -39,7 +39,7 @@ define flow_run
 	@grep -h '^flow:' $(FLOW_DIR)/$(1)/$(3).log || true
 endef
 
-flow_common = flow/common.tcl flow/$(1)/settings.tcl
+flow_common = flow/common.tcl flow/$(1)/settings.tcl $(if $(GRADE),$(wildcard flow/$(1)/grade$(GRADE_SUFFIX).tcl))
 flow_stage_inputs = flow/$(1)/$(FLOW_SCRIPT_$(2)).tcl $(call flow_common,$(1)) $(CELLS_DIR)/dont_use.txt \
   $(if $(FLOW_PREVIOUS_$(2)),$(FLOW_DIR)/$(1)/$(FLOW_PREVIOUS_$(2)).odb,$(FLOW_NETLIST_$(1))) \
   $(FLOW_BLOCK_FILES_$(1)) $(if $(filter $(FLOW_TIMED_STAGES),$(2)),$(FLOW_SDC_$(1)))
@@ -219,16 +219,16 @@ SIGNOFF ?= signoff
 SIGNOFF_VERSION = $(shell $(SIGNOFF) --version 2>&1 | head -n 1)
 EARLY_CORES := 2
 SIGNOFF_OUT := $(BUILD)/signoff
-EARLY_DESIGN_bank_tile := designs/bank_tile.json
-EARLY_DESIGN_ecmp_classifier := design.json
+EARLY_DESIGN_bank_tile := designs/bank_tile$(GRADE_SUFFIX).json
+EARLY_DESIGN_ecmp_classifier := $(if $(GRADE),designs/ecmp_classifier$(GRADE_SUFFIX).json,design.json)
 EARLY_INPUT_bank_tile := $(TILE_FLOW)/4_place.def
 EARLY_INPUT_ecmp_classifier := $(SYNTH_DIR)/ecmp_classifier/synth.v
 EARLY_VIEWS_ecmp_classifier = $(addprefix $(TILE_PLACED_VIEWS)/,bank_tile.lef bank_tile_slow.lib \
   bank_tile_typical.lib bank_tile_fast.lib)
 EARLY_DEFINES_ecmp_classifier = -D tile_views=$(TILE_PLACED_VIEWS)
 
-early_inputs = $(EARLY_INPUT_$(1)) signoff/$(1).toml signoff/$(1).limits.toml \
-  $(sort $(wildcard constraints/$(1)*.sdc)) $(EARLY_DESIGN_$(1)) $(EARLY_VIEWS_$(1))
+early_inputs = $(EARLY_INPUT_$(1)) $(call level_config,$(1)) $(call level_limits,$(1)) \
+  $(call level_sdc,$(1)) $(call level_sdc,$(1),shift) $(EARLY_DESIGN_$(1)) $(EARLY_VIEWS_$(1))
 
 define early_rules
 $(FLOW_DIR)/$(1)/early.sha256: $(call early_inputs,$(1)) FORCE
@@ -236,7 +236,7 @@ $(FLOW_DIR)/$(1)/early.sha256: $(call early_inputs,$(1)) FORCE
 
 $(FLOW_DIR)/$(1)/early.passed: $(FLOW_DIR)/$(1)/early.sha256
 	rm -f $$@
-	$(SIGNOFF) run signoff/$(1).toml --early $(EARLY_INPUT_$(1)) $(EARLY_DEFINES_$(1)) --out $(SIGNOFF_OUT)/early_$(1) \
+	$(SIGNOFF) run $(call level_config,$(1)) --early $(EARLY_INPUT_$(1)) $(EARLY_DEFINES_$(1)) --out $(SIGNOFF_OUT)/early_$(1) \
 	  -j $(EARLY_CORES) | tee $(FLOW_DIR)/$(1)/early.log
 	tail -n 1 $(FLOW_DIR)/$(1)/early.log | grep -q '^SIGNOFF PARTIAL '
 	touch $$@

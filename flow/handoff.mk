@@ -3,11 +3,13 @@
 # as chip integration takes them, and once for the design its cell list, the cell reports
 # of the final layouts and the run table. Release 1.1 takes the top from the ECO layout and
 # keeps the tile of release 1.0. A source is a level's layout: the tile, the 1.0 top or the
-# ECO top (ecmp_classifier_eco).
+# ECO top (ecmp_classifier_eco). Release 2.0 is the 1.2 GHz grade, built with GRADE=1200.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_RELEASE ?= 1.1
+HANDOFF_RELEASES := $(if $(GRADE),2.0,1.0 1.1)
+HANDOFF_RELEASE ?= $(lastword $(HANDOFF_RELEASES))
 HANDOFF_SOURCES_1.0 := bank_tile ecmp_classifier
 HANDOFF_SOURCES_1.1 := bank_tile ecmp_classifier_eco
+HANDOFF_SOURCES_2.0 := bank_tile ecmp_classifier
 HANDOFF_SOURCES := bank_tile ecmp_classifier ecmp_classifier_eco
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
@@ -16,7 +18,7 @@ handoff_level = $(patsubst %_eco,%,$(1))
 handoff_stage = $(if $(filter ecmp_classifier_eco,$(1)),$(ECO_FLOW),$(FLOW_DIR)/$(1))
 handoff_views = $(if $(filter bank_tile,$(1)),$(TILE_VIEWS),$(call handoff_stage,$(1))/views)
 handoff_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
-handoff_mode_sdc = constraints/$(1)$(if $(filter shift,$(2)),_shift).sdc
+handoff_mode_sdc = $(call level_sdc,$(1),$(2))
 handoff_sdc = $(call handoff_stage,$(1))/handoff/$(call handoff_level,$(1))$(if $(filter shift,$(2)),_shift)_$(call handoff_corner,$(3)).sdc
 handoff_layout = $(call handoff_stage,$(1))/6_final.odb $(call handoff_stage,$(1))/6_final.spef flow/common.tcl \
   $(if $(filter ecmp_classifier%,$(1)),$(TILE_VIEWS)/bank_tile.lef $(TILE_VIEWS)/bank_tile_$(call handoff_corner,$(2)).lib)
@@ -150,14 +152,18 @@ $(HANDOFF_DIR)/$(1)/$(2)/MANIFEST: $(HANDOFF_DIR)/$(1)/$(2).sha256
 	cat $$@
 endef
 
-$(foreach release,1.0 1.1,$(foreach source,$(HANDOFF_SOURCES_$(release)),\
+$(foreach release,$(HANDOFF_RELEASES),$(foreach source,$(HANDOFF_SOURCES_$(release)),\
   $(eval $(call handoff_rules,$(release),$(call handoff_level,$(source)),$(call handoff_copies,$(source))))))
-$(foreach release,1.0 1.1,$(eval $(call handoff_rules,$(release),design,$(call handoff_design_copies,$(release)))))
+$(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_rules,$(release),design,$(call handoff_design_copies,$(release)))))
 
 handoff_folders = $(foreach folder,$(LEVELS) design,$(HANDOFF_DIR)/$(1)/$(folder)/MANIFEST)
 
+# Called plainly in the build of release 1.1, the target also hands off each grade.
+HANDOFF_GRADES = $(if $(or $(GRADE),$(filter command line,$(origin HANDOFF_RELEASE))),,$(GRADES))
+
 handoff: $(call handoff_folders,$(HANDOFF_RELEASE))
 	@test -n "$(HANDOFF_SOURCES_$(HANDOFF_RELEASE))" || { echo "no release $(HANDOFF_RELEASE) to hand off"; exit 1; }
+	$(foreach grade,$(HANDOFF_GRADES),$(MAKE) --no-print-directory GRADE=$(grade) handoff &&) true
 
 # STAND-ALONE READING
 # Each level's folder is copied to a scratch folder and its checksums are checked there.
@@ -183,7 +189,7 @@ handoff-read-$(1)-$(2): $(HANDOFF_DIR)/$(1)/$(2)/MANIFEST scripts/handoff_read.t
 	done
 endef
 
-$(foreach release,1.0 1.1,$(foreach level,$(LEVELS),$(eval $(call handoff_read_rules,$(release),$(level)))))
+$(foreach release,$(HANDOFF_RELEASES),$(foreach level,$(LEVELS),$(eval $(call handoff_read_rules,$(release),$(level)))))
 
 handoff-read: $(foreach level,$(LEVELS),handoff-read-$(HANDOFF_RELEASE)-$(level))
 
@@ -206,4 +212,4 @@ clean::
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR) $(HANDOFF_SCRATCH)
 
 .PHONY: handoff handoff-read check-handoff-sdc check-handoff-sdc-case check-handoff-read \
-  $(foreach release,1.0 1.1,$(foreach level,$(LEVELS),handoff-read-$(release)-$(level)))
+  $(foreach release,$(HANDOFF_RELEASES),$(foreach level,$(LEVELS),handoff-read-$(release)-$(level)))

@@ -11,7 +11,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 define drc_draw_rules
 $(SIGNOFF_OUT)/$(1)_drc_seed$(2)/report.json: $(call drc_gds,$(1))
-	$(SIGNOFF) run signoff/$(1).toml --only drc --seed $(2) -j $(DRC_CORES) --out $(SIGNOFF_OUT)/$(1)_drc_seed$(2) \
+	$(SIGNOFF) run $(call level_config,$(1)) --only drc --seed $(2) -j $(DRC_CORES) --out $(SIGNOFF_OUT)/$(1)_drc_seed$(2) \
 	  | tee $(SIGNOFF_OUT)/$(1)_drc_seed$(2).log
 	tail -n 1 $(SIGNOFF_OUT)/$(1)_drc_seed$(2).log | grep -q '^SIGNOFF PARTIAL '
 endef
@@ -19,7 +19,7 @@ endef
 $(foreach level,bank_tile ecmp_classifier ecmp_classifier_eco,$(foreach seed,$(DRC_SEEDS),$(eval $(call drc_draw_rules,$(level),$(seed)))))
 
 drc-draws-%: $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/%_drc_seed$(seed)/report.json)
-	$(KLAYOUT_PYTHON) scripts/drc_draws.py $(SIGNOFF_OUT)/$*/report.json $^ $(DRC_OUTLINE_$*) | tee $(SIGNOFF_OUT)/$*_drc_draws.txt
+	$(KLAYOUT_PYTHON) scripts/drc_draws.py $(SIGNOFF_OUT)/$*$(GRADE_SUFFIX)/report.json $^ $(DRC_OUTLINE_$*) | tee $(SIGNOFF_OUT)/$*_drc_draws.txt
 
 drc-draws: drc-draws-bank_tile drc-draws-ecmp_classifier drc-draws-ecmp_classifier_eco
 

@@ -10,6 +10,7 @@ INSERT_TESTS := insert workload
 SEEDS ?= 200
 INSERT_JOBS ?= 3
 INSERT_LIMIT := 512
+INSERT_PLUSARGS ?=
 INSERT_RUNS = $(foreach test,$(INSERT_TESTS),$(foreach seed,$(shell seq 1 $(SEEDS)),$(INSERT_DIR)/runs/$(test)-$(seed).log))
 KIT_SEQ_MODELS = $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
 
@@ -28,7 +29,7 @@ $(INSERT_DIR)/runs/%.log: $(INSERT_DIR)/bench.f
 	@mkdir -p $(@D)
 	@echo "bench run $*"
 	@status=0; $(call rtl_simulate,$<,ecmp_classifier_tb,$@.part,+test=$(word 1,$(subst -, ,$*)) \
-	  +seed=$(word 2,$(subst -, ,$*)) +insert_lines,$(KIT_SEQ_MODELS)) || status=$$?; \
+	  +seed=$(word 2,$(subst -, ,$*)) +insert_lines $(INSERT_PLUSARGS),$(KIT_SEQ_MODELS)) || status=$$?; \
 	  echo "simulator exit $$status" >> $@.part; mv $@.part $@
 
 insert-distribution: $(INSERT_DIR)/bench.f

@@ -40,15 +40,15 @@ check-bump-sources:
 # Both whole sign-off runs must have been made, the tile's first. The supply is the
 # SS corner's.
 IR_SUPPLY_V := 0.63
-IR_TOP_DIR ?= $(SIGNOFF_OUT)/ecmp_classifier/ir
-IR_TILE_DIR ?= $(SIGNOFF_OUT)/bank_tile/ir
+IR_TOP_DIR ?= $(SIGNOFF_OUT)/ecmp_classifier$(GRADE_SUFFIX)/ir
+IR_TILE_DIR ?= $(SIGNOFF_OUT)/bank_tile$(GRADE_SUFFIX)/ir
 IR_TOP_DEF ?= $(TOP_FLOW)/6_final.def
 IR_TILE_DEF ?= $(TILE_FLOW)/6_final.def
 
 # $(call ir_picture,TOP_DEF,TILE_DEF,TOP_IR,TILE_IR,SUPPLY,FOLDER) draws the picture and writes the summary.
 ir_picture = $(KLAYOUT_PYTHON) scripts/ir_picture.py --top-def $(1) --tile-def $(2) --top-ir $(3) --tile-ir $(4) \
-  --sources $(POWER_SOURCES) --top-limits signoff/ecmp_classifier.limits.toml \
-  --tile-limits signoff/bank_tile.limits.toml --supply $(5) --png $(6)/ir_drop.png --summary $(6)/ir_drop.txt
+  --sources $(POWER_SOURCES) --top-limits $(call level_limits,ecmp_classifier) \
+  --tile-limits $(call level_limits,bank_tile) --supply $(5) --png $(6)/ir_drop.png --summary $(6)/ir_drop.txt
 
 ir-picture:
 	@mkdir -p $(POWER_DIR)

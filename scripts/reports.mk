@@ -7,8 +7,8 @@ REPORTS_DIR := $(BUILD)/reports
 REPORT_THREADS := 4
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
-FLAT_SDC_func := constraints/ecmp_classifier.sdc
-FLAT_SDC_shift := constraints/ecmp_classifier_shift.sdc
+FLAT_SDC_func := $(call level_sdc,ecmp_classifier)
+FLAT_SDC_shift := $(call level_sdc,ecmp_classifier,shift)
 
 # The port budgets count from the mean clock arrival at the top's own registers, as at
 # sign-off, where the tiles are timed by their views. Flat, the sign-off constraints would
@@ -87,8 +87,8 @@ flat-timing: $(REPORTS_DIR)/flat_timing.txt
 # Utilization, cell count and the clock tree of each level's final layout, one session
 # a corner. The area section comes with the slow corner's run.
 LAYOUT_CORNERS := SS TT FF
-LAYOUT_SDC_bank_tile := constraints/bank_tile.sdc
-LAYOUT_SDC_ecmp_classifier := constraints/ecmp_classifier.sdc
+LAYOUT_SDC_bank_tile := $(call level_sdc,bank_tile)
+LAYOUT_SDC_ecmp_classifier := $(call level_sdc,ecmp_classifier)
 LAYOUT_DATABASE_bank_tile ?= $(TILE_FLOW)/6_final.odb
 LAYOUT_DATABASE_ecmp_classifier ?= $(TOP_FLOW)/6_final.odb
 LAYOUT_SPEF_bank_tile ?= $(TILE_FLOW)/6_final.spef
@@ -144,8 +144,8 @@ layout-report-top: $(REPORTS_DIR)/layout_ecmp_classifier.txt
 # of HOLD_STAGE (4_2_cts, 5_1_global, 5_2_route or 6_final). Their count is held to that
 # of the hold repairs in the stage logs up to it.
 HOLD_STAGE ?= 6_final
-HOLD_SDC_bank_tile := constraints/bank_tile.sdc
-HOLD_SDC_ecmp_classifier := constraints/ecmp_classifier.sdc
+HOLD_SDC_bank_tile := $(call level_sdc,bank_tile)
+HOLD_SDC_ecmp_classifier := $(call level_sdc,ecmp_classifier)
 HOLD_VIEWS_ecmp_classifier = $(TILE_VIEWS)/bank_tile.lef $(TILE_VIEWS)/bank_tile_fast.lib
 hold_count_logs = $(FLOW_DIR)/$(1)/4_2_cts.log $(if $(filter-out 4_2_cts,$(2)),$(FLOW_DIR)/$(1)/5_1_global.log)
 

@@ -8,7 +8,7 @@ FUNCTION_CHECKS_ecmp_classifier ?= lock,design,bench,coverage,mutants
 FUNCTION_CORES ?= 4
 
 function_inputs = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]+d["bench"]["files"]))' $(EARLY_DESIGN_$(1))) \
-  $(wildcard tb/macros/*.sv) signoff/$(1).toml signoff/$(1).limits.toml signoff/pending $(EARLY_DESIGN_$(1))
+  $(wildcard tb/macros/*.sv) $(call level_config,$(1)) $(call level_limits,$(1)) signoff/pending $(EARLY_DESIGN_$(1))
 
 define function_rules
 $(SIGNOFF_OUT)/function_$(1).sha256: $(call function_inputs,$(1)) FORCE
@@ -16,7 +16,7 @@ $(SIGNOFF_OUT)/function_$(1).sha256: $(call function_inputs,$(1)) FORCE
 
 $(SIGNOFF_OUT)/function_$(1).passed: $(SIGNOFF_OUT)/function_$(1).sha256
 	rm -f $$@
-	$(SIGNOFF) run signoff/$(1).toml --only $(FUNCTION_CHECKS_$(1)) -j $(FUNCTION_CORES) --out $(SIGNOFF_OUT)/function_$(1) \
+	$(SIGNOFF) run $(call level_config,$(1)) --only $(FUNCTION_CHECKS_$(1)) -j $(FUNCTION_CORES) --out $(SIGNOFF_OUT)/function_$(1) \
 	  | tee $(SIGNOFF_OUT)/function_$(1).log
 	tail -n 1 $(SIGNOFF_OUT)/function_$(1).log | grep -q '^SIGNOFF PARTIAL '
 	touch $$@
@@ -38,8 +38,9 @@ SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 
 define whole_signoff
-	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT)/$(1).log
-	tail -n 1 $(SIGNOFF_OUT)/$(1).log | grep -q '^SIGNOFF \(PASS\|OPEN\) '
+	$(SIGNOFF) run $(call level_config,$(1)) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1)$(GRADE_SUFFIX) \
+	  | tee $(SIGNOFF_OUT)/$(1)$(GRADE_SUFFIX).log
+	tail -n 1 $(SIGNOFF_OUT)/$(1)$(GRADE_SUFFIX).log | grep -q '^SIGNOFF \(PASS\|OPEN\) '
 endef
 
 signoff-tile: flow-tile-final flow-tile-views
@@ -56,14 +57,18 @@ SIGNOFF_REPORTS := flat-timing layout-report-tile layout-report-top scan-shift-t
   hold-classes prove-path-index handoff check-handoff-sdc handoff-read pin-map check-handoff-sdc-case check-handoff-read
 
 # The release 1.0 levels first, then the functional ECO of the top on the routed 1.0
-# database, its own sign-off under the same flags and the checks on the ECO layout.
+# database, its own sign-off under the same flags and the checks on the ECO layout, and
+# last each speed grade of release 2.0 in its own build.
 signoff:
 	$(MAKE) --no-print-directory signoff-tile
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory $(SIGNOFF_REPORTS) prove-command-gap HANDOFF_RELEASE=1.0
 	$(MAKE) --no-print-directory signoff-eco ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 	$(MAKE) --no-print-directory $(ECO_REPORTS)
-	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/bank_tile.log $(SIGNOFF_OUT)/ecmp_classifier.log $(SIGNOFF_OUT)/ecmp_classifier_eco.log
+	$(MAKE) --no-print-directory grade-signoff
+	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/bank_tile.log $(SIGNOFF_OUT)/ecmp_classifier.log $(SIGNOFF_OUT)/ecmp_classifier_eco.log \
+	  $(foreach grade,$(GRADES),$(BUILD)/grade_$(grade)/signoff/bank_tile_$(grade).log \
+	    $(BUILD)/grade_$(grade)/signoff/ecmp_classifier_$(grade).log)
 
 cell-report-final-%: $(FLOW_DIR)/%/6_final.def $(CELL_LISTS)
 	$(MAKE) --no-print-directory cell-report LEVEL=$* CELL_REPORT_INPUT=$(FLOW_DIR)/$*/6_final.def
@@ -79,9 +84,10 @@ cell-report-placed-%: $(FLOW_DIR)/%/4_place.odb $(CELL_LISTS)
 # it must take its input from what this part builds. Routing, GDS and the checks on the
 # final layouts run in make signoff alone.
 CI_DIR := $(BUILD)/ci
-CI_PARTS := function-top function-tile layout
+CI_PARTS := function-top function-tile layout grade
 CI_TARGETS_function-top := function-top
 CI_TARGETS_function-tile := function-tile
+CI_TARGETS_grade := grade-early
 CI_TARGETS_layout = cells synth-tile synth-top flow-tile-place floorplan-check-tile cell-report-placed-bank_tile \
   equiv-tile-placed early-tile flow-tile-cts flow-tile-placed-views early-top $(CHECK_TARGETS)
 

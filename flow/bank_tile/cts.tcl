@@ -41,10 +41,9 @@ estimate_parasitics -placement
 # clock that is early by that much saves several hold buffers on each of the 1,347
 # inputs. Setup into the SRAMs has over 150 ps to spare at placement, and the read
 # data gain the same lead. The buffer and its wire are first taken as buffer_delay,
-# and each tap is then chosen again with the delay measured.
-set sram_clock_lead 40.0
+# and each tap is then chosen again with the delay measured. The lead and the window
+# are settings.
 set buffer_delay 25.0
-set lead_window 8.0
 
 proc mean_register_arrival {} {
   set arrivals {}
@@ -134,7 +133,7 @@ report_clock_skew > $stage_dir/4_2_cts_skew.rpt
 # hold inside a tile 4 to 6 ps worse than the tile alone.
 set hold_margin 6
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 set hold_cells [repair_hold $hold_margin]
 
 # LEGALIZATION

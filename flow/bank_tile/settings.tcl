@@ -109,8 +109,25 @@ set scan_pairs {
 set scan_exempt {*reset*_sync.*}     ;# reset synchronizer instances
 set scan_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 
+# CLOCK TREE
+set sram_clock_lead 40.0             ;# SRAM clocks ahead of the registers' mean, fast corner
+set lead_window 8.0                  ;# tap arrival tolerance; the lead may miss by twice this
+
 # TARGETS
 set aspect_max 1.5
 set utilization_target 53.0
 set utilization_tolerance 2.0
 set growth_reserve 600.0             ;# um2 for the tree, hold buffers and repair
+
+# TIMING REPAIR
+set setup_repair_options {}          ;# added to each setup repair after the tree
+
+# SPEED GRADE
+# A grade's own settings, where the build names a grade that has some for this level,
+# follow those of release 1.1.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade_settings $flow_dir/bank_tile/grade_$::env(GRADE).tcl
+  if {[file exists $grade_settings]} {
+    source $grade_settings
+  }
+}

@@ -36,7 +36,7 @@ report_tile_balance
 # TIMING REPAIR
 set hold_margin 5
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 set hold_cells [repair_hold $hold_margin]
 
 # LEGALIZATION

@@ -26,7 +26,7 @@ set hold_margin 5
 set cells_before_repair [count_cells]
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -139,3 +139,16 @@ proc report_tile_balance {} {
     }
   }
 }
+
+# TIMING REPAIR
+set setup_repair_options {}          ;# added to each setup repair after the tree
+
+# SPEED GRADE
+# A grade's own settings, where the build names a grade that has some for this level,
+# follow those of release 1.1.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade_settings $flow_dir/ecmp_classifier/grade_$::env(GRADE).tcl
+  if {[file exists $grade_settings]} {
+    source $grade_settings
+  }
+}

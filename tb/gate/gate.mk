@@ -92,6 +92,7 @@ xcheck-top: $(GATE_DIR)/xcheck-top.passed
 # 15,000 cycles of random searches and commands, then a sweep of every stored key.
 GATE_WORKLOAD_RUNS := workload insert
 GATE_WORKLOAD_LIST ?= tb/gate/workload.f
+GATE_BENCH_PLUSARGS ?=
 GATE_LOOKUPS_MIN := 2.0
 GATE_LATENCY := 14
 GATE_INSERT_LIMIT := 512
@@ -108,7 +109,7 @@ gate_workload = $(call gate_filelist,$(GATE_DIR)/$(1).f,$(GATE_WORKLOAD_LIST),$(
   runs="$(addprefix --netlist ,$(GATE_NETLIST_ecmp_classifier) $(2))" && \
   for run in $(GATE_WORKLOAD_RUNS); do \
     status=0; \
-    $(call gate_simulate,$(GATE_DIR)/$(1).f,ecmp_classifier_tb,$(GATE_DIR)/$(1)-$$run.log,,+test=$$run) || status=$$?; \
+    $(call gate_simulate,$(GATE_DIR)/$(1).f,ecmp_classifier_tb,$(GATE_DIR)/$(1)-$$run.log,,+test=$$run $(GATE_BENCH_PLUSARGS)) || status=$$?; \
     runs="$$runs --run $$run $(GATE_DIR)/$(1)-$$run.log $$status"; \
   done && \
   $(call gate_workload_judge,$$runs,$(GATE_DIR)/$(1).txt)

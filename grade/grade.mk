@@ -1,0 +1,128 @@
+# SPEED GRADES
+# A grade is release 1.1 built afresh for a shorter clock: both levels from synthesis, with
+# the grade's constraints, flow settings and sign-off configurations, in build/grade_NAME.
+# Its top is synthesized from the patched copy of the sources, as the ECO top is, so the
+# grade has the function of release 1.1. Release 1.1 itself is built without GRADE.
+GRADES := 1200
+GRADE_PERIOD_NS_1200 := 0.833
+
+# PATH CLASSES
+# Each level's setup endpoints at SS sorted by the logic that their worst path runs
+# through, the tile alone, the top with the tile's slow view, and both flat with the
+# top's stand-alone constraints of the same layout. Endpoints under PATH_CLASS_BOUND ps
+# are counted: the failing ones for release 1.1, and the thin ones for a grade's own layout.
+# $(call path_classes,LEVEL,REPORT,ENVIRONMENT)
+path_classes = PLATFORM_DIR=$(KIT_DIR) STAGE_DIR=$(REPORTS_DIR) LEVEL=$(1) CORNER=SS REPORT=$(2) SLACK_BOUND=$(PATH_CLASS_BOUND) $(3) \
+  $(PNR) -no_init -threads $(REPORT_THREADS) -exit scripts/path_classes.tcl > $(2:.txt=.log) 2>&1 || { tail -n 20 $(2:.txt=.log); exit 1; }
+
+# $(call path_class_rules,NAME,TILE_STAGE,TOP_STAGE,TILE_SDC,TOP_SDC,FLAT_SDC)
+define path_class_rules
+$(REPORTS_DIR)/path_classes_$(1)_bank_tile.txt: scripts/path_classes.tcl $(2)/6_final.odb $(2)/6_final.spef $(4)
+	@mkdir -p $$(@D)
+	$$(call path_classes,bank_tile,$$@,DATABASE=$(2)/6_final.odb SPEF=$(2)/6_final.spef SDC=$(4))
+	sed -n '1,/^summary/p' $$@
+
+$(REPORTS_DIR)/path_classes_$(1)_ecmp_classifier.txt: scripts/path_classes.tcl $(3)/6_final.odb $(3)/6_final.spef $(5) \
+  $(TILE_VIEWS)/bank_tile.lef $(TILE_VIEWS)/bank_tile_slow.lib
+	@mkdir -p $$(@D)
+	$$(call path_classes,ecmp_classifier,$$@,DATABASE=$(3)/6_final.odb SPEF=$(3)/6_final.spef SDC=$(5) \
+	  BLOCK_LEF=$(TILE_VIEWS)/bank_tile.lef BLOCK_LIB=$(TILE_VIEWS)/bank_tile_slow.lib)
+	sed -n '1,/^summary/p' $$@
+
+$(REPORTS_DIR)/path_classes_$(1)_flat.txt: scripts/path_classes.tcl $(2)/6_final.v $(2)/6_final.spef $(3)/6_final.v \
+  $(3)/6_final.spef $(6)
+	@mkdir -p $$(@D)
+	$$(call path_classes,ecmp_classifier,$$@,NETLISTS='$(2)/6_final.v $(3)/6_final.v' SPEF=$(3)/6_final.spef \
+	  INSTANCE_SPEFS='$(call tile_spefs,$(TILE_INSTANCES),$(2)/6_final.spef)' SDC=$(6))
+	sed -n '1,/^summary/p' $$@
+
+path-classes-$(1): $(foreach part,bank_tile ecmp_classifier flat,$(REPORTS_DIR)/path_classes_$(1)_$(part).txt)
+endef
+
+ifdef GRADE
+
+# BENCH CLOCK
+# The top bench runs its core clock at the grade's period, as sign-off runs it.
+GATE_BENCH_PLUSARGS := +period_ns=$(GRADE_PERIOD_NS_$(GRADE))
+INSERT_PLUSARGS := +period_ns=$(GRADE_PERIOD_NS_$(GRADE))
+
+# PATCHED SOURCES
+SYNTH_RTL_ecmp_classifier = $(ECO_RTL)
+$(SYNTH_DIR)/ecmp_classifier/inputs.sha256: $(ECO_DIR)/patched
+
+# GATE-LEVEL RUNS
+# The workload, insert and starvation runs take the bench and model from the patched copy.
+GRADE_WORKLOAD_LIST := $(GATE_DIR)/grade/workload.f
+$(GRADE_WORKLOAD_LIST): tb/gate/workload.f $(ECO_DIR)/patched
+	@mkdir -p $(@D)
+	sed -E 's#^(tb|model)/#$(ECO_SOURCE)/\1/#' $< > $@
+	xargs ls < $@ > /dev/null
+
+$(GATE_DIR)/workload-top.passed: GATE_WORKLOAD_LIST := $(GRADE_WORKLOAD_LIST)
+$(GATE_DIR)/workload-top.passed: $(GRADE_WORKLOAD_LIST)
+
+$(GATE_DIR)/starve-top.passed: $(GATE_NETLISTS_ecmp_classifier) $(GRADE_WORKLOAD_LIST) $(GATE_BENCH_INPUTS)
+	@rm -f $@
+	$(call gate_filelist,$(@D)/starve-top.f,$(GRADE_WORKLOAD_LIST),$(GATE_NETLISTS_ecmp_classifier))
+	status=0; \
+	$(call gate_simulate,$(@D)/starve-top.f,ecmp_classifier_tb,$(@D)/starve-top.log,,$(GATE_STARVE_PLUSARGS) $(GATE_BENCH_PLUSARGS)) || status=$$?; \
+	$(call starve_judge,$(@D)/starve-top.log,$$status,$(@D)/starve-top.txt)
+	@touch $@
+
+gate-starve-top: $(GATE_DIR)/starve-top.passed
+
+# INSERT TIME
+insert-distribution-grade: $(ECO_DIR)/patched
+	$(MAKE) --no-print-directory insert-distribution INSERT_DESIGN=designs/ecmp_classifier$(GRADE_SUFFIX).json
+
+# The grade's layouts against the grade's constraints.
+PATH_CLASS_BOUND := 50
+GRADE_FLAT_SDC = $(call flat_sdc,func,SS)
+$(eval $(call path_class_rules,grade,$(TILE_FLOW),$(TOP_FLOW),$(call level_sdc,bank_tile),$(call level_sdc,ecmp_classifier),$(GRADE_FLAT_SDC)))
+
+# PICTURES
+grade-pictures: $(TILE_FLOW)/routed.png $(TOP_FLOW)/routed.png
+
+# RUN
+# Both levels to GDS and views, the tile's whole sign-off before the top's, then the
+# project's own checks on the grade's layouts.
+GRADE_REPORTS := flat-timing layout-report-tile layout-report-top scan-shift-tile scan-shift-top xcheck-tile xcheck-top \
+  gate-workload-top gate-starve-top ir-picture floorplan-check-top hold-classes pin-map \
+  $(foreach level,bank_tile ecmp_classifier,cell-report-final-$(level)) \
+  handoff check-handoff-sdc handoff-read insert-distribution-grade grade-pictures path-classes-grade
+
+grade-flow: flow-tile-final flow-tile-views flow-top-final flow-top-views
+
+# CI takes both levels through synthesis and the tile through its tree, for the early
+# checks of both levels' constraints and the floorplan check of the placed tile.
+grade-early: synth-tile synth-top flow-tile-place floorplan-check-tile early-tile flow-tile-cts flow-tile-placed-views early-top
+
+grade-signoff:
+	$(MAKE) --no-print-directory signoff-tile
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory $(GRADE_REPORTS)
+	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/bank_tile$(GRADE_SUFFIX).log $(SIGNOFF_OUT)/ecmp_classifier$(GRADE_SUFFIX).log
+
+.PHONY: gate-starve-top insert-distribution-grade grade-pictures grade-flow grade-early grade-signoff
+
+else
+
+# RELEASE 1.1 AT THE GRADE'S CLOCK
+# The routed tile and ECO top of release 1.1 against the 1.2 GHz grade's constraints. The
+# flat run's stand-alone constraints are written from the grade's on the ECO layout.
+RETIMED_SDC := $(ECO_FLOW)/handoff_1200/ecmp_classifier_slow.sdc
+RETIMED_TILE_SDC := constraints/bank_tile_1200.sdc
+RETIMED_TOP_SDC := constraints/ecmp_classifier_1200.sdc
+PATH_CLASS_BOUND := 0
+
+$(RETIMED_SDC): scripts/handoff_sdc.tcl $(RETIMED_TOP_SDC) $(call handoff_layout,ecmp_classifier_eco,SS)
+	@mkdir -p $(@D)
+	$(call handoff_session,ecmp_classifier_eco,SS,scripts/handoff_sdc.tcl,SDC=$(RETIMED_TOP_SDC) OUTPUT=$@,$@.log)
+
+$(eval $(call path_class_rules,release_1_1_at_1200,$(TILE_FLOW),$(ECO_FLOW),$(RETIMED_TILE_SDC),$(RETIMED_TOP_SDC),$(RETIMED_SDC)))
+
+# From the build of release 1.1, each grade is made by a make of its own.
+grade-%:
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) grade-$* &&) true
+
+endif
