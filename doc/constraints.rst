@@ -104,6 +104,47 @@ For hold, every tile output must hold its data for at least 20 ps after the cloc
 
 In shift mode the core clock runs at 10 ns and every tile port has 2.0 ns in and out, the same as the top's ports in that mode.
 
+Tile port budgets at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.2 GHz grade (ECMP classifier plan, section Speed grade 1.2 GHz) has 833 ps, and 803 ps after the setup uncertainty. The channel keeps its 80 ps, and the two tile sides give up the 76 ps in proportion, 460 ps for the side that crosses the tile and 263 ps for the side that meets a register at its pin. On the routed tile of release 1.1 at the SS corner these budgets left +20.1 ps at the inputs and -1.0 ps on the worst result output, and the hops between tiles at the top +128.5 ps. The scan pins keep 250 ps and 200 ps in the tile, and the top's wire from tile 3 to tile 4 gets 353 ps. The hold split, the shift mode and the tile number are as at 1.1 GHz. The grade's constraints are the files named ``_1200``.
+
+.. list-table:: Functional mode budgets of the grade (ps, against the tile's mean clock arrival)
+   :header-rows: 1
+
+   * - Ports
+     - Launching side
+     - Channel
+     - Receiving side
+     - Input delay
+     - Output delay
+   * - ``key0_*``, ``key1_*``, ``cmd_*``
+     - 460
+     - 80
+     - 263
+     - 540
+     - 343
+   * - ``res0_*``, ``res1_*``, ``rsp_*``
+     - 263
+     - 80
+     - 460
+     - 343
+     - 540
+   * - ``core_reset``
+     - 460 (top)
+     - 80
+     - 263
+     - 540
+     -
+   * - ``scan_in``, ``scan_out``
+     - 250
+     - 353
+     - 200
+     - 603
+     - 553
+
+The top's own constraints at 1.2 GHz differ from those at 1.1 GHz only in the period and in the bounds of one core period on the resets, the crossings and the scan outputs.
+
 Hand-off constraints
 --------------------
 

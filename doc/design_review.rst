@@ -209,3 +209,70 @@ The specification change for release 1.1 (interface specification, section Comma
      - A driver of release 1.0 could receive outcome 10 and an unflagged second copy, and the integration notes still said that no time-out was built.
      - The integration notes and the interface specification tell such a driver to write 0 to TIMEOUT after each core reset or to handle release 1.1.
      - document change
+
+Speed grade 1.2 GHz
+-------------------
+
+The grade's section of the plan (Speed grade 1.2 GHz) and the grade's tile budgets (ECMP classifier constraints, section Tile port budgets at 1.2 GHz) were reviewed by a reviewer who had only the requirements, the plan and that section, before the grade's results were read against them. Each finding came with a failing case worked in numbers. The checks named below are the sign-off runs of the levels ``bank_tile_1200`` and ``ecmp_classifier_1200`` and the project's own reports on the grade's layouts (run record Speed grade 1.2 GHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 27 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - The tile response into the move engine (``found_slot``) misses by 60.7 ps on the 1.1 top at 833 ps. It shares only the root of the tree, and the derates on about 680 ps of unshared branches cost it about 65 ps. Synthesis estimates with ideal clocks, so its 1 ps of spare time says nothing about the derate, and the reserve measures would gain at most about 38 ps (trunk) plus an unsupported 30 ps (skew).
+     - The class is judged on the grade's routed top, alone and flat, before any reserve measure is taken. Synthesis and repair at 833 ps restructure the engine's cone, so the path no longer needs the derate back. The reserve measures stay unused unless that run fails.
+     - sign-off slack of ``ecmp_classifier_1200``; flat timing at SS; ``move_engine_in`` class of ``make path-classes-grade``
+   * - G2
+     - medium
+     - The budgets give the top 540 ps on every path between a tile register and a top register without an allowance for derate or tile pin skew. The command outputs to column 3, the reset to the tiles, the keys into the stash and the scan hop from tile 3 to tile 4 are not in the class table.
+     - The class run sorts every top endpoint, so tile-to-top, top-to-tile (reset and commands) and tile-to-tile paths each have a class. The scan hops are timed in the shift mode and in the functional mode on their SI pins.
+     - ``from_tile``, ``to_tile``, ``tile_to_tile`` and ``stash`` classes of ``make path-classes-grade``, flat and alone; flat timing in both modes at SS and FF
+   * - G3
+     - medium
+     - The class table reads -60.7 ps for a path that the 1.1 sign-off gives +27.1 ps at 909 ps, which would be +15.3 ps at 909 ps by the table's own timer. The table's timer is not named.
+     - The plan names the timer (the layout tool's, on the flow's parasitics) and the flow-to-sign-off gap of each level at release 1.1 (14 ps tile, 12 ps top).
+     - document change; the run record gives the gap of each grade level
+   * - G4
+     - medium
+     - SLVT is allowed to synthesis on every cone, and the estimate of under 5% has no measurement behind it.
+     - The share is measured at synthesis and on the routed layouts of each level. Synthesis at 833 ps chose SLVT for 1.4% of the tile's cells and 3.6% of the top's.
+     - synthesis cell-list reports of the grade (fail over 32%); ``cell-report-final`` of each grade level; sign-off ``design`` check
+   * - G5
+     - medium
+     - A retiming register in the engine or the command queue lies outside the 14-cycle search pipeline and adds about 19 cycles to an eight-move insert.
+     - The plan states the cost, and a retiming patch would need its own review of the insert and time-out sections. No patch was needed.
+     - document change
+   * - G6
+     - medium
+     - The plan gives one drop figure against three limits, and scales it by the clock alone.
+     - Each level's static drop is taken from its own sign-off run with the grade's SRAM powers and workload at 833 ps, and the drop across both levels from the IR picture.
+     - sign-off ``ir`` of both grade levels; ``make ir-picture`` in the grade's build
+   * - G7
+     - low
+     - The 6 ps hold margin of the tile leaves 0 to 2 ps after the 4 to 6 ps that flat timing takes inside a tile, measured on the 1.1 trees.
+     - Flat hold at FF is measured on the grade's build, and the margins are raised only if it misses.
+     - flat timing at FF, both modes
+   * - G8
+     - low
+     - The plan's clock table gave 0.909 ns alone, and the minimum core reset counted the register-domain copy in core cycles of 1.1 GHz.
+     - The clock table names the grade's period. The register-domain copy is covered by the rule of 4 ``clk_reg`` cycles at either clock, and the sign-off testbench runs its reset tests at 833 ps.
+     - ``reset_min`` and ``reset_core`` in the sign-off bench of both grade levels
+   * - G9
+     - low
+     - The flat failing-endpoint counts did not follow from the tile counts.
+     - The counts are taken from the flat report as they stand.
+     - document change
+   * - G10
+     - low
+     - The tile's utilization had no limit for the grade.
+     - The floorplan check holds the grade's tile to 53 +/- 2%, as at 1.1 GHz.
+     - floorplan check of the grade's placed tile
+
+The top's key and result shares (393 ps and 438 ps inside the top), the tile budgets (460 + 80 + 263 = 803 ps) and the scan budgets (250 + 353 + 200 ps) add up, and the setup uncertainty is counted once per hop. Keeping the 1.1 tile tree was found sound, because the tile's misses lie in its logic. The cycle counts of the insert bound, the time-out and the register port don't depend on the clock. The SRAMs' minimum cycle (157 ps in their Liberty views) was not in the reviewed documents and is stated in the plan.

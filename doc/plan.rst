@@ -508,7 +508,7 @@ Clocks, resets and modes
      - Scan shift mode (shift)
    * - core
      - ``clk_core``
-     - 0.909 ns, 30 ps setup and 8 ps hold uncertainty
+     - 0.909 ns (0.833 ns in the 1.2 GHz grade), 30 ps setup and 8 ps hold uncertainty
      - 10 ns
    * - register port
      - ``clk_reg``
@@ -563,6 +563,91 @@ The RTL is frozen from the first routed top on. Later changes need a reason from
      - 648.00 x 324.00
      - 209,952.0
      - 646.92 x 322.92
+
+Speed grade 1.2 GHz
+-------------------
+
+Release 2.0 adds a grade of the same design at 1.2 GHz (833 ps), so that two lookups a cycle serve a 1.6 Tb/s pipe of 64-byte packets (2.38 G packets/s). The grade is a second implementation of release 1.1 (the 1.0 sources with the command time-out): the same pins as 1.0, the same 14-cycle latency and the same register map. Both levels are built again from synthesis at 833 ps in the outlines of release 1.0. Uncertainty stays at 30 ps for setup and 8 ps for hold, and the key and result budgets stay at 410 ps and 365 ps, so the whole cut of 76 ps falls inside the classifier. Inside the top the key inputs keep 393 ps of the cycle (469 ps at 1.1 GHz) and the results 438 ps (514 ps).
+
+Where the cycle goes
+~~~~~~~~~~~~~~~~~~~~
+
+The routed layouts of release 1.1 were timed at 833 ps with the grade's constraints at the SS corner, each level on its own (the top with the tile's slow view) and both flat (``make path-classes-release_1_1_at_1200``, run record Speed grade 1.2 GHz). Each endpoint is sorted by the logic of its worst path. The timer is the layout tool's, on the flow's extracted parasitics, which read pessimistically against sign-off's: at 909 ps the 1.1 tile had +39.1 ps in the flow and +53.1 ps at sign-off, and the ECO top +15.3 ps and +27.1 ps.
+
+.. list-table:: Release 1.1 layouts at 833 ps, SS, worst slack by class (ps)
+   :header-rows: 1
+
+   * - Level
+     - Class
+     - Worst slack
+     - Failing endpoints
+   * - tile
+     - command queue and slot select (``update_positions`` to ``counter_old``)
+     - -16.6
+     - 2 of 1,363
+   * - tile
+     - hash tree into its clock-gate enable
+     - -7.7
+     - 2 of 511
+   * - tile
+     - held SRAM word to slot compare
+     - -6.3
+     - 2 of 201
+   * - tile
+     - result and response outputs, registered at the pin (263 ps side)
+     - -1.0
+     - 1 of 435
+   * - tile
+     - bitmap-to-bucket chain (``filter_pass`` to the bucket SRAM enable)
+     - +2.8
+     - 0 of 32
+   * - tile
+     - inputs (460 ps side)
+     - +20.1
+     - 0 of 488
+   * - top
+     - tile response into the move engine (``found_slot``)
+     - -60.7 (flat -55.8)
+     - 5
+   * - top
+     - move engine state into the issue registers
+     - -35.4
+     - 13
+   * - top
+     - stash compare
+     - +19.6
+     - 0
+   * - top
+     - key fan-out from the ports
+     - +24.3
+     - 0
+   * - top
+     - hops between tiles through the channels
+     - +128.5
+     - 0
+   * - top
+     - result merge to the ports
+     - +223.8
+     - 0
+
+Flat, the three tile classes fail in several copies, with 16 failing endpoints in each class across the eight copies. The top's clock reaches its own registers at 713 ps at SS with the late derate, because they wait for the tiles' own insertion of about 270 ps behind their pins. A path between a tile and the top's registers shares only the root of the tree, so the 5% early and late derates on the unshared branches, about 680 ps each, cost it about 65 ps. The engine's response path pays them.
+
+Means
+~~~~~
+
+The failing classes miss by 17 ps at most in the tile and 61 ps at the top. Both are within reach of implementation at the new clock, so the grade is first built without an RTL change.
+
+* Synthesis at 833 ps. Each level is synthesized against the grade's constraints, which restructures and sizes the failing cones against the shorter clock. The synthesis estimate meets 833 ps with 5 ps to spare in the tile and 1 ps at the top (11,939 and 16,231 cells, against 11,905 and 16,256 at 909 ps). Expected gain: the whole miss of the tile classes and most of the engine's.
+* Repair at 833 ps. The flow's setup repair after the tree and on global routes works against 833 ps. In the tile it must keep the buffer at every input port, so buffer removal is left out of its moves. Expected gain: the rest of the engine's miss, with the margin that the 1.1 flow left (sign-off came 14 ps better than the flow in the tile).
+* Threshold voltage. Flops and clock buffers stay LVT, the logic LVT and RVT, and SLVT is allowed to synthesis and repair on any class. The classes that miss are a few cones of each level, so SLVT should stay under 5% of either level against the 32% cap. The cell-list report gives the share on the routed layouts.
+* Tile port budgets. Each hop keeps 80 ps for the channel, and the tile sides split the rest of 803 ps as 460 and 263 (ECMP classifier constraints, section Tile port budgets at 1.2 GHz). On the 1.1 tile these budgets leave +20.1 ps at the inputs and -1.0 ps on one result output, whose path from the register at the pin is a buffer and a wire, which sizing recovers.
+* Clock. The trees of release 1.1 are kept: the tile's SRAM clocks lead its registers, and the top's tree balances the tiles' pins against its own registers. The engine's response path pays the derate on the unshared tree, and is the class to watch. Held in reserve, with the gain expected: a top tree whose trunk is shared longer by the tiles' pins and the engine's registers (every 100 ps shared takes about 10 ps of derate off the path), and useful skew on the engine's capturing registers, which lie on no port path (up to about 30 ps, what the engine's own outgoing paths have to spare).
+* Placement. Floorplans, pins and densities are those of 1.0. The engine stays in the east strip beside tile 7 and tile 3.
+* RTL. A retiming patch is held back until a routed path shows that the layout can't close it. The failing paths lie in the engine and the command queue, outside the 14-cycle search pipeline, so a register there would lengthen every engine round trip (about 19 cycles on an eight-move insert, taking the worst-case engine budget from 484 toward 512 cycles) and would need its own review of the insert and time-out sections.
+
+Hold is repaired at the fast corner with margins of 6 ps in the tile and 5 ps at the top, as in release 1.1, because flat timing sees 4 to 6 ps less inside a tile than the tile alone. The SRAM powers grow with the clock to 1.31, 0.55 and 1.75 mW, and the rest of the power by the same 9%. From 0.66% at 1.1 GHz the static drop should reach about 0.72%, against 0.8% in the tile, 1.7% at the top and 2.5% across both levels.
+
+The tile's utilization follows from the grade's cells in the fixed outline (53.2% at release 1.1), and the floorplan check holds it to 53 +/- 2%, as at 1.1 GHz. The minimum reset lengths stay in cycles. The register-domain copy of the core reset needs 12 ns, which the rule of 4 ``clk_reg`` cycles (16 ns) covers at either core clock, and the sign-off testbench runs its reset tests at the grade's core period. The SRAMs' Liberty views allow a cycle down to 157 ps.
 
 Limitations
 -----------
