@@ -15,6 +15,22 @@ bank_tile,setup_slack_ns,0.05306
 bank_tile,synth_cells,11898
 bank_tile,timed_endpoints,21222
 bank_tile,wire_length_um,272764
+bank_tile_1200,bench_insert_cycles,155
+bank_tile_1200,bench_latency_cycles,14
+bank_tile_1200,bench_lookups_per_cycle,2
+bank_tile_1200,cell_area_um2,2465.13
+bank_tile_1200,core_area_um2,20603.3
+bank_tile_1200,die_area_um2,20914.7
+bank_tile_1200,excepted_endpoints,12
+bank_tile_1200,exceptions,5
+bank_tile_1200,hold_slack_ns,0.0088
+bank_tile_1200,max_delays_ns,0.833
+bank_tile_1200,period_ns,0.833
+bank_tile_1200,power_mw,36.2926
+bank_tile_1200,setup_slack_ns,0.012883
+bank_tile_1200,synth_cells,11932
+bank_tile_1200,timed_endpoints,21222
+bank_tile_1200,wire_length_um,278289
 ecmp_classifier,bench_insert_cycles,246
 ecmp_classifier,bench_latency_cycles,14
 ecmp_classifier,bench_lookups_per_cycle,2
@@ -31,6 +47,22 @@ ecmp_classifier,setup_slack_ns,0.076494
 ecmp_classifier,synth_cells,15881
 ecmp_classifier,timed_endpoints,24088
 ecmp_classifier,wire_length_um,252254
+ecmp_classifier_1200,bench_insert_cycles,155
+ecmp_classifier_1200,bench_latency_cycles,14
+ecmp_classifier_1200,bench_lookups_per_cycle,2
+ecmp_classifier_1200,cell_area_um2,3303.24
+ecmp_classifier_1200,core_area_um2,208903
+ecmp_classifier_1200,die_area_um2,209952
+ecmp_classifier_1200,excepted_endpoints,344
+ecmp_classifier_1200,exceptions,23
+ecmp_classifier_1200,hold_slack_ns,0.011185
+ecmp_classifier_1200,max_delays_ns,4.833
+ecmp_classifier_1200,period_ns,0.833
+ecmp_classifier_1200,power_mw,297.252
+ecmp_classifier_1200,setup_slack_ns,0.030161
+ecmp_classifier_1200,synth_cells,16223
+ecmp_classifier_1200,timed_endpoints,24211
+ecmp_classifier_1200,wire_length_um,249855
 ecmp_classifier_eco,bench_insert_cycles,150
 ecmp_classifier_eco,bench_latency_cycles,14
 ecmp_classifier_eco,bench_lookups_per_cycle,2
