@@ -47,8 +47,9 @@ GATE_BENCH_PLUSARGS := +period_ns=$(GRADE_PERIOD_NS_$(GRADE))
 INSERT_PLUSARGS := +period_ns=$(GRADE_PERIOD_NS_$(GRADE))
 
 # PATCHED SOURCES
+# Both levels' sign-off runs the patched bench, which the grade's design files name.
 SYNTH_RTL_ecmp_classifier = $(ECO_RTL)
-$(SYNTH_DIR)/ecmp_classifier/inputs.sha256: $(ECO_DIR)/patched
+$(SYNTH_DIR)/ecmp_classifier/inputs.sha256 signoff-tile signoff-top: $(ECO_DIR)/patched
 
 # GATE-LEVEL RUNS
 # The workload, insert and starvation runs take the bench and model from the patched copy.
