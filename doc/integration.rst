@@ -126,7 +126,7 @@ Every figure that rests on the SRAMs is an estimate. The kit has a typical view 
 Hand-off views
 --------------
 
-``make handoff`` fills three folders under build/handoff/1.1/, each with a MANIFEST of sha256 checksums. Release 1.1 takes the top from the ECO layout and the tile from release 1.0, whose layout it keeps. ``make handoff HANDOFF_RELEASE=1.0`` fills build/handoff/1.0/ with the views of release 1.0:
+``make handoff`` fills three folders under build/handoff/1.1/, each with a MANIFEST of sha256 checksums, and the same three for release 2.0 (below). Release 1.1 takes the top from the ECO layout and the tile from release 1.0, whose layout it keeps. ``make handoff HANDOFF_RELEASE=1.0`` fills build/handoff/1.0/ with the views of release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +141,38 @@ Hand-off views
      - the cell-list script, the approved and banned cell lists with their table, the cell-list reports of both final layouts and the run table (``runs.rst``, ``signoff.csv``)
 
 The flow extracts one set of parasitics, because the kit has one set of extraction rules, and every corner reads it. Each level therefore has one SPEF, which serves the slow, typical and fast corners alike. The top's abstract and pin map are those of release 1.0. ``make handoff-read`` copies each level's folder to a scratch folder, checks its checksums there and reads every SDC in a session that takes nothing else but the kit's libraries. The figures it reports match those of the routed database.
+
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is release 1.1 implemented again for a core clock of 1.2 GHz (833 ps), so that two lookups a cycle serve a 1.6 Tb/s pipe of 64-byte packets. It takes the place of the 1.1 GHz macro with the same outline, the same pins (the pin map above, checked against the grade's abstract), the same 14-cycle latency, the same register map with the command time-out, and the same port budgets (keys 410 ps, results 365 ps, the register port 2.0 ns). Only the following differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - ``clk_core`` in functional mode
+     - 909 ps
+     - 833 ps, with the same 30 ps setup and 8 ps hold uncertainty
+   * - ``clk_core`` insertion to the top's registers, SS / TT / FF
+     - 580 / 421 / 330 ps
+     - 604 / 433 / 336 ps
+   * - ``clk_reg`` insertion, SS / TT / FF
+     - 250 / 179 / 139 ps
+     - 279 / 201 / 157 ps
+   * - Power at SS, sustained workload, tiles included
+     - 272 mW
+     - 297 mW
+   * - Static IR drop across both levels (same bumps)
+     - 0.66%
+     - 0.71%, so the chip's grid above the pads may add 1.79% (11.3 mV at 0.63 V)
+   * - Placed cells
+     - 141,595
+     - 143,937 (15,089 a tile and 23,225 at the top)
+
+The registers on port paths lie within 15.8 ps of the mean arrival at SS, so the chip's tree should deliver ``clk_core`` to the parser's and the member selector's flops the insertion above later than to the macro's pin. The grade's views come from ``make handoff`` in the same three folders under build/grade_1200/handoff/2.0/ (``make GRADE=1200 handoff`` builds them alone), and every hand-off SDC gives the same slack as sign-off's constraints within 0.001 ps, read from its folder alone. A driver written for release 1.1 needs no change.
 
 Limitations
 -----------
