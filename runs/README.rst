@@ -248,6 +248,56 @@ One row a run that decided something. Slack is at the SS corner with both modes'
      - 0 (router), deck clean on 950 of 2,145 windows in three draws
      - 23,843
      - 209,952 die
+   * - release 1.1 layouts at 833 ps (flow timer)
+     - bank_tile
+     - routed 1.1 tile against the grade's constraints
+     - -16.6
+     - not recorded
+     - not run
+     - 0
+     - not run
+     - 14,719
+     - 20,915 die
+   * - release 1.1 layouts at 833 ps (flow timer)
+     - ecmp_classifier
+     - routed ECO top against the grade's constraints; flat -55.8
+     - -60.7
+     - not recorded
+     - not run
+     - 0
+     - not run
+     - 23,843
+     - 209,952 die
+   * - 1.2 GHz grade, first run
+     - bank_tile_1200
+     - routed, sign-off FAIL (electrical: an input port without its buffer)
+     - +14.7 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 0
+     - 0 (router), deck clean on 45 of 224 windows
+     - 15,008
+     - 20,915 die
+   * - 1.2 GHz grade, port buffers kept through setup repair
+     - bank_tile_1200
+     - SIGNOFF PASS
+     - +12.9 (sign-off)
+     - 0
+     - +8.8 (fast, sign-off)
+     - 0
+     - 0 (router), deck clean on 86 of 224 windows in three draws
+     - 15,089
+     - 20,915 die
+   * - 1.2 GHz grade, port buffers kept through setup repair
+     - ecmp_classifier_1200
+     - SIGNOFF PASS
+     - +30.2 (sign-off)
+     - 0
+     - +11.2 (fast, sign-off), flat +9.2
+     - 0
+     - 0 (router), deck clean on 429 of 2,145 windows
+     - 23,225
+     - 209,952 die
 
 Records:
 
@@ -263,3 +313,4 @@ Records:
 * Release 1.0.1: the same clean rebuild with the new bench phases, the survivors of three top draws and the top's DRC window count.
 * Time-out ECO: the netlist difference by simulation and proof, new clock gates and scan flops, the escaped names of new cells, and the ECO level's sign-off and checks.
 * Release 1.1: the clean rebuild that signs off the tile, the 1.0 top and the ECO top under the release bars, with the checks on the ECO layout, the insert distribution of the patched bench and the hand-off of release 1.1.
+* Speed grade 1.2 GHz: the 1.1 layouts timed at 833 ps by path class, the grade built from synthesis at 833 ps, its two flow fixes (SRAM clock taps, port buffers), the final path classes, sign-off of both grade levels and the project checks on the grade.

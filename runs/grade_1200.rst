@@ -145,6 +145,10 @@ Run in the grade's build on the final layouts (``make GRADE=1200 grade-signoff``
    * - floorplan check of the top
      - PASS
    * - hand-off constraints against sign-off's slack, read from the folder alone
-     - see Release 2.0
+     - both levels, both modes, SS, TT and FF: largest difference 0.001 ps; every SDC read from its folder alone; PASS
    * - 200-seed insert distribution at 833 ps
-     - see Release 2.0
+     - eight moves: median 389, p99 411, worst 429 cycles over 2,413 inserts (1.1: 389, 413, 424 over 2,409); every insert within 512 cycles, none timed out; PASS
+   * - DRC draws of the tile, seeds 1 and 2
+     - both clean; with the sign-off draw, 86 of 224 windows (38.4%)
+
+The insert distribution runs the bench with its core clock at 833 ps, as sign-off does, so the register clock's ratio to it differs from 1.1's and the random command streams land on other cycles. The DRC draws of the grade's top are recorded in the run record Release 2.0.
