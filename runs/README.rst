@@ -298,6 +298,16 @@ One row a run that decided something. Slack is at the SS corner with both modes'
      - 0 (router), deck clean on 429 of 2,145 windows
      - 23,225
      - 209,952 die
+   * - release 2.0, the 1.2 GHz grade (clean rebuild, --release; the three 1.1 levels also SIGNOFF PASS with their GDS)
+     - bank_tile_1200, ecmp_classifier_1200
+     - SIGNOFF PASS, both levels
+     - +12.9 tile, +30.2 top (sign-off)
+     - 0
+     - +8.8 tile, +11.2 top (fast, sign-off), flat +9.2
+     - 0
+     - 0 (router), deck clean on 86 of 224 and 951 of 2,145 windows in three draws
+     - 15,089 a tile, 23,225 top
+     - 20,915 and 209,952 die
 
 Records:
 
@@ -314,3 +324,4 @@ Records:
 * Time-out ECO: the netlist difference by simulation and proof, new clock gates and scan flops, the escaped names of new cells, and the ECO level's sign-off and checks.
 * Release 1.1: the clean rebuild that signs off the tile, the 1.0 top and the ECO top under the release bars, with the checks on the ECO layout, the insert distribution of the patched bench and the hand-off of release 1.1.
 * Speed grade 1.2 GHz: the 1.1 layouts timed at 833 ps by path class, the grade built from synthesis at 833 ps, its two flow fixes (SRAM clock taps, port buffers), the final path classes, sign-off of both grade levels and the project checks on the grade.
+* Release 2.0: the clean rebuild that signs off the three levels of release 1.1 with their GDS and both levels of the 1.2 GHz grade under the release bars, and the DRC draws of the grade.

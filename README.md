@@ -4,11 +4,11 @@ The classifier takes two search keys every 1.1 GHz core cycle from the parser an
 
 ![Top level of release 1.1 after the ECO: eight tiles in two rows, the south row mirrored, with the east strip on the right](doc/images/ecmp_classifier_eco_routed.png)
 
-This is release 1.1, which adds a command time-out as a functional ECO on the routed top of release 1.0 (below). The picture of the ECO top is made by `make eco-picture` and copied here by hand; the ECO changes only cells in the east strip, so it looks like the 1.0 top (doc/images/ecmp_classifier_routed.png, from `make flow-top-final`) and the tile (doc/images/bank_tile_routed.png). The static IR drop across both levels with the ECO top, from `make ir-picture-eco` in the release run, is doc/images/ir_drop_eco.png (1.0: doc/images/ir_drop.png).
+This is release 2.0, a 1.2 GHz grade of the design (below), beside release 1.1, which adds a command time-out as a functional ECO on the routed top of release 1.0. The grade's levels are doc/images/ecmp_classifier_1200_routed.png and doc/images/bank_tile_1200_routed.png, with their IR picture doc/images/ir_drop_1200.png, all from the grade's build. The picture of the ECO top is made by `make eco-picture` and copied here by hand; the ECO changes only cells in the east strip, so it looks like the 1.0 top (doc/images/ecmp_classifier_routed.png, from `make flow-top-final`) and the tile (doc/images/bank_tile_routed.png). The static IR drop across both levels with the ECO top, from `make ir-picture-eco` in the release run, is doc/images/ir_drop_eco.png (1.0: doc/images/ir_drop.png).
 
-## Targets and results
+## Targets and results of release 1.1
 
-Every figure below comes from one clean rebuild at commit `dbcaef0`: a fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--release`, which rebuilt both 1.0 levels, ran the sign-off command with the release bars on the tile and the 1.0 top, applied the ECO, ran the sign-off command with the same bars on the ECO level, and ran every project check on the final layouts of both releases, the 200-seed insert distribution of the patched bench among them (run record Release 1.1). The same rebuild at `0191bed`, whose make signoff did not yet run the insert distribution, gave the same GDS, verdicts and figures. The tile and the 1.0 top came out byte for byte as in release 1.0 (sha256 `1da6f2d1...9651` and `734603d3...2c63`); the ECO top's GDS has sha256 `003c4fcfcb51137a011e3f040f95373920d625276fdbaac4135452b2bf87d52a`. The tile's rows and every row not marked 1.1 hold for both releases. Timing is at SS, 0.63 V, 100 C (hold also at FF) with 5% OCV, 10% on the SRAMs' typical-only views and the clock uncertainty, on extracted parasitics. The SRAM views are typical-only models, so every SRAM path is an estimate. Release 1.0.1, at commit `170899a`, is recorded in the run record Release 1.0.1.
+The table of release 2.0, the 1.2 GHz grade, is in its own section below. The release 2.0 rebuild at commit `b8de31c` rebuilt every level of release 1.1 with the same GDS and SIGNOFF PASS under the release bars. Every figure below comes from one clean rebuild at commit `dbcaef0`: a fresh clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--release`, which rebuilt both 1.0 levels, ran the sign-off command with the release bars on the tile and the 1.0 top, applied the ECO, ran the sign-off command with the same bars on the ECO level, and ran every project check on the final layouts of both releases, the 200-seed insert distribution of the patched bench among them (run record Release 1.1). The same rebuild at `0191bed`, whose make signoff did not yet run the insert distribution, gave the same GDS, verdicts and figures. The tile and the 1.0 top came out byte for byte as in release 1.0 (sha256 `1da6f2d1...9651` and `734603d3...2c63`); the ECO top's GDS has sha256 `003c4fcfcb51137a011e3f040f95373920d625276fdbaac4135452b2bf87d52a`. The tile's rows and every row not marked 1.1 hold for both releases. Timing is at SS, 0.63 V, 100 C (hold also at FF) with 5% OCV, 10% on the SRAMs' typical-only views and the clock uncertainty, on extracted parasitics. The SRAM views are typical-only models, so every SRAM path is an estimate. Release 1.0.1, at commit `170899a`, is recorded in the run record Release 1.0.1.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -35,6 +35,17 @@ Every figure below comes from one clean rebuild at commit `dbcaef0`: a fresh clo
 | Sign-off | SIGNOFF PASS at every level | tile: SIGNOFF PASS (29 checks); 1.0 top: SIGNOFF PASS (30 checks); ECO top: SIGNOFF PASS (31 checks, frozen among them); all under `--release` | sign-off |
 
 ## Status
+
+Signed off: release 2.0, the 1.2 GHz grade. In one clean rebuild at commit `b8de31c` (a fresh clone with an empty build, `make signoff SIGNOFF_FLAGS=--release`, 115 minutes, run record Release 2.0) both grade levels give SIGNOFF PASS under the release bars (`bank_tile_1200`, `ecmp_classifier_1200`), the tile, the 1.0 top and the ECO top of release 1.1 give SIGNOFF PASS with the GDS of release 1.1, and every project check passes on the layouts of both releases. `make handoff` delivers releases 1.1 and 2.0.
+
+Open in release 2.0, with the reasons:
+
+- DRC runs on drawn windows only. Three draws covered 86 of the grade tile's 224 windows (38.4%) and 951 of the grade top's 2,145 (44.3%), all clean; the other windows have not been checked by the deck. LVS traces metal to pins without device extraction, as for 1.1.
+- The tile's setup margin at sign-off is +12.9 ps, on the functional-mode check of the first flop of scan chain 3 behind `scan_in[3]`, and its hold margin +8.8 ps; flat hold at FF is +9.2 ps. The flow's timer reads the tile 7 ps better than sign-off and the top 11 ps worse, so the flow's figures are no guide to the last picoseconds.
+- The grade's tree leaves the four bucket SRAMs' clocks 19 to 21 ps ahead of the tile's registers at FF instead of about 40 ps, and their inputs take 57 hold buffers; the tile has 941 hold buffers against 819 at 1.1 GHz.
+- The testbench is locked for this release, so the review cases of the time-out that lack a test (T3) still lack one, and no fault of the locked tests is listed in signoff/pending.
+- The design is about 9.5% under the planned size (143,937 placed cells) at the largest stash depth.
+- Every open item of release 1.1 below holds for the grade's RTL, which is 1.1's.
 
 Signed off: release 1.1. The tile, the 1.0 top and the ECO top give SIGNOFF PASS under the release bars in one clean rebuild, and every project check passes on the final layouts of both releases: flat timing at SS and FF in both modes, scan shift of every chain, the four-state reset runs, the gate-level workload, insert and starvation runs of the whole design, the layout reports, the hold-buffer classes, the IR picture, the cell-list reports, the stand-alone hand-off constraints (same slack as sign-off within 1 ps, read from the hand-off folder alone) and the pin map. `make handoff` delivers the views of release 1.1 (integration notes, section Hand-off views). The RTL of release 1.0 is frozen, and the time-out is a patch on it; the outlines are in the locked limits as goals.
 
@@ -67,25 +78,71 @@ Release 1.1 bounds the time of a register command, so that a search mix that sta
 | Hold slack, top sign-off | +9.5 ps before and after |
 | New registers | 24, all stitched into the scan chains, and one clock gate |
 
+## Release 2.0: 1.2 GHz grade
+
+Release 2.0 is release 1.1 implemented again for a 1.2 GHz core clock (833 ps), so that two lookups a cycle serve a 1.6 Tb/s pipe of 64-byte packets. It has the pins of 1.0, the latency, the register map and the time-out of 1.1, and takes the 1.1 macro's place (integration notes, section Release 2.0). Both levels are synthesized from the 1.1 sources at 833 ps and laid out by the same flow in the same outlines, in build/grade_1200/ (`make GRADE=1200 ...`), with their own constraints (constraints/*_1200*.sdc), flow settings (flow/bank_tile/grade_1200.tcl) and sign-off levels `bank_tile_1200` and `ecmp_classifier_1200`. The plan is the plan's section Speed grade 1.2 GHz, reviewed in the design review's section of the same name. The RTL did not change.
+
+Every figure of release 2.0 below comes from that clean rebuild at commit `b8de31c`, and the DRC draws from `make GRADE=1200 drc-draws-...` on the same GDS. Timing is at SS, 0.63 V, 100 C (hold also at FF), as for 1.1.
+
+| Target | Specification (2.0) | Release 2.0 at 833 ps | Release 1.1 at 909 ps | Run |
+|---|---|---|---|---|
+| Core clock, tile | 833 ps | setup +12.9 ps, hold +8.8 ps | +53.1 ps, +10.0 ps | tile sign-off |
+| Core clock, top | 833 ps | setup +30.2 ps, hold +11.2 ps (tiles by their views) | +27.1 ps, +9.5 ps | top sign-off |
+| Core clock, flat | 833 ps | setup +25.0 ps, hold +31.2 ps at SS and +9.2 ps at FF, both modes | +20.2, +30.6 and +10.1 ps | flat timing |
+| Register clock, top | 4.0 ns, 2.0 ns port budgets | met, both modes | met | top sign-off |
+| Lookups per cycle | 2.0 | 2.0, on RTL and on the final netlists of both levels | 2.0 | bench; gate-level workload run |
+| Latency | 14 cycles | 14, exact, in every run | 14 | bench; gate-level runs |
+| Insert at 90% load under full search load | at most 512 cycles | eight moves: median 389, 99th percentile 411, worst 429 cycles over 2,413 inserts in 200 seeds, none timed out; 404 worst on the final netlists | median 389, p99 413, worst 424; 401 | insert distribution at 833 ps; gate-level insert run |
+| Command time-out | as specified | the starved delete ends timed out at 1,027 cycles, RTL and final netlists | the same | bench; gate-level starvation run |
+| Tile outline and utilization | 139.32 x 150.12 um; utilization as the cells give | 20,914.7 um2, 53.0% | 53.2% | tile sign-off (goal); layout report |
+| Top outline, pins | 648 x 324 um, channels at most 12 um, pins of 1.0 | 209,952 um2, channels 11.88 um, pin map equal to 1.0's | the same | top sign-off (goal); floorplan check; pin map |
+| Routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7, no router violation | the same | final stages |
+| Static IR drop | 0.8% tile, 1.7% top, 2.5% in all, SRAM powers 1.31, 0.55 and 1.75 mW | tile 0.71%, top 0.71%, both levels 0.71% | 0.65%, 0.66%, 0.66% | sign-off; IR picture |
+| DRC and LVS | as 1.1 | both pass; DRC on drawn windows, three draws a level: tile 86 of 224 windows (38.4%), top 951 of 2,145 (44.3%), all clean | tile 88 of 224 windows, top 950 of 2,145 | sign-off; `make GRADE=1200 drc-draws-LEVEL` |
+| Banned cells | zero | zero in every netlist of both levels | zero | cell-list reports |
+| SLVT share | at most 32% a level | synthesis: tile 1.4%, top 3.6%; final layouts: tile 0.3%, top 3.8% | final: 0.3%, 2.8% | cell-list reports |
+| Size | about 159,000 placed cells | 143,937: 15,089 a tile and 23,225 at the top, stash depth 12 | 141,595 | final stages |
+| Scan | four chains a tile and at the top | tile 4 x 880 flops, top 7,920 to 7,921 a chain; 512-bit bursts intact | the same | scan shift runs |
+| Clock tree | port registers within 30 ps of the mean | top 15.8 ps, tile 19.1 ps at SS | 27.8 ps, 9.5 ps | layout reports |
+| Mutants | 85% of 30, 70% of 20 | tile 28 of 30, 20 of 20; top 26 of 30, 20 of 20 | the same | sign-off |
+| Coverage | 90% lines and branches | tile 97.3%, 98.1%; top 99.0%, 98.3% | the same | sign-off |
+| Power at SS | (reported) | 297 mW, tiles included | 272 mW | top sign-off |
+| Sign-off | SIGNOFF PASS | tile SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks), both under `--release` | SIGNOFF PASS, all three levels | sign-off |
+
+Means that closed it, against the routed 1.1 layouts timed at 833 ps (run record Speed grade 1.2 GHz):
+
+| Class | 1.1 layout at 833 ps | Means | Grade |
+|---|---|---|---|
+| Tile response into the move engine (`found_slot`) | -60.7 ps (flat -55.8) | synthesis and repair at 833 ps | +19.6 ps (flat +25.0), flow timer |
+| Move engine state into its issue registers | -35.4 ps | synthesis and repair at 833 ps | +50 ps or more |
+| Tile command queue and slot select | -16.6 ps | synthesis and repair at 833 ps | +50 ps or more |
+| Tile hash tree into its clock-gate enable | -7.7 ps | synthesis and repair at 833 ps | +47.0 ps (flat) |
+| Tile held word into the slot compare | -6.3 ps | synthesis and repair at 833 ps | +36.4 ps |
+| Tile outputs registered at the pin | -1.0 ps | tile budgets split 460/80/263 ps; port buffers kept through setup repair | +13.6 ps |
+| Sign-off, tile / top | n/a | all of the above | +12.9 / +30.2 ps setup, +8.8 / +11.2 ps hold |
+
+The reserve measures of the plan (a shared clock trunk at the top, useful skew on the engine, a retiming patch) were not needed. The tile's SRAM clock taps take a wider arrival window (12 ps) than at 1.1 GHz, since the grade's tree had no tap within 8 ps of the aimed arrival near the bucket SRAMs.
+
 ## Building and testing
 
 The test command, which CI runs, is:
 
     make ci
 
-CI runs three parts side by side, each into its own log in build/ci/, and names any part that failed:
+CI runs four parts side by side, each into its own log in build/ci/, and names any part that failed:
 
 | Part | What it runs |
 |---|---|
 | function-top | bench, coverage and mutants of the top through the sign-off command (`--only`) |
 | function-tile | bench and coverage of the tile through the sign-off command |
 | layout | cell list, synthesis of both levels, the tile's flow through global placement with its floorplan and scan check, equivalence of the placed tile with its RTL, the early sign-off of the placed tile and of the top's synthesized netlist, and the bad-input runs of the project's own checks (`make check`, cases in tests/cases/) |
+| grade | the same for the 1.2 GHz grade in build/grade_1200/: synthesis of both levels at 833 ps, the tile's flow through its clock tree with its floorplan check, and the early sign-off of both levels (`make grade-early`) |
 
 The tile is taken on through scan stitching and its clock tree in CI only to feed the bad-input runs and the views of the tile that the top's early sign-off reads (build/flow/bank_tile/placed_views/, passed to signoff/ecmp_classifier.toml as `tile_views`). A check added to `CHECK_TARGETS` joins CI, and must take its input from what CI builds. A clean clone of commit `1cfbbdc` with an empty build and an empty HOME took 22 minutes on 15 cores while a sign-off run shared the machine (15 minutes alone at an earlier commit), set by the top's bench, coverage and mutants at 4 cores.
 
-`make signoff` rebuilds both levels from a clean checkout to their GDS and views, runs the sign-off command on the tile and then on the top, and then the project's own checks on the final layouts (flat timing, scan shift, four-state reset runs, the gate-level workload and insert runs of the whole design, layout reports, hold-buffer classes, cell-list reports, the top's floorplan check, the IR picture, the path-index and command-gap proofs, the pin map) and the hand-off folders of release 1.0 (with the stand-alone constraints compared with sign-off's slack and read from the folder alone; see the integration notes, section Hand-off views). It then applies the functional ECO of release 1.1 to the routed top (`make eco`), runs the sign-off command on the ECO level (signoff/ecmp_classifier_eco.toml) with the same flags, and the project's checks on the ECO layout (`ECO_REPORTS` in eco/checks.mk): the same layout checks, the gate-level starvation run, the pin map of the ECO abstract, the 200-seed insert distribution of the patched bench and the hand-off of release 1.1. `make signoff SIGNOFF_FLAGS=--release` applies the release bars. The first release 1.1 rebuild (at `0191bed`) took 57 minutes on 15 cores, about 6 of them for the tile's run, 20 for the 1.0 top's and 20 for the ECO level's at 12 cores, most of the last two the DRC deck's 429 windows.
+`make signoff` rebuilds both levels from a clean checkout to their GDS and views, runs the sign-off command on the tile and then on the top, and then the project's own checks on the final layouts (flat timing, scan shift, four-state reset runs, the gate-level workload and insert runs of the whole design, layout reports, hold-buffer classes, cell-list reports, the top's floorplan check, the IR picture, the path-index and command-gap proofs, the pin map) and the hand-off folders of release 1.0 (with the stand-alone constraints compared with sign-off's slack and read from the folder alone; see the integration notes, section Hand-off views). It then applies the functional ECO of release 1.1 to the routed top (`make eco`), runs the sign-off command on the ECO level (signoff/ecmp_classifier_eco.toml) with the same flags, and the project's checks on the ECO layout (`ECO_REPORTS` in eco/checks.mk): the same layout checks, the gate-level starvation run, the pin map of the ECO abstract, the 200-seed insert distribution of the patched bench and the hand-off of release 1.1. Last, `make grade-signoff` builds the 1.2 GHz grade of release 2.0 in build/grade_1200/, runs the sign-off command on `bank_tile_1200` and `ecmp_classifier_1200` with the same flags, and the same project checks on the grade's layouts (`GRADE_REPORTS` in grade/grade.mk), with the hand-off of release 2.0 and the path classes of the grade. `make signoff SIGNOFF_FLAGS=--release` applies the release bars. The first release 1.1 rebuild (at `0191bed`) took 57 minutes on 15 cores, about 6 of them for the tile's run, 20 for the 1.0 top's and 20 for the ECO level's at 12 cores, most of the last two the DRC deck's 429 windows.
 
-Outside both: `make insert-distribution` measures insert time by move count over 200 seeds (about 6 minutes), and `make drc-draws` runs two further DRC draws of each level and counts the windows that the three draws cover.
+Outside both: `make insert-distribution` measures insert time by move count over 200 seeds (about 6 minutes), `make drc-draws` runs two further DRC draws of each level and counts the windows that the three draws cover (`make GRADE=1200 drc-draws-bank_tile drc-draws-ecmp_classifier` for the grade), and `make path-classes-release_1_1_at_1200` times the 1.1 layouts against the grade's constraints.
 
 `make` builds everything from the committed files into `build/`. Each stage is redone when the content of its inputs changes.
 
@@ -97,10 +154,11 @@ The project needs the machine's `signoff` command (the sign-off), the ASAP7 plat
 |---|---|
 | rtl/ | the RTL: package, wrappers (rtl/lib), tile (rtl/tile), top (rtl/top) |
 | model/, tb/ | reference model, testbench, SRAM models with the preload hook, gate-level testbenches (tb/gate), the path-index and command-gap proofs (tb/formal) |
-| constraints/ | SDC of both levels, functional and scan shift modes |
+| constraints/ | SDC of both levels, functional and scan shift modes, and those of the 1.2 GHz grade (`_1200`) |
 | flow/ | layout scripts of both levels, from floorplan to GDS and views |
+| grade/ | the make steps of the speed grades: the grade's build, its checks, and the path classes |
 | eco/ | the release 1.1 patch on the 1.0 sources, the ECO's make steps and its checks on the ECO layout (the ECO stage itself is flow/ecmp_classifier/eco.tcl, the netlist difference scripts/eco_diff.py) |
-| scripts/ | cell list and report, floorplan check, flat timing, layout report, hold-buffer classes, scan shift, bump feed points, IR picture, hand-off constraints, insert-time distribution, DRC draws, pin map |
+| scripts/ | cell list and report, floorplan check, flat timing, layout report, path classes, hold-buffer classes, scan shift, bump feed points, IR picture, hand-off constraints, insert-time distribution, DRC draws, pin map |
 | signoff/ | sign-off configurations, locked limits, pending list, CI targets |
 | tools/ | tool include, synthesis script, equivalence job, tool notes |
 | doc/ | plan, interface, integration notes, constraints, design review |
