@@ -1,6 +1,6 @@
 # foredeck-cls: policy-ECMP classifier
 
-The classifier takes two search keys every 1.1 GHz core cycle from the parser and returns, exactly 14 cycles later, a hit flag, a 10-bit ECMP group and the key's tag. Each key has a 24-bit exact part and 16-bit source and destination L4 ports; the table is a four-way cuckoo hash table of 2,048 exact-plus-range entries in eight hardened bank tiles (`bank_tile`, seven SRAMs each), with a stash in flops and a move engine that inserts and deletes in the SRAM cycles that searches leave free. It is built on the ASAP7 kit with a reduced cell list, as one hard macro (`ecmp_classifier`) for chip integration.
+The classifier takes two search keys every core cycle (1.1 GHz, and 1.2 GHz in the grade of release 2.0) from the parser and returns, exactly 14 cycles later, a hit flag, a 10-bit ECMP group and the key's tag. Each key has a 24-bit exact part and 16-bit source and destination L4 ports; the table is a four-way cuckoo hash table of 2,048 exact-plus-range entries in eight hardened bank tiles (`bank_tile`, seven SRAMs each), with a stash in flops and a move engine that inserts and deletes in the SRAM cycles that searches leave free. It is built on the ASAP7 kit with a reduced cell list, as one hard macro (`ecmp_classifier`) for chip integration.
 
 ![Top level of release 1.1 after the ECO: eight tiles in two rows, the south row mirrored, with the east strip on the right](doc/images/ecmp_classifier_eco_routed.png)
 
@@ -45,7 +45,8 @@ Open in release 2.0, with the reasons:
 - The grade's tree leaves the four bucket SRAMs' clocks 19 to 21 ps ahead of the tile's registers at FF instead of about 40 ps, and their inputs take 57 hold buffers; the tile has 941 hold buffers against 819 at 1.1 GHz.
 - The testbench is locked for this release, so the review cases of the time-out that lack a test (T3) still lack one, and no fault of the locked tests is listed in signoff/pending.
 - The design is about 9.5% under the planned size (143,937 placed cells) at the largest stash depth.
-- Every open item of release 1.1 below holds for the grade's RTL, which is 1.1's.
+- The project's own equivalence job proves the grade's synthesized tile equal to its RTL (`make GRADE=1200 equiv-tile`, eqcheck EQUIVALENT). It was not run on the grade's synthesized top or on the routed netlists of either grade level, which rest on sign-off's equiv and rtl checks.
+- The open items of release 1.1 below that concern the RTL, the testbench, the mutants, LVS, the IR picture and the hand-off constraints hold for the grade as well, whose RTL is 1.1's. Those of the ECO's edit do not apply to it, since the grade is built from synthesis.
 
 Signed off: release 1.1. The tile, the 1.0 top and the ECO top give SIGNOFF PASS under the release bars in one clean rebuild, and every project check passes on the final layouts of both releases: flat timing at SS and FF in both modes, scan shift of every chain, the four-state reset runs, the gate-level workload, insert and starvation runs of the whole design, the layout reports, the hold-buffer classes, the IR picture, the cell-list reports, the stand-alone hand-off constraints (same slack as sign-off within 1 ps, read from the hand-off folder alone) and the pin map. `make handoff` delivers the views of release 1.1 (integration notes, section Hand-off views). The RTL of release 1.0 is frozen, and the time-out is a patch on it; the outlines are in the locked limits as goals.
 
@@ -138,7 +139,7 @@ CI runs four parts side by side, each into its own log in build/ci/, and names a
 | layout | cell list, synthesis of both levels, the tile's flow through global placement with its floorplan and scan check, equivalence of the placed tile with its RTL, the early sign-off of the placed tile and of the top's synthesized netlist, and the bad-input runs of the project's own checks (`make check`, cases in tests/cases/) |
 | grade | the same for the 1.2 GHz grade in build/grade_1200/: synthesis of both levels at 833 ps, the tile's flow through its clock tree with its floorplan check, and the early sign-off of both levels (`make grade-early`) |
 
-The tile is taken on through scan stitching and its clock tree in CI only to feed the bad-input runs and the views of the tile that the top's early sign-off reads (build/flow/bank_tile/placed_views/, passed to signoff/ecmp_classifier.toml as `tile_views`). A check added to `CHECK_TARGETS` joins CI, and must take its input from what CI builds. A clean clone of commit `1cfbbdc` with an empty build and an empty HOME took 22 minutes on 15 cores while a sign-off run shared the machine (15 minutes alone at an earlier commit), set by the top's bench, coverage and mutants at 4 cores.
+The tile is taken on through scan stitching and its clock tree in CI only to feed the bad-input runs and the views of the tile that the top's early sign-off reads (build/flow/bank_tile/placed_views/, passed to signoff/ecmp_classifier.toml as `tile_views`). A check added to `CHECK_TARGETS` joins CI, and must take its input from what CI builds. A clean clone of commit `eedad43` with an empty build and an empty HOME took 9 minutes (526 s) on 15 cores, set by the top's bench, coverage and mutants at 4 cores; the grade's part took 150 s of it.
 
 `make signoff` rebuilds both levels from a clean checkout to their GDS and views, runs the sign-off command on the tile and then on the top, and then the project's own checks on the final layouts (flat timing, scan shift, four-state reset runs, the gate-level workload and insert runs of the whole design, layout reports, hold-buffer classes, cell-list reports, the top's floorplan check, the IR picture, the path-index and command-gap proofs, the pin map) and the hand-off folders of release 1.0 (with the stand-alone constraints compared with sign-off's slack and read from the folder alone; see the integration notes, section Hand-off views). It then applies the functional ECO of release 1.1 to the routed top (`make eco`), runs the sign-off command on the ECO level (signoff/ecmp_classifier_eco.toml) with the same flags, and the project's checks on the ECO layout (`ECO_REPORTS` in eco/checks.mk): the same layout checks, the gate-level starvation run, the pin map of the ECO abstract, the 200-seed insert distribution of the patched bench and the hand-off of release 1.1. Last, `make grade-signoff` builds the 1.2 GHz grade of release 2.0 in build/grade_1200/, runs the sign-off command on `bank_tile_1200` and `ecmp_classifier_1200` with the same flags, and the same project checks on the grade's layouts (`GRADE_REPORTS` in grade/grade.mk), with the hand-off of release 2.0 and the path classes of the grade. `make signoff SIGNOFF_FLAGS=--release` applies the release bars. The first release 1.1 rebuild (at `0191bed`) took 57 minutes on 15 cores, about 6 of them for the tile's run, 20 for the 1.0 top's and 20 for the ECO level's at 12 cores, most of the last two the DRC deck's 429 windows.
 
