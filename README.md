@@ -83,7 +83,7 @@ Release 1.1 bounds the time of a register command, so that a search mix that sta
 
 Release 2.0 is release 1.1 implemented again for a 1.2 GHz core clock (833 ps), so that two lookups a cycle serve a 1.6 Tb/s pipe of 64-byte packets. It has the pins of 1.0, the latency, the register map and the time-out of 1.1, and takes the 1.1 macro's place (integration notes, section Release 2.0). Both levels are synthesized from the 1.1 sources at 833 ps and laid out by the same flow in the same outlines, in build/grade_1200/ (`make GRADE=1200 ...`), with their own constraints (constraints/*_1200*.sdc), flow settings (flow/bank_tile/grade_1200.tcl) and sign-off levels `bank_tile_1200` and `ecmp_classifier_1200`. The plan is the plan's section Speed grade 1.2 GHz, reviewed in the design review's section of the same name. The RTL did not change.
 
-Every figure of release 2.0 below comes from that clean rebuild at commit `b8de31c`, and the DRC draws from `make GRADE=1200 drc-draws-...` on the same GDS. Timing is at SS, 0.63 V, 100 C (hold also at FF), as for 1.1.
+Every figure of release 2.0 below comes from the clean rebuild at commit `b8de31c` (run record Release 2.0), and the DRC draws from `make GRADE=1200 drc-draws-...` on the same GDS. Timing is at SS, 0.63 V, 100 C (hold also at FF), as for 1.1.
 
 | Target | Specification (2.0) | Release 2.0 at 833 ps | Release 1.1 at 909 ps | Run |
 |---|---|---|---|---|
