@@ -81,6 +81,27 @@ PATH_CLASS_BOUND := 50
 GRADE_FLAT_SDC = $(call flat_sdc,func,SS)
 $(eval $(call path_class_rules,grade,$(TILE_FLOW),$(TOP_FLOW),$(call level_sdc,bank_tile),$(call level_sdc,ecmp_classifier),$(GRADE_FLAT_SDC)))
 
+# EQUIVALENCE
+# The grade's synthesized top against the patched RTL, with the synthesis stages as hints
+# and the tile as a black box, as the ECO's synthesis is proved.
+GRADE_TOP_EQUIV := $(SYNTH_DIR)/ecmp_classifier/equiv
+
+$(GRADE_TOP_EQUIV)/passed: $(SYNTH_DIR)/ecmp_classifier/synth.v $(ECO_DIR)/patched
+	rm -f $@
+	$(call prove_equal,ecmp_classifier,$<,$(SYNTH_DIR)/ecmp_classifier/stages,$(@D)/job)
+	touch $@
+
+equiv-top: $(GRADE_TOP_EQUIV)/passed
+
+# A copy with one gate changed must fail the same job.
+check-equiv-top: $(SYNTH_DIR)/ecmp_classifier/synth.v $(ECO_DIR)/patched
+	mkdir -p $(GRADE_TOP_EQUIV)/mutant
+	sed '0,/XOR2x2_ASAP7_75t_/s//XNOR2x2_ASAP7_75t_/' $< > $(GRADE_TOP_EQUIV)/mutant/synth.v
+	! cmp -s $< $(GRADE_TOP_EQUIV)/mutant/synth.v
+	if $(call prove_equal,ecmp_classifier,$(GRADE_TOP_EQUIV)/mutant/synth.v,$(SYNTH_DIR)/ecmp_classifier/stages,$(GRADE_TOP_EQUIV)/mutant/job); then \
+	  echo "the changed netlist passed and must fail"; exit 1; \
+	fi
+
 # PICTURES
 grade-pictures: $(TILE_FLOW)/routed.png $(TOP_FLOW)/routed.png
 
@@ -104,7 +125,7 @@ grade-signoff:
 	$(MAKE) --no-print-directory $(GRADE_REPORTS)
 	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/bank_tile$(GRADE_SUFFIX).log $(SIGNOFF_OUT)/ecmp_classifier$(GRADE_SUFFIX).log
 
-.PHONY: gate-starve-top insert-distribution-grade grade-pictures grade-flow grade-early grade-signoff
+.PHONY: gate-starve-top insert-distribution-grade equiv-top check-equiv-top grade-pictures grade-flow grade-early grade-signoff
 
 else
 

@@ -148,6 +148,8 @@ Run in the grade's build on the final layouts (``make GRADE=1200 grade-signoff``
      - both levels, both modes, SS, TT and FF: largest difference 0.001 ps; every SDC read from its folder alone; PASS
    * - 200-seed insert distribution at 833 ps
      - eight moves: median 389, p99 411, worst 429 cycles over 2,413 inserts (1.1: 389, 413, 424 over 2,409); every insert within 512 cycles, none timed out; PASS
+   * - equivalence of the synthesized netlists with the RTL (``make GRADE=1200 equiv-tile equiv-top``)
+     - tile and top EQUIVALENT, the top against the patched sources with the tile as a black box; a top copy with one gate changed is NOT-EQUIVALENT (``check-equiv-top``)
    * - DRC draws of the tile, seeds 1 and 2
      - both clean; with the sign-off draw, 86 of 224 windows (38.4%)
 

@@ -45,7 +45,7 @@ Open in release 2.0, with the reasons:
 - The grade's tree leaves the four bucket SRAMs' clocks 19 to 21 ps ahead of the tile's registers at FF instead of about 40 ps, and their inputs take 57 hold buffers; the tile has 941 hold buffers against 819 at 1.1 GHz.
 - The testbench is locked for this release, so the review cases of the time-out that lack a test (T3) still lack one, and no fault of the locked tests is listed in signoff/pending.
 - The design is about 9.5% under the planned size (143,937 placed cells) at the largest stash depth.
-- The project's own equivalence job proves the grade's synthesized tile equal to its RTL (`make GRADE=1200 equiv-tile`, eqcheck EQUIVALENT). It was not run on the grade's synthesized top or on the routed netlists of either grade level, which rest on sign-off's equiv and rtl checks.
+- The project's own equivalence job proves the grade's synthesized tile and top equal to their RTL (`make GRADE=1200 equiv-tile equiv-top`, eqcheck EQUIVALENT, the top against the patched sources; `make GRADE=1200 check-equiv-top` fails on a copy with one gate changed), run on the working build after the release run, outside `make signoff`. The routed netlists of both grade levels rest on sign-off's equiv and rtl checks.
 - The open items of release 1.1 below that concern the RTL, the testbench, the mutants, LVS, the IR picture and the hand-off constraints hold for the grade as well, whose RTL is 1.1's. Those of the ECO's edit do not apply to it, since the grade is built from synthesis.
 
 Signed off: release 1.1. The tile, the 1.0 top and the ECO top give SIGNOFF PASS under the release bars in one clean rebuild, and every project check passes on the final layouts of both releases: flat timing at SS and FF in both modes, scan shift of every chain, the four-state reset runs, the gate-level workload, insert and starvation runs of the whole design, the layout reports, the hold-buffer classes, the IR picture, the cell-list reports, the stand-alone hand-off constraints (same slack as sign-off within 1 ps, read from the hand-off folder alone) and the pin map. `make handoff` delivers the views of release 1.1 (integration notes, section Hand-off views). The RTL of release 1.0 is frozen, and the time-out is a patch on it; the outlines are in the locked limits as goals.
