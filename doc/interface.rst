@@ -154,7 +154,7 @@ A lookup sees every entry that was stored before it and not deleted, including w
 Register port
 -------------
 
-The register port uses a four-phase handshake in the ``clk_reg`` domain. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The host then drops ``reg_req``, and ``reg_ack`` falls. The host must wait for ``reg_ack`` to fall before the next request. An access takes about 8 ``clk_reg`` cycles. Reads of unmapped addresses return zero; writes to them and to read-only bits are ignored. Registers and bits marked 1.1 were added in release 1.1, and release 1.0 reads them as zero.
+The register port uses a four-phase handshake in the ``clk_reg`` domain. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The host then drops ``reg_req``, and ``reg_ack`` falls. The host must wait for ``reg_ack`` to fall before the next request. An access takes about 8 ``clk_reg`` cycles. The exact number is not specified, because it depends on the ratio of the clocks, on the synchronizers on both sides and on a core reset, so a host must wait for ``reg_ack`` and never count cycles. Reads of unmapped addresses return zero; writes to them and to read-only bits are ignored. Registers and bits marked 1.1 were added in release 1.1, and release 1.0 reads them as zero.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -228,7 +228,7 @@ The register port uses a four-phase handshake in the ``clk_reg`` domain. The hos
 Commands
 ~~~~~~~~
 
-A write to COMMAND while busy is 0 starts the command with the operands held in KEY and the tail registers at that moment, sets busy, and clears the refused bit. The engine copies the operands, so they may be rewritten while it is busy. When the command ends, busy falls and outcome, moves, the second copy bit, cycles, LOCATION and PROGRESS are updated together. Cycles counts core cycles from the acceptance to the end, saturating at 65,535. Moves counts the entries relocated by an insert. After a time-out it gives the path rounds completed, which is the path length once the path search has ended. STATUS bit 11 is read-only and changes only when a command ends.
+A write to COMMAND while busy is 0 starts the command with the operands held in KEY and the tail registers at that moment, sets busy, and clears the refused bit. The engine copies the operands, so they may be rewritten while it is busy. When the command ends, busy falls and outcome, moves, the second copy bit, cycles, LOCATION and PROGRESS are updated together. Cycles counts core cycles from the acceptance to the end, saturating at 65,535. The number of cycles that a command takes is not specified beyond the insert time of 512 cycles (at 90% load under full random search load) and the time-out. It depends on the search traffic, the choice of victims and the order of the tiles' answers, and a host reads it from STATUS and must not rely on an exact count. Moves counts the entries relocated by an insert. After a time-out it gives the path rounds completed, which is the path length once the path search has ended. STATUS bit 11 is read-only and changes only when a command ends.
 
 A write to COMMAND while busy is 1 is refused: the running command goes on unchanged, and the refused bit is set until the next accepted command or a write of 1 to it.
 
