@@ -153,27 +153,42 @@ eco-views: $(addprefix $(ECO_VIEWS)/$(ECO_LEVEL),.lef _slow.lib _typical.lib _fa
 
 # EQUIVALENCE
 # The ECO netlist against the patched RTL, with the tile as a black box, from both
-# resets. Scan is held off and its outputs are not compared.
+# resets. Scan is held off and its outputs are not compared. The hints are the stages of
+# the patched synthesis: the layout keeps the synthesized register names, and the edit
+# names its new registers after the patched synthesis.
 ECO_EQUIV := $(ECO_DIR)/equiv
 EQUIV_CLOCKS_$(ECO_LEVEL) := clk_core clk_reg
 EQUIV_HOLD_$(ECO_LEVEL) := scan_en=0
 EQUIV_DROP_PORTS_$(ECO_LEVEL) := scan_out
 EQUIV_RESET_$(ECO_LEVEL) := rst_core_n=0 rst_reg_n=0
-eco_equiv_inputs = tools/equiv/equiv.py tools/equiv/job.yaml $(ECO_FLOW)/6_final.v $(ECO_DIR)/patched \
+eco_equiv_inputs = tools/equiv/equiv.py tools/equiv/job.yaml $(ECO_FLOW)/6_final.v $(ECO_SYNTH)/synth.v $(ECO_DIR)/patched \
   $(KIT_SS_LIBS) $(KIT_MACRO_LIBS)
 
-$(ECO_EQUIV)/inputs.sha256 $(ECO_EQUIV)/passed: private SYNTH_RTL_$(ECO_LEVEL) = $(ECO_RTL)
+$(ECO_EQUIV)/inputs.sha256 $(ECO_EQUIV)/passed check-eco-equiv: private SYNTH_RTL_$(ECO_LEVEL) = $(ECO_RTL)
 
-$(ECO_EQUIV)/inputs.sha256: $(ECO_FLOW)/6_final.v $(ECO_DIR)/patched FORCE
+$(ECO_EQUIV)/inputs.sha256: $(ECO_FLOW)/6_final.v $(ECO_SYNTH)/synth.v $(ECO_DIR)/patched FORCE
 	$(call content_hash,$(eco_equiv_inputs) $(ECO_RTL),$(EQUIV_RESET_$(ECO_LEVEL)) $(EQUIV_WALL) $(EQUIV_TOOL_VERSION) $(SYNTH_TOOL_VERSION))
 
 $(ECO_EQUIV)/passed: $(ECO_EQUIV)/inputs.sha256
 	rm -f $@
-	$(call prove_equal,$(ECO_LEVEL),$(ECO_FLOW)/6_final.v,,$(@D)/job) --tie-open-scan-inputs
+	$(call prove_equal,$(ECO_LEVEL),$(ECO_FLOW)/6_final.v,$(ECO_SYNTH)/stages,$(@D)/job) --tie-open-scan-inputs
 	touch $@
 
-# The patched synthesis against the patched RTL, with the synthesis stages as hints. The
-# routed ECO netlist above gets no register pairing without them, so this proves the
+# BAD COPY
+# The inverter that drives a result port becomes a buffer, and the same job must find the
+# difference. A changed XOR gate of the move engine gave no answer in 16 minutes instead,
+# since no run that the search tried carried the difference to a port.
+# $(call swap_port_driver,PORT,NETLIST,COPY)
+swap_port_driver = perl -0pe 's/\bINVx1(_ASAP7_75t_\w+\s+\S+\s*\(\.A\([^()]*\),\s*\.Y\($(1)\)\);)/BUFx2$$1/' $(2) > $(3)
+
+check-eco-equiv: $(ECO_FLOW)/6_final.v $(ECO_SYNTH)/synth.v $(ECO_DIR)/patched
+	mkdir -p $(ECO_EQUIV)/mutant
+	$(call swap_port_driver,res0_valid,$<,$(ECO_EQUIV)/mutant/6_final.v)
+	! cmp -s $< $(ECO_EQUIV)/mutant/6_final.v
+	$(call prove_equal,$(ECO_LEVEL),$(ECO_EQUIV)/mutant/6_final.v,$(ECO_SYNTH)/stages,$(ECO_EQUIV)/mutant/job) \
+	  --tie-open-scan-inputs --expect-unequal
+
+# The patched synthesis against the patched RTL, with the same hints. It proves the
 # netlist that the difference copies from, and a copy with one gate changed must fail.
 ECO_EQUIV_SYNTH := $(ECO_DIR)/equiv_synth
 eco_equiv_synth_inputs = tools/equiv/equiv.py tools/equiv/job.yaml $(ECO_SYNTH)/synth.v $(ECO_DIR)/patched \
@@ -217,7 +232,8 @@ eco: $(ECO_SYNTH)/cell_report.txt $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.sp
 clean::
 	rm -rf $(ECO_DIR)
 
-.PHONY: eco eco-diff eco-route eco-picture eco-views eco-equiv eco-equiv-synth check-eco-equiv-synth signoff-eco
+.PHONY: eco eco-diff eco-route eco-picture eco-views eco-equiv check-eco-equiv eco-equiv-synth check-eco-equiv-synth \
+  signoff-eco
 
 # BAD INPUT
 # The difference must refuse a netlist with a statement that it can't read, rather than

@@ -102,6 +102,43 @@ check-equiv-top: $(SYNTH_DIR)/ecmp_classifier/synth.v $(ECO_DIR)/patched
 	  echo "the changed netlist passed and must fail"; exit 1; \
 	fi
 
+# ROUTED EQUIVALENCE
+# The final netlists of both levels against their RTL, with the same hints. The layout
+# keeps the synthesized register names, so the hints lead on to the routed netlist past
+# its scan flops, clock tree and repair buffers.
+GRADE_TILE_ROUTED_EQUIV := $(TILE_FLOW)/equiv_routed
+GRADE_TOP_ROUTED_EQUIV := $(TOP_FLOW)/equiv_routed
+
+$(GRADE_TILE_ROUTED_EQUIV)/passed: $(TILE_FLOW)/6_final.v $(SYNTH_DIR)/bank_tile/synth.v
+	rm -f $@
+	$(call prove_equal,bank_tile,$<,$(SYNTH_DIR)/bank_tile/stages,$(@D)/job)
+	touch $@
+
+$(GRADE_TOP_ROUTED_EQUIV)/passed: $(TOP_FLOW)/6_final.v $(SYNTH_DIR)/ecmp_classifier/synth.v $(ECO_DIR)/patched
+	rm -f $@
+	$(call prove_equal,ecmp_classifier,$<,$(SYNTH_DIR)/ecmp_classifier/stages,$(@D)/job)
+	touch $@
+
+equiv-tile-routed: $(GRADE_TILE_ROUTED_EQUIV)/passed
+equiv-top-routed: $(GRADE_TOP_ROUTED_EQUIV)/passed
+
+# The tile's bad copy has an XOR gate changed. The top's has the inverter at a result port
+# changed, as the ECO top's bad copy has, since a changed gate of the move engine gives no
+# answer within the budget.
+check-equiv-tile-routed: $(TILE_FLOW)/6_final.v $(SYNTH_DIR)/bank_tile/synth.v
+	mkdir -p $(GRADE_TILE_ROUTED_EQUIV)/mutant
+	sed '0,/XOR2x2_ASAP7_75t_/s//XNOR2x2_ASAP7_75t_/' $< > $(GRADE_TILE_ROUTED_EQUIV)/mutant/6_final.v
+	! cmp -s $< $(GRADE_TILE_ROUTED_EQUIV)/mutant/6_final.v
+	$(call prove_equal,bank_tile,$(GRADE_TILE_ROUTED_EQUIV)/mutant/6_final.v,$(SYNTH_DIR)/bank_tile/stages,$(GRADE_TILE_ROUTED_EQUIV)/mutant/job) \
+	  --expect-unequal
+
+check-equiv-top-routed: $(TOP_FLOW)/6_final.v $(SYNTH_DIR)/ecmp_classifier/synth.v $(ECO_DIR)/patched
+	mkdir -p $(GRADE_TOP_ROUTED_EQUIV)/mutant
+	$(call swap_port_driver,res0_valid,$<,$(GRADE_TOP_ROUTED_EQUIV)/mutant/6_final.v)
+	! cmp -s $< $(GRADE_TOP_ROUTED_EQUIV)/mutant/6_final.v
+	$(call prove_equal,ecmp_classifier,$(GRADE_TOP_ROUTED_EQUIV)/mutant/6_final.v,$(SYNTH_DIR)/ecmp_classifier/stages,$(GRADE_TOP_ROUTED_EQUIV)/mutant/job) \
+	  --expect-unequal
+
 # PICTURES
 grade-pictures: $(TILE_FLOW)/routed.png $(TOP_FLOW)/routed.png
 
@@ -125,7 +162,8 @@ grade-signoff:
 	$(MAKE) --no-print-directory $(GRADE_REPORTS)
 	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/bank_tile$(GRADE_SUFFIX).log $(SIGNOFF_OUT)/ecmp_classifier$(GRADE_SUFFIX).log
 
-.PHONY: gate-starve-top insert-distribution-grade equiv-top check-equiv-top grade-pictures grade-flow grade-early grade-signoff
+.PHONY: gate-starve-top insert-distribution-grade equiv-top check-equiv-top equiv-tile-routed equiv-top-routed \
+  check-equiv-tile-routed check-equiv-top-routed grade-pictures grade-flow grade-early grade-signoff
 
 else
 
