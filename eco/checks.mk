@@ -183,7 +183,8 @@ handoff-eco:
 	$(MAKE) --no-print-directory handoff check-handoff-sdc handoff-read HANDOFF_RELEASE=1.1
 
 ECO_REPORTS := flat-timing-eco layout-report-eco cell-report-final-eco hold-classes-eco scan-shift-eco xcheck-eco \
-  gate-workload-eco gate-starve-eco ir-picture-eco pin-map-eco handoff-eco insert-distribution-eco
+  gate-workload-eco gate-starve-eco ir-picture-eco pin-map-eco handoff-eco insert-distribution-eco \
+  eco-equiv check-eco-equiv eco-equiv-synth check-eco-equiv-synth
 
 CHECK_TARGETS += check-scan-registers check-gate-starve
 

@@ -148,7 +148,8 @@ grade-pictures: $(TILE_FLOW)/routed.png $(TOP_FLOW)/routed.png
 GRADE_REPORTS := flat-timing layout-report-tile layout-report-top scan-shift-tile scan-shift-top xcheck-tile xcheck-top \
   gate-workload-top gate-starve-top ir-picture floorplan-check-top hold-classes pin-map \
   $(foreach level,bank_tile ecmp_classifier,cell-report-final-$(level)) \
-  handoff check-handoff-sdc handoff-read insert-distribution-grade grade-pictures path-classes-grade
+  handoff check-handoff-sdc handoff-read insert-distribution-grade grade-pictures path-classes-grade \
+  equiv-tile check-equiv-tile equiv-top check-equiv-top equiv-tile-routed check-equiv-tile-routed equiv-top-routed check-equiv-top-routed
 
 grade-flow: flow-tile-final flow-tile-views flow-top-final flow-top-views
 
