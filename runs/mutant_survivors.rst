@@ -45,8 +45,8 @@ The top's draw changed once the move engine overlapped its moves (run record Ins
    * - top
      - 6
      - tile 1 loads a write, counter or clear response while its held response is still waiting
-     - unobservable (argument below)
-     - argument
+     - proved unobservable: in tile 1 ``finished`` and ``response_busy`` are never high together, so the mutated load never meets a waiting response
+     - formal proofs ``prove-response-pair`` (PASS, 17 s) and ``prove-engine-ops`` (PASS, 2 s). ``check-prove-response-pair`` finds a trace with operation 6 allowed.
    * - top
      - 11 (earlier 12)
      - first stage of the register-side core reset synchronizer never reset
@@ -55,13 +55,13 @@ The top's draw changed once the move engine overlapped its moves (run record Ins
    * - tile
      - 6
      - clock of the work register's clock gate inverted
-     - unobservable at cycle level (argument below)
-     - argument
+     - unobservable at cycle level (argument below); its timing is not covered
+     - formal proof ``prove-work-sample`` of the cycle-level part (PASS, 5 s). ``check-prove-work-sample`` finds a trace without the bypass.
    * - tile
      - 24
      - response data not zeroed outside CAPTURE
      - unobservable (argument below)
-     - argument
+     - argument, no formal proof
    * - top
      - 21
      - ``u_ack_watch.start_ahead`` bit 0 stuck at 1, so the watch miscounts the responses ahead of the write
@@ -182,18 +182,18 @@ The kills were shown on the sign-off's own mutated netlist of each draw. Each ne
    * - seed 2
      - 31
      - tile 4's queue entry 3 also loads at every push into entry 2
-     - unobservable (argument below)
-     - argument. The sign-off netlist passes all 12 runs with this bench.
+     - unobservable (argument below). The tile's step and the answer order are proved, the engine's bound of two commands is not.
+     - formal proofs ``prove-queue-write`` (PASS, 5 s) and ``prove-answer-order`` (PASS, 2 s), with their bad cases failing. The sign-off netlist passes all 12 runs with this bench.
    * - seed 2
      - 90
      - tile 4's counter SRAM enable stuck at 1
      - unobservable (argument below)
-     - argument. The sign-off netlist passes all 12 runs with this bench.
+     - argument, no formal proof. The sign-off netlist passes all 12 runs with this bench.
    * - seed 2
      - 92
      - tile 3's ``command_slot`` loads the queue head in every cycle, not only at a start
-     - unobservable (argument below)
-     - argument. The sign-off netlist passes all 12 runs with this bench.
+     - proved unobservable: in READ, CAPTURE and WRITE_BUCKET ``command_slot`` equals the queue head's slot
+     - formal proof ``prove-command-slot`` (PASS, 3 s). ``check-prove-command-slot`` finds a trace with the entries' clock gates replaced by the clock. The sign-off netlist passes all 12 runs with this bench.
 
 Command-side phases
 ^^^^^^^^^^^^^^^^^^^
@@ -209,6 +209,8 @@ Command-side arguments
 
 Seed 2, 92. The mutant loads ``command_slot`` from ``head_slot`` at every edge instead of only at the start. ``command_slot`` is read only in READ (``uses_a``, ``uses_b`` of the read), CAPTURE (``read_word``, ``work_next`` and ``response_data``) and WRITE_BUCKET (``uses_a``, ``uses_b``). In CLEAR both enables are forced by ``clearing``, and in IDLE and the counter states no bucket grant or read grant exists. A command runs from its start until its pop, and it stays the queue head all that time, because ``read_pointer`` moves only at a pop. The head entry is not rewritten while it is valid: an entry is written only where ``write_pointer`` points, which equals ``read_pointer`` only with the queue empty or full, and a full queue takes no push. So from the start edge to the pop ``head_slot`` equals the slot sampled at the start, and both versions hold the same ``command_slot`` in every state that reads it. After the pop the state is IDLE, and the next start loads ``command_slot`` in both versions.
 
+``tb/formal/command_slot.sby`` proves with PDR that in READ, CAPTURE and WRITE_BUCKET the head is valid and ``command_slot`` equals ``head_slot``, on the queue and the command unit of a tile with every push, SRAM read data, free cycle and ``response_busy`` free. No assumption is needed, because the queue drops a push that finds it full. The entries keep their clock gates, modelled as a latch that is open while the clock is low, and the proof runs with ``multiclock on``, so each step is half a clock cycle. In the bad case the gates are replaced by the clock, every entry loads in every cycle, and a bounded run finds a trace at step 5.
+
 Seed 2, 31. The mutant writes queue entry 3 of tile 4 at every push into entry 2 as well. This matters only if entry 3 holds a command that is still to be read, which means entries 3, 0 and 1 are queued when entry 2 is pushed, so four commands are outstanding at the engine and the one in entry 3 is the head. A head is started in the first cycle in which it is the head, because the state is IDLE exactly when no command runs (the state returns to IDLE at the edge of a pop and leaves it at the next start), and a start samples the head before the edge that writes entry 2. After the start only a write slot reads the queue again, ``head_data`` in CAPTURE. So the mutant changes behaviour only if a write slot W in entry 3 is still before CAPTURE when three more commands for tile 4 arrive, and the engine has sent those three after W and before W's response. The engine never does so:
 
 * UPDATE_WRITE, INSERT_WRITE, DELETE_WRITE and REFILL_WRITE go to their WAIT states, which send nothing until ``idle``.
@@ -216,7 +218,16 @@ Seed 2, 31. The mutant writes queue entry 3 of tile 4 at every push into entry 2
 
 At most three commands, W included, are therefore queued in a tile while W waits, so entry 2 is never pushed while a write slot in entry 3 waits for CAPTURE.
 
+Two proofs back parts of this argument, and two steps are still unchecked:
+
+* ``tb/formal/queue_write.sby`` (PDR, multiclock, 5 s) takes the queue and the command unit of a tile with all inputs free and assumes that at most two pushes follow a queued slot write before its pop. It proves that a push into entry 2 with entry 3 occupied finds entry 3 at the head, and the head is either not a slot write or in CAPTURE or WRITE_BUCKET. The bad case allows three pushes, and a bounded run finds a trace at step 16.
+* ``tb/formal/answer_order.sby`` (PDR, 2 s) takes ``engine_credits`` and the acknowledgement watch with the issues, the arm and the responses free. It assumes that the engine issues only to a tile with credit (ECMP classifier plan, Table updates) and arms the watch with the issue of the watched command (``move_engine`` arms it at a slot write's ``single_fire``, read from the RTL), and that a tile answers each command once, in order and only after the command has left the row's output register (ECMP classifier plan, Table updates). It proves that neither the watch's hit nor ``idle`` comes before the watched command's own response. The bad case claims that the watch never hits at that response, and a bounded run finds a trace at step 3.
+* The engine's bound is open. It was stated on ``move_engine`` with every input free except the in-order answers: after a slot write to a tile, at most two more commands are issued to that tile until the acknowledgement watch hits (path writes) or ``idle`` (other writes). PDR reached frame 38 without a verdict in a 20-minute run, and an earlier form that counted the responses in the wrapper timed out after 25 minutes. The step that the bound needs from the path was stated as well: a MOVE_INCREMENT after a write to a tile goes to another tile. Without the in-order answers PDR finds a trace at frame 21, because a free response of a tile outside the round can mark the excluded way free. With them, neither this proof nor the bound with it as an assumption gave a verdict within 15 minutes. Neither property was kept in the project, and the bullets above remain an argument.
+* The link between the two sides is read from the RTL and not proved: the command chain delivers a tile's commands to its queue in issue order, and the tile answers a write only at its pop, before the answer reaches the engine.
+
 Seed 2, 90. ``counter_enable`` drives only the counter SRAM's enable and the toggle of ``counter_address[0]``. With it stuck at 1 the counter SRAM of tile 4 reads in every cycle without a write, and ``counter_address[0]`` toggles in every cycle that is neither a start nor a clear grant. Writes are unchanged, because ``counter_write`` does not use the enable. Reads only add outputs: ``counter_read_data`` is taken only in COUNT_READ_HIGH and COUNT_CAPTURE, from the reads in COUNT_READ_LOW and COUNT_READ_HIGH, which both versions make at ``{block, 0}`` and ``{block, 1}``. Between COUNT_READ_HIGH and COUNT_WRITE_LOW lie exactly five cycles (COUNT_CAPTURE, COUNT_SELECT and three COUNT_UPDATE cycles, since ``update_step`` counts 0 to 2), so the mutant writes ``{block, 1}`` in COUNT_WRITE_LOW and ``{block, 0}`` in COUNT_WRITE_HIGH. ``counter_write_data`` selects ``work`` by ``counter_address[0]``, so each word gets its own counters, and the two words are written in swapped order within two cycles. No read falls between them, and the bitmap writes use ``work`` alone. A clear grants the counter SRAM in every cycle until ``counter_done``, so the address walks as before, and afterwards the toggling only adds reads. Every start loads the address again. The tile's scan outputs are tied to zero in the RTL, so the differing address flop is not seen there either.
+
+No formal proof backs this argument. A two-copy proof needs a model of the counter SRAM that both copies can read in a different order, and none was built. The property set that the argument names (read data taken only in COUNT_READ_HIGH and COUNT_CAPTURE from the reads at ``{block, 0}`` and ``{block, 1}``, five cycles between COUNT_READ_HIGH and COUNT_WRITE_LOW, write data selected by ``counter_address[0]``) is still unchecked.
 
 Command-side reruns
 ^^^^^^^^^^^^^^^^^^^
@@ -232,7 +243,7 @@ Command-side reruns
 
 Verilator CPU time with bench seed 1, three runs each on a shared machine: ``registers`` went from 0.29 to 0.31 s (0.54 s once) to 0.66 to 0.94 s, and ``stash`` stayed within its spread of 0.82 to 1.14 s. The additions therefore cost about 0.4 s in all.
 
-Open: no formal proof backs the three arguments, and no hand mutant was run for these six mutants.
+Open: the arguments for 31 and 90 are not fully backed by formal proofs (see the arguments), and no hand mutant was run for these six mutants.
 
 Arguments
 ---------
@@ -247,6 +258,8 @@ Seed 1, 106. The mutant keeps loading ``filter_pass`` in reset. ``bitmap_active`
 Top 13 (earlier 14). The mutated compare sees index 9 as 8, and the two designs differ only there. The engine reads ``dest_position`` only in MOVE_INCREMENT and MOVE_WRITE, and keeps it as the written position for the decrement and the finish. ``tb/formal/path_index.sby`` proves with PDR that in MOVE_INCREMENT, MOVE_WRITE, MOVE_DECREMENT and MOVE_FINISH ``dest_index`` is never 9 from any state after a reset, with every input of ``move_engine`` free. The wrapper names the states by their position in ``state_t``, so a reordering of that enum needs the wrapper updated.
 
 Top 6. A tile's held response waits only while a response from the west passes. Tile 1 has only tile 0 to its west, and tile 0 loads a response at most every third cycle, so tile 1's held response is sent within two cycles of its load. After tile 1's own load, the next write, counter or clear command cannot finish in less than five cycles (start, READ, CAPTURE, WRITE_BUCKET, done flag). The engine never sends an unknown operation, which alone would finish at once. So ``finished`` and ``response_busy`` are never high together in tile 1.
+
+``tb/formal/response_pair.sby`` proves this with PDR on tiles 0 and 1 of a row. Each tile has its queue, command unit and response register, tile 0's response output feeds tile 1, and tile 0's input is tied to zero as in column 0. The pushes and their fields, the SRAM read data and the search ports' free cycles of both tiles are free, and the SRAMs are left out, which only adds behaviour. The one assumption is that every push carries an operation from 0 to 5. ``tb/formal/engine_ops.sby`` proves with PDR that every command word that ``move_engine`` sends has such an operation, with all its inputs free, and its bad case (a bound of 4) fails at step 4, where a clear is sent. That the command chain passes ``op`` unchanged from the engine to tile 1's queue was read from ``bank_tile`` and not proved. The clock gates of the queues and the held responses are modelled as latches with ``multiclock on``. The proof takes 17 s on the machine of release 2.0.1 (194 s alone on the earlier machine), so it runs in CI with the other proofs. The bad case allows operation 6, which the command unit answers in the cycle after its start, and a bounded run finds a trace at step 11.
 
 Top 110. The mutant clears ``move_count`` in every IDLE cycle without an acceptance and leaves it alone at the acceptance. Neither version resets it, and it is read only in FINISH. If the cycle before every acceptance is an IDLE cycle out of reset without an acceptance, the mutant's ``move_count`` is zero at the acceptance, the original's is zero from the next cycle, and the two agree until the next IDLE. This holds because the register file clears its own busy flag only on ``done``, which the engine raises in its first IDLE cycle. A COMMAND write is accepted only with that flag low and reaches the engine as ``cmd_start`` one cycle later, so the engine spends at least two quiet IDLE cycles between commands. After a reset the request synchronizer and the access register give the same two cycles. ``tb/formal/command_gap.sby`` proves with PDR that every acceptance follows two such cycles, with the register file and the move engine connected as in the top and all their other inputs free. The register file's clock gates are replaced by the clock, so its gated registers load from free inputs in every cycle, which only adds behaviour. The earlier plan for this mutant, a COMMAND write that lands in the first idle cycle, cannot be built: such a write is refused.
 
@@ -264,7 +277,13 @@ Top 11 (earlier 12). The mutant releases the register side's view of the core re
 
 Tile 6. With the clock inverted, ``work`` loads at the falling edge of the cycle in which its enable is high, half a cycle early, and with the same value. No reader samples ``work`` at the end of a loading cycle. The SRAM writes take it in WRITE_BUCKET, COUNT_WRITE_LOW, COUNT_WRITE_HIGH, WRITE_BITMAP and CLEAR, where it does not load. ``counter_old`` samples it in COUNT_UPDATE, where only the position being written changes, and that position is already bypassed with the new counter. The inputs of ``work_next`` are flops and SRAM outputs that change only at rising edges. This holds in a zero-delay simulation, and the mutant's timing is not covered by this argument.
 
+``tb/formal/work_sample.sby`` proves with PDR on the command unit, with all its inputs free, that no bucket, bitmap or counter write falls in a cycle that enables the work gate. It also proves that in COUNT_SELECT and COUNT_UPDATE cycles that load ``work``, ``counter_old`` takes a counter that ``work_next`` leaves unchanged, unless it is the bypassed position. The readers are the write data of the four bucket SRAMs, the two bitmap SRAMs and the counter SRAM, ``counter_old`` through ``counter_selected``, and ``work`` itself through ``work_next``. The work gate is replaced by the clock, which is sound here because neither fact depends on the value of ``work`` and no other state reads it. The bad case drops the bypass, and a bounded run finds a trace at step 6.
+
+A cycle-level proof cannot cover the mutant's timing. With the gate's clock inverted, ``work`` changes at the falling edge, half a cycle before the rising edge at which the SRAMs and ``counter_old`` sample their inputs. The proof does not check the setup and hold times of those inputs against the falling edge, the gate's enable latch, which is then open while the clock is high, or glitches on the gated clock. It also leaves to the argument that the other inputs of ``work_next`` are settled by the falling edge.
+
 Tile 24. Response data reach only the move engine, which reads them in two cases. It reads them in ROUND, and every ROUND begins after the engine waited until no command was outstanding, so only the round's read-keys responses arrive there. It also reads them as the data watch's hit of a slot read. Write, counter and clear responses are never read for their data.
+
+No formal proof backs this argument. The two-copy proof of ``move_engine`` needs a wrapper that tracks the operation of every outstanding command of each tile to know which responses are read responses, and it was not built.
 
 Reruns
 ------
@@ -275,6 +294,20 @@ Reruns
    make check-prove-path-index    # bounded run with index 1: DONE (FAIL, rc=2), trace written
    make prove-command-gap         # build/formal/command_gap.log: DONE (PASS, rc=0), 6 s
    make check-prove-command-gap   # bounded run asking for three idle cycles: DONE (FAIL, rc=2), trace at step 3
+   make prove-command-slot            # DONE (PASS, rc=0), 2 s
+   make check-prove-command-slot      # entries clocked every cycle: DONE (FAIL, rc=2), trace at step 5
+   make prove-queue-write             # DONE (PASS, rc=0), 3 s
+   make check-prove-queue-write       # three pushes allowed: DONE (FAIL, rc=2), trace at step 16
+   make prove-answer-order            # DONE (PASS, rc=0), 2 s
+   make check-prove-answer-order      # no hit at the own response: DONE (FAIL, rc=2), trace at step 3
+   make prove-engine-ops              # DONE (PASS, rc=0), 2 s
+   make check-prove-engine-ops        # bound of 4: DONE (FAIL, rc=2), trace at step 4
+   make prove-response-pair           # DONE (PASS, rc=0), 17 s
+   make check-prove-response-pair     # operation 6 allowed: DONE (FAIL, rc=2), trace at step 11
+   make prove-work-sample             # DONE (PASS, rc=0), 1 s
+   make check-prove-work-sample       # no bypass: DONE (FAIL, rc=2), trace at step 6
+
+The times of the proofs are those of the sby logs in a run of all eight proofs four at a time (``make -j4 $(PROOF_TARGETS)``, 36 s in all) on the machine of release 2.0.1; ``prove-path-index`` took 30 s of it and ``prove-command-gap`` 2 s. The proofs with ``multiclock on`` count two steps a clock cycle.
 
 For the further draws, all 12 runs pass on the clean RTL in Verilator with the sign-off's build options, and ``corners`` also passes with bench seeds 1 to 3 and start values of zeros, ones and random.
 

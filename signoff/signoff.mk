@@ -51,10 +51,10 @@ signoff-top: flow-top-final flow-tile-views
 	@mkdir -p $(SIGNOFF_OUT)
 	$(call whole_signoff,ecmp_classifier)
 
-SIGNOFF_REPORTS := flat-timing layout-report-tile layout-report-top scan-shift-tile scan-shift-top \
+SIGNOFF_REPORTS = flat-timing layout-report-tile layout-report-top scan-shift-tile scan-shift-top \
   xcheck-tile xcheck-top gate-workload-top ir-picture floorplan-check-top \
   $(foreach level,bank_tile ecmp_classifier,cell-report-final-$(level)) cell-report-placed-ecmp_classifier \
-  hold-classes prove-path-index handoff check-handoff-sdc handoff-read pin-map check-handoff-sdc-case check-handoff-read
+  hold-classes $(PROOF_TARGETS) handoff check-handoff-sdc handoff-read pin-map check-handoff-sdc-case check-handoff-read
 
 # The release 1.0 levels first, then the functional ECO of the top on the routed 1.0
 # database, its own sign-off under the same flags and the checks on the ECO layout, and
@@ -62,7 +62,7 @@ SIGNOFF_REPORTS := flat-timing layout-report-tile layout-report-top scan-shift-t
 signoff:
 	$(MAKE) --no-print-directory signoff-tile
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory $(SIGNOFF_REPORTS) prove-command-gap HANDOFF_RELEASE=1.0
+	$(MAKE) --no-print-directory $(SIGNOFF_REPORTS) HANDOFF_RELEASE=1.0
 	$(MAKE) --no-print-directory signoff-eco ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 	$(MAKE) --no-print-directory $(ECO_REPORTS)
 	$(MAKE) --no-print-directory grade-signoff
@@ -84,10 +84,11 @@ cell-report-placed-%: $(FLOW_DIR)/%/4_place.odb $(CELL_LISTS)
 # it must take its input from what this part builds. Routing, GDS and the checks on the
 # final layouts run in make signoff alone.
 CI_DIR := $(BUILD)/ci
-CI_PARTS := function-top function-tile layout grade
+CI_PARTS := function-top function-tile layout grade proofs
 CI_TARGETS_function-top := function-top
 CI_TARGETS_function-tile := function-tile
 CI_TARGETS_grade := grade-early
+CI_TARGETS_proofs = $(PROOF_TARGETS)
 CI_TARGETS_layout = cells synth-tile synth-top flow-tile-place floorplan-check-tile cell-report-placed-bank_tile \
   equiv-tile-placed early-tile flow-tile-cts flow-tile-placed-views early-top $(CHECK_TARGETS)
 

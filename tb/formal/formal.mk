@@ -31,6 +31,7 @@ check-prove-path-index: $(PATH_INDEX_INPUTS) tests/cases/path_index_reachable.sb
 	  fi
 
 ALL_TARGETS += prove-path-index
+PROOF_TARGETS += prove-path-index
 CHECK_TARGETS += check-prove-path-index
 
 # COMMAND GAP PROOF
@@ -60,10 +61,159 @@ check-prove-command-gap: $(COMMAND_GAP_INPUTS) tests/cases/command_gap_tight.sby
 	  fi
 
 ALL_TARGETS += prove-command-gap
+PROOF_TARGETS += prove-command-gap
 CHECK_TARGETS += check-prove-command-gap
+
+# $(call proved,NAME) and $(call refuted,NAME,CASE) read the verdict of a run of $(call prove).
+proved = if [ $$status -ne 0 ] || ! tail -n 1 $(FORMAL_DIR)/$(1).log | grep -q 'DONE (PASS'; then \
+    echo "$(1) proof: no PASS verdict, exit code $$status"; exit 1; \
+  fi
+refuted = if [ $$status -eq 0 ] || ! tail -n 1 $(FORMAL_DIR)/$(1).log | grep -q 'DONE (FAIL'; then \
+    echo "$(2) did not fail with a trace, exit code $$status"; exit 1; \
+  fi
+
+TILE_COMMAND_INPUTS := $(RTL_PACKAGE) rtl/tile/tile_command_queue.sv rtl/tile/tile_command.sv \
+  tb/formal/command_clock_gate.sv
+
+# COMMAND SLOT PROOF
+# In READ, CAPTURE and WRITE_BUCKET the command's slot equals the queue head's slot, so a
+# command_slot that loads in every cycle holds the same value there (see Mutant survivors,
+# seed 2, 92). The queue entries keep their clock gates, modelled as latches, so the proof
+# runs with multiclock on.
+COMMAND_SLOT_INPUTS := tb/formal/command_slot.sby tb/formal/command_slot_check.sv $(TILE_COMMAND_INPUTS)
+
+$(FORMAL_DIR)/command_slot.passed: $(COMMAND_SLOT_INPUTS)
+	@rm -f $@
+	$(call prove,command_slot,tb/formal/command_slot.sby) && $(call proved,command_slot)
+	@touch $@
+
+prove-command-slot: $(FORMAL_DIR)/command_slot.passed
+
+# With the clock itself in place of the gate, every entry loads in every cycle and the head
+# changes under a running command.
+check-prove-command-slot: $(COMMAND_SLOT_INPUTS) tb/formal/clock_pass.sv tests/cases/command_slot_ungated.sby
+	$(call prove,command_slot_ungated,tests/cases/command_slot_ungated.sby) && \
+	  $(call refuted,command_slot_ungated,tests/cases/command_slot_ungated.sby)
+
+ALL_TARGETS += prove-command-slot
+PROOF_TARGETS += prove-command-slot
+CHECK_TARGETS += check-prove-command-slot
+
+# QUEUE WRITE PROOF
+# With at most two pushes after a slot write before its pop, no push into entry 2 meets a
+# write in entry 3 that has not reached CAPTURE (see Mutant survivors, seed 2, 31).
+QUEUE_WRITE_INPUTS := tb/formal/queue_write.sby tb/formal/queue_write_check.sv $(TILE_COMMAND_INPUTS)
+
+$(FORMAL_DIR)/queue_write.passed: $(QUEUE_WRITE_INPUTS)
+	@rm -f $@
+	$(call prove,queue_write,tb/formal/queue_write.sby) && $(call proved,queue_write)
+	@touch $@
+
+prove-queue-write: $(FORMAL_DIR)/queue_write.passed
+
+check-prove-queue-write: $(QUEUE_WRITE_INPUTS) tests/cases/queue_write_three.sby
+	$(call prove,queue_write_three,tests/cases/queue_write_three.sby) && \
+	  $(call refuted,queue_write_three,tests/cases/queue_write_three.sby)
+
+ALL_TARGETS += prove-queue-write
+PROOF_TARGETS += prove-queue-write
+CHECK_TARGETS += check-prove-queue-write
+
+# ANSWER ORDER PROOF
+# The credits and the acknowledgement watch never take a command as answered before its
+# own response, with the issue and the responses free apart from the tile's in-order answers.
+ANSWER_ORDER_INPUTS := tb/formal/answer_order.sby tb/formal/answer_order_check.sv $(RTL_PACKAGE) \
+  rtl/top/engine_credits.sv rtl/top/engine_watch.sv
+
+$(FORMAL_DIR)/answer_order.passed: $(ANSWER_ORDER_INPUTS)
+	@rm -f $@
+	$(call prove,answer_order,tb/formal/answer_order.sby) && $(call proved,answer_order)
+	@touch $@
+
+prove-answer-order: $(FORMAL_DIR)/answer_order.passed
+
+# The watch does hit at the command's own response, so a claim of no hit there must fail.
+check-prove-answer-order: $(ANSWER_ORDER_INPUTS) tests/cases/answer_order_hit.sby
+	$(call prove,answer_order_hit,tests/cases/answer_order_hit.sby) && \
+	  $(call refuted,answer_order_hit,tests/cases/answer_order_hit.sby)
+
+ALL_TARGETS += prove-answer-order
+PROOF_TARGETS += prove-answer-order
+CHECK_TARGETS += check-prove-answer-order
+
+# ENGINE OPERATIONS PROOF
+# Every command word that the move engine sends carries one of the six tile operations.
+ENGINE_OPS_INPUTS := tb/formal/engine_ops.sby tb/formal/engine_ops_check.sv $(RTL_PACKAGE) \
+  $(wildcard rtl/top/engine_*.sv) rtl/top/move_engine.sv
+
+$(FORMAL_DIR)/engine_ops.passed: $(ENGINE_OPS_INPUTS)
+	@rm -f $@
+	$(call prove,engine_ops,tb/formal/engine_ops.sby) && $(call proved,engine_ops)
+	@touch $@
+
+prove-engine-ops: $(FORMAL_DIR)/engine_ops.passed
+
+# A clear sends operation 5, so a bound of 4 must fail.
+check-prove-engine-ops: $(ENGINE_OPS_INPUTS) tests/cases/engine_ops_no_clear.sby
+	$(call prove,engine_ops_no_clear,tests/cases/engine_ops_no_clear.sby) && \
+	  $(call refuted,engine_ops_no_clear,tests/cases/engine_ops_no_clear.sby)
+
+ALL_TARGETS += prove-engine-ops
+PROOF_TARGETS += prove-engine-ops
+CHECK_TARGETS += check-prove-engine-ops
+
+# RESPONSE PAIR PROOF
+# Tiles 0 and 1 of a row, chained by their responses, with SRAM read data and free cycles
+# free: tile 1 never has finished and response_busy high together (see Mutant survivors,
+# top survivor 6).
+RESPONSE_PAIR_INPUTS := tb/formal/response_pair.sby tb/formal/response_pair_check.sv \
+  rtl/tile/tile_response.sv $(TILE_COMMAND_INPUTS)
+
+$(FORMAL_DIR)/response_pair.passed: $(RESPONSE_PAIR_INPUTS)
+	@rm -f $@
+	$(call prove,response_pair,tb/formal/response_pair.sby) && $(call proved,response_pair)
+	@touch $@
+
+prove-response-pair: $(FORMAL_DIR)/response_pair.passed
+
+# An unknown operation is answered in the cycle after its start, while the held response
+# may still wait.
+check-prove-response-pair: $(RESPONSE_PAIR_INPUTS) tests/cases/response_pair_unknown.sby
+	$(call prove,response_pair_unknown,tests/cases/response_pair_unknown.sby) && \
+	  $(call refuted,response_pair_unknown,tests/cases/response_pair_unknown.sby)
+
+ALL_TARGETS += prove-response-pair
+PROOF_TARGETS += prove-response-pair
+CHECK_TARGETS += check-prove-response-pair
+
+# WORK SAMPLE PROOF
+# No SRAM write falls in a cycle that loads work, and counter_old takes only a counter that
+# the load leaves alone or that is bypassed (see Mutant survivors, tile survivor 6). The work
+# gate is replaced by the clock, because neither fact depends on the value of work.
+WORK_SAMPLE_INPUTS := tb/formal/work_sample.sby tb/formal/work_sample_check.sv tb/formal/clock_pass.sv \
+  $(RTL_PACKAGE) rtl/tile/tile_command.sv
+
+$(FORMAL_DIR)/work_sample.passed: $(WORK_SAMPLE_INPUTS)
+	@rm -f $@
+	$(call prove,work_sample,tb/formal/work_sample.sby) && $(call proved,work_sample)
+	@touch $@
+
+prove-work-sample: $(FORMAL_DIR)/work_sample.passed
+
+# Without the bypass, a repeated position is taken from work while COUNT_UPDATE rewrites it.
+check-prove-work-sample: $(WORK_SAMPLE_INPUTS) tests/cases/work_sample_no_bypass.sby
+	$(call prove,work_sample_no_bypass,tests/cases/work_sample_no_bypass.sby) && \
+	  $(call refuted,work_sample_no_bypass,tests/cases/work_sample_no_bypass.sby)
+
+ALL_TARGETS += prove-work-sample
+PROOF_TARGETS += prove-work-sample
+CHECK_TARGETS += check-prove-work-sample
 
 
 clean::
 	rm -rf $(FORMAL_DIR)
 
-.PHONY: prove-path-index check-prove-path-index prove-command-gap check-prove-command-gap
+.PHONY: prove-path-index check-prove-path-index prove-command-gap check-prove-command-gap \
+  prove-command-slot check-prove-command-slot prove-queue-write check-prove-queue-write \
+  prove-answer-order check-prove-answer-order prove-engine-ops check-prove-engine-ops \
+  prove-response-pair check-prove-response-pair prove-work-sample check-prove-work-sample
