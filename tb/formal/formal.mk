@@ -217,3 +217,64 @@ clean::
   prove-command-slot check-prove-command-slot prove-queue-write check-prove-queue-write \
   prove-answer-order check-prove-answer-order prove-engine-ops check-prove-engine-ops \
   prove-response-pair check-prove-response-pair prove-work-sample check-prove-work-sample
+# SLOT WRITE PROOF
+# Every slot write that the move engine sends holds a valid slot or all zeros, so every invalid
+# slot of a cleared table is zero (see Mutant survivors, seed 2, 8).
+SLOT_WRITE_INPUTS := tb/formal/slot_write.sby tb/formal/slot_write_check.sv $(RTL_PACKAGE) \
+  $(wildcard rtl/top/engine_*.sv) rtl/top/move_engine.sv
+
+$(FORMAL_DIR)/slot_write.passed: $(SLOT_WRITE_INPUTS)
+	@rm -f $@
+	$(call prove,slot_write,tb/formal/slot_write.sby) && $(call proved,slot_write)
+	@touch $@
+
+prove-slot-write: $(FORMAL_DIR)/slot_write.passed
+
+# A delete writes zeros, so a claim that every slot write is valid must fail.
+check-prove-slot-write: $(SLOT_WRITE_INPUTS) tests/cases/slot_write_no_delete.sby
+	$(call prove,slot_write_no_delete,tests/cases/slot_write_no_delete.sby) && \
+	  $(call refuted,slot_write_no_delete,tests/cases/slot_write_no_delete.sby)
+
+ALL_TARGETS += prove-slot-write
+PROOF_TARGETS += prove-slot-write
+CHECK_TARGETS += check-prove-slot-write
+
+# The bench's bucket SRAM model refuses a preload with an invalid slot that is not zero.
+PRELOAD_CASE_DIR := $(BUILD)/cases/preload_invalid_slot
+
+check-preload-invalid-slot: tb/mem_image_pkg.sv tb/macros/fakeram7_64x256.sv tests/cases/preload_invalid_slot_tb.sv
+	@mkdir -p $(PRELOAD_CASE_DIR)
+	printf '%s\n' $^ > $(PRELOAD_CASE_DIR)/case.f
+	status=0; $(call rtl_simulate,$(PRELOAD_CASE_DIR)/case.f,preload_invalid_slot_tb,$(PRELOAD_CASE_DIR)/case.log,,) || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "tests/cases/preload_invalid_slot_tb.sv passed and must fail"; exit 1; fi; \
+	grep -q 'holds an invalid slot that is not zero' $(PRELOAD_CASE_DIR)/case.log || \
+	  { echo "tests/cases/preload_invalid_slot_tb.sv failed for another reason, exit code $$status:"; tail -n 5 $(PRELOAD_CASE_DIR)/case.log; exit 1; }; \
+	echo "tests/cases/preload_invalid_slot_tb.sv: $$(grep -m 1 'invalid slot that is not zero' $(PRELOAD_CASE_DIR)/case.log)"
+
+CHECK_TARGETS += check-preload-invalid-slot
+
+# RESET KEEP PROOF
+# The whole top with the SRAMs' read data free: in the first cycles after a core reset no key
+# is kept at a result merge and no result leaves, so a tile hit raised by a search port in
+# those cycles is dropped (see Mutant survivors, seed 1, 100 and 106, seed 2, 109).
+RESET_KEEP_INPUTS := tb/formal/reset_keep.sby tb/formal/reset_keep_check.sv tb/formal/clock_pass.sv \
+  tb/formal/sram_free.sv $(RTL_PACKAGE) $(filter-out rtl/lib/clock_gate.sv,$(wildcard rtl/lib/*.sv)) \
+  $(wildcard rtl/tile/*.sv rtl/top/*.sv)
+
+$(FORMAL_DIR)/reset_keep.passed: $(RESET_KEEP_INPUTS)
+	@rm -f $@
+	$(call prove,reset_keep,tb/formal/reset_keep.sby) && $(call proved,reset_keep)
+	@touch $@
+
+prove-reset-keep: $(FORMAL_DIR)/reset_keep.passed
+
+# With resets of 4 cycles and one more quiet cycle asked for, a bounded run finds a kept key.
+check-prove-reset-keep: $(RESET_KEEP_INPUTS) tests/cases/reset_keep_late.sby
+	$(call prove,reset_keep_late,tests/cases/reset_keep_late.sby) && \
+	  $(call refuted,reset_keep_late,tests/cases/reset_keep_late.sby)
+
+ALL_TARGETS += prove-reset-keep
+PROOF_TARGETS += prove-reset-keep
+CHECK_TARGETS += check-prove-reset-keep
+
+.PHONY: prove-slot-write check-prove-slot-write check-preload-invalid-slot prove-reset-keep check-prove-reset-keep

@@ -24,12 +24,18 @@ module fakeram7_64x256 (
 
   // PRELOAD
   // The image is copied in when the bench advances the epoch, even while the clock is gated.
+  // Every invalid slot of the image must be zero, as a clear and the engine's writes leave it.
   always @(mem_image_pkg::load_epoch) begin
     if (mem_image_pkg::load_epoch != seen_epoch) begin
       seen_epoch = mem_image_pkg::load_epoch;
       if (tile >= 0)
-        for (int a = 0; a < 64; a++)
+        for (int a = 0; a < 64; a++) begin
           mem[a] = mem_image_pkg::bucket_image[tile][copy][bank][a];
+          for (int s = 0; s < 2; s++)
+            invalid_slot_zero: assert (mem[a][128 * s + 127] === 1'b1 || mem[a][128 * s +: 128] === '0)
+              else $error("preload of tile %0d, copy %0d, SRAM %0d, word %0d holds an invalid slot that is not zero",
+                          tile, copy, bank, a);
+        end
       mem_image_pkg::count_load(tile, mem_image_pkg::bucket_role(copy, bank));
     end
   end
