@@ -448,6 +448,7 @@ package ecmp_bench_pkg;
     bit     host_abort = 1'b0;
     longint last_req_cycle;
     longint last_ack_cycle;
+    realtime last_req_time;
     realtime last_ack_time;
     slot_t  operand_shadow = '0;
 
@@ -467,6 +468,7 @@ package ecmp_bench_pkg;
       bus.reg_wdata = data;
       bus.reg_req = 1'b1;
       last_req_cycle = cycle;
+      last_req_time = $realtime;
       waited = 0;
       forever begin
         @(negedge bus.clk_reg);
@@ -1887,6 +1889,57 @@ package ecmp_bench_pkg;
       core_cycles(LATENCY + 2);
     endtask
 
+    // A KEY write whose request rises at a falling register edge after the core reset pin
+    // falls. The pin falls 0.1 ns to 1.01 ns after a rising register edge, so the first
+    // falling edge lies within one register cycle of the fall and the second more than one
+    // cycle after it.
+    task write_after_core_reset(int edges);
+      logic [31:0] new_value;
+      logic [31:0] data;
+      int          status;
+      realtime     fall_time;
+      realtime     release_time;
+      new_value = {8'h0, source.key() | 24'h2};
+      reg_write_word(REG_KEY, {8'h0, source.key() | 24'h1});
+      @(posedge bus.clk_reg);
+      fork
+        core_reset_pulse(CORE_RESET_MIN + 16);
+        begin
+          wait (bus.rst_core_n === 1'b0);
+          fall_time = $realtime;
+          repeat (edges) @(negedge bus.clk_reg);
+          reg_access(1'b1, REG_KEY, new_value, data, status, 1'b1);
+        end
+        begin
+          wait (bus.rst_core_n === 1'b0);
+          wait (bus.rst_core_n === 1'b1);
+          release_time = $realtime;
+        end
+      join
+      if (status != 0)
+        fail($sformatf("KEY write %0d register edges after a core reset did not complete", edges));
+      if (last_ack_time < release_time)
+        fail($sformatf("KEY write requested %.2f ns after the core reset fell was acknowledged at %.2f ns, %.2f ns before the release",
+                       last_req_time - fall_time, last_ack_time, release_time - last_ack_time));
+
+      // state after the release
+      expect_register(REG_STATUS, STATUS_RESET, "STATUS after a write across a core reset");
+      reg_read_word(REG_KEY, data);
+      if (edges > 1 && data !== new_value)
+        fail($sformatf("KEY write requested %.2f ns after the core reset fell was not performed: KEY reads %h, expected %h",
+                       last_req_time - fall_time, data, new_value));
+      if (edges <= 1 && data !== new_value && data !== 32'h0)
+        fail($sformatf("KEY reads %h after a write requested at the core reset", data));
+      operand_shadow.key = data[23:0];
+      reg_write_word(REG_STATUS, 32'h0000_0400);
+    endtask
+
+    task writes_after_core_reset();
+      traffic = TRAFFIC_IDLE;
+      for (int edges = 1; edges <= 2; edges++)
+        write_after_core_reset(edges);
+    endtask
+
     // Register reset alone at a given register cycle of a read or a write of KEY.
     task reg_reset_episode(bit write, int offset, int length, bit keep_request);
       logic [31:0] old_value;
@@ -2364,7 +2417,10 @@ package ecmp_bench_pkg;
         "moves": test_moves();
         "cycle": test_cycle();
         "registers": test_registers();
-        "reset_core": test_reset_core();
+        "reset_core": begin
+          test_reset_core();
+          writes_after_core_reset();
+        end
         "reset_reg": test_reset_reg();
         "reset_min": test_reset_min();
         "bloom": test_bloom();
