@@ -18,6 +18,7 @@ package ecmp_bench_pkg;
   localparam logic [31:0] STATUS_RESET = 32'h0000_0400;
   localparam int SATURATED_KEYS = 20;     // keys that share one Bloom bit in the bloom test
   localparam int SATURATED_DELETES = 10;  // of those, deleted
+  localparam int EDGE_SWEEPS = 32;        // sweeps of the stored keys at their range edges in the corners test
 
   typedef enum int {
     TRAFFIC_IDLE,
@@ -284,6 +285,8 @@ package ecmp_bench_pkg;
         end else begin
           model.ports_for(record.key, source, record.src, record.dst,
                           traffic == TRAFFIC_SWEEP || traffic == TRAFFIC_SCRIPT ? 0 : 20);
+          if (edge_ports && traffic == TRAFFIC_SWEEP)
+            edge_port_for(record.key, record.src, record.dst);
         end
         record.tag = 8'(source.next());
         model.expected(record.key, record.src, record.dst, record.first, record.second);
@@ -422,6 +425,42 @@ package ecmp_bench_pkg;
       if (latency_max != LATENCY)
         fail($sformatf("latency %0d cycles, the interface gives %0d", latency_max, LATENCY));
       traffic = saved;
+    endtask
+
+    // RANGE EDGES
+    // A sweep with edge_ports set searches a tail's bounds and the ports just outside them. The
+    // port below the low bound is the bound with one of its set bits cleared and every lower bit
+    // set, and the port above the high bound is the bound with one of its clear bits set and every
+    // lower bit cleared, so that a compare which loses any one bit of a bound gives a wrong hit.
+    bit edge_ports = 1'b0;
+
+    function void edge_port_for(key_t key, inout logic [15:0] src, inout logic [15:0] dst);
+      tail_t       tail;
+      logic [15:0] port;
+      logic [15:0] bit_mask;
+      if (!model.entries.exists(key))
+        return;
+      tail = source.below(2) == 1 ? model.entries[key].tail1 : model.entries[key].tail0;
+      if (!tail.valid)
+        return;
+      bit_mask = 16'h1 << source.below(16);
+      case (source.below(4))
+        0: port = tail.low;
+        1: port = tail.high;
+        2: port = (tail.low & bit_mask) != 0 ? (tail.low & ~bit_mask) | (bit_mask - 16'h1) : tail.low - 16'h1;
+        default: port = (tail.high & bit_mask) == 0 ? (tail.high | bit_mask) & ~(bit_mask - 16'h1) : tail.high + 16'h1;
+      endcase
+      if (tail.dst_sel)
+        dst = port;
+      else
+        src = port;
+    endfunction
+
+    task sweep_range_edges();
+      edge_ports = 1'b1;
+      repeat (EDGE_SWEEPS)
+        sweep_stored();
+      edge_ports = 1'b0;
     endtask
 
     // Every stored key on both ports in the same cycle, each port with its own copies.
@@ -2395,6 +2434,7 @@ package ecmp_bench_pkg;
       tile_read_floods();
       insert_beside_idle_fields();
       sweep_stored();
+      sweep_range_edges();
       traffic = TRAFFIC_IDLE;
       core_cycles(LATENCY + 2);
     endtask
