@@ -132,22 +132,22 @@ The run now takes 1.0 s alone in Verilator (0.24 s before). Its inserts and rewr
      - 8
      - valid bit of slot 2 stuck at 1 in the key compare of tile 3 port 1
      - unobservable (argument below)
-     - argument. The netlist passes ``corners``.
+     - formal proof ``prove-slot-write`` of the engine's writes and the bench's preload check, both with failing bad cases; the clear's zeros were read from the RTL. The netlist passes ``corners``.
    * - seed 1
      - 100
      - tile 4 port 1's ``bitmap_active`` set to 1 in reset instead of 0
      - unobservable (argument below)
-     - argument. The netlist passes ``corners``.
+     - formal proof ``prove-reset-keep`` and the trace ``trace-reset-hit`` of a hand mutant in every tile and port. The netlist passes ``corners``.
    * - seed 2
      - 109
      - tile 7 port 0's ``filter_pass`` set to 1 in reset instead of 0
      - unobservable (argument below)
-     - argument. The netlist passes ``corners``.
+     - formal proof ``prove-reset-keep`` and the trace ``trace-reset-hit`` of a hand mutant in every tile and port. The netlist passes ``corners``.
    * - seed 1
      - 106
      - tile 3 port 0's ``filter_pass`` not reset
      - unobservable (argument below)
-     - argument. The netlist passes ``corners``.
+     - argument, no formal proof (the two-copy proof gave no verdict). The netlist passes ``corners``.
 
 Command side
 ~~~~~~~~~~~~
@@ -248,11 +248,13 @@ Open: the arguments for 31 and 90 are not fully backed by formal proofs (see the
 Arguments
 ---------
 
-Seed 2, 8. The mutant differs only for a slot whose valid bit is 0 and whose key equals the searched key, and a hit also needs a valid tail. The table is valid only after a clear, which writes zeros to every SRAM word. After that the engine writes a slot only in three ways: a new or moved entry with its valid bit set, and the zeros of a delete. A slot write replaces the whole slot in a read, replace and write of its bucket word, so the other slot of the word keeps its content. Every invalid slot is therefore all zeros, both of its tails are invalid, and the compare gives no hit in either version. Before a clear the results are undefined by the specification. The bench preload also writes invalid slots as zeros; that was read from the preload code and not checked by a run.
+Seed 2, 8. The mutant differs only for a slot whose valid bit is 0 and whose key equals the searched key, and a hit also needs a valid tail. The table is valid only after a clear, which writes zeros to every SRAM word. After that the engine writes a slot only in three ways: a new or moved entry with its valid bit set, and the zeros of a delete. A slot write replaces the whole slot in a read, replace and write of its bucket word, so the other slot of the word keeps its content. Every invalid slot is therefore all zeros, both of its tails are invalid, and the compare gives no hit in either version. Before a clear the results are undefined by the specification. ``tb/formal/slot_write.sby`` proves with PDR that every slot write that ``move_engine`` sends carries a valid slot or all zeros, with all its inputs free after a reset. Its bad case (``tests/cases/slot_write_no_delete.sby``) forbids the zeros, and a bounded run finds the delete's write. The bench's bucket SRAM model now checks every preloaded word and stops the run on an invalid slot that is not zero, so every run of the bench checks the preload. Its bad case (``tests/cases/preload_invalid_slot_tb.sv``, ``make check-preload-invalid-slot``) preloads such a slot and fails. That the clear writes zeros to every word, and that a slot write keeps the other slot of its word, were read from the RTL and not proved.
 
-Seed 1, 100, and seed 2, 109. Both mutants differ only while the tile is in reset and in the first cycles after its release. A held bucket or bitmap flag is reset in both versions. In reset the mutants may read the bucket copy of their port, and in the first cycle after the release one such read may load the bucket output registers, set the held-bucket flag and raise the tile's hit for about one cycle. The hit reaches the row's result chain at the fifth edge after the tile's release. The top and the tiles leave reset at the same edge, so the first key accepted after the release reaches the merge of column 0 at its ninth edge. The hit therefore travels with no valid key, and ``result_merge`` zeroes it because ``keep`` follows the key's valid chain. The held bucket word equals the SRAM word that it was read from. The enable bit resets to 0, so no search starts until the host has cleared the table, and the clear's first write to that copy drops the flag. A command can start no earlier than one register access after the release, which takes about 8 ``clk_reg`` cycles, long after the extra read. The bench preload writes the SRAMs without a command, so a preload after a core reset without a clear could meet a stale held bucket. That start state is outside the specification, which requires a clear after every core reset. The edge counts in this argument were read from the RTL and not traced in a run.
+Seed 1, 100, and seed 2, 109. Both mutants differ only while the tile is in reset and in the first cycles after its release. A held bucket or bitmap flag is reset in both versions. In reset the mutants may read the bucket copy of their port, and in the first cycle after the release one such read may load the bucket output registers, set the held-bucket flag and raise the tile's hit for about one cycle. The hit reaches the row's result chain at the fifth edge after the tile's release. The top and the tiles leave reset at the same edge, so the first key accepted after the release reaches the merge of column 0 at its ninth edge. The hit therefore travels with no valid key, and ``result_merge`` zeroes it because ``keep`` follows the key's valid chain. The held bucket word equals the SRAM word that it was read from. The enable bit resets to 0, so no search starts until the host has cleared the table, and the clear's first write to that copy drops the flag. A command can start no earlier than one register access after the release, which takes about 8 ``clk_reg`` cycles, long after the extra read. The bench preload writes the SRAMs without a command, so a preload after a core reset without a clear could meet a stale held bucket. That start state is outside the specification, which requires a clear after every core reset.
 
-Seed 1, 106. The mutant keeps loading ``filter_pass`` in reset. ``bitmap_active`` is reset at the first reset edge, so ``filter_pass`` may stay 1 for exactly one cycle after that edge and is 0 from the second. The specification's minimum core reset of 32 cycles reaches the tile as at least 32 reset cycles. The one extra bucket read happens in reset, and ``read_active``, ``bucket_was_read`` and the held-bucket flag are reset at the next edge, so the bucket output registers and the compare do not load. What does change is ``read_key`` and ``bucket_held_address``. ``read_key`` is read only when ``read_active`` is set, which needs a later ``filter_pass`` that reloads it. ``bucket_held_address`` is compared only while the held flag is set, and the bucket read that sets the flag loads the address in the same edge. The SRAM output registers are loaded again by every later read before their data are used.
+``tb/formal/reset_keep.sby`` proves with PDR on the whole top, with the SRAMs' read data free and the register requests cut, that no result merge keeps a key in the first 13 cycles after a core reset of 32 cycles or more, that no result is valid in the first 14, and that no search starts while the enable bit has not been set since the release. Its bad case (``tests/cases/reset_keep_late.sby``) asks for one more quiet cycle with resets of 4 cycles, and a bounded run finds a kept key. ``make trace-reset-hit`` runs a core reset under a flood of one stored key with each mutation made by hand in every tile and port (``tb/reset_hit/search_*.patch``). The first stray tile hit comes in cycle 6 after the release (``bitmap_active``) or 5 (``filter_pass``), the first kept key in cycle 14, and no result hit leaves. The unchanged RTL gives no stray hit, which the trace's own check (``check-trace-reset-hit``) requires to fail. The proof and the trace together replace the edge counts that were read from the RTL. A two-copy proof that each mutated search port equals the RTL from the sixth cycle after the release gave no verdict in 25 minutes of PDR and was not kept.
+
+Seed 1, 106. The mutant keeps loading ``filter_pass`` in reset. ``bitmap_active`` is reset at the first reset edge, so ``filter_pass`` may stay 1 for exactly one cycle after that edge and is 0 from the second. The specification's minimum core reset of 32 cycles reaches the tile as at least 32 reset cycles. The one extra bucket read happens in reset, and ``read_active``, ``bucket_was_read`` and the held-bucket flag are reset at the next edge, so the bucket output registers and the compare do not load. What does change is ``read_key`` and ``bucket_held_address``. ``read_key`` is read only when ``read_active`` is set, which needs a later ``filter_pass`` that reloads it. ``bucket_held_address`` is compared only while the held flag is set, and the bucket read that sets the flag loads the address in the same edge. The SRAM output registers are loaded again by every later read before their data are used. A two-copy proof of this gave no verdict in 25 minutes of PDR, so the argument stays unchecked by a run or proof.
 
 
 Top 13 (earlier 14). The mutated compare sees index 9 as 8, and the two designs differ only there. The engine reads ``dest_position`` only in MOVE_INCREMENT and MOVE_WRITE, and keeps it as the written position for the decrement and the finish. ``tb/formal/path_index.sby`` proves with PDR that in MOVE_INCREMENT, MOVE_WRITE, MOVE_DECREMENT and MOVE_FINISH ``dest_index`` is never 9 from any state after a reset, with every input of ``move_engine`` free. The wrapper names the states by their position in ``state_t``, so a reordering of that enum needs the wrapper updated.

@@ -14,11 +14,11 @@ package ecmp_bench_pkg;
   localparam int REG_RESET_MIN = 4;       // register cycles, longer than eight core cycles
   localparam int ACCESS_LIMIT = 400;      // register cycles that one handshake phase may take
   localparam int COMMAND_LIMIT = 20000;   // core cycles that one command may take
+  localparam int EDGE_SWEEPS = 32;        // sweeps of the stored keys at their range edges in the corners test
   localparam int STALE_ACK_CYCLES = 4;    // register cycles in which a core reset may still pass an old read
   localparam logic [31:0] STATUS_RESET = 32'h0000_0400;
   localparam int SATURATED_KEYS = 20;     // keys that share one Bloom bit in the bloom test
   localparam int SATURATED_DELETES = 10;  // of those, deleted
-  localparam int EDGE_SWEEPS = 32;        // sweeps of the stored keys at their range edges in the corners test
 
   typedef enum int {
     TRAFFIC_IDLE,
