@@ -54,7 +54,7 @@ signoff-top: flow-top-final flow-tile-views
 SIGNOFF_REPORTS = flat-timing layout-report-tile layout-report-top scan-shift-tile scan-shift-top \
   xcheck-tile xcheck-top gate-workload-top ir-picture floorplan-check-top \
   $(foreach level,bank_tile ecmp_classifier,cell-report-final-$(level)) cell-report-placed-ecmp_classifier \
-  hold-classes $(PROOF_TARGETS) handoff check-handoff-sdc handoff-read pin-map check-handoff-sdc-case check-handoff-read
+  hold-classes $(PROOF_TARGETS) prove-reset-keep-eco handoff check-handoff-sdc handoff-read pin-map check-handoff-sdc-case check-handoff-read
 
 # The release 1.0 levels first, then the functional ECO of the top on the routed 1.0
 # database, its own sign-off under the same flags and the checks on the ECO layout, and
