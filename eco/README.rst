@@ -58,9 +58,11 @@ Steps
 
 ``make eco-equiv`` runs the project's equivalence job on the ECO netlist against the
 patched RTL, with the tile as a black box, ``scan_en`` held at 0 and the scan outputs left
-out. It gives no answer, because without the synthesis stages as hints it pairs no
-registers of the routed netlist, so the ECO netlist rests on sign-off's equiv and rtl
-checks. ``make eco-equiv-synth`` proves the patched synthesis equal to the patched RTL.
+out, and the stages of the patched synthesis as hints (EQUIVALENT in 9 s). Without the
+hints it paired no registers of the routed netlist and gave no answer. ``make
+check-eco-equiv`` runs the same job on a copy with the inverter that drives ``res0_valid``
+turned into a buffer, which must fail. ``make eco-equiv-synth`` proves the patched
+synthesis equal to the patched RTL.
 ``make signoff-eco`` runs the sign-off of the ECO level (``signoff/ecmp_classifier_eco.toml``),
 which reads the patched copy through ``designs/ecmp_classifier_eco.json``.
 

@@ -123,5 +123,5 @@ The clean rebuild at ``0191bed`` signed off the ECO level under the release bars
 Not run or open
 ---------------
 
-* The project's own equivalence job on the routed ECO netlist (``make eco-equiv``) gives no answer. At ``bc50423`` it stopped after about 18 minutes at 3 threads with ``INCONCLUSIVE (exit 2): no relation between the registers was found``, because it runs without the synthesis stages as hints and found no register pairing in the routed netlist. The earlier stand-in patch had run out of its budget instead. The routed ECO netlist is proved only by sign-off's equiv (against the patched synthesis) and rtl (against the patched RTL), which pass in every run above. ``make eco-equiv-synth`` proves the patched synthesis equal to the patched RTL (``EQUIVALENT (exit 0)`` in under a minute), and ``make check-eco-equiv-synth`` shows that a copy with one XOR gate changed to XNOR fails (``NOT-EQUIVALENT (exit 1)``), both at ``fd62384``.
+* The project's own equivalence job on the routed ECO netlist (``make eco-equiv``) gave no answer in release 1.1. Release 2.0.1 gives it the patched synthesis's stages as hints, and it proves the routed netlist EQUIVALENT in 9 s (run record Release 2.0.1). At ``bc50423`` it stopped after about 18 minutes at 3 threads with ``INCONCLUSIVE (exit 2): no relation between the registers was found``, because it runs without the synthesis stages as hints and found no register pairing in the routed netlist. The earlier stand-in patch had run out of its budget instead. The routed ECO netlist is proved only by sign-off's equiv (against the patched synthesis) and rtl (against the patched RTL), which pass in every run above. ``make eco-equiv-synth`` proves the patched synthesis equal to the patched RTL (``EQUIVALENT (exit 0)`` in under a minute), and ``make check-eco-equiv-synth`` shows that a copy with one XOR gate changed to XNOR fails (``NOT-EQUIVALENT (exit 1)``), both at ``fd62384``.
 * The edit adds 864 cells for a synthesis change of 367, because the changed cones of the state register and the step counter are copied whole.
