@@ -163,7 +163,7 @@ The specification change for release 1.1 (interface specification, section Comma
      - medium
      - The outcome was ambiguous where every step was sent and only answers or the drain were due, and cutting a refill in its drain left an avoidable second copy.
      - A normal outcome needs no answer still due. The refill's drain and stash release run on after firing and end as deleted.
-     - ``cycle`` sweep (over seeds 1 to 3, time-outs with the normal step count in ``INSERT_WAIT`` and ``MOVE_FINISH``); ``cycle`` update wait phase (an update whose slot write waits for a starved bucket copy ends timed out in ``UPDATE_WAIT`` with 1 step, the LOCATION of its slot and COUNTS unchanged, and the key then holds the new tails); ``cycle`` refill drain phase (the limit of a delete that starts a refill rises a cycle at a time through ``REFILL_WAIT``, where each delete ends timed out with 4 steps and the refilled entry twice, and the first limit past the refill's answer ends as deleted with 5 steps 13 cycles above the limit, with the entry in its new slot, the stash empty and no copy left after one more delete); the PROGRESS check on every normal end. A copy of the RTL that ends the drain as timed out fails the refill drain phase, and one without ``UPDATE_WAIT`` in the waiting decode fails the update wait phase. Not covered: a firing in the stash release cycle, and the drain of a refill after a delete of a stash entry
+     - ``cycle`` sweep (over seeds 1 to 3, time-outs with the normal step count in ``INSERT_WAIT`` and ``MOVE_FINISH``); ``cycle`` update wait phase (an update whose slot write waits for a starved bucket copy ends timed out in ``UPDATE_WAIT`` with 1 step, the LOCATION of its slot and COUNTS unchanged, and the key then holds the new tails); ``cycle`` refill drain phase (the limit of a delete that starts a refill rises a cycle at a time through ``REFILL_WAIT``, where each delete ends timed out with 4 steps and the refilled entry twice, and the first limit past the refill's answer ends as deleted with 5 steps 13 cycles above the limit, with the entry in its new slot, the stash empty and no copy left after one more delete); the PROGRESS check on every normal end. ``cycle`` release cycle phase (a second stash entry with room, and a delete whose refill write is timed with a probe insert so that the limit falls in the stash release cycle itself, which must end as deleted with 5 steps 3 cycles above the limit, with its LOCATION, the stash empty and the refilled entry alone in its slot); ``cycle`` stash delete phase (a stash entry with room and a second stash entry left by an eight-move path, whose delete's limit rises through ``REFILL_WAIT``, where each delete ends timed out with 3 steps, the second copy bit and PROGRESS naming the refilled entry, and the first limit past the refill's answer ends as deleted with 4 steps 13 cycles above the limit, LOCATION at the deleted stash entry, COUNTS of table +1 and stash -2, the entry in its new slot and no copy left after one more delete). A copy of the RTL that ends the drain as timed out fails the refill drain phase, one without ``UPDATE_WAIT`` in the waiting decode fails the update wait phase, one that waits in the release cycle on a fresh expiry fails the release cycle phase, and one that cuts the drain of a refill after a stash delete fails the stash delete phase (``make check-bench-cases``). The built-table phases also run on the final netlists of the ECO top and the grade top (``make gate-built-eco``, ``make GRADE=1200 gate-built-top``)
    * - T4
      - medium
      - With a key stored twice, the lookup kept the last response with a match, so which copy a find, delete or update used depended on response timing.

@@ -159,6 +159,88 @@ check-gate-starve:
 	  echo "tests/cases/$$file: $$(cat $(GATE_CASES)/starve.txt)"; \
 	done
 
+# BUILT TABLE RUN
+# The phases of the bench's cycle run on its built table alone: the update wait, the freed
+# slot, the refill drain, the release firing and the drain after a stash delete. The bench
+# checks every command itself. The run must also show both refill sweeps reaching the drain
+# and the delete whose time-out fired in the stash release cycle.
+GATE_BUILT_PLUSARGS := +test=cycle +built_table_only
+GATE_BUILT_SWEEP := ^refill sweep: .*: 1$$
+GATE_BUILT_RELEASE := ^release cycle: .*, limit [0-9]*$$
+GATE_BUILT_STASH := ^stash delete sweep: .*: 1$$
+ECO_GATE_NETLIST ?= $(ECO_FLOW)/6_final.v
+
+# $(call built_judge,LOG,STATUS,SUMMARY)
+built_judge = { \
+  if [ ! -s $(1) ]; then echo "gate built table: FAIL the log $(1) is missing"; \
+  elif [ $(2) -ne 0 ]; then echo "gate built table: FAIL exit code $(2), $$(grep -c 'ERROR\|FAIL' $(1) || true) error lines"; \
+  elif ! grep -q '^BENCH PASS' $(1); then echo "gate built table: FAIL no bench verdict in $(1)"; \
+  elif ! grep -q '$(GATE_BUILT_SWEEP)' $(1); then echo "gate built table: FAIL no refill sweep reached the drain in $(1)"; \
+  elif ! grep -q '$(GATE_BUILT_RELEASE)' $(1); then echo "gate built table: FAIL no time-out in the release cycle in $(1)"; \
+  elif ! grep -q '$(GATE_BUILT_STASH)' $(1); then echo "gate built table: FAIL no stash delete sweep reached the drain in $(1)"; \
+  else echo "gate built table: PASS $$(grep -m 1 '$(GATE_BUILT_RELEASE)' $(1))"; fi; } > $(3); \
+  cat $(3); grep -q ': PASS ' $(3)
+
+$(GATE_DIR)/$(ECO_GATE)/built-top.passed: $(ECO_GATE_NETLIST) $(GATE_NETLIST_bank_tile) $(ECO_WORKLOAD_LIST) $(GATE_BENCH_INPUTS)
+	@rm -f $@
+	$(call gate_filelist,$(@D)/built-top.f,$(ECO_WORKLOAD_LIST),$(ECO_GATE_NETLIST) $(GATE_NETLIST_bank_tile))
+	status=0; \
+	$(call gate_simulate,$(@D)/built-top.f,ecmp_classifier_tb,$(@D)/built-top.log,,$(GATE_BUILT_PLUSARGS)) || status=$$?; \
+	$(call built_judge,$(@D)/built-top.log,$$status,$(@D)/built-top.txt)
+	@touch $@
+
+gate-built-eco: $(GATE_DIR)/$(ECO_GATE)/built-top.passed
+
+# A log without the release firing, one without the stash delete sweep, and one with a
+# bench error must be refused.
+BUILT_CASES := gate_built_no_release.txt:0:release.cycle gate_built_no_stash.txt:0:stash.delete \
+  gate_built_error.txt:1:exit.code
+
+check-gate-built:
+	@mkdir -p $(GATE_CASES)
+	$(call built_judge,tests/cases/gate_built_clean.txt,0,$(GATE_CASES)/built.txt)
+	for case in $(BUILT_CASES); do \
+	  IFS=: read -r file status words <<< "$$case"; \
+	  if { $(call built_judge,tests/cases/$$file,$$status,$(GATE_CASES)/built.txt); } > /dev/null; then \
+	    echo "tests/cases/$$file passed and must fail"; exit 1; \
+	  fi; \
+	  grep -q "FAIL .*$$words" $(GATE_CASES)/built.txt || { echo "tests/cases/$$file failed for another reason:"; \
+	    cat $(GATE_CASES)/built.txt; exit 1; }; \
+	  echo "tests/cases/$$file: $$(cat $(GATE_CASES)/built.txt)"; \
+	done
+
+# BAD RTL CASES OF THE BENCH
+# Each patch under tests/cases/ cuts one branch of the patched RTL in a copy, and the bench's
+# cycle run on its built table must then fail in the phase named after the patch's name. The
+# phase is known by the error text that only it prints.
+BENCH_CASES := t3_release_cut.patch:stash.release.cycle t3_stash_drain_cut.patch:stash.delete
+BENCH_CASE_DIR := $(ECO_DIR)/cases
+bench_case_list = sed "s|^build/eco/src/|$(BENCH_CASE_DIR)/$(1)/|" $(BENCH_CASE_DIR)/bench.f > $(BENCH_CASE_DIR)/$(1).f
+
+$(BENCH_CASE_DIR)/bench.f: designs/$(ECO_LEVEL)_eco.json $(ECO_DIR)/patched
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  print("\n".join(design["files"] + design["bench"]["files"] + sys.argv[2:]))' $< $(sort $(wildcard tb/macros/*.sv)) > $@
+
+check-bench-cases: $(BENCH_CASE_DIR)/bench.f
+	for case in $(BENCH_CASES); do \
+	  IFS=: read -r file words <<< "$$case"; name=$${file%.patch}; \
+	  rm -rf $(BENCH_CASE_DIR)/$$name; mkdir -p $(BENCH_CASE_DIR)/$$name; \
+	  cp -a $(ECO_SOURCE)/. $(BENCH_CASE_DIR)/$$name/; \
+	  patch -d $(BENCH_CASE_DIR)/$$name -p1 --batch --forward --no-backup-if-mismatch -r - < tests/cases/$$file > /dev/null || \
+	    { echo "tests/cases/$$file does not apply to $(ECO_SOURCE)"; exit 1; }; \
+	  $(call bench_case_list,$$name); \
+	  status=0; \
+	  $(call rtl_simulate,$(BENCH_CASE_DIR)/$$name.f,ecmp_classifier_tb,$(BENCH_CASE_DIR)/$$name.log,+test=cycle +built_table_only,$(KIT_SEQ_MODELS)) || status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_CASE_DIR)/$$name.log; then \
+	    echo "tests/cases/$$file: the bench passed and must fail"; exit 1; \
+	  fi; \
+	  grep -q '^BENCH FAIL' $(BENCH_CASE_DIR)/$$name.log && grep -q "^ERROR .*$$words" $(BENCH_CASE_DIR)/$$name.log || \
+	    { echo "tests/cases/$$file failed for another reason, exit code $$status:"; \
+	      grep -m 3 'ERROR\|error' $(BENCH_CASE_DIR)/$$name.log || tail -n 3 $(BENCH_CASE_DIR)/$$name.log; exit 1; }; \
+	  echo "tests/cases/$$file: $$(grep -m 1 "^ERROR .*$$words" $(BENCH_CASE_DIR)/$$name.log)"; \
+	done
+
 # IR DROP
 # The top's run is the ECO sign-off's, with the tile's 1.0 run.
 ir-picture-eco:
@@ -183,12 +265,13 @@ handoff-eco:
 	$(MAKE) --no-print-directory handoff check-handoff-sdc handoff-read HANDOFF_RELEASE=1.1
 
 ECO_REPORTS := flat-timing-eco layout-report-eco cell-report-final-eco hold-classes-eco scan-shift-eco xcheck-eco \
-  gate-workload-eco gate-starve-eco ir-picture-eco pin-map-eco handoff-eco insert-distribution-eco \
+  gate-workload-eco gate-starve-eco gate-built-eco ir-picture-eco pin-map-eco handoff-eco insert-distribution-eco \
   eco-equiv check-eco-equiv eco-equiv-synth check-eco-equiv-synth
 
-CHECK_TARGETS += check-scan-registers check-gate-starve
+CHECK_TARGETS += check-scan-registers check-gate-starve check-gate-built check-bench-cases
 
 .PHONY: flat-timing-eco layout-report-eco cell-report-final-eco hold-classes-eco scan-shift-eco xcheck-eco \
-  gate-workload-eco gate-starve-eco ir-picture-eco pin-map-eco handoff-eco insert-distribution-eco check-scan-registers check-gate-starve
+  gate-workload-eco gate-starve-eco gate-built-eco ir-picture-eco pin-map-eco handoff-eco insert-distribution-eco \
+  check-scan-registers check-gate-starve check-gate-built check-bench-cases
 
 endif

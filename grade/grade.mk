@@ -72,6 +72,16 @@ $(GATE_DIR)/starve-top.passed: $(GATE_NETLISTS_ecmp_classifier) $(GRADE_WORKLOAD
 
 gate-starve-top: $(GATE_DIR)/starve-top.passed
 
+$(GATE_DIR)/built-top.passed: $(GATE_NETLISTS_ecmp_classifier) $(GRADE_WORKLOAD_LIST) $(GATE_BENCH_INPUTS)
+	@rm -f $@
+	$(call gate_filelist,$(@D)/built-top.f,$(GRADE_WORKLOAD_LIST),$(GATE_NETLISTS_ecmp_classifier))
+	status=0; \
+	$(call gate_simulate,$(@D)/built-top.f,ecmp_classifier_tb,$(@D)/built-top.log,,$(GATE_BUILT_PLUSARGS) $(GATE_BENCH_PLUSARGS)) || status=$$?; \
+	$(call built_judge,$(@D)/built-top.log,$$status,$(@D)/built-top.txt)
+	@touch $@
+
+gate-built-top: $(GATE_DIR)/built-top.passed
+
 # INSERT TIME
 insert-distribution-grade: $(ECO_DIR)/patched
 	$(MAKE) --no-print-directory insert-distribution INSERT_DESIGN=designs/ecmp_classifier$(GRADE_SUFFIX).json
@@ -146,7 +156,7 @@ grade-pictures: $(TILE_FLOW)/routed.png $(TOP_FLOW)/routed.png
 # Both levels to GDS and views, the tile's whole sign-off before the top's, then the
 # project's own checks on the grade's layouts.
 GRADE_REPORTS := flat-timing layout-report-tile layout-report-top scan-shift-tile scan-shift-top xcheck-tile xcheck-top \
-  gate-workload-top gate-starve-top ir-picture floorplan-check-top hold-classes pin-map \
+  gate-workload-top gate-starve-top gate-built-top ir-picture floorplan-check-top hold-classes pin-map \
   $(foreach level,bank_tile ecmp_classifier,cell-report-final-$(level)) \
   handoff check-handoff-sdc handoff-read insert-distribution-grade grade-pictures path-classes-grade \
   equiv-tile check-equiv-tile equiv-top check-equiv-top equiv-tile-routed check-equiv-tile-routed equiv-top-routed check-equiv-top-routed
@@ -163,7 +173,7 @@ grade-signoff:
 	$(MAKE) --no-print-directory $(GRADE_REPORTS)
 	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/bank_tile$(GRADE_SUFFIX).log $(SIGNOFF_OUT)/ecmp_classifier$(GRADE_SUFFIX).log
 
-.PHONY: gate-starve-top insert-distribution-grade equiv-top check-equiv-top equiv-tile-routed equiv-top-routed \
+.PHONY: gate-starve-top gate-built-top insert-distribution-grade equiv-top check-equiv-top equiv-tile-routed equiv-top-routed \
   check-equiv-tile-routed check-equiv-top-routed grade-pictures grade-flow grade-early grade-signoff
 
 else

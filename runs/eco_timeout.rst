@@ -115,6 +115,8 @@ The review's cases T3 and T4 had no test (Design review of the ECMP classifier p
 
 A scratch copy of the RTL that ends the drain as timed out fails the refill drain phase (``no limit of the refill sweep fell in the drain``), and one without ``UPDATE_WAIT`` in the waiting decode fails the update wait phase (``still busy after 20000 cycles``). The bench before these phases passed the first copy. All 12 runs pass on seeds 1 to 3, and ``cycle`` also on seeds 4 to 16. The phases change no RTL line of the patch, so the ECO netlist is unchanged, and no insert figure moved. Not covered: a firing in the stash release cycle itself, and the drain of a refill after the delete of a stash entry.
 
+Release 2.0.1 adds the two cases of T3 that were still without a test, a firing in the stash release cycle and the drain of a refill after the delete of a stash entry, as two more phases of the same run (run record Release 2.0.1).
+
 Release
 -------
 

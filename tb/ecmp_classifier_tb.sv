@@ -113,8 +113,8 @@ module ecmp_classifier_tb;
 
   // WATCHDOG
   initial begin
-    #(400_000.0);
-    bench.fail("watchdog: the test did not end within 400 us");
+    #(1_000_000.0);
+    bench.fail("watchdog: the test did not end within 1 ms");
     bench.finish_run();
   end
 
