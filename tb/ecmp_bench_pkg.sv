@@ -1818,8 +1818,110 @@ package ecmp_bench_pkg;
       end
       sweep(remaining);
       sweep_stored();
+      counters_at_eight();
       traffic = TRAFFIC_IDLE;
       core_cycles(LATENCY + 2);
+    endtask
+
+    // COUNTERS AT SEVEN AND EIGHT
+    // Each tile gets a block whose counters sit at 7 or 8 where the keys allow it. Two inserts
+    // into that block write both counter words back twice, so a counter that lost its top
+    // bit at the first write clears its bitmap bit at the second, and the stored keys on that
+    // bit then miss. The inserts run with the ports quiet, so they stay out of the insert figure.
+
+    int   eight_block [NUM_TILES];
+    key_t eight_stored [NUM_TILES][$];
+    key_t eight_insert [NUM_TILES][2];
+
+    function void build_eight_blocks();
+      key_space space;
+      int       taken_nodes [$];
+      int       counts [64];
+      int       positions [3];
+      int       at_seven;
+      bit       blocked;
+      key_t     key;
+      bloom_t   bloom;
+      image = new();
+      for (int t = 0; t < NUM_TILES; t++) begin
+        eight_block[t] = int'(source.below(128));
+        eight_stored[t].delete();
+        space = new();
+        space.fix_tile(t / 2, 1'(t % 2));
+        space.fix_block(eight_block[t]);
+        void'(space.reduce());
+        counts = '{default: 0};
+        for (int attempt = 0; attempt < 20000; attempt++) begin
+          key = space.pick(source);
+          bloom = bloom_hash(key);
+          positions = '{int'(bloom.pos0), int'(bloom.pos1), int'(bloom.pos2)};
+          blocked = stored_in_image(key) || image.free_slot(node_of(t / 2, key)) < 0;
+          foreach (positions[i])
+            if (counts[positions[i]] >= 8)
+              blocked = 1'b1;
+          if (blocked)
+            continue;
+          put(node_of(t / 2, key), key);
+          eight_stored[t].push_back(key);
+          foreach (positions[i])
+            counts[positions[i]]++;
+        end
+        at_seven = 0;
+        foreach (counts[i])
+          if (counts[i] >= 7)
+            at_seven++;
+        $display("tile %0d block %0d: %0d keys, %0d counters at 7 or 8", t, eight_block[t],
+                 eight_stored[t].size(), at_seven);
+      end
+
+      // Inserts of the block reach the tile over full buckets in the lower ways.
+      for (int t = 0; t < NUM_TILES; t++)
+        for (int n = 0; n < 2; n++) begin
+          do begin
+            key = space_free_key(t);
+            blocked = image.free_slot(node_of(t / 2, key)) < 0 || node_of(t / 2, key) inside {taken_nodes};
+            for (int w = 0; w < t / 2; w++)
+              if (node_of(w, key) inside {taken_nodes})
+                blocked = 1'b1;
+          end while (blocked);
+          eight_insert[t][n] = key;
+          taken_nodes.push_back(node_of(t / 2, key));
+          for (int w = 0; w < t / 2; w++)
+            fill_bucket(w, node_of(w, key));
+        end
+    endfunction
+
+    function key_t space_free_key(int tile);
+      key_t key;
+      do
+        key = source.key();
+      while (candidate_tile(tile / 2, key) != tile || int'(bloom_hash(key).block) != eight_block[tile]
+             || stored_in_image(key));
+      return key;
+    endfunction
+
+    task counters_at_eight();
+      status_t status;
+      key_t    keys [$];
+      set_enable(1'b0);
+      key_command(OP_CLEAR, '0, status);
+      build_eight_blocks();
+      preload();
+      set_enable(1'b1);
+      traffic = TRAFFIC_SCRIPT;
+      for (int t = 0; t < NUM_TILES; t++) begin
+        for (int n = 0; n < 2; n++) begin
+          command(OP_INSERT, two_tail_entry(source, eight_insert[t][n]), status);
+          if (status.outcome != OUTCOME_INSERTED || model.places[eight_insert[t][n]].tile != t)
+            fail($sformatf("the insert of %06h did not go to tile %0d", eight_insert[t][n], t));
+        end
+        keys.delete();
+        foreach (eight_stored[t][i]) begin
+          keys.push_back(eight_stored[t][i]);
+          keys.push_back(eight_stored[t][i]);
+        end
+        sweep(keys);
+      end
     endtask
 
     // One key repeated on port 0, on port 1 and on both, while entries of its own tile are
@@ -2399,6 +2501,31 @@ package ecmp_bench_pkg;
       end
     endtask
 
+    // Both flood keys now share the tile's flood block, so the ports keep the held word and
+    // the filter must drop the keys on position 1 alone. Every stored key that can reach the
+    // tile in that block adds its bits, because inserts since the preload have set more.
+    task tile_held_floods();
+      key_t      first;
+      key_t      second;
+      bloom_t    bloom;
+      bit [63:0] set_bits;
+      for (int t = 0; t < NUM_TILES; t++) begin
+        set_bits = image.bitmap_word(t, flood_block[t]);
+        foreach (model.key_list[i]) begin
+          bloom = bloom_hash(model.key_list[i]);
+          if (candidate_tile(t / 2, model.key_list[i]) == t && int'(bloom.block) == flood_block[t]) begin
+            set_bits[bloom.pos0] = 1'b1;
+            set_bits[bloom.pos1] = 1'b1;
+            set_bits[bloom.pos2] = 1'b1;
+          end
+        end
+        first = position1_clear_key(t, flood_block[t], set_bits, -1);
+        second = position1_clear_key(t, flood_block[t], set_bits, candidate_bucket(t / 2, first));
+        insert_under_miss_flood(first, second, flood_insert[t], t,
+                                $sformatf("tile %0d, block %0d held", t, flood_block[t]));
+      end
+    endtask
+
     // Stored keys of tile 0 in two buckets sit on both key ports with valid low while a key
     // is inserted into tile 0. A port that searched them would take every cycle of its
     // bucket copy.
@@ -2428,6 +2555,74 @@ package ecmp_bench_pkg;
         fail($sformatf("the insert into tile 0 took %0d cycles with both key ports idle", status.cycles));
     endtask
 
+    // HELD WORDS AFTER A QUIET BITMAP WRITE
+    // Each port searches an absent key once, so its tiles hold the key's bitmap word. With the
+    // ports quiet, the key is inserted into a chosen tile, which writes that word, and then
+    // searched again. A held word that came back after the write would still lack the key's
+    // bits, and the key would miss. Both tails are valid, so that every search aims at one.
+
+    key_t quiet_keys [NUM_TILES][2];
+
+    function void build_quiet_writes();
+      int        taken_nodes [$];
+      int        blocks [$];
+      bit        blocked;
+      key_t      key;
+      bloom_t    bloom;
+      bit [63:0] bits;
+      image = new();
+      for (int t = 0; t < NUM_TILES; t++)
+        for (int port = 0; port < 2; port++) begin
+          do begin
+            key = source.key();
+            blocked = candidate_tile(t / 2, key) != t || stored_in_image(key)
+                      || image.free_slot(node_of(t / 2, key)) < 0
+                      || node_of(t / 2, key) inside {taken_nodes}
+                      || int'(bloom_hash(key).block) inside {blocks};
+            for (int w = 0; w < t / 2; w++)
+              if (node_of(w, key) inside {taken_nodes})
+                blocked = 1'b1;
+          end while (blocked);
+          quiet_keys[t][port] = key;
+          taken_nodes.push_back(node_of(t / 2, key));
+          blocks.push_back(int'(bloom_hash(key).block));
+          for (int w = 0; w < t / 2; w++)
+            fill_bucket(w, node_of(w, key));
+        end
+      image.count_bloom();
+      for (int t = 0; t < NUM_TILES; t++)
+        for (int port = 0; port < 2; port++) begin
+          bloom = bloom_hash(quiet_keys[t][port]);
+          bits = image.bitmap_word(t, bloom.block);
+          if (bits[bloom.pos0] && bits[bloom.pos1] && bits[bloom.pos2])
+            $display("key %06h already passes the filter of tile %0d", quiet_keys[t][port], t);
+        end
+    endfunction
+
+    task quiet_writes();
+      status_t status;
+      key_t    key;
+      set_enable(1'b0);
+      key_command(OP_CLEAR, '0, status);
+      build_quiet_writes();
+      preload();
+      set_enable(1'b1);
+      traffic = TRAFFIC_SCRIPT;
+      for (int t = 0; t < NUM_TILES; t++)
+        for (int port = 0; port < 2; port++) begin
+          key = quiet_keys[t][port];
+          script_push(port, 1'b1, key);
+          core_cycles(LATENCY + 2);
+          command(OP_INSERT, two_tail_entry(source, key), status);
+          if (status.outcome != OUTCOME_INSERTED || !model.places.exists(key) || model.places[key].tile != t)
+            fail($sformatf("the quiet insert of %06h did not go to tile %0d", key, t));
+          for (int i = 0; i < 4; i++)
+            script_push(port, 1'b1, key);
+          core_cycles(LATENCY + 6);
+        end
+      traffic = TRAFFIC_IDLE;
+    endtask
+
     task test_corners();
       clear_then_miss_floods();
       tile_miss_floods();
@@ -2435,6 +2630,8 @@ package ecmp_bench_pkg;
       insert_beside_idle_fields();
       sweep_stored();
       sweep_range_edges();
+      tile_held_floods();
+      quiet_writes();
       traffic = TRAFFIC_IDLE;
       core_cycles(LATENCY + 2);
     endtask

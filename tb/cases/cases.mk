@@ -4,7 +4,10 @@
 # release 1.0 sources, which the time-out patch leaves unchanged in these places.
 RTL_CASE_DIR := $(BUILD)/cases/rtl
 RTL_CASES := reg_ack_in_core_reset.patch:reset_core:acknowledged.at.*before.the.release \
-  range_low_bit.patch:corners:gave.hit.1.*expected.0
+  range_low_bit.patch:corners:gave.hit.1.*expected.0 \
+  held_bitmap_after_write.patch:corners:gave.hit.0.*expected.1 \
+  held_pass_position1.patch:corners:under.keys.that.miss.the.Bloom.filter \
+  counter_bit91_tile7.patch:bloom:gave.hit.0.*expected.1
 
 $(RTL_CASE_DIR)/bench.f: design.json
 	@mkdir -p $(@D)
