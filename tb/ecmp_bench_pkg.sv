@@ -15,6 +15,7 @@ package ecmp_bench_pkg;
   localparam int ACCESS_LIMIT = 400;      // register cycles that one handshake phase may take
   localparam int COMMAND_LIMIT = 20000;   // core cycles that one command may take
   localparam int EDGE_SWEEPS = 32;        // sweeps of the stored keys at their range edges in the corners test
+  localparam int DENSE_EDGE_SWEEPS = 16;  // the same on a table 90% full
   localparam int STALE_ACK_CYCLES = 4;    // register cycles in which a core reset may still pass an old read
   localparam logic [31:0] STATUS_RESET = 32'h0000_0400;
   localparam int SATURATED_KEYS = 20;     // keys that share one Bloom bit in the bloom test
@@ -457,8 +458,23 @@ package ecmp_bench_pkg;
     endfunction
 
     task sweep_range_edges();
+      status_t status;
       edge_ports = 1'b1;
       repeat (EDGE_SWEEPS)
+        sweep_stored();
+
+      // DENSE TABLE
+      // A sparse table holds its keys in the first slots of each bucket, so the compares of
+      // the last slots see stored keys only in a full table.
+      traffic = TRAFFIC_IDLE;
+      core_cycles(LATENCY + 2);
+      set_enable(1'b0);
+      key_command(OP_CLEAR, '0, status);
+      image = new();
+      image.fill_random(TABLE_ENTRIES * 9 / 10, source);
+      preload();
+      set_enable(1'b1);
+      repeat (DENSE_EDGE_SWEEPS)
         sweep_stored();
       edge_ports = 1'b0;
     endtask
@@ -2629,9 +2645,9 @@ package ecmp_bench_pkg;
       tile_read_floods();
       insert_beside_idle_fields();
       sweep_stored();
-      sweep_range_edges();
       tile_held_floods();
       quiet_writes();
+      sweep_range_edges();
       traffic = TRAFFIC_IDLE;
       core_cycles(LATENCY + 2);
     endtask
