@@ -308,6 +308,16 @@ One row a run that decided something. Slack is at the SS corner with both modes'
      - 0 (router), deck clean on 86 of 224 and 951 of 2,145 windows in three draws
      - 15,089 a tile, 23,225 top
      - 20,915 and 209,952 die
+   * - release 2.0.1, verification (clean rebuild, --release; GDS of all five levels as in release 2.0)
+     - all five levels
+     - SIGNOFF PASS, all five
+     - as release 2.0 and 1.1
+     - 0
+     - as release 2.0 and 1.1
+     - 0
+     - 0 (router)
+     - as release 2.0 and 1.1
+     - as release 2.0 and 1.1
 
 Records:
 
@@ -325,3 +335,4 @@ Records:
 * Release 1.1: the clean rebuild that signs off the tile, the 1.0 top and the ECO top under the release bars, with the checks on the ECO layout, the insert distribution of the patched bench and the hand-off of release 1.1.
 * Speed grade 1.2 GHz: the 1.1 layouts timed at 833 ps by path class, the grade built from synthesis at 833 ps, its two flow fixes (SRAM clock taps, port buffers), the final path classes, sign-off of both grade levels and the project checks on the grade.
 * Release 2.0: the clean rebuild that signs off the three levels of release 1.1 with their GDS and both levels of the 1.2 GHz grade under the release bars, and the DRC draws of the grade.
+* Release 2.0.1: the clean rebuild with the review case T3 in the bench, the new proofs and bench phases for the mutant survivors, the third mutant draw and the equivalence of the routed netlists.

@@ -274,7 +274,7 @@ check-prove-reset-keep: $(RESET_KEEP_INPUTS) tests/cases/reset_keep_late.sby
 	  $(call refuted,reset_keep_late,tests/cases/reset_keep_late.sby)
 
 # The same proof on the patched sources of release 1.1, whose top file the patch changes. It
-# needs the patched copy, which the grade's part of CI also makes, so it runs in make signoff alone.
+# needs the patched copy, which the layout part of CI also makes, so it runs in make signoff alone.
 $(FORMAL_DIR)/reset_keep_eco.passed: $(RESET_KEEP_INPUTS) $(ECO_DIR)/patched
 	@rm -f $@
 	sed 's#^rtl/#$(ECO_SOURCE)/rtl/#' tb/formal/reset_keep.sby > $(FORMAL_DIR)/reset_keep_eco.sby
