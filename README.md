@@ -168,7 +168,7 @@ CI runs five parts side by side, each into its own log in build/ci/, and names a
 | grade | the same for the 1.2 GHz grade in build/grade_1200/: synthesis of both levels at 833 ps, the tile's flow through its clock tree with its floorplan check, and the early sign-off of both levels (`make grade-early`) |
 | proofs | the formal proofs of tb/formal/ that take under a minute (`PROOF_TARGETS`) |
 
-The tile is taken on through scan stitching and its clock tree in CI only to feed the bad-input runs and the views of the tile that the top's early sign-off reads (build/flow/bank_tile/placed_views/, passed to signoff/ecmp_classifier.toml as `tile_views`). A check added to `CHECK_TARGETS` joins CI, and must take its input from what CI builds. A clean clone of commit `c46a381` with an empty build and an empty HOME took 11 minutes (647 s) on 15 cores, set by the top's bench, coverage and mutants at 4 cores; the proofs part took 115 s of it. A clean clone of `5f771c5`, the commit of the release 2.0.1 run, passed in 898 s while that run shared the machine at 12 cores.
+The tile is taken on through scan stitching and its clock tree in CI only to feed the bad-input runs and the views of the tile that the top's early sign-off reads (build/flow/bank_tile/placed_views/, passed to signoff/ecmp_classifier.toml as `tile_views`). A check added to `CHECK_TARGETS` joins CI, and must take its input from what CI builds. A clean clone of commit `9a86239` with an empty build and an empty HOME took 12 minutes (709 s) on 15 cores, set by the top's bench, coverage and mutants at 4 cores; the proofs part took 131 s of it. A clean clone of `5f771c5`, the commit of the release 2.0.1 run, passed in 898 s while that run shared the machine at 12 cores.
 
 `make signoff` rebuilds both levels from a clean checkout to their GDS and views, runs the sign-off command on the tile and then on the top, and then the project's own checks on the final layouts (flat timing, scan shift, four-state reset runs, the gate-level workload and insert runs of the whole design, layout reports, hold-buffer classes, cell-list reports, the top's floorplan check, the IR picture, the formal proofs of tb/formal/, the pin map) and the hand-off folders of release 1.0 (with the stand-alone constraints compared with sign-off's slack and read from the folder alone; see the integration notes, section Hand-off views). It then applies the functional ECO of release 1.1 to the routed top (`make eco`), runs the sign-off command on the ECO level (signoff/ecmp_classifier_eco.toml) with the same flags, and the project's checks on the ECO layout (`ECO_REPORTS` in eco/checks.mk): the same layout checks, the gate-level starvation and built-table runs, the equivalence of the routed ECO netlist, the pin map of the ECO abstract, the 200-seed insert distribution of the patched bench and the hand-off of release 1.1. Last, `make grade-signoff` builds the 1.2 GHz grade of release 2.0 in build/grade_1200/, runs the sign-off command on `bank_tile_1200` and `ecmp_classifier_1200` with the same flags, and the same project checks on the grade's layouts (`GRADE_REPORTS` in grade/grade.mk), the equivalence of its synthesized and routed netlists, with the hand-off of release 2.0 and the path classes of the grade. `make signoff SIGNOFF_FLAGS=--release` applies the release bars. The first release 1.1 rebuild (at `0191bed`) took 57 minutes on 15 cores, about 6 of them for the tile's run, 20 for the 1.0 top's and 20 for the ECO level's at 12 cores, most of the last two the DRC deck's 429 windows.
 
