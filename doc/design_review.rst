@@ -276,3 +276,70 @@ The grade's section of the plan (Speed grade 1.2 GHz) and the grade's tile budge
      - floorplan check of the grade's placed tile
 
 The top's key and result shares (393 ps and 438 ps inside the top), the tile budgets (460 + 80 + 263 = 803 ps) and the scan budgets (250 + 353 + 200 ps) add up, and the setup uncertainty is counted once per hop. Keeping the 1.1 tile tree was found sound, because the tile's misses lie in its logic. The cycle counts of the insert bound, the time-out and the register port don't depend on the clock. The SRAMs' minimum cycle (157 ps in their Liberty views) was not in the reviewed documents and is stated in the plan.
+
+Spare cells (A0 base)
+---------------------
+
+The plan's section Spare cells (A0 base) was reviewed before the A0 layouts were built, by a reviewer who had only the requirements and the plan, with the tile's macro places and the top's logic regions. Each finding came with a failing case worked in numbers. The checks named below run on the layouts of the levels ``bank_tile_a0`` and ``ecmp_classifier_a0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 27 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - high
+     - A fix in repeated logic needs one copy per instance. One more stash compare bit needs 24 XOR-type cells, every one in the east strip, and a slot compare bit four a port, against two in a compare cluster.
+     - The plan limits the spares to logic that exists once and states that a fix to repeated logic, such as the stash or slot compare, takes the base layers.
+     - document change
+   * - A2
+     - medium
+     - The first cluster of 15 spares could not hold a register-file bit that the host reads back (3 NAND2 against 2) together with a changed select term, since a register bit took the only AOI22.
+     - The cluster holds 25 spares derived from worked fixes: 2 flops, 6 NAND2, 4 NOR2, 3 AOI22, an OAI22, 4 INVx2, INVx4, BUFx2, BUFx4, XOR2 and XNOR2 (4.13 um2 with ties).
+     - spare report of both A0 levels, count per cluster and cell
+   * - A3
+     - high
+     - The move engine's state-to-issue and ``found_slot`` paths keep no room for a fix that adds a gate level and 25 um of wire each way, about 40 ps at SS, and LVT spares are slower than the SLVT cells on those cones.
+     - The plan states that such a fix takes the base layers. The repair buffer and inverter of drive 4 are SLVT. No extra setup margin is built into the A0 flow for these paths; the margins on them are recorded against release 2.0.
+     - sign-off slack of ``ecmp_classifier_a0``; margin table of the run record Release 2.1
+   * - A4
+     - medium
+     - The west-strip clusters at (6.3, 60) and (6.3, 270) lie about 95 um from the input registers, and the 10 um pin rule leaves no place in the strip beside them.
+     - Not fixed. The tile pins beside the strip leave only its ends, so the clusters stand at (6.3, 30) and (6.3, 292), and the plan states that a fix at the input registers costs about 25 fF of wire. Clusters in the centre channel would stand on the clock trunk and next to the tiles' south pins.
+     - spare report of ``ecmp_classifier_a0``; plan, section Spare cells
+   * - A5
+     - medium
+     - No tile cluster lay within 25 um of the result, response and command registers at the east pins.
+     - The ``east`` cluster moved to (126, 75), 11 um from the east pins and clear of the counter SRAM's halo.
+     - spare report of ``bank_tile_a0``; placement stage keep-out check
+   * - A6
+     - medium
+     - Three column-channel clusters served three of the six hops between tiles, so a hold fix on the tile 4 to tile 5 hop would need over 300 um of wire.
+     - One cluster stands at each of the six sites, 10 um beyond the tiles' side pins.
+     - spare report of ``ecmp_classifier_a0``
+   * - A7
+     - low
+     - The result merge had no cluster, because the east strip's rows left out the centre channel.
+     - A ``merge`` cluster stands at (634, 165), 12 um from the result ports.
+     - spare report of ``ecmp_classifier_a0``
+   * - A8
+     - medium
+     - A register added by a fix was not on a scan chain, against the plan's rule that every register outside the reset synchronizers is a scan flop.
+     - The spare flops are stitched into the chains with SE on ``scan_en``; only their D pins are tied.
+     - spare report (scan path of each spare flop); scan shift of every A0 chain
+   * - A9
+     - low
+     - The 10 um pin rule did not say whether tile pins count, and the east strip's column at x 614 stood 7 um from the side pins of tiles 3 and 7.
+     - Tile pins count and SRAM pins don't. The column moved to x 619, and the placement stage checks both kinds of pin.
+     - placement stage keep-out check (it stopped the first A0 top on a west-strip cluster 8 um from a pin of tile 4)
+   * - A10
+     - low
+     - The plan gave the spares' share as 1.5% of the placed cells, where its own figures give 1.7%.
+     - The share is recomputed for the final plan (4,250 cells, about 2.9%).
+     - document change
+
+The cell areas, the cluster and level totals, the utilization rise and the clock pin counts were recomputed and agree. Every spare is on the approved cell list, every cluster clears the macro halos by at least 1 um and the clock ports by 20 um, tie cells stand in for rails, and don't-touch is kept off the flops.

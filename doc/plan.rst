@@ -649,6 +649,158 @@ Hold is repaired at the fast corner with margins of 6 ps in the tile and 5 ps at
 
 The tile's utilization follows from the grade's cells in the fixed outline (53.2% at release 1.1), and the floorplan check holds it to 53 +/- 2%, as at 1.1 GHz. The minimum reset lengths stay in cycles. The register-domain copy of the core reset needs 12 ns, which the rule of 4 ``clk_reg`` cycles (16 ns) covers at either core clock, and the sign-off testbench runs its reset tests at the grade's core period. The SRAMs' Liberty views allow a cycle down to 157 ps.
 
+Spare cells (A0 base)
+---------------------
+
+Release 2.1 is the base that goes to masks: the 1.2 GHz grade of release 2.0, built again with spare cells at both levels, pin for pin with 2.0 and inside the same outlines. Its sign-off levels are ``bank_tile_a0`` and ``ecmp_classifier_a0``, with the grade's limits, sources, constraints and flow settings. Its metal-only revision will be A1. The spare cells come from the layout flow, not from the RTL, and never count toward the size target. The size row keeps counting the functional cells alone.
+
+Expected fixes
+~~~~~~~~~~~~~~
+
+A fix after masks is most likely in the control logic, where a wrong condition or a missing register bit needs a few gates. We size the spares for four kinds of fix in logic that exists once: the move engine, the register file, the stash control and the result merge at the top, and the command queue, the Bloom filter control and the slot select in the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Where
+     - Cells
+   * - a register bit that the host can read, with its write decode and next state
+     - register file, engine state, command queue entry
+     - 1 flop, NAND2 (write select), AOI22 and INV (hold mux), NOR2 (synchronous clear), 2 NAND2 and INV (read mux)
+   * - a changed term of a next-state or select equation
+     - move engine, stash control, result merge, Bloom filter control, slot select
+     - up to two each of NAND2, NOR2, AOI22 and INV, and an OAI22
+   * - a compare bit or a parity term
+     - hash, one compare
+     - XOR2 or XNOR2 with a NAND2 or NOR2
+   * - timing repair on one net
+     - any path
+     - a buffer of drive 2 or 4, or an inverter of drive 2 or 4
+
+A fix to logic that is repeated, such as one bit of the stash compare (24 comparators) or of the slot compare (four a port), needs one copy per instance and is beyond the spares of one region. Such a fix takes the base layers, as does any fix on the move engine's tightest paths (state to issue registers, and tile response to ``found_slot``) that adds a gate level: with 25 um of new wire and one more gate, about 40 ps at SS, more than these paths keep. The approved cell list has no 2:1 mux, so a mux is an AOI22 with an inverter. The spare flop is ``SDFHx1`` (LVT), the design's own register: a scan flop whose synchronous clear comes from a gate in front of it. The gates are LVT, since a threshold swap is a base-layer change, and the repair buffer and inverter of drive 4 are SLVT, for the paths with the least slack.
+
+Cluster
+~~~~~~~
+
+One cluster holds a readable register bit, a changed term with up to two of each gate, a compare bit and a timing repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - 0.729
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 6
+     - 0.525
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 4
+     - 0.350
+   * - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 3, 1
+     - 0.583
+   * - ``INVx2_ASAP7_75t_L``
+     - 4
+     - 0.233
+   * - ``INVx4_ASAP7_75t_SL``, ``BUFx2_ASAP7_75t_L``, ``BUFx4_ASAP7_75t_SL``
+     - 1 each
+     - 0.262
+   * - ``XOR2x1_ASAP7_75t_L``, ``XNOR2x1_ASAP7_75t_L``
+     - 1 each
+     - 0.350
+   * - ``TIELOx1_ASAP7_75t_L``, one for each spare
+     - 25
+     - 1.094
+
+A cluster is 25 spares and 25 tie cells, 4.13 um2, laid out in three rows of about 5.5 um.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+A metal-only revision is expected to carry at most two independent fixes in one level, each placed near its own logic, because every 25 um of new wire costs a fix about 5 fF. So each region of control logic has a cluster within about 25 um of most of its cells, and the regions with the most control logic have more than one.
+
+Tile, 8 clusters (200 spares, 400 cells with ties, 33.0 um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Centre (um)
+     - Logic served
+   * - ``cmd_w``, ``cmd_e``, ``cmd_n``
+     - (76, 60), (96, 60), (86, 92)
+     - command queue, slot select, counter update
+   * - ``bloom``
+     - (47, 62)
+     - Bloom filter control beside the bitmaps
+   * - ``cmp_s``, ``cmp_n``
+     - (55, 30), (55, 125)
+     - slot compare of port 1 and port 0 in the compare channel
+   * - ``west``
+     - (14, 75)
+     - key registers and hash
+   * - ``east``
+     - (126, 75)
+     - result, response and command registers at the east pins
+
+Top, 21 clusters (525 spares, 1,050 cells with ties, 86.6 um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters
+     - Centres (um)
+     - Logic served
+   * - ``east_0`` to ``east_11``
+     - x 619 and 634, y 95, 125, 200, 230, 260 and 290
+     - move engine, stash control, register file; ``east_10`` beside the register port, with its flops on ``clk_reg``
+   * - ``merge``
+     - (634, 165)
+     - result merge
+   * - ``west_0``, ``west_1``
+     - (6.3, 30), (6.3, 292)
+     - the west strip's reset and scan logic
+   * - ``channel_1n`` to ``channel_3s``
+     - x 157.3, 308.5 and 459.7, y 34 and 290
+     - hops between tiles, one cluster at each of the six sites
+
+The eight tiles and the top hold 2,125 spares, and 4,250 placed cells with their ties, about 2.9% of the design's placed cells and 351 um2. The tile's utilization rises by about 0.16 points. The floorplan check judges the 53% target on the functional cells alone and reports the total beside it.
+
+The pin rule below leaves the west strip only its two ends: the key ports (y 113 to 211 um) and the side pins of tiles 0 and 4 (y 46 to 116 and 208 to 278 um) lie within 12 um of every other place in it. The input registers, at y 151 to 173 um, are therefore about 120 um from the nearest cluster, and a fix there costs about 25 fF of wire. The column channels give the same reason for clusters 10 um beyond the tiles' side pins, so a fix on a hop is 15 to 50 um from its pins.
+
+Placement
+~~~~~~~~~
+
+Clusters are placed by the placement stage after the tie cells of the design have been split and before global placement, on three rows around each centre, skipping taps, end caps, macros with their halos and placement blockages, and are then fixed. A cluster must lie at least 10 um from every port of its level and every pin of a tile, at least 1 um outside every macro's halo, and at least 20 um from the clock ports, where the trunks start. The stage stops if a cluster breaks one of these rules or if its rows have no room. The east strip's rows leave out the centre channel's line, where the clock trunk enters the strip, but for the ``merge`` cluster.
+
+Tie-off, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare logic input and every spare flop's D pin is tied low through a tie cell of its own beside the spare, and every gate output is left unconnected. No input is tied straight to a rail. A fix then cuts one tie net and joins the spare's pins, which is a change of metal and vias alone.
+
+The spare flops' clock pins are on clock-tree leaves: ``clk_core`` in every cluster but ``east_10``, whose flops are on ``clk_reg``. A flop whose clock is tied would need a clock wire from the nearest leaf in the fix, and that clock would arrive late against the balanced tree, so a fix's setup and hold would depend on the detour. On the tree a spare flop adds about 0.5 fF to its leaf, 16 such pins in a tile and 42 at the top, and the tree builder balances them with the rest.
+
+The spare flops are scan flops on the chains: SE on ``scan_en``, SI stitched like every other flop. A register added by a fix then keeps its scan access, and using a spare changes only its D pin and its output's functional loads, while its QN keeps driving the next scan input. The chains grow by 4 flops each in a tile and by 10 or 11 at the top.
+
+Protection
+~~~~~~~~~~
+
+Spares are named ``spare_CLUSTER_NN_CELL`` and their tie cells ``spare_CLUSTER_NN_tie``, so that a query on ``spare_*`` finds them. Spare gates, buffers, inverters, tie cells and tie nets are set don't-touch, so that repair, resizing and buffer removal leave them alone. Spare flops are not don't-touch, because the tree builder stops on a don't-touch sink. They are fixed in place, and no repair step sizes a flop whose output drives only a scan input. The spare report checks every spare on the placed and the final layout.
+
+Sign-off
+~~~~~~~~
+
+The spare gates' outputs have no nets, and the spare flops' outputs reach only the scan chains, which the functional comparison holds off. The netlist comparisons therefore see registers that drive no output. Where the sign-off command needs an exception for them, it is listed by the name pattern ``spare_*`` with its reason. If a check can't serve spare cells as a mask-ready block uses them, the item stays open with its reason, and the spares stay tied. Power counts the spares' leakage and the spare flops' clock pins.
+
+Spare report
+~~~~~~~~~~~~
+
+A script of its own lists every spare by level, cluster, cell and location, and the count per cluster. It fails when a spare of the plan is missing, has moved from its placed location, is not fixed, has an input that is neither on its own tie cell nor, for a flop, on the clock tree, ``scan_en`` or a scan chain, or has an output or tie net that reaches functional logic. It runs on the A0 layouts in ``make signoff``, and its output is a hand-off view.
+
 Limitations
 -----------
 
