@@ -8,10 +8,20 @@ SHELL := /bin/bash
 # GRADE=1200 builds the 1.2 GHz grade in a folder of its own, with its own constraints and
 # sign-off configurations. Without it, the build is that of release 1.1.
 GRADE ?=
+
+# A0 BASE
+# BASE=a0 builds the 1.2 GHz grade again with the spare cells of the flow, in build/a0,
+# with the grade's sources, constraints, limits and flow settings and sign-off
+# configurations of its own.
+BASE ?=
+ifneq ($(BASE),)
+GRADE := 1200
+endif
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
-BUILD := build$(if $(GRADE),/grade$(GRADE_SUFFIX))
+LEVEL_SUFFIX := $(if $(BASE),_$(BASE),$(GRADE_SUFFIX))
+BUILD := build$(if $(BASE),/$(BASE),$(if $(GRADE),/grade$(GRADE_SUFFIX)))
 level_sdc = constraints/$(1)$(GRADE_SUFFIX)$(if $(filter shift,$(2)),_shift).sdc
-level_config = signoff/$(1)$(GRADE_SUFFIX).toml
+level_config = signoff/$(1)$(LEVEL_SUFFIX).toml
 level_limits = signoff/$(1)$(GRADE_SUFFIX).limits.toml
 THREADS ?= 4
 LEVELS := bank_tile ecmp_classifier

@@ -27,7 +27,8 @@ FLOW_EXTRA_4_place := 4_place.v
 FLOW_TIMED_STAGES := 4_place
 
 flow_environment = PLATFORM_DIR=$(KIT_DIR) STAGE_DIR=$(FLOW_DIR)/$(1) CELLS_DIR=$(CELLS_DIR) \
-  NETLIST=$(FLOW_NETLIST_$(1)) SDC=$(FLOW_SDC_$(1)) TILE_VIEWS=$(TILE_VIEWS) $(if $(GRADE),GRADE=$(GRADE))
+  NETLIST=$(FLOW_NETLIST_$(1)) SDC=$(FLOW_SDC_$(1)) TILE_VIEWS=$(TILE_VIEWS) $(if $(GRADE),GRADE=$(GRADE)) \
+  $(if $(BASE),BASE=$(BASE) SPARES=flow/spares.txt)
 
 # $(call flow_run,LEVEL,SCRIPT,LOG,ENVIRONMENT) runs one script of the flow at the pinned thread count.
 # PNR is the layout command, set with the other tool commands.
@@ -39,7 +40,8 @@ define flow_run
 	@grep -h '^flow:' $(FLOW_DIR)/$(1)/$(3).log || true
 endef
 
-flow_common = flow/common.tcl flow/$(1)/settings.tcl $(if $(GRADE),$(wildcard flow/$(1)/grade$(GRADE_SUFFIX).tcl))
+flow_common = flow/common.tcl flow/$(1)/settings.tcl $(if $(GRADE),$(wildcard flow/$(1)/grade$(GRADE_SUFFIX).tcl)) \
+  $(if $(BASE),flow/spares.tcl flow/spares.txt $(wildcard flow/$(1)/base_$(BASE).tcl))
 flow_stage_inputs = flow/$(1)/$(FLOW_SCRIPT_$(2)).tcl $(call flow_common,$(1)) $(CELLS_DIR)/dont_use.txt \
   $(if $(FLOW_PREVIOUS_$(2)),$(FLOW_DIR)/$(1)/$(FLOW_PREVIOUS_$(2)).odb,$(FLOW_NETLIST_$(1))) \
   $(FLOW_BLOCK_FILES_$(1)) $(if $(filter $(FLOW_TIMED_STAGES),$(2)),$(FLOW_SDC_$(1)))

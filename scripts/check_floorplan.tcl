@@ -209,9 +209,12 @@ set die_height [microns [$die dy]]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set macros {}
 set cells {}
+set spares {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
+  } elseif {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
   } else {
     lappend cells $inst
   }
@@ -251,12 +254,23 @@ run_check utilization {
   if {[llength $cells] == 0} {
     error "no standard cells"
   }
+  # Spare cells and their ties are judged apart from the function, and only reported.
+  set spare_area 0.0
+  foreach inst $spares {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set spare_text ""
+  if {[llength $spares] > 0} {
+    set spare_text [format ", with %d spare and tie cells (%.1f um2) %.2f%% placed in all" [llength $spares] $spare_area \
+      [expr {100.0 * ($cell_area + $macro_area + $spare_area) / $core_area}]]
+  }
   if {[info exists utilization_target]} {
     set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
     set planned [expr {100.0 * ($cell_area + $macro_area + $growth_reserve) / $core_area}]
     report utilization [expr {abs($planned - $utilization_target) <= $utilization_tolerance}] \
-      [format "%.1f%% placed, %.1f%% with %.0f um2 reserved for the tree and hold buffers, target %.0f%% within %.0f" \
-        $placed $planned $growth_reserve $utilization_target $utilization_tolerance]
+      [format "%.1f%% placed, %.1f%% with %.0f um2 reserved for the tree and hold buffers, target %.0f%% within %.0f%s" \
+        $placed $planned $growth_reserve $utilization_target $utilization_tolerance $spare_text]
   } else {
     set halo_area 0.0
     foreach inst $macros {
@@ -266,8 +280,8 @@ run_check utilization {
     set free_area [expr {$core_area - $halo_area}]
     set density [expr {100.0 * $cell_area / $free_area}]
     report utilization [expr {$density <= $strip_utilization_max}] \
-      [format "standard cells fill %.1f%% of the %.0f um2 outside the blocks and their halos, at most %.0f%%" \
-        $density $free_area $strip_utilization_max]
+      [format "standard cells fill %.1f%% of the %.0f um2 outside the blocks and their halos, at most %.0f%%%s" \
+        $density $free_area $strip_utilization_max $spare_text]
   }
 }
 

@@ -1,7 +1,8 @@
 # DRC DRAWS
 # Sign-off's DRC deck runs on a fifth of each level's windows, drawn by seed. Two more
 # draws a level, each in a run of its own, and the share of windows that the three covered.
-DRC_SEEDS := 1 2
+# The A0 base, which goes to masks, takes five more, six in all.
+DRC_SEEDS := $(if $(BASE),1 2 3 4 5,1 2)
 DRC_CORES ?= 12
 DRC_OUTLINE_bank_tile := --width 139.32 --height 150.12
 DRC_OUTLINE_ecmp_classifier := --width 648 --height 324
@@ -19,7 +20,7 @@ endef
 $(foreach level,bank_tile ecmp_classifier ecmp_classifier_eco,$(foreach seed,$(DRC_SEEDS),$(eval $(call drc_draw_rules,$(level),$(seed)))))
 
 drc-draws-%: $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/%_drc_seed$(seed)/report.json)
-	$(KLAYOUT_PYTHON) scripts/drc_draws.py $(SIGNOFF_OUT)/$*$(GRADE_SUFFIX)/report.json $^ $(DRC_OUTLINE_$*) | tee $(SIGNOFF_OUT)/$*_drc_draws.txt
+	$(KLAYOUT_PYTHON) scripts/drc_draws.py $(SIGNOFF_OUT)/$*$(LEVEL_SUFFIX)/report.json $^ $(DRC_OUTLINE_$*) | tee $(SIGNOFF_OUT)/$*_drc_draws.txt
 
 drc-draws: drc-draws-bank_tile drc-draws-ecmp_classifier drc-draws-ecmp_classifier_eco
 

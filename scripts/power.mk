@@ -40,8 +40,8 @@ check-bump-sources:
 # Both whole sign-off runs must have been made, the tile's first. The supply is the
 # SS corner's.
 IR_SUPPLY_V := 0.63
-IR_TOP_DIR ?= $(SIGNOFF_OUT)/ecmp_classifier$(GRADE_SUFFIX)/ir
-IR_TILE_DIR ?= $(SIGNOFF_OUT)/bank_tile$(GRADE_SUFFIX)/ir
+IR_TOP_DIR ?= $(SIGNOFF_OUT)/ecmp_classifier$(LEVEL_SUFFIX)/ir
+IR_TILE_DIR ?= $(SIGNOFF_OUT)/bank_tile$(LEVEL_SUFFIX)/ir
 IR_TOP_DEF ?= $(TOP_FLOW)/6_final.def
 IR_TILE_DEF ?= $(TILE_FLOW)/6_final.def
 

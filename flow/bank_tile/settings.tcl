@@ -131,3 +131,12 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
     source $grade_settings
   }
 }
+
+# A0 BASE
+# The base's own settings, where the build places spare cells, follow the grade's.
+if {[info exists ::env(BASE)] && $::env(BASE) ne ""} {
+  set base_settings $flow_dir/bank_tile/base_$::env(BASE).tcl
+  if {[file exists $base_settings]} {
+    source $base_settings
+  }
+}

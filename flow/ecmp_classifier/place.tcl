@@ -11,6 +11,15 @@ set_parasitics_model
 # GLOBAL PLACEMENT
 # Every tied input gets its own tie cell, which is then placed beside it.
 repair_tie_fanout -separation 1.0
+
+# SPARE CELLS
+# Spare clusters are placed and fixed before global placement, so that the placer works
+# round them, and after the tie split, which would give their ties other places.
+if {[info exists ::env(SPARES)]} {
+  source $flow_dir/spares.tcl
+  place_spares $::env(SPARES) $design
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # LEGALIZATION
