@@ -3,13 +3,15 @@
 # as chip integration takes them, and once for the design its cell list, the cell reports
 # of the final layouts and the run table. Release 1.1 takes the top from the ECO layout and
 # keeps the tile of release 1.0. A source is a level's layout: the tile, the 1.0 top or the
-# ECO top (ecmp_classifier_eco). Release 2.0 is the 1.2 GHz grade, built with GRADE=1200.
+# ECO top (ecmp_classifier_eco). Release 2.0 is the 1.2 GHz grade, built with GRADE=1200,
+# and release 2.1 the A0 base, built with BASE=a0, whose folder also holds the spare reports.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_RELEASES := $(if $(GRADE),2.0,1.0 1.1)
+HANDOFF_RELEASES := $(if $(BASE),2.1,$(if $(GRADE),2.0,1.0 1.1))
 HANDOFF_RELEASE ?= $(lastword $(HANDOFF_RELEASES))
 HANDOFF_SOURCES_1.0 := bank_tile ecmp_classifier
 HANDOFF_SOURCES_1.1 := bank_tile ecmp_classifier_eco
 HANDOFF_SOURCES_2.0 := bank_tile ecmp_classifier
+HANDOFF_SOURCES_2.1 := bank_tile ecmp_classifier
 HANDOFF_SOURCES := bank_tile ecmp_classifier ecmp_classifier_eco
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
@@ -127,7 +129,8 @@ handoff_design_copies = scripts/cell_list.py:cell_list.py \
   $(foreach file,approved.txt dont_use.txt cells.tsv,$(CELLS_DIR)/$(file):$(file)) \
   $(foreach source,$(HANDOFF_SOURCES_$(1)),\
     $(call handoff_stage,$(source))/cell_report_final.txt:cell_report_$(call handoff_level,$(source)).txt) \
-  runs/README.rst:runs.rst runs/signoff.csv:signoff.csv
+  runs/README.rst:runs.rst runs/signoff.csv:signoff.csv \
+  $(if $(filter 2.1,$(1)),$(foreach level,$(LEVELS),$(FLOW_DIR)/$(level)/spare_report.txt:spare_report_$(level).txt))
 
 $(FLOW_DIR)/%/cell_report_final.txt: $(FLOW_DIR)/%/6_final.def $(CELL_LISTS)
 	$(MAKE) --no-print-directory cell-report-final-$*
@@ -164,6 +167,7 @@ HANDOFF_GRADES = $(if $(or $(GRADE),$(filter command line,$(origin HANDOFF_RELEA
 handoff: $(call handoff_folders,$(HANDOFF_RELEASE))
 	@test -n "$(HANDOFF_SOURCES_$(HANDOFF_RELEASE))" || { echo "no release $(HANDOFF_RELEASE) to hand off"; exit 1; }
 	$(foreach grade,$(HANDOFF_GRADES),$(MAKE) --no-print-directory GRADE=$(grade) handoff &&) true
+	$(if $(HANDOFF_GRADES),$(MAKE) --no-print-directory BASE=a0 handoff)
 
 # STAND-ALONE READING
 # Each level's folder is copied to a scratch folder and its checksums are checked there.

@@ -176,6 +176,25 @@ grade-signoff:
 .PHONY: gate-starve-top gate-built-top insert-distribution-grade equiv-top check-equiv-top equiv-tile-routed equiv-top-routed \
   check-equiv-tile-routed check-equiv-top-routed grade-pictures grade-flow grade-early grade-signoff
 
+ifneq ($(BASE),)
+
+# A0 BASE
+# The grade's checks, the spare reports of both levels with their bad copies, the placed
+# tile's floorplan check and the further DRC draws. CI holds the placed tile's spares.
+BASE_REPORTS := $(GRADE_REPORTS) floorplan-check-tile spare-report check-spare-report
+
+base-early: synth-tile flow-tile-place floorplan-check-tile spare-report-placed-tile check-spare-report
+
+base-signoff:
+	$(MAKE) --no-print-directory signoff-tile
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory $(BASE_REPORTS)
+	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/bank_tile$(LEVEL_SUFFIX).log $(SIGNOFF_OUT)/ecmp_classifier$(LEVEL_SUFFIX).log
+
+.PHONY: base-early base-signoff
+
+endif
+
 else
 
 # RELEASE 1.1 AT THE GRADE'S CLOCK
@@ -192,8 +211,11 @@ $(RETIMED_SDC): scripts/handoff_sdc.tcl $(RETIMED_TOP_SDC) $(call handoff_layout
 
 $(eval $(call path_class_rules,release_1_1_at_1200,$(TILE_FLOW),$(ECO_FLOW),$(RETIMED_TILE_SDC),$(RETIMED_TOP_SDC),$(RETIMED_SDC)))
 
-# From the build of release 1.1, each grade is made by a make of its own.
+# From the build of release 1.1, each grade is made by a make of its own, and so is the A0 base.
 grade-%:
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) grade-$* &&) true
+
+base-%:
+	$(MAKE) --no-print-directory BASE=a0 base-$*
 
 endif

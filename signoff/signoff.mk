@@ -38,9 +38,9 @@ SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 
 define whole_signoff
-	$(SIGNOFF) run $(call level_config,$(1)) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1)$(GRADE_SUFFIX) \
-	  | tee $(SIGNOFF_OUT)/$(1)$(GRADE_SUFFIX).log
-	tail -n 1 $(SIGNOFF_OUT)/$(1)$(GRADE_SUFFIX).log | grep -q '^SIGNOFF \(PASS\|OPEN\) '
+	$(SIGNOFF) run $(call level_config,$(1)) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1)$(LEVEL_SUFFIX) \
+	  | tee $(SIGNOFF_OUT)/$(1)$(LEVEL_SUFFIX).log
+	tail -n 1 $(SIGNOFF_OUT)/$(1)$(LEVEL_SUFFIX).log | grep -q '^SIGNOFF \(PASS\|OPEN\) '
 endef
 
 signoff-tile: flow-tile-final flow-tile-views
@@ -57,8 +57,8 @@ SIGNOFF_REPORTS = flat-timing layout-report-tile layout-report-top scan-shift-ti
   hold-classes $(PROOF_TARGETS) prove-reset-keep-eco handoff check-handoff-sdc handoff-read pin-map check-handoff-sdc-case check-handoff-read
 
 # The release 1.0 levels first, then the functional ECO of the top on the routed 1.0
-# database, its own sign-off under the same flags and the checks on the ECO layout, and
-# last each speed grade of release 2.0 in its own build.
+# database, its own sign-off under the same flags and the checks on the ECO layout, then
+# each speed grade of release 2.0 in its own build, and last the A0 base of release 2.1.
 signoff:
 	$(MAKE) --no-print-directory signoff-tile
 	$(MAKE) --no-print-directory signoff-top
@@ -66,9 +66,11 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 	$(MAKE) --no-print-directory $(ECO_REPORTS)
 	$(MAKE) --no-print-directory grade-signoff
+	$(MAKE) --no-print-directory base-signoff
 	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/bank_tile.log $(SIGNOFF_OUT)/ecmp_classifier.log $(SIGNOFF_OUT)/ecmp_classifier_eco.log \
 	  $(foreach grade,$(GRADES),$(BUILD)/grade_$(grade)/signoff/bank_tile_$(grade).log \
-	    $(BUILD)/grade_$(grade)/signoff/ecmp_classifier_$(grade).log)
+	    $(BUILD)/grade_$(grade)/signoff/ecmp_classifier_$(grade).log) \
+	  $(BUILD)/a0/signoff/bank_tile_a0.log $(BUILD)/a0/signoff/ecmp_classifier_a0.log
 
 cell-report-final-%: $(FLOW_DIR)/%/6_final.def $(CELL_LISTS)
 	$(MAKE) --no-print-directory cell-report LEVEL=$* CELL_REPORT_INPUT=$(FLOW_DIR)/$*/6_final.def
@@ -84,10 +86,11 @@ cell-report-placed-%: $(FLOW_DIR)/%/4_place.odb $(CELL_LISTS)
 # it must take its input from what this part builds. Routing, GDS and the checks on the
 # final layouts run in make signoff alone.
 CI_DIR := $(BUILD)/ci
-CI_PARTS := function-top function-tile layout grade proofs
+CI_PARTS := function-top function-tile layout grade proofs base
 CI_TARGETS_function-top := function-top
 CI_TARGETS_function-tile := function-tile
 CI_TARGETS_grade := grade-early
+CI_TARGETS_base := base-early
 CI_TARGETS_proofs = $(PROOF_TARGETS)
 CI_TARGETS_layout = cells synth-tile synth-top flow-tile-place floorplan-check-tile cell-report-placed-bank_tile \
   equiv-tile-placed early-tile flow-tile-cts flow-tile-placed-views early-top $(CHECK_TARGETS)
