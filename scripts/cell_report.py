@@ -203,7 +203,7 @@ def parse_def(text):
 
 def classify(leaves, cells, macro_patterns):
     counts = {"standard": Counter(), "physical": 0, "macros": Counter(), "banned": Counter(),
-              "unlisted": Counter(), "flow": Counter()}
+              "unlisted": Counter(), "flow": Counter(), "spare": 0}
     examples = defaultdict(list)
     for master, instance in leaves:
         entry = cells.get(master)
@@ -224,6 +224,8 @@ def classify(leaves, cells, macro_patterns):
             counts["physical"] += 1
             continue
         counts["standard"][entry["vt"]] += 1
+        if instance.replace("\\", "").startswith("spare_"):
+            counts["spare"] += 1
         if entry["reason"].startswith("flow don't-use"):
             counts["flow"][master] += 1
     return counts, examples
@@ -260,6 +262,9 @@ def report(level, design, source, counts, examples, cells, slvt_limit):
     for vt in ("RVT", "LVT", "SLVT"):
         lines.append(f"| {vt} | {counts['standard'][vt]} |")
     lines.append(f"| standard cells | {standard} |")
+    if counts["spare"]:
+        lines.append(f"| of them spare cells and their ties | {counts['spare']} |")
+        lines.append(f"| standard cells without spares | {standard - counts['spare']} |")
     lines.append(f"| physical cells (fill, tap, decap) | {counts['physical']} |")
     lines.append(f"| macros and blocks | {sum(counts['macros'].values())} |")
     lines.append(f"| banned instances | {sum(counts['banned'].values())} |")

@@ -58,11 +58,13 @@ proc pin_arrival {inst pin} {
 }
 
 # The tree buffer nearest to (x, y) whose output arrives within lead_window of target.
+# Data buffers of the same cell can arrive in the window too, so only the tree builder's
+# own buffers are taken.
 proc nearest_tap {x y target} {
   global block clock_buffers lead_window
   set best ""
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $clock_buffers || [string match sram_clock* [$inst getName]]} {
+    if {[[$inst getMaster] getName] ni $clock_buffers || ![string match clkbuf_* [$inst getName]]} {
       continue
     }
     if {abs([pin_arrival $inst Y] - $target) > $lead_window} {
