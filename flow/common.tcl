@@ -554,6 +554,13 @@ proc order_chains_by_leaf {} {
     foreach leaf [dict keys $by_leaf] {
       lappend order {*}[dict get $by_leaf $leaf]
     }
+
+    # A segment's last flop drives a lockup latch or a port, which a synchronizer's
+    # first stage must not.
+    set last [lindex $order end]
+    if {[string match *first_stage* [$last getName]]} {
+      set order [linsert [lrange $order 0 end-1] end-1 $last]
+    }
     lappend ordered $order
   }
 

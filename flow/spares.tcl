@@ -122,11 +122,14 @@ proc place_spare_cluster {cluster kit tie_master} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   lassign $cluster name centre_x centre_y clock
-  set clock_term [$block findBTerm $clock]
-  if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} {
-    error "spare cluster $name: clock $clock has no port net"
+  set clock_net NULL
+  if {$clock ne "-"} {
+    set clock_term [$block findBTerm $clock]
+    if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} {
+      error "spare cluster $name: clock $clock has no port net"
+    }
+    set clock_net [$clock_term getNet]
   }
-  set clock_net [$clock_term getNet]
   set tie [$db findMaster $tie_master]
 
   set pairs {}
@@ -135,6 +138,9 @@ proc place_spare_cluster {cluster kit tie_master} {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
       error "spare cell $master_name is not in the libraries"
+    }
+    if {$clock eq "-" && [$master findMTerm CLK] ne "NULL"} {
+      continue
     }
     for {set copy 0} {$copy < $count} {incr copy} {
       lappend pairs [list $master [format "spare_%s_%02d" $name $index]]
@@ -289,7 +295,7 @@ proc check_spare_cluster {name insts clocks} {
 
 proc place_spares {plan_file level} {
   lassign [read_spare_plan $plan_file $level] kit tie clusters
-  set clocks [lsort -unique [lmap cluster $clusters {lindex $cluster 3}]]
+  set clocks [lsearch -all -inline -not [lsort -unique [lmap cluster $clusters {lindex $cluster 3}]] -]
   set spares 0
   foreach cluster $clusters {
     set insts [place_spare_cluster $cluster $kit $tie]

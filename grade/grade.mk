@@ -181,7 +181,7 @@ ifneq ($(BASE),)
 # A0 BASE
 # The grade's checks, the spare reports of both levels with their bad copies, the placed
 # tile's floorplan check and the further DRC draws. CI holds the placed tile's spares.
-BASE_REPORTS := $(GRADE_REPORTS) floorplan-check-tile spare-report check-spare-report
+BASE_REPORTS := $(GRADE_REPORTS) floorplan-check-tile spare-report check-spare-report check-layout-pending
 
 base-early: synth-tile flow-tile-place floorplan-check-tile spare-report-placed-tile check-spare-report
 

@@ -171,8 +171,9 @@ proc annotation {} {
       if {$pin eq ""} {
         error "driver $driver in the annotation report is not in the design"
       }
-      set net [get_nets -of_objects $pin]
-      if {$section eq "missing" && [load_count $net] == 0} {
+      # A spare cell's output has no net, and so no load.
+      set net [get_nets -quiet -of_objects $pin]
+      if {$section eq "missing" && ($net eq "" || [load_count $net] == 0)} {
         dict incr result unloaded
         continue
       }

@@ -184,9 +184,12 @@ foreach line [split $annotation "\n"] {
       fail "parasitics: driver $driver in the annotation report is not in the design"
       continue
     }
-    set net [get_nets -of_objects $pin]
-    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
-      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    set net [get_nets -quiet -of_objects $pin]
+    set loads {}
+    if {$net ne ""} {
+      set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+        [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
     if {$section eq "unannotated" && [llength $loads] == 0} {
       incr unloaded
     } else {
@@ -208,9 +211,15 @@ if {[llength $unannotated] > 0} {
 
 # UNLOADED CELLS
 # A cell whose every output is open or on a net without a load or port serves no
-# function. Physical cells have no signal output and are passed over.
+# function. Physical cells have no signal output and are passed over, and spare cells
+# are counted apart, since they wait for a fix.
 set unloaded_cells {}
+set spare_cells 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    continue
+  }
   set outputs 0
   set loaded 0
   foreach iterm [$inst getITerms] {
@@ -238,7 +247,7 @@ foreach inst [$block getInsts] {
   }
 }
 say ""
-say "[llength $unloaded_cells] cells drive no load"
+say "[llength $unloaded_cells] cells drive no load, beside $spare_cells spare and tie cells"
 foreach cell [lrange $unloaded_cells 0 4] {
   say "  $cell"
 }

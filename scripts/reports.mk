@@ -124,13 +124,21 @@ $(foreach level,bank_tile ecmp_classifier,$(eval $(REPORTS_DIR)/layout_$(level).
 
 .NOTPARALLEL: $(REPORTS_DIR)/layout_bank_tile.txt $(REPORTS_DIR)/layout_ecmp_classifier.txt
 
-# $(call layout_verdicts,LEVEL) fails on any corner's FAIL.
+# $(call layout_verdicts,LEVEL) fails on any corner's FAIL, unless the level's row
+# (layout_report_LEVEL, with the build's level suffix) stands in the pending list. A row
+# under which every corner passes fails too, since it must then be removed.
+PENDING_FILE ?= signoff/pending
+
 define layout_verdicts
 	@cat $(REPORTS_DIR)/layout_$(1).txt
-	@for corner in $(LAYOUT_CORNERS); do \
+	@key=layout_report_$(1)$(LEVEL_SUFFIX); row=$$(grep "^$$key " $(PENDING_FILE) || true); \
+	for corner in $(LAYOUT_CORNERS); do \
 	  report=$(REPORTS_DIR)/layout_$(1)_$$corner.txt; \
 	  tail -n 1 $$report | grep -q ': PASS$$' || { echo "$$report: $$(tail -n 1 $$report)"; failed=1; }; \
-	done; exit $${failed:-0}
+	done; \
+	if [ -n "$${failed:-}" ] && [ -n "$$row" ]; then echo "OPEN: pending $$row"; exit 0; fi; \
+	if [ -z "$${failed:-}" ] && [ -n "$$row" ]; then echo "FAIL: $$key stands in $(PENDING_FILE), but every corner passes"; exit 1; fi; \
+	exit $${failed:-0}
 endef
 
 layout-report-tile: $(REPORTS_DIR)/layout_bank_tile.txt
@@ -283,3 +291,13 @@ clean::
 
 .PHONY: flat-timing layout-report-tile layout-report-top check-flat-timing check-layout-report hold-classes \
   check-hold-classes
+
+# A pending row under a level whose every corner passes must fail the verdict.
+check-layout-pending: $(REPORTS_DIR)/layout_bank_tile.txt
+	if $(MAKE) --no-print-directory layout-report-tile PENDING_FILE=tests/cases/pending_layout_tile$(LEVEL_SUFFIX).txt \
+	    > $(REPORTS_DIR)/case_pending.txt 2>&1; then \
+	  echo "the pending row of a passing layout report passed and must fail"; exit 1; \
+	fi
+	grep '^FAIL: layout_report_bank_tile$(LEVEL_SUFFIX) stands in' $(REPORTS_DIR)/case_pending.txt
+
+.PHONY: check-layout-pending

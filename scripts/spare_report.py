@@ -37,6 +37,8 @@ def expected_spares(kit, tie, clusters):
     for name, x, y, clock in clusters:
         index = 0
         for master, count in kit:
+            if clock == "-" and master.startswith(("SDF", "DFF")):
+                continue
             for _ in range(count):
                 base = f"spare_{name}_{index:02d}"
                 short = master.split("_")[0].lower()
@@ -201,7 +203,7 @@ def main():
             faults.append(f"{name} is a spare cell that the plan does not hold")
 
     say(f"spare report of {args.level}: {args.def_file}")
-    say(f"plan {args.plan}: {len(clusters)} clusters of {sum(count for _, count in kit)} spares, each with a {tie_master}")
+    say(f"plan {args.plan}: {len(expected)} spares in {len(clusters)} clusters, each with a {tie_master}")
     say("")
     say(f"{'spare':28s} {'cell':22s} {'x (um)':>9s} {'y (um)':>9s}  orient  status  clock leaf")
     counts = collections.Counter()
@@ -276,8 +278,8 @@ def main():
 
     say("")
     say(f"{'cluster':12s} {'centre (um)':>16s} {'clock':8s} {'spares':>6s} {'planned':>7s}")
-    planned = sum(count for _, count in kit)
     for name, x, y, clock in clusters:
+        planned = sum(1 for entry in expected.values() if entry["cluster"] == name)
         say(f"{name:12s} {f'({x:g}, {y:g})':>16s} {clock:8s} {counts[name]:6d} {planned:7d}")
     by_master = collections.Counter(entry["master"] for name, entry in expected.items() if name in components)
     say("")
