@@ -90,7 +90,7 @@ Both phases run in the whole ``cycle`` run of the sign-off's bench and, with the
      - Release cycle
      - Stash delete
      - Verdict
-   * - patched RTL, seed 1 (Poppy)
+   * - patched RTL, seed 1 (the simulator)
      - 15 limits in ``REFILL_WAIT``, drain at 92
      - write left at 73, probe 21 to 46, limit 108
      - 16 limits, drain at 59
