@@ -31,6 +31,22 @@ bank_tile_1200,setup_slack_ns,0.012883
 bank_tile_1200,synth_cells,11932
 bank_tile_1200,timed_endpoints,21222
 bank_tile_1200,wire_length_um,278289
+bank_tile_a0,bench_insert_cycles,155
+bank_tile_a0,bench_latency_cycles,14
+bank_tile_a0,bench_lookups_per_cycle,2
+bank_tile_a0,cell_area_um2,2499.35
+bank_tile_a0,core_area_um2,20603.3
+bank_tile_a0,die_area_um2,20914.7
+bank_tile_a0,excepted_endpoints,12
+bank_tile_a0,exceptions,5
+bank_tile_a0,hold_slack_ns,0.012365
+bank_tile_a0,max_delays_ns,0.833
+bank_tile_a0,period_ns,0.833
+bank_tile_a0,power_mw,36.2694
+bank_tile_a0,setup_slack_ns,0.017569
+bank_tile_a0,synth_cells,11932
+bank_tile_a0,timed_endpoints,21270
+bank_tile_a0,wire_length_um,281819
 ecmp_classifier,bench_insert_cycles,246
 ecmp_classifier,bench_latency_cycles,14
 ecmp_classifier,bench_lookups_per_cycle,2
@@ -63,6 +79,22 @@ ecmp_classifier_1200,setup_slack_ns,0.030161
 ecmp_classifier_1200,synth_cells,16223
 ecmp_classifier_1200,timed_endpoints,24211
 ecmp_classifier_1200,wire_length_um,249855
+ecmp_classifier_a0,bench_insert_cycles,155
+ecmp_classifier_a0,bench_latency_cycles,14
+ecmp_classifier_a0,bench_lookups_per_cycle,2
+ecmp_classifier_a0,cell_area_um2,3422.03
+ecmp_classifier_a0,core_area_um2,208903
+ecmp_classifier_a0,die_area_um2,209952
+ecmp_classifier_a0,excepted_endpoints,344
+ecmp_classifier_a0,exceptions,23
+ecmp_classifier_a0,hold_slack_ns,0.010162
+ecmp_classifier_a0,max_delays_ns,4.833
+ecmp_classifier_a0,period_ns,0.833
+ecmp_classifier_a0,power_mw,297.12
+ecmp_classifier_a0,setup_slack_ns,0.065734
+ecmp_classifier_a0,synth_cells,16223
+ecmp_classifier_a0,timed_endpoints,24289
+ecmp_classifier_a0,wire_length_um,249742
 ecmp_classifier_eco,bench_insert_cycles,150
 ecmp_classifier_eco,bench_latency_cycles,14
 ecmp_classifier_eco,bench_lookups_per_cycle,2
