@@ -319,7 +319,7 @@ The plan's section Spare cells (A0 base) was reviewed before the A0 layouts were
    * - A6
      - medium
      - Three column-channel clusters served three of the six hops between tiles, so a hold fix on the tile 4 to tile 5 hop would need over 300 um of wire.
-     - One cluster stands at each of the six sites, 10 um beyond the tiles' side pins.
+     - One cluster stands at each of the six sites, 10 um beyond the tiles' side pins. These clusters and the west strip's hold no flops, which kept the top's clock tree near the grade's (run record Release 2.1).
      - spare report of ``ecmp_classifier_a0``
    * - A7
      - low

@@ -174,6 +174,42 @@ Release 2.0 is release 1.1 implemented again for a core clock of 1.2 GHz (833 ps
 
 The registers on port paths lie within 15.8 ps of the mean arrival at SS, so the chip's tree should deliver ``clk_core`` to the parser's and the member selector's flops the insertion above later than to the macro's pin. The grade's views come from ``make handoff`` in the same three folders under build/grade_1200/handoff/2.0/ (``make GRADE=1200 handoff`` builds them alone), and every hand-off SDC gives the same slack as sign-off's constraints within 0.001 ps, read from its folder alone. A driver written for release 1.1 needs no change.
 
+Release 2.1: the A0 base
+------------------------
+
+Release 2.1 is the 1.2 GHz part of release 2.0 built again with spare cells, so that a fix found after masks changes metal and vias only. We call it the A0 base because its metal-only revision will be A1. It takes the place of the release 2.0 macro with the same outline, pins, latency, register map, port budgets and clock, and its views come from ``make handoff`` under build/a0/handoff/2.1/ (``make BASE=a0 handoff`` builds them alone). The ``design/`` folder also holds the spare report of each level, which lists every spare by cluster, cell and place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - A0 base
+   * - Spare cells (with their tie cells)
+     - none
+     - 200 in each tile (400 with their ties), 509 at the top (1,018), in clusters of 25, or 23 without flops (plan, section Spare cells (A0 base))
+   * - Scan chains
+     - tile 4 x 880 flops, top 7,920 to 7,921 a chain
+     - tile 4 x 884 flops, top 7,958 to 7,960 a chain, the spare flops included
+   * - Placed cells, functional
+     - 143,937
+     - 144,098 (148,316 with the spares and their ties)
+
+A metal-only change (A1) may:
+
+* cut a spare's tie net and join the spare's pins to functional nets, on any routing layer of the level (M2 to M6 in the tile, M2 to M7 at the top) and the vias between them;
+* join a spare flop's D pin and output, which keeps its clock leaf, its ``scan_en`` connection and its place in the scan chain;
+* reroute functional nets that the fix touches, and move their vias.
+
+It may not:
+
+* move, add, remove or resize a cell, a filler or a tap, or change a cell's threshold flavour, since all of these change the base layers;
+* change a pin, the outline, the supply straps or the M8 and M9 grid, or route over a tile on any layer but M7 at the top;
+* reconnect a spare flop's clock to another leaf, because the tree was balanced with it where it stands;
+* use a spare of another level: the tile's spares serve the tile, whose layout is shared by all eight instances, so a tile fix is the same in every tile.
+
+After a metal-only change, the level is signed off again on the routed database, with the sign-off's ``frozen`` check holding the base layers (``base_layers``). The spare report, run on the changed layout against the A0 plan, then fails on exactly the spares that the fix used, which lists them.
+
 Limitations
 -----------
 

@@ -747,7 +747,7 @@ Tile, 8 clusters (200 spares, 400 cells with ties, 33.0 um2):
      - (126, 75)
      - result, response and command registers at the east pins
 
-Top, 21 clusters (525 spares, 1,050 cells with ties, 86.6 um2):
+Top, 21 clusters (509 spares, 1,018 cells with ties, 80.1 um2):
 
 .. list-table::
    :header-rows: 1
@@ -763,12 +763,12 @@ Top, 21 clusters (525 spares, 1,050 cells with ties, 86.6 um2):
      - result merge
    * - ``west_0``, ``west_1``
      - (6.3, 30), (6.3, 292)
-     - the west strip's reset and scan logic
+     - the west strip's reset and scan logic, without flops
    * - ``channel_1n`` to ``channel_3s``
      - x 157.3, 308.5 and 459.7, y 34 and 290
-     - hops between tiles, one cluster at each of the six sites
+     - hops between tiles, one cluster at each of the six sites, without flops
 
-The eight tiles and the top hold 2,125 spares, and 4,250 placed cells with their ties, about 2.9% of the design's placed cells and 351 um2. The tile's utilization rises by about 0.16 points. The floorplan check judges the 53% target on the functional cells alone and reports the total beside it.
+The clusters in the west strip and the column channels hold no flops (23 spares), because flops there would be clock sinks far from the top's registers: with them, the tree left the registers on port paths 34.6 ps from the mean arrival, and without them 31.1 ps (run record Release 2.1). The eight tiles and the top hold 2,109 spares, and 4,218 placed cells with their ties, about 2.8% of the design's placed cells and 344 um2. The tile's utilization rises by about 0.16 points. The floorplan check judges the 53% target on the functional cells alone and reports the total beside it.
 
 The pin rule below leaves the west strip only its two ends: the key ports (y 113 to 211 um) and the side pins of tiles 0 and 4 (y 46 to 116 and 208 to 278 um) lie within 12 um of every other place in it. The input registers, at y 151 to 173 um, are therefore about 120 um from the nearest cluster, and a fix there costs about 25 fF of wire. The column channels give the same reason for clusters 10 um beyond the tiles' side pins, so a fix on a hop is 15 to 50 um from its pins.
 
@@ -782,9 +782,9 @@ Tie-off, clocks and scan
 
 Every spare logic input and every spare flop's D pin is tied low through a tie cell of its own beside the spare, and every gate output is left unconnected. No input is tied straight to a rail. A fix then cuts one tie net and joins the spare's pins, which is a change of metal and vias alone.
 
-The spare flops' clock pins are on clock-tree leaves: ``clk_core`` in every cluster but ``east_10``, whose flops are on ``clk_reg``. A flop whose clock is tied would need a clock wire from the nearest leaf in the fix, and that clock would arrive late against the balanced tree, so a fix's setup and hold would depend on the detour. On the tree a spare flop adds about 0.5 fF to its leaf, 16 such pins in a tile and 42 at the top, and the tree builder balances them with the rest.
+The spare flops' clock pins are on clock-tree leaves: ``clk_core`` in every cluster but ``east_10``, whose flops are on ``clk_reg``. A flop whose clock is tied would need a clock wire from the nearest leaf in the fix, and that clock would arrive late against the balanced tree, so a fix's setup and hold would depend on the detour. On the tree a spare flop adds about 0.5 fF to its leaf, 16 such pins in a tile and 26 at the top, and the tree builder balances them with the rest.
 
-The spare flops are scan flops on the chains: SE on ``scan_en``, SI stitched like every other flop. A register added by a fix then keeps its scan access, and using a spare changes only its D pin and its output's functional loads, while its QN keeps driving the next scan input. The chains grow by 4 flops each in a tile and by 10 or 11 at the top.
+The spare flops are scan flops on the chains: SE on ``scan_en``, SI stitched like every other flop. A register added by a fix then keeps its scan access, and using a spare changes only its D pin and its output's functional loads, while its QN keeps driving the next scan input. The chains grow by 4 flops each in a tile and by 6 or 7 at the top.
 
 Protection
 ~~~~~~~~~~
@@ -794,7 +794,7 @@ Spares are named ``spare_CLUSTER_NN_CELL`` and their tie cells ``spare_CLUSTER_N
 Sign-off
 ~~~~~~~~
 
-The spare gates' outputs have no nets, and the spare flops' outputs reach only the scan chains, which the functional comparison holds off. The netlist comparisons therefore see registers that drive no output. Where the sign-off command needs an exception for them, it is listed by the name pattern ``spare_*`` with its reason. If a check can't serve spare cells as a mask-ready block uses them, the item stays open with its reason, and the spares stay tied. Power counts the spares' leakage and the spare flops' clock pins.
+The spare gates' outputs have no nets, and the spare flops' outputs reach only the scan chains, which the functional comparison holds off. The netlist comparisons therefore see registers that drive no output. The sign-off command needs no exception for them: structure, equivalence, the RTL comparison, crossings and constrained endpoints pass with every spare in place and tied (run record Release 2.1). Had a check not served spare cells as a mask-ready block uses them, the item would have stayed open with its reason and the spares tied. Power counts the spares' leakage and the spare flops' clock pins.
 
 Spare report
 ~~~~~~~~~~~~

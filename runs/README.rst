@@ -318,6 +318,26 @@ One row a run that decided something. Slack is at the SS corner with both modes'
      - 0 (router)
      - as release 2.0 and 1.1
      - as release 2.0 and 1.1
+   * - release 2.1, A0 base, tile (working build at ``7103196``, --record)
+     - bank_tile_a0
+     - SIGNOFF PASS
+     - +17.6
+     - 0
+     - +12.4
+     - 0
+     - 0 (router)
+     - 15,086 and 400 spare and tie cells
+     - 2,499
+   * - release 2.1, A0 base, top (working build at ``7103196``, --record)
+     - ecmp_classifier_a0
+     - SIGNOFF PASS
+     - +65.7
+     - 0
+     - +10.2
+     - 0
+     - 0 (router)
+     - 23,410 and 1,018 spare and tie cells
+     - 3,422
 
 Records:
 
@@ -336,3 +356,4 @@ Records:
 * Speed grade 1.2 GHz: the 1.1 layouts timed at 833 ps by path class, the grade built from synthesis at 833 ps, its two flow fixes (SRAM clock taps, port buffers), the final path classes, sign-off of both grade levels and the project checks on the grade.
 * Release 2.0: the clean rebuild that signs off the three levels of release 1.1 with their GDS and both levels of the 1.2 GHz grade under the release bars, and the DRC draws of the grade.
 * Release 2.0.1: the clean rebuild with the review case T3 in the bench, the new proofs and bench phases for the mutant survivors, the third mutant draw and the equivalence of the routed netlists.
+* Release 2.1: the A0 base with its spare cells, the flow fixes that its first runs found, the port-register clock attempts, the margins against release 2.0 and the DRC draws.
