@@ -12,6 +12,7 @@ import klayout.db as db
 
 WINDOW_UM = 10.0
 SMALL_UM = 2.0
+TRIM = 0.05
 
 
 def fail(message):
@@ -21,20 +22,29 @@ def fail(message):
 
 def window_square(path, outline, columns, lines):
     # Each window file holds every shape that touches the window and its margin, so long
-    # wires reach far beyond it. The short shapes alone mark the window's place.
+    # wires reach far beyond it. The short shapes alone mark the window's place. A few of
+    # them may lie well outside (a window on the south edge held 31 vias 10 um east of the
+    # other 1,025), so the middle of the central nine tenths of them is taken, not the
+    # middle of their bounding box.
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    box = db.DBox()
+    xs, ys = [], []
     for index in layout.layer_indexes():
         for shape in top.shapes(index).each():
             shape_box = shape.dbbox()
             if shape_box.width() < SMALL_UM and shape_box.height() < SMALL_UM:
-                box += shape_box
-    if box.empty():
+                xs.append(shape_box.center().x)
+                ys.append(shape_box.center().y)
+    if not xs:
         fail(f"{path} holds no short shape to place it by")
-    column = math.floor((box.center().x - outline.left) / (outline.width() / columns))
-    line = math.floor((box.center().y - outline.bottom) / (outline.height() / lines))
+    xs.sort()
+    ys.sort()
+    low, high = int(TRIM * len(xs)), min(len(xs) - 1, int((1.0 - TRIM) * len(xs)))
+    x = (xs[low] + xs[high]) / 2.0
+    y = (ys[low] + ys[high]) / 2.0
+    column = math.floor((x - outline.left) / (outline.width() / columns))
+    line = math.floor((y - outline.bottom) / (outline.height() / lines))
     return min(max(column, 0), columns - 1), min(max(line, 0), lines - 1)
 
 
