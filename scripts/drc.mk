@@ -1,8 +1,8 @@
 # DRC DRAWS
 # Sign-off's DRC deck runs on a fifth of each level's windows, drawn by seed. Two more
 # draws a level, each in a run of its own, and the share of windows that the three covered.
-# The A0 base, which goes to masks, takes five more, six in all.
-DRC_SEEDS := $(if $(BASE),1 2 3 4 5,1 2)
+# The A0 base, which goes to masks, takes seven more, eight in all.
+DRC_SEEDS := $(if $(BASE),1 2 3 4 5 6 7,1 2)
 DRC_CORES ?= 12
 DRC_OUTLINE_bank_tile := --width 139.32 --height 150.12
 DRC_OUTLINE_ecmp_classifier := --width 648 --height 324
