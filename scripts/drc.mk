@@ -24,7 +24,8 @@ drc-draws-%: $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/%_drc_seed$(seed)/report
 
 drc-draws: drc-draws-bank_tile drc-draws-ecmp_classifier drc-draws-ecmp_classifier_eco
 
-# A report without its window count must fail.
+# A report without its window count must fail, and so must a draw whose window files
+# fall on one square.
 check-drc-draws:
 	@mkdir -p $(SIGNOFF_OUT)/case
 	if $(KLAYOUT_PYTHON) scripts/drc_draws.py tests/cases/drc_no_window_count.json $(DRC_OUTLINE_bank_tile) \
@@ -32,6 +33,13 @@ check-drc-draws:
 	  echo "tests/cases/drc_no_window_count.json passed and must fail"; exit 1; \
 	fi
 	grep '^drc draws: FAIL: .* has no window count' $(SIGNOFF_OUT)/case/drc_draws.txt
+	rm -rf $(SIGNOFF_OUT)/case/drc_same_square
+	$(KLAYOUT_PYTHON) tests/cases/drc_same_square.py $(SIGNOFF_OUT)/case/drc_same_square
+	if $(KLAYOUT_PYTHON) scripts/drc_draws.py $(SIGNOFF_OUT)/case/drc_same_square/report.json $(DRC_OUTLINE_bank_tile) \
+	    > $(SIGNOFF_OUT)/case/drc_same_square.txt; then \
+	  echo "two window files of one window passed and must fail"; exit 1; \
+	fi
+	grep '^drc draws: FAIL: .* 2 windows fall on only 1 squares' $(SIGNOFF_OUT)/case/drc_same_square.txt
 
 .PHONY: drc-draws check-drc-draws
 
