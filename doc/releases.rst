@@ -14,15 +14,15 @@ Release 2.1 is the base that goes to masks: the 1.2 GHz part of release 2.0 buil
 * Review of the spare plan before it was built: ten findings, all with a fix or a stated limit (design review, section Spare cells (A0 base)).
 * The spare report of each level (``make spare-report``), with five bad copies of the placed tile that each fail, is a hand-off view, and CI holds the placed tile's spares (CI part ``base``).
 * Flow fixes found on the way, each leaving the five earlier GDS unchanged: the tile's SRAM clock taps come from the tree builder's own buffers only, and the leaf ordering of the chains never ends a segment on a synchronizer's first stage.
-* Both levels give SIGNOFF PASS in the working build at ``7103196`` (run record Release 2.1), with setup and hold margins of +17.6 and +12.4 ps in the tile, +65.7 and +10.2 ps at the top, and +41.2 ps setup and +10.2 ps FF hold flat.
+* DRC draws: eight a level, all clean; the project's count of covered windows places a window by the middle of the central nine tenths of its short shapes, after a few stray vias had put one window on its neighbour's square.
+* The release run at commit ``bc97ab8`` (a fresh clone with an empty build, ``make signoff SIGNOFF_FLAGS=--release``, run record Release 2.1) gave SIGNOFF PASS for all seven levels, ``bank_tile``, ``ecmp_classifier``, ``ecmp_classifier_eco``, ``bank_tile_1200``, ``ecmp_classifier_1200``, ``bank_tile_a0`` and ``ecmp_classifier_a0``, with the five earlier GDS unchanged, the A0 GDS ``a0a36491...`` (tile) and ``4879f7e5...`` (top), and every project check passing but the pending item below. The A0 levels have setup and hold margins of +17.6 and +12.4 ps in the tile, +65.7 and +10.2 ps at the top, and +41.2 ps setup and +10.2 ps FF hold flat.
 
 Open in release 2.1:
 
-* No clean rebuild of all seven levels from a fresh clone has been run.
 * The top's registers on port paths lie 31.1 ps from the mean clock arrival at SS, against the plan's 30 ps, after three tree attempts (signoff/pending).
 * The tile's north bucket SRAMs' clocks lead the registers by 12.5 and 13.7 ps, and the A0 tile takes a tap window of 14 ps.
 * Fixes in repeated logic and gates added on the move engine's tightest paths are beyond the spares, and the west-strip input registers lie about 120 um from the nearest cluster.
-* DRC draws: tile 6 draws, 106 of 224 windows (47.3%) and top 4 draws, 1,139 of 2,145 windows (53.1%), all clean; the top is short of six draws, and the other windows are unchecked.
+* DRC draws cover 1,633 of the top's 2,145 windows (76.1%) and 114 of the tile's 224 (50.9%); the tile's last four draws added 2 to 6 windows each, and the other windows are unchecked.
 
 Release 2.0.1: verification
 ---------------------------

@@ -338,6 +338,16 @@ One row a run that decided something. Slack is at the SS corner with both modes'
      - 0 (router)
      - 23,410 and 1,018 spare and tie cells
      - 3,422
+   * - release 2.1, the A0 base (clean rebuild at ``bc97ab8``, --release; the five earlier levels also SIGNOFF PASS with their GDS)
+     - all seven levels
+     - SIGNOFF PASS, all seven
+     - +17.6 tile, +65.7 top (sign-off), flat +41.2
+     - 0
+     - +12.4 tile, +10.2 top (fast, sign-off), flat +10.2
+     - 0
+     - 0 (router), deck clean on 114 of 224 and 1,633 of 2,145 windows in eight draws
+     - 15,086 a tile, 23,410 top, and 4,218 spare and tie cells
+     - 20,915 and 209,952 die
 
 Records:
 
@@ -356,4 +366,4 @@ Records:
 * Speed grade 1.2 GHz: the 1.1 layouts timed at 833 ps by path class, the grade built from synthesis at 833 ps, its two flow fixes (SRAM clock taps, port buffers), the final path classes, sign-off of both grade levels and the project checks on the grade.
 * Release 2.0: the clean rebuild that signs off the three levels of release 1.1 with their GDS and both levels of the 1.2 GHz grade under the release bars, and the DRC draws of the grade.
 * Release 2.0.1: the clean rebuild with the review case T3 in the bench, the new proofs and bench phases for the mutant survivors, the third mutant draw and the equivalence of the routed netlists.
-* Release 2.1: the A0 base with its spare cells, the flow fixes that its first runs found, the port-register clock attempts, the margins against release 2.0 and the DRC draws.
+* Release 2.1: the A0 base with its spare cells, the flow fixes that its first runs found, the port-register clock attempts, the clean rebuild of all seven levels, the margins against release 2.0 and the DRC draws.

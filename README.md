@@ -8,7 +8,7 @@ The picture is made by `make BASE=a0 flow-top-final` and copied here by hand, as
 
 ## Targets and results
 
-Figures of the A0 column come from the working build at commit `7103196`, signed off there under the release bars (run record Release 2.1). Release 2.1 has no clean rebuild yet. Figures of release 1.1 come from the clean rebuild at `dbcaef0` (run record Release 1.1). The release notes hold every release item by item.
+Figures of the A0 column come from the release run of release 2.1: a clean rebuild of all seven levels from a fresh clone at commit `bc97ab8` with `make signoff SIGNOFF_FLAGS=--release` (run record Release 2.1). Its A0 GDS have the sha256 sums `a0a36491f9429a01783cd74ffb251837f33ec3455ea43d7696f84e6f73a0d949` (`bank_tile_a0`) and `4879f7e588457b92233e0c94ed88b803b3680c555dbb6fb9ccaec7a221f91cb8` (`ecmp_classifier_a0`), and the five earlier GDS kept theirs. Its DRC draws ran on the same GDS in the working build at `5e03605`. Figures of release 1.1 come from the clean rebuild at `dbcaef0` (run record Release 1.1). The release notes hold every release item by item.
 
 | Target | Specification | Release 1.1 (1.1 GHz) | A0 base (1.2 GHz) | Run |
 |---|---|---|---|---|
@@ -24,7 +24,7 @@ Figures of the A0 column come from the working build at commit `7103196`, signed
 | Top outline, pins | 2:1, channels at most 12 um, frozen at 209,953 um2 | 648 x 324 um, channels 11.88 um, pins of 1.0 | as 1.1, pins of 1.0 (pin map) | top sign-off; floorplan check; pin map |
 | Routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7, no violation | as 1.1, no violation | final stages |
 | Static IR drop | 0.8% tile, 1.7% top, 2.5% in all | tile 0.65%, top 0.66%, both 0.66% | tile 0.71%, top 0.69% | sign-off; IR picture |
-| DRC and LVS | no class beyond a stock block's; LVS clean | both pass, DRC on tile 88 of 224 windows, top 950 of 2,145 | both pass; DRC on tile 6 draws, 106 of 224 windows (47.3%), top 4 draws, 1,139 of 2,145 windows (53.1%), all clean | sign-off; DRC draws |
+| DRC and LVS | no class beyond a stock block's; LVS clean | both pass, DRC on tile 88 of 224 windows, top 950 of 2,145 | both pass; DRC in 8 draws a level, all clean: tile 114 of 224 windows (50.9%), top 1,633 of 2,145 (76.1%) | sign-off; DRC draws |
 | Banned cells | zero at every level | zero | zero, spares included | cell-list report |
 | SLVT share | at most 32% a level | tile 0.3%, top 2.8% | tile 0.2%, top 6.2%, spares included | cell-list report |
 | Size | about 159,000 placed cells | 141,595 (14,719 a tile, 23,843 at the top) | 144,098 functional (15,086 a tile, 23,410 at the top); 148,316 with spares | final stages |
@@ -34,7 +34,7 @@ Figures of the A0 column come from the working build at commit `7103196`, signed
 | Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 20 of 20; tile 28 of 30, 20 of 20 | top 26 of 30, 20 of 20; tile 28 of 30, 20 of 20 | sign-off |
 | Coverage | 90% lines and branches | top 99.0%, 98.3%; tile 97.3%, 98.1% | top 99.0%, 98.7%; tile 97.3%, 98.1% | sign-off |
 | Power at SS | reported | 272 mW | 297.1 mW | top sign-off |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at all three levels (29, 30 and 31 checks) | SIGNOFF PASS under `--release` at both A0 levels (29 and 30 checks), in the working build | sign-off |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at all three levels (29, 30 and 31 checks) | SIGNOFF PASS under `--release` at both A0 levels (29 and 30 checks), and at the five earlier levels in the same run | sign-off |
 
 Timing is at SS, 0.63 V, 100 C (hold also at FF) on extracted parasitics. The SRAM views are typical-only models, so every SRAM path is an estimate.
 
@@ -42,7 +42,7 @@ Timing is at SS, 0.63 V, 100 C (hold also at FF) on extracted parasitics. The SR
 
 Signed off:
 
-- Release 2.1, the A0 base: at `7103196`, `bank_tile_a0` and `ecmp_classifier_a0` give SIGNOFF PASS under the release bars in the working build, and every project check on the A0 layouts passes but the top's port-register clock spread, which is pending; the five earlier GDS are unchanged; no clean rebuild yet (run record Release 2.1).
+- Release 2.1, the A0 base, at `bc97ab8`: one clean rebuild gave SIGNOFF PASS under the release bars for all seven levels (`bank_tile`, `ecmp_classifier`, `ecmp_classifier_eco`, `bank_tile_1200`, `ecmp_classifier_1200`, `bank_tile_a0`, `ecmp_classifier_a0`), the five earlier GDS unchanged, and every project check on the A0 layouts passing but the top's port-register clock spread, which is pending (run record Release 2.1).
 - Release 2.0.1, at `5f771c5`: all five levels of releases 1.1 and 2.0 with their GDS (run record Release 2.0.1).
 - Release 2.0, at `b8de31c`: `bank_tile_1200` and `ecmp_classifier_1200` (run record Release 2.0).
 - Release 1.1, at `dbcaef0`: the tile, the 1.0 top and the ECO top (run record Release 1.1).
@@ -68,11 +68,10 @@ Open:
 - Release 2.0 is about 9.5% under the planned size, at 143,937 cells (release notes, section Release 2.0).
 - Bad copies for the tops' equivalence change a gate next to a port, since a deep change was INCONCLUSIVE (release notes, section Release 2.0).
 - The 1.1 items on the RTL, bench, mutants, LVS, IR picture and hand-off constraints hold for the grade (release notes, section Release 2.0).
-- Release 2.1 has no clean rebuild of all seven levels from a fresh clone yet (run record Release 2.1).
 - The A0 top's port registers lie 31.1 ps from the mean clock arrival at SS against 30 ps, after three tree attempts (signoff/pending; run record Release 2.1).
 - The A0 tile's north bucket SRAM clocks lead by 12.5 and 13.7 ps, with a tap window of 14 ps (run record Release 2.1).
 - Fixes in repeated logic, gates added on the move engine's tightest paths and fixes at the west-strip input registers are beyond the spares (plan, section Spare cells (A0 base)).
-- DRC of the A0 base: tile 6 draws, 106 of 224 windows (47.3%) and top 4 draws, 1,139 of 2,145 windows (53.1%), all clean; a fifth top draw passed but the coverage count refuses its report; the requirement of six draws a level is short at the top, and the other windows are unchecked (run record Release 2.1).
+- DRC of the A0 base in 8 clean draws a level covers the top's windows 76.1% and the tile's 50.9%; the tile's last four draws added 2 to 6 windows each, and the other windows are unchecked (run record Release 2.1).
 
 ## Building and testing
 
@@ -93,11 +92,11 @@ CI runs six parts side by side, each into its own log in build/ci/, and names an
 
 A check added to `CHECK_TARGETS` joins CI, and must take its input from what CI builds. A clean clone of `cf1caed` with an empty build and an empty HOME passed in 703 s on 15 cores (the base part in 40 s), while a sign-off run of the A0 levels shared the machine.
 
-`make signoff` rebuilds the tile and the 1.0 top from a clean checkout, runs the sign-off command on each and then the project's own checks on the final layouts. It then applies the functional ECO of release 1.1 to the routed top (`make eco`) and signs off the ECO level, and builds and signs off the 1.2 GHz grade in build/grade_1200/ (`make grade-signoff`). After the grade it builds and signs off the A0 base in build/a0/ with `make base-signoff` (levels `bank_tile_a0` and `ecmp_classifier_a0`). `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and took 130 minutes on 15 cores in the release 2.0.1 run.
+`make signoff` rebuilds the tile and the 1.0 top from a clean checkout, runs the sign-off command on each and then the project's own checks on the final layouts. It then applies the functional ECO of release 1.1 to the routed top (`make eco`) and signs off the ECO level, and builds and signs off the 1.2 GHz grade in build/grade_1200/ (`make grade-signoff`). After the grade it builds and signs off the A0 base in build/a0/ with `make base-signoff` (levels `bank_tile_a0` and `ecmp_classifier_a0`). `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and took 168 minutes on 15 cores in the release 2.1 run, with DRC draws running beside it.
 
 `make handoff` writes the hand-off folders of releases 1.1, 2.0 and 2.1 (integration notes, section Hand-off views).
 
-Outside both, `make insert-distribution` measures insert time over 200 seeds and `make drc-draws` runs two further DRC draws of each level (`make BASE=a0 drc-draws-bank_tile drc-draws-ecmp_classifier` runs five for the A0 base).
+Outside both, `make insert-distribution` measures insert time over 200 seeds and `make drc-draws` runs two further DRC draws of each level (`make BASE=a0 drc-draws-bank_tile drc-draws-ecmp_classifier` runs seven for the A0 base).
 
 `make` builds everything from the committed files into `build/`. Each stage is redone when the content of its inputs changes.
 
