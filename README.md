@@ -68,7 +68,7 @@ Open:
 - Release 2.0 is about 9.5% under the planned size, at 143,937 cells (release notes, section Release 2.0).
 - Bad copies for the tops' equivalence change a gate next to a port, since a deep change was INCONCLUSIVE (release notes, section Release 2.0).
 - The 1.1 items on the RTL, bench, mutants, LVS, IR picture and hand-off constraints hold for the grade (release notes, section Release 2.0).
-- The A0 top's port registers lie 31.1 ps from the mean clock arrival at SS against 30 ps, after three tree attempts (signoff/pending; run record Release 2.1).
+- The A0 top's port registers lie 31.1 ps from the mean clock arrival at SS against 30 ps, after three tree attempts (34.6, 31.1 and 54.6 ps): the latest port register is the design's latest register, so the tree builder's balance on the placement that the spare clusters change limits it, not the spares' own clock pins; sign-off's own port skew passes at 22.6 ps (signoff/pending; run record Release 2.1).
 - The A0 tile's north bucket SRAM clocks lead by 12.5 and 13.7 ps, with a tap window of 14 ps (run record Release 2.1).
 - Fixes in repeated logic, gates added on the move engine's tightest paths and fixes at the west-strip input registers are beyond the spares (plan, section Spare cells (A0 base)).
 - DRC of the A0 base in 8 clean draws a level covers the top's windows 76.1% and the tile's 50.9%; the tile's last four draws added 2 to 6 windows each, and the other windows are unchecked (run record Release 2.1).
@@ -90,7 +90,7 @@ CI runs six parts side by side, each into its own log in build/ci/, and names an
 | proofs | the formal proofs of tb/formal/ that take under a minute (`PROOF_TARGETS`) |
 | base | the A0 base in build/a0/: synthesis of the tile, its flow through global placement with the spare clusters, its floorplan check and the spare report of the placed tile with its bad copies (`make base-early`) |
 
-A check added to `CHECK_TARGETS` joins CI, and must take its input from what CI builds. A clean clone of `cf1caed` with an empty build and an empty HOME passed in 703 s on 15 cores (the base part in 40 s), while a sign-off run of the A0 levels shared the machine.
+A check added to `CHECK_TARGETS` joins CI, and must take its input from what CI builds. A clean clone of `a0c6abb` with an empty build and an empty HOME passed in 651 s on 15 cores (the base part in 35 s).
 
 `make signoff` rebuilds the tile and the 1.0 top from a clean checkout, runs the sign-off command on each and then the project's own checks on the final layouts. It then applies the functional ECO of release 1.1 to the routed top (`make eco`) and signs off the ECO level, and builds and signs off the 1.2 GHz grade in build/grade_1200/ (`make grade-signoff`). After the grade it builds and signs off the A0 base in build/a0/ with `make base-signoff` (levels `bank_tile_a0` and `ecmp_classifier_a0`). `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and took 168 minutes on 15 cores in the release 2.1 run, with DRC draws running beside it.
 
