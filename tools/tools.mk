@@ -6,6 +6,7 @@ EQCHECK ?= eqcheck
 
 # The layout stages, the views and the floorplan check run in the layout tool.
 PNR ?= $(LAYPNR)
+LAYOUT_HOOKS := tools/hooks.tcl
 
 # Stage hashes hold the versions, so that a new release redoes the stage.
 SYNTH_TOOL_VERSION := $(shell $(GATESYN) --version 2>&1 | head -n 1)
