@@ -154,7 +154,7 @@ A lookup sees every entry that was stored before it and not deleted, including w
 Register port
 -------------
 
-The register port uses a four-phase handshake in the ``clk_reg`` domain. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The host then drops ``reg_req``, and ``reg_ack`` falls. The host must wait for ``reg_ack`` to fall before the next request. An access takes about 8 ``clk_reg`` cycles. The exact number is not specified, because it depends on the ratio of the clocks, on the synchronizers on both sides and on a core reset, so a host must wait for ``reg_ack`` and never count cycles. Reads of unmapped addresses return zero; writes to them and to read-only bits are ignored. Registers and bits marked 1.1 were added in release 1.1, and release 1.0 reads them as zero.
+The register port uses a four-phase handshake in the ``clk_reg`` domain. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The host then drops ``reg_req``, and ``reg_ack`` falls. The host must wait for ``reg_ack`` to fall before the next request. An access takes about 8 ``clk_reg`` cycles. The exact number is not specified, because it depends on the ratio of the clocks, on the synchronizers on both sides and on a core reset, so a host must wait for ``reg_ack`` and never count cycles. Reads of unmapped addresses return zero; writes to them and to read-only bits are ignored. Bits that the register table does not list read 0, and a later release may give them a meaning, so a host ignores them on read and writes them as 0. Registers and bits marked 1.1 were added in release 1.1, and release 1.0 reads them as zero. The bit marked A1 was added in release 2.2, the metal-only revision A1 of the A0 base, and A0 and every earlier release read it as zero.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -202,7 +202,7 @@ The register port uses a four-phase handshake in the ``clk_reg`` domain. The hos
    * - 0x07
      - STATUS
      - R, W1C
-     - [0] busy, [4:1] outcome, [8:5] moves, [9] refused, [10] core reset seen, [11] second copy (1.1), [31:16] cycles
+     - [0] busy, [4:1] outcome, [8:5] moves, [9] refused, [10] core reset seen, [11] second copy (1.1), [12] stash high (A1), [31:16] cycles
      - 0x400
    * - 0x08
      - COUNTS
@@ -224,6 +224,20 @@ The register port uses a four-phase handshake in the ``clk_reg`` domain. The hos
      - R
      - [4:0] steps of the last command, [31:8] key held twice
      - 0
+
+Stash high (A1)
+~~~~~~~~~~~~~~~
+
+STATUS bit 12 tells a host that the stash came near full. It is set after every core cycle in which the stash holds 10 or more of its 12 entries, which is COUNTS bits [19:16] at 10, 11 or 12, and it then stays 1 until the host writes 1 to it or a core reset. A host that inserts in batches writes 1 to it before a batch and reads STATUS after it: a 1 says that the stash held 10 entries or more at some moment of the batch, even if a later delete's refill took it below the mark again. The mark is fixed at 10; it has no register.
+
+* Set. The bit follows the stash count that COUNTS shows: if the count is 10 or more in core cycle n, the bit is 1 from cycle n + 1 on. The count rises by one when an insert that put an entry into the stash ends, in the cycle in which busy falls, and falls when a delete or a refill releases a stash entry. Bit 12 is therefore 1 by the time STATUS first shows busy at 0 after the insert that took the count to 10. An insert that is still running shows the old count, even where its stash write has already been made.
+* Hold. The bit keeps its value in every other cycle, whatever the stash holds, lookups and commands included.
+* Clear. A write to STATUS with bit 12 at 1 clears it in the core cycle in which the register file performs the write, which is before ``reg_ack`` rises. A write with bit 12 at 0 leaves it as it is, and no write sets it. The write's other bits act as before (bit 9 clears refused and bit 10 the core reset seen bit).
+* Write of 1 while the stash is high. After a clearing write, the bit is 1 from the next cycle on if the count was 10 or more in the write's cycle, and 0 otherwise. It never reads 0 in between, and the next read returns 1. A host therefore clears the bit before a batch, reads STATUS, and starts the batch with bit 12 at 0. If the bit is still 1, COUNTS gives the present level.
+* Read. A read returns the bit as it stands in the core cycle in which the register file takes the read. A stash that reaches 10 in that same cycle shows in the next read, not in this one. Reads never change the bit.
+* Core reset. The bit is 0 from the clock edge at which the core reset takes effect (the third ``clk_core`` edge after ``rst_core_n`` falls, see Resets), in every cycle of the reset and in the first cycle after it, since the stash is empty then. Any reset that meets the minimum length clears it. Before the first core reset its value is undefined, as for every register. A register reset alone does not change it.
+
+A0 and every earlier release read bit 12 as 0 and ignore a write to it, and the registers of A0 and A1 read alike until the stash is high. The block has no revision register, so a host learns that it runs on A1 from the chip's own revision, which the integration must make readable (integration notes, section Release 2.2: A1). A host written for A0 sees bit 12 at 1 once the stash reaches 10, until it writes 1 to the bit or the core is reset.
 
 Commands
 ~~~~~~~~
