@@ -179,11 +179,12 @@ check-equiv-tile: $(SYNTH_DIR)/bank_tile/synth.v
 
 # FRAGMENTS
 -include flow/flow.mk
--include $(filter-out tools/tools.mk flow/flow.mk eco/checks.mk grade/grade.mk,$(wildcard */*.mk tb/*/*.mk))
+-include $(filter-out tools/tools.mk flow/flow.mk eco/checks.mk grade/grade.mk eco/a1.mk,$(wildcard */*.mk tb/*/*.mk))
 
-# The ECO checks and the speed grades reuse the rules of every fragment, so they are read last.
+# The ECO checks, the speed grades and revision A1 reuse the rules of every fragment, so they are read last.
 -include eco/checks.mk
 -include grade/grade.mk
+-include eco/a1.mk
 
 # TOP TARGETS
 ALL_TARGETS += cells synth-tile synth-top equiv-tile

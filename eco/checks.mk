@@ -6,13 +6,13 @@
 ifdef ECO_FLOW
 
 ECO_REPORTS_DIR := $(ECO_DIR)/reports
-ECO_GATE := eco
+ECO_GATE := $(ECO_NAME)
 ECO_POWER_DIR := $(ECO_DIR)/power
 
 # STAND-ALONE CONSTRAINTS
 # The flat runs take the top's clock arrivals from the ECO layout, since the new registers
 # join the top's clock trees. The hand-off rules make them for the ECO source.
-eco_handoff_sdc = $(call handoff_sdc,$(ECO_LEVEL)_eco,$(1),$(2))
+eco_handoff_sdc = $(call handoff_sdc,$(ECO_LEVEL)_$(ECO_NAME),$(1),$(2))
 
 # TIMING AND LAYOUT REPORTS
 # The flat runs' rules are made before this file is read, so the second make gets the
@@ -30,12 +30,12 @@ layout-report-eco:
 
 # The report is named for the ECO, so that the 1.0 report of the top stays as it is.
 cell-report-final-eco: $(ECO_FLOW)/6_final.def $(CELL_LISTS)
-	$(MAKE) --no-print-directory cell-report LEVEL=$(ECO_LEVEL)_eco CELL_REPORT_INPUT=$(ECO_FLOW)/6_final.def
+	$(MAKE) --no-print-directory cell-report LEVEL=$(ECO_LEVEL)_$(ECO_NAME) CELL_REPORT_INPUT=$(ECO_FLOW)/6_final.def
 
 # HOLD CLASSES
 # The ECO sweeps the hold buffers of the logic that it replaced, so the count is that of the
 # 1.0 stages and the ECO's own hold repair less the buffers swept, given as one stage log.
-ECO_HOLD_REPORT := $(ECO_REPORTS_DIR)/hold_classes_$(ECO_LEVEL)_eco.txt
+ECO_HOLD_REPORT := $(ECO_REPORTS_DIR)/hold_classes_$(ECO_LEVEL)_$(ECO_NAME).txt
 ECO_HOLD_LOGS = $(call hold_count_logs,$(ECO_LEVEL),6_final) $(ECO_FLOW)/5_2_route.log
 ECO_HOLD_COUNT := $(ECO_REPORTS_DIR)/hold_count.log
 
@@ -217,7 +217,7 @@ BENCH_CASES := t3_release_cut.patch:stash.release.cycle t3_stash_drain_cut.patch
 BENCH_CASE_DIR := $(ECO_DIR)/cases
 bench_case_list = sed "s|^build/eco/src/|$(BENCH_CASE_DIR)/$(1)/|" $(BENCH_CASE_DIR)/bench.f > $(BENCH_CASE_DIR)/$(1).f
 
-$(BENCH_CASE_DIR)/bench.f: designs/$(ECO_LEVEL)_eco.json $(ECO_DIR)/patched
+$(BENCH_CASE_DIR)/bench.f: designs/$(ECO_LEVEL)_$(ECO_NAME).json $(ECO_DIR)/patched
 	@mkdir -p $(@D)
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	  print("\n".join(design["files"] + design["bench"]["files"] + sys.argv[2:]))' $< $(sort $(wildcard tb/macros/*.sv)) > $@
@@ -245,7 +245,7 @@ check-bench-cases: $(BENCH_CASE_DIR)/bench.f
 # The top's run is the ECO sign-off's, with the tile's 1.0 run.
 ir-picture-eco:
 	$(MAKE) --no-print-directory ir-picture POWER_DIR=$(ECO_POWER_DIR) IR_TOP_DEF=$(ECO_FLOW)/6_final.def \
-	  IR_TOP_DIR=$(SIGNOFF_OUT)/$(ECO_LEVEL)_eco/ir
+	  IR_TOP_DIR=$(SIGNOFF_OUT)/$(ECO_LEVEL)_$(ECO_NAME)/ir
 
 # PIN MAP
 # The ECO top's abstract must give the pin map of release 1.0.
@@ -256,7 +256,7 @@ pin-map-eco: $(ECO_VIEWS)/$(ECO_LEVEL).lef
 # The 200-seed insert distribution on the patched RTL and bench. An insert that timed out
 # at the reset limit would take over 1,024 cycles and fail the 512-cycle bound.
 insert-distribution-eco: $(ECO_DIR)/patched
-	$(MAKE) --no-print-directory insert-distribution INSERT_DESIGN=designs/$(ECO_LEVEL)_eco.json INSERT_DIR=$(ECO_DIR)/insert
+	$(MAKE) --no-print-directory insert-distribution INSERT_DESIGN=designs/$(ECO_LEVEL)_$(ECO_NAME).json INSERT_DIR=$(ECO_DIR)/insert
 
 # HAND-OFF
 # Release 1.1: the folders, the slack of the hand-off constraints against sign-off's and

@@ -2,8 +2,13 @@
 # A change after release 1.0 comes as patches in eco/, applied to a copy of rtl/, tb/ and
 # model/ in build/eco/src. The top is synthesized again from the copy, and the routed 1.0
 # database of the top is edited to match, so that every 1.0 stage keeps its inputs.
-ECO_DIR := $(BUILD)/eco
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+# ECO_NAME=a1 makes the metal-only revision A1 of the A0 top (BASE=a0) in its own folder,
+# from the time-out patch and its own, on the A0 top's spare cells.
+ECO_NAME ?= eco
+ECO_DIR := $(BUILD)/$(ECO_NAME)
+ECO_PATCHES_eco := eco/timeout.patch
+ECO_PATCHES_a1 := eco/timeout.patch eco/a1_stash_high.patch
+ECO_PATCHES ?= $(ECO_PATCHES_$(ECO_NAME))
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_TREES := rtl tb model
 ECO_SYNTH := $(ECO_DIR)/synth
@@ -99,11 +104,30 @@ eco_stage_inputs = flow/$(ECO_LEVEL)/eco.tcl $(call flow_common,$(ECO_LEVEL)) $(
 eco_finish_inputs = flow/$(ECO_LEVEL)/finish.tcl $(call flow_common,$(ECO_LEVEL)) $(CELLS_DIR)/dont_use.txt \
   $(ECO_FLOW)/5_2_route.odb $(FLOW_BLOCK_FILES_$(ECO_LEVEL)) $(FLOW_SDC_$(ECO_LEVEL))
 
+ifeq ($(ECO_NAME),a1)
+
+# SPARE CELLS
+# A1 takes no cell from synthesis: the edit joins spares of the routed A0 top to its nets,
+# as the mapping file lists them, and routes the changed nets alone.
+ECO_SPARE_EDIT := eco/a1_stash_high.spares
+eco_stage_inputs = flow/$(ECO_LEVEL)/spare_eco.tcl $(call flow_common,$(ECO_LEVEL)) $(CELLS_DIR)/dont_use.txt \
+  $(ECO_START).odb $(ECO_SPARE_EDIT) $(LAYOUT_HOOKS) $(FLOW_BLOCK_FILES_$(ECO_LEVEL)) $(FLOW_SDC_$(ECO_LEVEL))
+
+$(ECO_FLOW)/5_2_route.sha256: $(eco_stage_inputs) FORCE
+	$(call content_hash,$(eco_stage_inputs),$(KIT_DIR) $(FLOW_THREADS))
+
+$(ECO_FLOW)/5_2_route.odb $(ECO_FLOW)/5_2_route.def $(ECO_FLOW)/spares_used.txt &: $(ECO_FLOW)/5_2_route.sha256
+	$(call eco_run,spare_eco,5_2_route,SPARE_EDIT=$(ECO_SPARE_EDIT) LAYOUT_HOOKS=$(LAYOUT_HOOKS))
+
+else
+
 $(ECO_FLOW)/5_2_route.sha256: $(eco_stage_inputs) FORCE
 	$(call content_hash,$(eco_stage_inputs),$(KIT_DIR) $(FLOW_THREADS))
 
 $(ECO_FLOW)/5_2_route.odb $(ECO_FLOW)/5_2_route.def &: $(ECO_FLOW)/5_2_route.sha256
 	$(call eco_run,eco,5_2_route)
+
+endif
 
 $(ECO_FLOW)/6_final.sha256: $(eco_finish_inputs) FORCE
 	$(call content_hash,$(eco_finish_inputs),$(KIT_DIR) $(FLOW_THREADS))
@@ -219,9 +243,9 @@ ECO_SIGNOFF_FLAGS ?=
 
 signoff-eco: eco flow-tile-views
 	@mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/$(ECO_LEVEL)_eco.toml -j $(ECO_SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_LEVEL)_eco \
-	  | tee $(SIGNOFF_OUT)/$(ECO_LEVEL)_eco.log
-	tail -n 1 $(SIGNOFF_OUT)/$(ECO_LEVEL)_eco.log | grep -q '^SIGNOFF \(PASS\|OPEN\) '
+	$(SIGNOFF) run signoff/$(ECO_LEVEL)_$(ECO_NAME).toml -j $(ECO_SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT)/$(ECO_LEVEL)_$(ECO_NAME) | tee $(SIGNOFF_OUT)/$(ECO_LEVEL)_$(ECO_NAME).log
+	tail -n 1 $(SIGNOFF_OUT)/$(ECO_LEVEL)_$(ECO_NAME).log | grep -q '^SIGNOFF \(PASS\|OPEN\) '
 
 eco-diff: $(ECO_DIR)/edit.txt
 eco-route: $(ECO_FLOW)/5_2_route.odb

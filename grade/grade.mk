@@ -48,8 +48,13 @@ INSERT_PLUSARGS := +period_ns=$(GRADE_PERIOD_NS_$(GRADE))
 
 # PATCHED SOURCES
 # Both levels' sign-off runs the patched bench, which the grade's design files name.
-SYNTH_RTL_ecmp_classifier = $(ECO_RTL)
-$(SYNTH_DIR)/ecmp_classifier/inputs.sha256 signoff-tile signoff-top: $(ECO_DIR)/patched
+# They are named from the grade's own copy, also where a revision's make points the ECO
+# folder elsewhere, so that the grade's synthesis never reads another copy.
+GRADE_SOURCE := $(BUILD)/eco/src
+grade_listing = $(sort $(shell cd $(GRADE_SOURCE) 2>/dev/null && ls $(1)))
+SYNTH_RTL_ecmp_classifier = $(addprefix $(GRADE_SOURCE)/,$(RTL_PACKAGE) $(call grade_listing,rtl/lib/*.sv) \
+  $(call grade_listing,rtl/top/*.sv) $(if $(filter rtl,$(TILE_MODEL)),rtl/tile/bank_tile.sv))
+$(SYNTH_DIR)/ecmp_classifier/inputs.sha256 signoff-tile signoff-top: $(BUILD)/eco/patched
 
 # GATE-LEVEL RUNS
 # The workload, insert and starvation runs take the bench and model from the patched copy.
@@ -180,16 +185,19 @@ ifneq ($(BASE),)
 
 # A0 BASE
 # The grade's checks, the spare reports of both levels with their bad copies, the placed
-# tile's floorplan check and the further DRC draws. CI holds the placed tile's spares.
+# tile's floorplan check and the further DRC draws, then revision A1 on the routed A0 top.
+# CI holds the placed tile's spares and the A1 bench's bad copies.
 BASE_REPORTS := $(GRADE_REPORTS) floorplan-check-tile spare-report check-spare-report check-layout-pending
 
-base-early: synth-tile flow-tile-place floorplan-check-tile spare-report-placed-tile check-spare-report
+base-early: synth-tile flow-tile-place floorplan-check-tile spare-report-placed-tile check-spare-report check-a1-bench-cases
 
 base-signoff:
 	$(MAKE) --no-print-directory signoff-tile
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory $(BASE_REPORTS)
-	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/bank_tile$(LEVEL_SUFFIX).log $(SIGNOFF_OUT)/ecmp_classifier$(LEVEL_SUFFIX).log
+	$(MAKE) --no-print-directory a1-signoff
+	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/bank_tile$(LEVEL_SUFFIX).log $(SIGNOFF_OUT)/ecmp_classifier$(LEVEL_SUFFIX).log \
+	  $(SIGNOFF_OUT)/ecmp_classifier_a1.log
 
 .PHONY: base-early base-signoff
 

@@ -58,7 +58,8 @@ SIGNOFF_REPORTS = flat-timing layout-report-tile layout-report-top scan-shift-ti
 
 # The release 1.0 levels first, then the functional ECO of the top on the routed 1.0
 # database, its own sign-off under the same flags and the checks on the ECO layout, then
-# each speed grade of release 2.0 in its own build, and last the A0 base of release 2.1.
+# each speed grade of release 2.0 in its own build, and last the A0 base of release 2.1 with
+# its metal-only revision A1.
 signoff:
 	$(MAKE) --no-print-directory signoff-tile
 	$(MAKE) --no-print-directory signoff-top
@@ -70,7 +71,8 @@ signoff:
 	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/bank_tile.log $(SIGNOFF_OUT)/ecmp_classifier.log $(SIGNOFF_OUT)/ecmp_classifier_eco.log \
 	  $(foreach grade,$(GRADES),$(BUILD)/grade_$(grade)/signoff/bank_tile_$(grade).log \
 	    $(BUILD)/grade_$(grade)/signoff/ecmp_classifier_$(grade).log) \
-	  $(BUILD)/a0/signoff/bank_tile_a0.log $(BUILD)/a0/signoff/ecmp_classifier_a0.log
+	  $(BUILD)/a0/signoff/bank_tile_a0.log $(BUILD)/a0/signoff/ecmp_classifier_a0.log \
+	  $(BUILD)/a0/signoff/ecmp_classifier_a1.log
 
 cell-report-final-%: $(FLOW_DIR)/%/6_final.def $(CELL_LISTS)
 	$(MAKE) --no-print-directory cell-report LEVEL=$* CELL_REPORT_INPUT=$(FLOW_DIR)/$*/6_final.def
