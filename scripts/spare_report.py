@@ -47,6 +47,24 @@ def expected_spares(kit, tie, clusters):
     return spares
 
 
+# USED SPARES
+def read_used(path):
+    used = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 1:
+                raise ValueError(f"{path}:{number}: unparsed line {line.strip()!r}")
+            if words[0] in used:
+                raise ValueError(f"{path}:{number}: {words[0]} is listed twice")
+            used.append(words[0])
+    if not used:
+        raise ValueError(f"{path} lists no spare")
+    return used
+
+
 # LEF PIN DIRECTIONS
 def read_pins(paths, masters):
     pins = {}
@@ -169,6 +187,42 @@ def scan_loads(net, nets, components, source, depth=0):
     return faults
 
 
+def reaches_scan(net, nets, components, source, depth=0):
+    if depth > 40:
+        return False
+    for inst, pin in nets.get(net, []):
+        if (inst, pin) == source:
+            continue
+        if pin == "SI" or (inst == "PIN" and pin.startswith("scan_out")) or inst.startswith("scan_lockup_"):
+            return True
+        master = components.get(inst, {}).get("master", "")
+        if re.match(r"(BUF|HB)", master) and pin == "A":
+            for (other_inst, other_pin), other_net in pin_owner(inst, nets):
+                if other_pin == "Y" and reaches_scan(other_net, nets, components, (other_inst, other_pin), depth + 1):
+                    return True
+    return False
+
+
+# ECO CHANGES
+# Inputs off the spare's own tie net and output loads beyond the scan path. Clock, scan
+# enable and scan input are left out, because a fix keeps them.
+def spare_changes(name, master_pins, tie_net, pin_net, nets, components):
+    changes = []
+    for pin, info in sorted(master_pins.items()):
+        net = pin_net.get((name, pin))
+        if net is None or info["use"] in ("POWER", "GROUND", "CLOCK") or pin in ("SE", "SI"):
+            continue
+        if info["direction"] == "INPUT":
+            if net != tie_net:
+                changes.append(f"{pin} on {net}")
+        elif "SI" in master_pins:
+            if scan_loads(net, nets, components, (name, pin)):
+                changes.append(f"{pin} drives {net}")
+        elif any(connection != (name, pin) for connection in nets[net]):
+            changes.append(f"{pin} drives {net}")
+    return changes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -177,6 +231,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--reference", help="placed DEF whose spare locations the layout must keep")
     parser.add_argument("--placed", action="store_true", help="the chains are not stitched yet, so SI pins may be open")
+    parser.add_argument("--used", help="spares that a metal-only ECO joined to logic, one a line")
     parser.add_argument("--out")
     args = parser.parse_args()
 
@@ -193,6 +248,7 @@ def main():
         pins = read_pins(args.lef, masters)
         components, nets, pin_net = read_def(args.def_file)
         reference = read_def(args.reference)[0] if args.reference else None
+        used = read_used(args.used) if args.used else None
     except (OSError, ValueError, AttributeError) as error:
         print(f"spare report of {args.level}: FAIL: could not read the inputs: {error}")
         return 1
@@ -201,12 +257,16 @@ def main():
     for name in sorted(components):
         if name.startswith("spare_") and name not in expected_names:
             faults.append(f"{name} is a spare cell that the plan does not hold")
+    for name in used or []:
+        if name not in expected:
+            faults.append(f"{name} is in the used list but is not a spare of the plan")
 
     say(f"spare report of {args.level}: {args.def_file}")
     say(f"plan {args.plan}: {len(expected)} spares in {len(clusters)} clusters, each with a {tie_master}")
     say("")
     say(f"{'spare':28s} {'cell':22s} {'x (um)':>9s} {'y (um)':>9s}  orient  status  clock leaf")
     counts = collections.Counter()
+    used_changes = collections.OrderedDict()
     for name, entry in expected.items():
         for inst, master in ((name, entry["master"]), (entry["tie"], tie_master)):
             component = components.get(inst)
@@ -230,8 +290,18 @@ def main():
         tie_pins = pins[tie_master]
         tie_output = [pin for pin, info in tie_pins.items() if info["direction"] == "OUTPUT"]
         tie_net = pin_net.get((entry["tie"], tie_output[0])) if tie_output else None
-        if tie_net is None:
+        is_used = used is not None and name in used
+        if tie_net is None and not is_used:
             faults.append(f"{entry['tie']} drives no net")
+
+        # USED OR UNTOUCHED
+        changes = spare_changes(name, pins[entry["master"]], tie_net, pin_net, nets, components)
+        if is_used and not changes:
+            faults.append(f"{name} is in the used list but is unchanged, with its inputs tied and no functional load")
+        elif is_used:
+            used_changes[name] = changes
+        elif used is not None and changes:
+            faults.append(f"{name} is not in the used list but has {', '.join(changes)}")
         leaf = "-"
         for pin, info in sorted(pins[entry["master"]].items()):
             if info["use"] in ("POWER", "GROUND"):
@@ -259,12 +329,15 @@ def main():
             elif info["direction"] == "INPUT":
                 if net is None:
                     faults.append(f"{name}/{pin} is floating")
-                elif net != tie_net:
+                elif net != tie_net and not is_used:
                     faults.append(f"{name}/{pin} is on {net}, not on its own tie net")
+            elif net is not None and "SI" in pins[entry["master"]] and is_used:
+                if not reaches_scan(net, nets, components, (name, pin)):
+                    faults.append(f"{name}/{pin} drives {net}, which no longer reaches a scan input")
             elif net is not None and "SI" in pins[entry["master"]]:
                 for fault in scan_loads(net, nets, components, (name, pin)):
                     faults.append(f"{name}/{pin}: {fault}, off the scan path")
-            elif net is not None:
+            elif net is not None and not is_used:
                 others = [connection for connection in nets[net] if connection != (name, pin)]
                 if others:
                     faults.append(f"{name}/{pin} drives {net}, which reaches {others[0][0]}/{others[0][1]}")
@@ -288,10 +361,19 @@ def main():
     total = sum(counts.values())
     say(f"{'spares':24s} {total:5d} of {len(expected)}, with {total} tie cells")
     say("")
+    if used is not None:
+        say(f"used spares ({args.used}): {len(used_changes)} of {len(used)} listed changed")
+        for name, changes in used_changes.items():
+            say(f"{name:28s} {', '.join(changes)}")
+        say("")
     for fault in faults:
         say(f"FAIL: {fault}")
     if faults:
         say(f"spare report of {args.level}: FAIL: {len(faults)} faults, the first: {faults[0]}")
+    elif used is not None:
+        say(f"spare report of {args.level}: PASS: {total} spares in {len(clusters)} clusters, "
+            f"all fixed{', unmoved' if reference is not None else ''}, the {len(used)} listed joined to logic, "
+            f"the others tied off with gate outputs open, flops on the scan path")
     else:
         say(f"spare report of {args.level}: PASS: {total} spares in {len(clusters)} clusters, "
             f"all fixed{', unmoved' if reference is not None else ''} and tied off, gate outputs open, flops on the scan path")
