@@ -76,8 +76,7 @@
       "+test=reset_min",
       "+test=bloom",
       "+test=flood",
-      "+test=corners",
-      "+test=stash_high"
+      "+test=corners"
     ]
   },
   "spec": "doc/plan.rst",

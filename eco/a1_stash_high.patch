@@ -391,14 +391,23 @@ diff -ru a/tb/ecmp_bench_pkg.sv b/tb/ecmp_bench_pkg.sv
      // Queue of one key repeated. Assignment patterns of keys are avoided, because under Verilator
      // 5.046 their elements kept stray bits above bit 23.
      function key_queue_t repeated(key_t key, int count);
-@@ -4482,6 +4801,7 @@
+@@ -4482,9 +4801,15 @@
          "workload": test_workload();
          "insert": test_insert();
          "stash": test_stash();
 +        "stash_high": test_stash_high();
          "moves": test_moves();
          "cycle": test_cycle();
-         "registers": test_registers();
+-        "registers": test_registers();
++        "registers": begin
++          test_registers();
++          core_reset_pulse(CORE_RESET_MIN);
++          image = new();
++          test_stash_high();
++        end
+         "reset_core": begin
+           test_reset_core();
+           writes_after_core_reset();
 diff -ru a/model/ecmp_model_pkg.sv b/model/ecmp_model_pkg.sv
 --- a/model/ecmp_model_pkg.sv
 +++ b/model/ecmp_model_pkg.sv
