@@ -24,15 +24,61 @@ $(GATE_DIR)/$(ECO_GATE)/stash-high-top.passed: $(eco_gate_inputs)
 
 gate-stash-high-a1: $(GATE_DIR)/$(ECO_GATE)/stash-high-top.passed
 
+# PATHS THROUGH THE SPARES
+# The worst setup path at SS and hold path at FF through each used spare, on the A1 top
+# with the A0 tile's views. A used list that names an unused spare must fail, since no
+# timed path crosses it.
+spare_paths = PLATFORM_DIR=$(KIT_DIR) STAGE_DIR=$(ECO_REPORTS_DIR) CORNER=$(1) REPORT=$(2) USED=$(3) \
+  DATABASE=$(ECO_FLOW)/6_final.odb SPEF=$(ECO_FLOW)/6_final.spef SDC=$(FLOW_SDC_$(ECO_LEVEL)) \
+  BLOCK_LEF=$(TILE_VIEWS)/bank_tile.lef BLOCK_LIB=$(TILE_VIEWS)/bank_tile_$(if $(filter FF,$(1)),fast,slow).lib \
+  $(PNR) -no_init -threads $(REPORT_THREADS) -exit scripts/spare_paths.tcl
+spare_paths_inputs = scripts/spare_paths.tcl $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.spef $(ECO_FLOW)/spares_used.txt \
+  $(FLOW_SDC_$(ECO_LEVEL)) $(TILE_VIEWS)/bank_tile.lef $(TILE_VIEWS)/bank_tile_slow.lib $(TILE_VIEWS)/bank_tile_fast.lib
+
+$(ECO_REPORTS_DIR)/spare_paths_%.txt: $(spare_paths_inputs)
+	@mkdir -p $(@D)
+	$(call spare_paths,$*,$@,$(ECO_FLOW)/spares_used.txt) > $(@:.txt=.log) 2>&1 || { tail -n 5 $(@:.txt=.log); exit 1; }
+	tail -n 1 $@
+
+spare-paths-a1: $(ECO_REPORTS_DIR)/spare_paths_SS.txt $(ECO_REPORTS_DIR)/spare_paths_FF.txt
+
+check-spare-paths-a1: $(spare_paths_inputs)
+	@mkdir -p $(ECO_REPORTS_DIR)/case
+	{ cat $(ECO_FLOW)/spares_used.txt; echo spare_east_6_02_nand2x1; } > $(ECO_REPORTS_DIR)/case/spares_used.txt
+	if $(call spare_paths,SS,$(ECO_REPORTS_DIR)/case/spare_paths.txt,$(ECO_REPORTS_DIR)/case/spares_used.txt) \
+	    > $(ECO_REPORTS_DIR)/case/spare_paths.log 2>&1; then \
+	  echo "a used list with an unused spare passed and must fail"; exit 1; \
+	fi
+	grep '^spare paths, SS corner: FAIL no timed max path through spare_east_6_02_nand2x1$$' $(ECO_REPORTS_DIR)/case/spare_paths.txt
+
+# BAD COPY IN THE NEW LOGIC
+# The read term's inverter takes the STATUS decode instead of the old read bit 12, so that
+# every read of another register returns bit 12 at 1. The equivalence job of the routed
+# netlist must find the difference. A wrong set term was not used, because a difference
+# that shows only after ten stash inserts lies beyond the job's search.
+A1_EQUIV_CASE := $(ECO_EQUIV)/read_term
+
+check-a1-equiv-read-term: private SYNTH_RTL_$(ECO_LEVEL) = $(ECO_RTL)
+check-a1-equiv-read-term: $(ECO_FLOW)/6_final.v $(ECO_SYNTH)/synth.v $(ECO_DIR)/patched
+	$(call pair_registers,$<,$(A1_EQUIV_CASE)/paired.v)
+	perl -pe 's/^( *INVx2_ASAP7_75t_L spare_east_6_16_invx2 \(\.A\()\\u_reg_file\._0262_ \)/$${1}\\u_reg_file._0160_ )/' \
+	  $(A1_EQUIV_CASE)/paired.v > $(A1_EQUIV_CASE)/6_final.v
+	test "$$(diff $(A1_EQUIV_CASE)/paired.v $(A1_EQUIV_CASE)/6_final.v | grep -c '^>')" = 1
+	$(call prove_equal,$(ECO_LEVEL),$(A1_EQUIV_CASE)/6_final.v,$(ECO_SYNTH)/stages,$(A1_EQUIV_CASE)/job) \
+	  --tie-open-scan-inputs --expect-unequal
+
 # FLOORPLAN
-# A1 keeps every cell of A0 in place, so the final database is held to the floorplan.
-floorplan-check-a1: $(ECO_FLOW)/6_final.odb
+# The check holds a placed level, before fill and the stitch stage's lockup latches. A1 has
+# no placement of its own: the sign-off's frozen check holds its cells, outline and pins to
+# the A0 top, so the A0 top's placed database is checked for it.
+floorplan-check-a1: $(TOP_FLOW)/4_place.odb
 	$(call floorplan_check,ecmp_classifier,$<)
 
 # RUN
 A1_REPORTS := flat-timing-eco layout-report-eco cell-report-final-eco hold-classes-eco scan-shift-eco xcheck-eco \
   gate-workload-eco gate-starve-eco gate-built-eco gate-stash-high-a1 ir-picture-eco pin-map-eco floorplan-check-a1 \
-  eco-equiv check-eco-equiv eco-equiv-synth check-eco-equiv-synth spare-report-a1 mask-list $(A1_CHECK_TARGETS)
+  eco-equiv check-eco-equiv check-a1-equiv-read-term eco-equiv-synth check-eco-equiv-synth spare-report-a1 mask-list spare-paths-a1 \
+  check-spare-paths-a1 handoff check-handoff-sdc handoff-read $(A1_CHECK_TARGETS)
 
 a1-flow: eco eco-views eco-picture
 
@@ -42,7 +88,7 @@ a1-signoff:
 	$(MAKE) --no-print-directory $(A1_REPORTS)
 	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/$(ECO_LEVEL)_a1.log
 
-.PHONY: gate-stash-high-a1 floorplan-check-a1 a1-flow a1-signoff
+.PHONY: gate-stash-high-a1 check-a1-equiv-read-term spare-paths-a1 check-spare-paths-a1 floorplan-check-a1 a1-flow a1-signoff
 
 else
 

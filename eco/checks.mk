@@ -12,7 +12,7 @@ ECO_POWER_DIR := $(ECO_DIR)/power
 # STAND-ALONE CONSTRAINTS
 # The flat runs take the top's clock arrivals from the ECO layout, since the new registers
 # join the top's clock trees. The hand-off rules make them for the ECO source.
-eco_handoff_sdc = $(call handoff_sdc,$(ECO_LEVEL)_$(ECO_NAME),$(1),$(2))
+eco_handoff_sdc = $(call handoff_sdc,$(ECO_LEVEL)_eco,$(1),$(2))
 
 # TIMING AND LAYOUT REPORTS
 # The flat runs' rules are made before this file is read, so the second make gets the
@@ -20,7 +20,8 @@ eco_handoff_sdc = $(call handoff_sdc,$(ECO_LEVEL)_$(ECO_NAME),$(1),$(2))
 eco_report_overrides = REPORTS_DIR=$(ECO_REPORTS_DIR) \
   FLAT_TOP_NETLIST=$(ECO_FLOW)/6_final.v FLAT_TOP_SPEF=$(ECO_FLOW)/6_final.spef \
   'flat_sdc=$(value eco_handoff_sdc)' \
-  LAYOUT_DATABASE_$(ECO_LEVEL)=$(ECO_FLOW)/6_final.odb LAYOUT_SPEF_$(ECO_LEVEL)=$(ECO_FLOW)/6_final.spef
+  LAYOUT_DATABASE_$(ECO_LEVEL)=$(ECO_FLOW)/6_final.odb LAYOUT_SPEF_$(ECO_LEVEL)=$(ECO_FLOW)/6_final.spef \
+  $(if $(filter a1,$(ECO_NAME)),LAYOUT_PENDING_SUFFIX=_a1)
 
 flat-timing-eco:
 	$(MAKE) --no-print-directory flat-timing $(eco_report_overrides)
@@ -39,10 +40,13 @@ ECO_HOLD_REPORT := $(ECO_REPORTS_DIR)/hold_classes_$(ECO_LEVEL)_$(ECO_NAME).txt
 ECO_HOLD_LOGS = $(call hold_count_logs,$(ECO_LEVEL),6_final) $(ECO_FLOW)/5_2_route.log
 ECO_HOLD_COUNT := $(ECO_REPORTS_DIR)/hold_count.log
 
-$(ECO_HOLD_COUNT): $(ECO_HOLD_LOGS) $(ECO_FLOW)/eco_swept.txt
+# The edit of revision A1 sweeps no cell and writes no list.
+ECO_SWEPT := $(if $(filter a1,$(ECO_NAME)),,$(ECO_FLOW)/eco_swept.txt)
+
+$(ECO_HOLD_COUNT): $(ECO_HOLD_LOGS) $(ECO_SWEPT)
 	@mkdir -p $(@D)
 	inserted=$$(sed -n 's/^flow: \([0-9]*\) hold cells inserted by hold repair$$/\1/p' $(ECO_HOLD_LOGS) | awk '{ s += $$1 } END { print s }'); \
-	swept=$$(grep -cE '^hold[0-9]+$$' $(ECO_FLOW)/eco_swept.txt || true); \
+	swept=$$($(if $(ECO_SWEPT),grep -cE '^hold[0-9]+$$' $(ECO_SWEPT) || true,echo 0)); \
 	{ echo "flow: $$(( inserted - swept )) hold cells inserted by hold repair"; \
 	  echo "count: $$inserted inserted by hold repair in $(ECO_HOLD_LOGS), $$swept swept by the ECO"; } > $@
 	cat $@

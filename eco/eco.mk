@@ -193,9 +193,31 @@ $(ECO_EQUIV)/inputs.sha256 $(ECO_EQUIV)/passed check-eco-equiv: private SYNTH_RT
 $(ECO_EQUIV)/inputs.sha256: $(ECO_FLOW)/6_final.v $(ECO_SYNTH)/synth.v $(ECO_DIR)/patched FORCE
 	$(call content_hash,$(eco_equiv_inputs) $(ECO_RTL),$(EQUIV_RESET_$(ECO_LEVEL)) $(EQUIV_WALL) $(EQUIV_TOOL_VERSION) $(SYNTH_TOOL_VERSION))
 
+# REGISTER PAIRS
+# A spare flop that holds a new register keeps its spare name, which no stage of the
+# patched synthesis knows, so the job's copy of the netlist gives it the name of the
+# synthesized register. Without that the job paired no register of A1 and gave no answer
+# in 30 minutes. Each pair is SPARE=REGISTER.
+ECO_REGISTER_PAIRS_a1 := spare_east_6_00_sdfhx1=u_reg_file.stash_high$$_SDFF_PP0_
+ECO_REGISTER_PAIRS := $(ECO_REGISTER_PAIRS_$(ECO_NAME))
+
+# $(call pair_registers,NETLIST,COPY) writes the job's copy and checks that each pair was made.
+# The names hold a dollar sign, so the list reaches the shell in single quotes.
+define pair_registers
+	@mkdir -p $(dir $(2))
+	cp $(1) $(2)
+	@for pair in $$(printf '%s ' '$(ECO_REGISTER_PAIRS)'); do \
+	  spare=$${pair%%=*}; register=$${pair#*=}; \
+	  sed -i "s/^\( *[A-Za-z0-9_]* \)$$spare (/\1\\\\$$register  (/" $(2); \
+	  grep -q "^ *[A-Za-z0-9_]* \\\\$$register  (" $(2) || { echo "$$spare was not renamed in $(2)"; exit 1; }; \
+	  echo "$$spare is compared as $$register"; \
+	done
+endef
+
 $(ECO_EQUIV)/passed: $(ECO_EQUIV)/inputs.sha256
 	rm -f $@
-	$(call prove_equal,$(ECO_LEVEL),$(ECO_FLOW)/6_final.v,$(ECO_SYNTH)/stages,$(@D)/job) --tie-open-scan-inputs
+	$(call pair_registers,$(ECO_FLOW)/6_final.v,$(@D)/paired/6_final.v)
+	$(call prove_equal,$(ECO_LEVEL),$(@D)/paired/6_final.v,$(ECO_SYNTH)/stages,$(@D)/job) --tie-open-scan-inputs
 	touch $@
 
 # BAD COPY
@@ -206,9 +228,9 @@ $(ECO_EQUIV)/passed: $(ECO_EQUIV)/inputs.sha256
 swap_port_driver = perl -0pe 's/\bINVx1(_ASAP7_75t_\w+\s+\S+\s*\(\.A\([^()]*\),\s*\.Y\($(1)\)\);)/BUFx2$$1/' $(2) > $(3)
 
 check-eco-equiv: $(ECO_FLOW)/6_final.v $(ECO_SYNTH)/synth.v $(ECO_DIR)/patched
-	mkdir -p $(ECO_EQUIV)/mutant
-	$(call swap_port_driver,res0_valid,$<,$(ECO_EQUIV)/mutant/6_final.v)
-	! cmp -s $< $(ECO_EQUIV)/mutant/6_final.v
+	$(call pair_registers,$<,$(ECO_EQUIV)/mutant/paired.v)
+	$(call swap_port_driver,res0_valid,$(ECO_EQUIV)/mutant/paired.v,$(ECO_EQUIV)/mutant/6_final.v)
+	! cmp -s $(ECO_EQUIV)/mutant/paired.v $(ECO_EQUIV)/mutant/6_final.v
 	$(call prove_equal,$(ECO_LEVEL),$(ECO_EQUIV)/mutant/6_final.v,$(ECO_SYNTH)/stages,$(ECO_EQUIV)/mutant/job) \
 	  --tie-open-scan-inputs --expect-unequal
 

@@ -5,13 +5,16 @@
 # keeps the tile of release 1.0. A source is a level's layout: the tile, the 1.0 top or the
 # ECO top (ecmp_classifier_eco). Release 2.0 is the 1.2 GHz grade, built with GRADE=1200,
 # and release 2.1 the A0 base, built with BASE=a0, whose folder also holds the spare reports.
+# Release 2.2 is revision A1, the metal-only ECO of the A0 top (ECO_NAME=a1), with the A0
+# tile, the mask list and the spare reports.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_RELEASES := $(if $(BASE),2.1,$(if $(GRADE),2.0,1.0 1.1))
+HANDOFF_RELEASES := $(if $(BASE),$(if $(filter a1,$(ECO_NAME)),2.2,2.1),$(if $(GRADE),2.0,1.0 1.1))
 HANDOFF_RELEASE ?= $(lastword $(HANDOFF_RELEASES))
 HANDOFF_SOURCES_1.0 := bank_tile ecmp_classifier
 HANDOFF_SOURCES_1.1 := bank_tile ecmp_classifier_eco
 HANDOFF_SOURCES_2.0 := bank_tile ecmp_classifier
 HANDOFF_SOURCES_2.1 := bank_tile ecmp_classifier
+HANDOFF_SOURCES_2.2 := bank_tile ecmp_classifier_eco
 HANDOFF_SOURCES := bank_tile ecmp_classifier ecmp_classifier_eco
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
@@ -130,7 +133,9 @@ handoff_design_copies = scripts/cell_list.py:cell_list.py \
   $(foreach source,$(HANDOFF_SOURCES_$(1)),\
     $(call handoff_stage,$(source))/cell_report_final.txt:cell_report_$(call handoff_level,$(source)).txt) \
   runs/README.rst:runs.rst runs/signoff.csv:signoff.csv \
-  $(if $(filter 2.1,$(1)),$(foreach level,$(LEVELS),$(FLOW_DIR)/$(level)/spare_report.txt:spare_report_$(level).txt))
+  $(if $(filter 2.1,$(1)),$(foreach level,$(LEVELS),$(FLOW_DIR)/$(level)/spare_report.txt:spare_report_$(level).txt)) \
+  $(if $(filter 2.2,$(1)),$(TILE_FLOW)/spare_report.txt:spare_report_bank_tile.txt \
+    $(ECO_FLOW)/spare_report.txt:spare_report_ecmp_classifier.txt $(ECO_FLOW)/mask_list.txt:mask_list.txt)
 
 $(FLOW_DIR)/%/cell_report_final.txt: $(FLOW_DIR)/%/6_final.def $(CELL_LISTS)
 	$(MAKE) --no-print-directory cell-report-final-$*
@@ -138,7 +143,7 @@ $(FLOW_DIR)/%/cell_report_final.txt: $(FLOW_DIR)/%/6_final.def $(CELL_LISTS)
 
 $(ECO_FLOW)/cell_report_final.txt: $(ECO_FLOW)/6_final.def $(CELL_LISTS)
 	$(MAKE) --no-print-directory cell-report-final-eco
-	cp $(CELLS_DIR)/report_$(ECO_LEVEL)_eco.txt $@
+	cp $(CELLS_DIR)/report_$(ECO_LEVEL)_$(ECO_NAME).txt $@
 
 # The flow extracts one set of parasitics, which every corner reads, so each level has one SPEF.
 # A folder is written again when a file's content or the list of files changes.
@@ -168,6 +173,8 @@ handoff: $(call handoff_folders,$(HANDOFF_RELEASE))
 	@test -n "$(HANDOFF_SOURCES_$(HANDOFF_RELEASE))" || { echo "no release $(HANDOFF_RELEASE) to hand off"; exit 1; }
 	$(foreach grade,$(HANDOFF_GRADES),$(MAKE) --no-print-directory GRADE=$(grade) handoff &&) true
 	$(if $(HANDOFF_GRADES),$(MAKE) --no-print-directory BASE=a0 handoff)
+	$(if $(and $(BASE),$(filter-out a1,$(ECO_NAME)),$(filter-out command line,$(origin HANDOFF_RELEASE))),\
+	  $(MAKE) --no-print-directory ECO_NAME=a1 handoff)
 
 # STAND-ALONE READING
 # Each level's folder is copied to a scratch folder and its checksums are checked there.

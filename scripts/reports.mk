@@ -128,10 +128,11 @@ $(foreach level,bank_tile ecmp_classifier,$(eval $(REPORTS_DIR)/layout_$(level).
 # (layout_report_LEVEL, with the build's level suffix) stands in the pending list. A row
 # under which every corner passes fails too, since it must then be removed.
 PENDING_FILE ?= signoff/pending
+LAYOUT_PENDING_SUFFIX ?= $(LEVEL_SUFFIX)
 
 define layout_verdicts
 	@cat $(REPORTS_DIR)/layout_$(1).txt
-	@key=layout_report_$(1)$(LEVEL_SUFFIX); row=$$(grep "^$$key " $(PENDING_FILE) || true); \
+	@key=layout_report_$(1)$(LAYOUT_PENDING_SUFFIX); row=$$(grep "^$$key " $(PENDING_FILE) || true); \
 	for corner in $(LAYOUT_CORNERS); do \
 	  report=$(REPORTS_DIR)/layout_$(1)_$$corner.txt; \
 	  tail -n 1 $$report | grep -q ': PASS$$' || { echo "$$report: $$(tail -n 1 $$report)"; failed=1; }; \

@@ -98,9 +98,9 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 # ECO BOUNDS
 # The edit joins eight spares and moves one buffer input, and adds, removes, resizes and
-# moves no cell. It makes 7 nets, cuts the 8 tie nets of the used spares (the nets go, and
-# their tie cells stay with open outputs), gives branches to 8 nets of the A0 top (7 taps
-# and the spare flop's output) and routes the old read bit again, 24 nets in all.
+# moves no cell. It makes 7 nets, cuts the 8 tie nets of the used spares (each keeps its
+# tie cell and loses its wire), gives branches to 8 nets of the A0 top (7 taps and the
+# spare flop's output) and routes the old read bit again, 24 nets in all.
 
 [[goal]]
 figure = "cells_added"

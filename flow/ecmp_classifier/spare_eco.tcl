@@ -154,32 +154,11 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 puts "flow: $taps taps checked, [dict size $new_nets] nets made, $joins pins joined on [dict size $used] spares"
 
-# CUT TIES
-# A tie net left with its tie cell alone goes, so that the tie cell's output stands open
-# like that of an unused spare gate. The tie cell stays in place.
-set cut_ties 0
-foreach name [dict keys $released] {
-  set net [$block findNet $name]
-  if {![string match spare_*_lo $name] || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set tie_pin [lindex [$net getITerms] 0]
-  if {![$tie_pin isOutputSignal] || ![string match TIELO* [[[$tie_pin getInst] getMaster] getName]]} {
-    error "tie net $name is left with [[$tie_pin getInst] getName] alone, which is not its tie cell"
-  }
-  [$tie_pin getInst] setDoNotTouch 0
-  $tie_pin disconnect
-  odb::dbNet_destroy $net
-  [$tie_pin getInst] setDoNotTouch 1
-  dict unset released $name
-  incr cut_ties
-}
-puts "flow: $cut_ties tie nets cut, their tie cells left with open outputs"
-
 # WIRES
 # A net that gained loads keeps its wire and the router adds branches to it. A net that
-# lost a pin, the old read bit, is routed again, since its wire still ends on the pin
-# that left it.
+# lost a pin, a cut tie or the old read bit, loses its wire, since that still ends on the
+# pin that left it, and is routed again. A cut tie keeps its net with the tie cell alone:
+# a cell with no net at all counts as removed in the sign-off's frozen figures.
 foreach name [dict keys $released] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
@@ -191,12 +170,7 @@ global_route -end_incremental
 # ROUTE
 # The changed nets keep to M2 and M3, which reach every pin of the change, so that the
 # upper metal and via layers of the A0 top stay as they are.
-set changed_nets {}
-foreach name [dict keys $touched] {
-  if {[$block findNet $name] ne "NULL"} {
-    lappend changed_nets [plain_name $name]
-  }
-}
+set changed_nets [lmap name [dict keys $touched] {plain_name $name}]
 route_nets_on_layers $changed_nets M2 M3
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
   -output_drc $stage_dir/5_2_route_drc.rpt -verbose 1
@@ -216,6 +190,11 @@ foreach cell [dict keys $used] {
 }
 foreach net [dict values $new_nets] {
   $net setDoNotTouch 1
+}
+foreach name [dict keys $released] {
+  if {[string match spare_*_lo $name]} {
+    [$block findNet $name] setDoNotTouch 1
+  }
 }
 
 # CELLS
@@ -244,7 +223,7 @@ close $handle
 set handle [open $stage_dir/eco_nets.txt w]
 puts $handle [join [lsort $changed_nets] "\n"]
 close $handle
-puts "flow: [dict size $used] spares used, [llength $changed_nets] nets routed, $cut_ties tie nets cut"
+puts "flow: [dict size $used] spares used, [llength $changed_nets] nets changed"
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
