@@ -343,3 +343,75 @@ The plan's section Spare cells (A0 base) was reviewed before the A0 layouts were
      - document change
 
 The cell areas, the cluster and level totals, the utilization rise and the clock pin counts were recomputed and agree. Every spare is on the approved cell list, every cluster clears the macro halos by at least 1 um and the clock ports by 20 um, tie cells stand in for rails, and don't-touch is kept off the flops.
+
+Metal-only revision A1
+----------------------
+
+The plan's section Metal-only revision A1 and the interface specification's section Stash high (A1) were reviewed against the register file change (the time-out patch and the stash high patch applied in turn) and against the netlist and placement of the routed A0 top, before the ECO stage was written. Each finding comes with a failing case. The Fix column says what was done, and the checks named run on the level ``ecmp_classifier_a1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 27 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The new register is ``u_reg_file.stash_high`` in the RTL and ``spare_east_6_00_sdfhx1`` in the A1 netlist, at the top level under another name, and it shows only QN. The project's equivalence job pairs the registers of a routed netlist through the synthesis stages given as hints, and without them it paired no register and gave no answer (Functional ECO, section Steps). No synthesis made this flop, so it stays unpaired. In A0 it drove only a scan input, which the comparison holds off, but in A1 it drives ``u_reg_file.read_data[12]``, so the job can't prove bit 12 of the read data and fails. The sign-off's RTL comparison has the same gap.
+     - Not needed in the sign-off. The sign-off's equivalence and RTL comparison of ``ecmp_classifier_a1`` pair the spare flop with ``u_reg_file.stash_high`` by its behaviour and pass with no setting (run record Release 2.2). The project's own job proves the routed A1 netlist against the patched RTL with the stages of the A0 synthesis as hints, since the A1 netlist keeps the A0 netlist's registers and their polarities. With the stages of the A1 synthesis it paired no register and gave no answer after 30 minutes. A second job of A1 against A0 was not written.
+     - sign-off equivalence and RTL comparison of ``ecmp_classifier_a1``; the project's equivalence job of the routed A1 netlist, with its bad copy
+   * - E2
+     - medium
+     - This is a fault in the specification. Its Set bullet says that the stash count changes only by the engine's stash writes, so the bit is set one core cycle after the write that takes the stash to 10. In the RTL the count rises in ``MOVE_FINISH`` (or at a time-out with the stash write sent), at the end of the insert, while entry 1 was written into the stash by the first write of the path. With 9 entries and an insert that stashes through a path of several moves, a testbench written from the specification expects bit 12 one cycle after that stash write, up to hundreds of cycles before the RTL sets it, and a STATUS read while busy shows 0 with 10 entries held. The RTL hunk and the mapping follow the count, and the count is what a host can see in COUNTS, so the sentence is wrong and not the logic.
+     - The Set bullet of the specification now defines the bit by the count that COUNTS shows, which rises when the insert that stashed an entry ends, and says that bit 12 is 1 by the time busy falls. The RTL and the mapping are unchanged.
+     - bench run ``stash_high`` (reads at 9, 10 and 11 entries after each insert has ended)
+   * - E3
+     - medium
+     - The stash high patch changes the RTL alone. The reference model has no bit 12, so a run that brings the stash to 10 and compares a whole STATUS word fails on correct RTL, and a run that masks the bit tests nothing. No run sets the bit at 10 and not at 9, holds it, clears it, lets the set win over a clearing write or clears it by a core reset, so every mutant of the new lines survives. The ``registers`` run writes 0xFFFF_F9FF to STATUS to show that read-only bits ignore writes, and on A1 that write clears bit 12, so it no longer says anything about the bit.
+     - The patch changes the model (bit 12, set by the count, cleared by a core reset and by a write of 1, the set winning) and adds the phase ``stash_high``: 9 to 11 entries and back by deletes, writes of 1 at 9 and in the last cycle at 10, a write of every bit but 12, a register reset, a clear and a core reset under traffic. It runs alone with ``+test=stash_high`` and at the end of the ``registers`` run, after a core reset, since a level takes at most 12 runs. The read-only check of the ``registers`` run is unchanged, and the phase checks that a write of 0 to bit 12 leaves it.
+     - runs ``registers`` and ``stash_high`` on the patched RTL; six bad copies (``make check-a1-bench-cases``); ``stash_high`` on the final A1 netlist; sign-off mutants of ``ecmp_classifier_a1``
+   * - E4
+     - medium
+     - The cluster is 15 um from the decode, but three of its eight inputs come from far away. The reset tap ``net6143`` is driven by ``load_slew6243`` at (619.4, 276.2) um and ``u_reg_file._0013_`` by ``u_reg_file.access_wdata[12]`` at (622.4, 279.2) um, about 46 and 49 um above the cluster, besides the 54 um to the stash count. That is about 200 um of new M2 and M3 wire, about 40 fF by the plan's own 5 fF for 25 um, and the plan's Timing section names only the set and read paths. ``_2252_`` is the QN of the SDFHx1 ``u_move_engine.stash_count[1]``, which also drives three gates of the engine directly, so its branch slows the engine's stash paths. ``u_reg_file._0160_`` is the output of an OR4x1 that synthesis buffered for its 30 loads (``rebuffer1746``).
+     - Not taken. The taps stay as planned, because their wires lie on M1 to M3 (``_2252_`` has one short M4 piece), so a branch to them needs no held layer. ``net5536`` runs up to M6 and ``net5291`` up to M5, and a branch to them could move wire on held layers. The new wire costs no slack that matters: the worst setup path through the spares has 88.7 ps at SS (``u_reg_file.access_addr[4]`` to ``u_reg_file.read_data[12]`` through the OAI22), and the worst slacks of the top at both corners are those of A0.
+     - report of the paths through the used spares at SS and FF; flat timing and sign-off timing of ``ecmp_classifier_a1``
+   * - E5
+     - low
+     - The plan gives no hold figure for the new paths and no repair that fits them. The shortest are the flop's own loop (QN, AOI22 and two NOR2) and the reset branch. The set path runs from flops on ``clknet_leaf_42_clk_core`` and ``clknet_leaf_44_clk_core`` to the spare on ``clknet_leaf_47_clk_core``, and ``u_reg_file.read_data[12]`` takes its clock through the read clock gate while its new start point sits on an ungated leaf. If hold fails, the cluster keeps one BUFx2 and three INVx2 of LVT, and the SLVT BUFx4 and INVx4 add little delay at FF and are the setup reserve of a second fix.
+     - Measured, and no repair was needed. The worst hold slack through the spares at FF is 24.6 ps, on the flop's scan hop to ``spare_east_6_01_sdfhx1``, and 45.9 ps on its own loop. The cluster's buffers and inverters stay unused.
+     - report of the paths through the used spares at FF; flat timing at FF; hold classes of the A1 top
+   * - E6
+     - medium
+     - The plan says that M4 and V3 change by removal only and that the frozen check holds M5 to M9 and V4 to V8. The tapped net ``_2252_`` already runs on M4 beside the stash count flops (M1 to M4), and every changed net is routed again with M2 and M3 only, so M4 and V3 can change by more than the tie wire of the flop. The section also does not say that the base layers, the fill and the decaps must stay as in A0, which is the point of a metal-only revision.
+     - The plan states the changed masks as the mask list gives them: M1, V1, M2, V2 and M3 gain and lose shapes, and V3 and M4 only lose them (the cut tie wire of the flop and a short piece of ``_2252_``). The frozen check holds the base layers (every cell, fill and decap in its place) and V4 upward, and the tile is the A0 tile.
+     - frozen check of the sign-off of ``ecmp_classifier_a1``; the mask list; the stage's own cell check
+   * - E7
+     - medium
+     - By its own rules the spare report fails on A1: eight spares have inputs on functional nets, a flop output reaches functional logic, and eight tie cells have lost their loads. The integration notes expect it to fail on exactly the used spares. A report that fails can't gate the release, so nothing then checks that only the eight planned spares were used and that every other spare of the top is still tied and fixed.
+     - The spare report takes the used list that the stage writes and passes when exactly those spares changed and every other spare passes the A0 rules. Bad copies with a spare joined outside the list, a used spare left off the list, a listed spare left tied and a moved spare each fail.
+     - spare report of ``ecmp_classifier_a1`` with the used list; ``make check-spare-report-a1``
+   * - E8
+     - low
+     - Cutting a tie leaves the tie cell and its net (``spare_east_6_NN_lo``) with a driver and no load, eight such nets, while A0 leaves every spare output without a net. The don't-touch of these nets is lifted for the cut and not set again. A structure or LVS check can report one-pin nets. The functional ECO's sweep of cells without a load, if the A1 stage reused it, would delete the tie cells, which is a change of the base layers.
+     - The stage runs no sweep, so the tie cells stay. A first A1 layout deleted each emptied tie net, so that the tie cell stood with an open output, and the sign-off's frozen figures then counted the eight tie cells as removed (``cells_removed: 8``), since a cell with no net at all drops out of its netlist. The tie nets therefore stay, each with its tie cell alone and no wire, as in the first prototype. The used spares, the tie nets and the new ``a1_*`` nets are set don't-touch again after the route.
+     - structure and LVS checks of the sign-off of ``ecmp_classifier_a1``; spare report with the used list
+   * - E9
+     - medium
+     - A host written for A1 reads bit 12 as 0 on an A0 part after every batch and concludes that the stash never reached 10. Every register reads the same on A0 and A1 until the stash is high, so the host can't tell that the bit is missing.
+     - Not taken as a new bit, because the revision adds STATUS bit 12 alone and every other register bit stays as in A0. The specification states that the block has no revision register and that a host learns the revision from the chip's own, which the integration notes ask the integration to make readable.
+     - document change
+   * - E10
+     - low
+     - A host written for A0 that compares whole STATUS words, or checks that unlisted bits read 0, sees bit 12 at 1 after any command sequence that took the stash to 10, and it stays 1 until a write of 1 or a core reset. The interface specification never told hosts to ignore unlisted bits, and the project's own bench compares whole STATUS words.
+     - The specification now states that unlisted bits read 0, are written as 0 and are ignored on read, and tells A0 drivers that bit 12 can read 1 on A1 until a write of 1 or a core reset.
+     - document change; the ``stash_high`` phase compares STATUS with bit 12 from the model
+   * - E11
+     - low
+     - With the count at 10 in the cycle of the clearing write, the bit stays 1. A host that clears before a batch and reads after it then reads 1 although the batch never took the stash to 10, and the re-check that the section suggests reads 1 for a stash that may already be at 9. The words "or is 1 again in the next cycle" and "clears it in the core cycle in which the register file performs the write" allow a dip, or a clear within the write cycle. The RTL never dips and changes the bit from the next cycle on, so a cycle-exact checker would have two answers.
+     - The bullet now says that after a clearing write the bit is 1 from the next cycle on if the count was 10 or more in the write's cycle, and 0 otherwise, and that the host reads STATUS after the clearing write and starts a batch with bit 12 at 0.
+     - bench run ``stash_high`` (writes of 1 at 9 entries and in the last cycle at 10)
+
+We worked the mapping through the gate functions and the taps' drivers in the routed A0 netlist, and it agrees with the RTL. The first AOI22 gives c[3] and (c[2] or c[1]). ``u_reg_file._0160_`` is an OR4 of the access address bits that is 0 for address 0x07 alone, so the first NOR2 gives STATUS and data bit 12. ``u_reg_file._0097_`` is ``access_pending`` and ``access_write``, so the second AOI22 gives q and not w, and the two NOR2 give not reset and (set or hold). The OAI22 gives (STATUS and q) or the old bit. The old bit 12 cone reads KEY, the tail registers, LOCATION, TIMEOUT and PROGRESS only, so it is 0 for STATUS. ``net6143`` is ``core_reset`` itself (its QN through an INVx8 and buffers), so the bit clears at the third ``clk_core`` edge after ``rst_core_n`` falls, and every reset of the minimum length clears it. Apart from E2, the RTL hunk and the specification agree, including the read in the cycle of a change. The four-state run reads STATUS after reset and expects 0x400, and a flop left without its reset keeps bit 12 unknown through the hold term, so that run covers the missing reset pin. The read path ends at the read data register in the core domain, which loads only in the read cycle and holds while the acknowledgement is high, so the crossing into ``clk_reg`` gets no new path and no glitch. The flop stays on a ``clk_core`` leaf with its scan enable and its place in the chain, and ``spare_east_6_01_sdfhx1`` still takes its QN, so the chains and the scan shift are unchanged.

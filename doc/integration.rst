@@ -208,7 +208,16 @@ It may not:
 * reconnect a spare flop's clock to another leaf, because the tree was balanced with it where it stands;
 * use a spare of another level: the tile's spares serve the tile, whose layout is shared by all eight instances, so a tile fix is the same in every tile.
 
-After a metal-only change, the level is signed off again on the routed database, with the sign-off's ``frozen`` check holding the base layers (``base_layers``). The spare report, run on the changed layout against the A0 plan, then fails on exactly the spares that the fix used, which lists them.
+After a metal-only change, the level is signed off again on the routed database, with the sign-off's ``frozen`` check holding the base layers (``base_layers``). The spare report takes the fix's list of used spares and passes when exactly those spares changed and every other spare is still tied.
+
+Release 2.2: A1
+---------------
+
+Release 2.2 is A1, the metal-only revision of the A0 top. It adds STATUS bit 12, stash high (interface specification, section Stash high (A1)), on eight spares of the top's cluster ``east_6`` (plan, section Metal-only revision A1). The tile is the A0 tile, unchanged. A1 is pin for pin and clock for clock with A0: the same outline, pins and pin map, the same clock tree and insertion delays, the same port budgets, latency and register map but for bit 12. Its views come from ``make handoff`` under build/a0/handoff/2.2/ (``make BASE=a0 ECO_NAME=a1 handoff`` builds them alone). The ``bank_tile`` folder holds the A0 tile's views, the top's folder the A1 top's, and the ``design/`` folder the mask list and the spare reports of both levels.
+
+Masks. A1 changes the top's M1, V1, M2, V2 and M3, where the fix's wire lies, and V3 and M4, which only lose the tie wire of the used spare flop and a short piece of one tapped net. Every other layer of the top, the base layers among them, and every layer of the tile are those of A0. The mask list in ``design/`` gives each changed and held layer with its GDS number and the shapes added and removed.
+
+What a host sees. Bit 12 of STATUS reads 1 after the stash has held 10 or more entries, until the host writes 1 to it or the core is reset. Every other register and bit reads as on A0. A host written for A0 runs unchanged on A1 as long as it ignores unlisted bits, which the interface specification asks of it. The macro has no revision register, so a host that relies on bit 12 must learn the revision from the chip: the chip's own identification (a JTAG IDCODE version field or a chip revision register) has to tell A0 from A1.
 
 Limitations
 -----------

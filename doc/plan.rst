@@ -801,6 +801,102 @@ Spare report
 
 A script of its own lists every spare by level, cluster, cell and location, and the count per cluster. It fails when a spare of the plan is missing, has moved from its placed location, is not fixed, has an input that is neither on its own tie cell nor, for a flop, on the clock tree, ``scan_en`` or a scan chain, or has an output or tie net that reaches functional logic. It runs on the A0 layouts in ``make signoff``, and its output is a hand-off view.
 
+Metal-only revision A1
+----------------------
+
+Release 2.2 makes one change after masks on the A0 top, as a product would: STATUS bit 12, stash high (interface specification, section Stash high (A1)). The change is mapped onto the spares of one cluster by a scripted ECO stage on the routed A0 top, and only metal and via layers change. The A0 tile is not touched, and the A1 tile is the A0 tile. The level is ``ecmp_classifier_a1``.
+
+Logic
+~~~~~
+
+The RTL change is a patch of the register file (``eco/a1_stash_high.patch``) on the grade's sources: one register with a synchronous clear from the core reset, a set term, a write-1-to-clear term and one term of the read data mux. With ``c`` the stash count, ``w`` the write of STATUS with data bit 12 at 1 and ``q`` the register:
+
+* set = c[3] and (c[2] or c[1]), which is the count at 10 to 12, since the stash holds at most 12;
+* next q = not reset and (set or (q and not w)), so that the set wins over a clear in the same cycle;
+* read bit 12 = old read bit 12 or (address is STATUS and q). The old term is 0 for STATUS and unchanged for every other address.
+
+The spare flop has no reset pin, so the reset is a gate in front of its D pin, as in the patched RTL, and the equivalence of the two is a plain register match.
+
+Mapping
+~~~~~~~
+
+The register file's decode and read mux lie at x 614 to 623 um and y 217 to 228 um, its access registers and read data register at y 279 to 290 um, and the stash count registers of the move engine at (620, 176). Cluster ``east_6``, centred at (619, 230), is within 15 um of the decode and the read mux and 54 um of the stash count, so it takes the whole change. The routed A0 netlist already holds every input that the change needs, at the polarity listed (the flops' outputs are QN). The ECO stage finds each of them by query and checks that its driver is the one named here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - A0 net
+     - Driver
+   * - not c[3], not c[2], not c[1]
+     - ``_2254_``, ``_2253_``, ``_2252_``
+     - QN of ``u_move_engine.stash_count[3:1]``
+   * - not (address is STATUS)
+     - ``u_reg_file._0160_``
+     - a gate of the register file's address decode
+   * - write access (request pending and write)
+     - ``u_reg_file._0097_``
+     - a gate of the write decode
+   * - not write data bit 12
+     - ``u_reg_file._0013_``
+     - QN of ``u_reg_file.access_wdata[12]``
+   * - core reset
+     - ``net6143``
+     - a buffer of the ``core_reset`` register's tree
+   * - old read bit 12
+     - ``u_reg_file._0262_``
+     - the read mux's bit 12, into ``rebuffer1854`` and on to ``u_reg_file.read_data[12]``
+
+Cell by cell, in cluster ``east_6`` (new nets in italics are named ``a1_*``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Pins
+   * - ``spare_east_6_12_aoi22x1``
+     - set = AOI22(not c[2], not c[1], not c[3], not c[3])
+     - A1 ``_2253_``, A2 ``_2252_``, B1 and B2 ``_2254_``, Y ``a1_stash_set``
+   * - ``spare_east_6_08_nor2x1``
+     - STATUS and data bit 12 = NOR2(not STATUS, not bit 12)
+     - A ``u_reg_file._0160_``, B ``u_reg_file._0013_``, Y ``a1_clear_data``
+   * - ``spare_east_6_13_aoi22x1``
+     - hold = q and not w = AOI22(write access, STATUS and bit 12, not q, not q)
+     - A1 ``u_reg_file._0097_``, A2 ``a1_clear_data``, B1 and B2 the flop's QN, Y ``a1_hold``
+   * - ``spare_east_6_09_nor2x1``
+     - not (set or hold)
+     - A ``a1_stash_set``, B ``a1_hold``, Y ``a1_next_n``
+   * - ``spare_east_6_10_nor2x1``
+     - next q = NOR2(reset, not (set or hold))
+     - A ``net6143``, B ``a1_next_n``, Y ``a1_next``
+   * - ``spare_east_6_00_sdfhx1``
+     - q, with QN = not q
+     - D ``a1_next``; CLK, SE, SI and the QN net to the next scan input unchanged
+   * - ``spare_east_6_16_invx2``
+     - not old read bit 12
+     - A ``u_reg_file._0262_``, Y ``a1_read_old_n``
+   * - ``spare_east_6_15_oai22x1``
+     - read bit 12 = OAI22(not STATUS, not q, not old, not old)
+     - A1 ``u_reg_file._0160_``, A2 the flop's QN, B1 and B2 ``a1_read_old_n``, Y ``a1_read_bit12``
+   * - ``rebuffer1854`` (not a spare)
+     - its input moves from the old read bit to the new one
+     - A ``a1_read_bit12``
+
+Eight spares are used: 1 flop, 2 AOI22, 3 NOR2, 1 OAI22 and 1 INV. The cluster keeps its second flop, 6 NAND2, 1 NOR2, 1 AOI22, 3 INVx2, the drive-4 inverter and buffers and the XOR pair for a second fix. The used spares' tie cells stay in place, each on its own tie net with no load, since the sign-off's frozen figures count a cell left with no net at all as removed. No cell is added, removed, resized or moved. The flop keeps its clock leaf (``clknet_leaf_47_clk_core``), its scan enable and its place in the chain, and its QN goes on driving the next scan input.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The stage cuts the used spares' tie nets, joins their pins to the nets above and routes the changed nets incrementally. The router goes on from the wires that are left: a net that gains a load keeps its wire and gets a branch, and only the nets that lost a pin are routed again, the old read bit and the cut ties, which keep no wire. The changed nets are held to M2 and M3, which reach every pin of the change, so the fix's new wire lies on M1 to M3 and vias V1 and V2. Every spare flop's tie wire of the A0 top climbs to M4 beside the flop, so cutting it removes an M4 segment and its V3 vias, and the branch to ``_2252_`` replaced a short M4 piece of that net. The masks that change are M1, V1, M2, V2 and M3, which gain and lose shapes, and V3 and M4, which only lose them. V4 and every layer above it are held, and so are the base layers, which the sign-off's frozen check holds to the A0 top with the outline, the pins and every cell in its place. The mask list, a layer-by-layer comparison of the A1 and A0 top GDS, gives the changed masks and is a hand-off view.
+
+The per-net layer range has no OpenROAD command, so the stage takes it from the layout tool's hook file (tools/).
+
+Timing
+~~~~~~
+
+The set path runs from the stash count registers over 54 um of M3 through three gates to the spare flop, and the read path from the address registers through the mux, the inverter and the OAI22 to ``u_reg_file.read_data[12]``. On the routed A1 top the worst setup path through the spares has 88.7 ps at SS, from ``u_reg_file.access_addr[4]`` through the OAI22 to ``u_reg_file.read_data[12]``, and the worst hold path 24.6 ps at FF, the flop's unchanged scan hop (run record Release 2.2). Neither is the worst path of the top, so no repair was needed. Repair would have used the cluster's spare buffers and inverters, joined the same way. No repair step runs on the routed database, since repair inserts new cells.
+
 Limitations
 -----------
 

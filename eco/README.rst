@@ -8,10 +8,12 @@ release. The change itself is kept here as patches.
 Patches
 -------
 
-Each ``eco/*.patch`` is a unified diff against the repository root, as ``git diff`` writes
-it (``a/`` and ``b/`` prefixes, applied with ``-p1``). It may change files under ``rtl/``,
-``tb/`` and ``model/`` and nothing else. The patches are applied in name order to a copy of
-those trees in ``build/eco/src``, and the repository's own files are never changed. A
+Each patch is a unified diff against the repository root, as ``git diff`` writes it (``a/``
+and ``b/`` prefixes, applied with ``-p1``). It may change files under ``rtl/``, ``tb/`` and
+``model/`` and nothing else. The ECO of release 1.1 applies ``eco/timeout.patch`` to a copy
+of those trees in ``build/eco/src``, and revision A1 applies it and then
+``eco/a1_stash_high.patch`` (``ECO_PATCHES_a1`` in ``eco/eco.mk``). The repository's own
+files are never changed. A
 patch that touches a source of the tile (the package, ``rtl/lib`` or ``rtl/tile``) is
 refused, because only the top is edited. A new RTL file also has to be listed, by hand, in
 the ECO level's design file (``designs/ecmp_classifier_eco.json``).
@@ -87,3 +89,29 @@ Limits
   cells. Setup is repaired on placement with a 45 ps margin instead.
 * Fill and decaps are placed anew over the whole top, so the base layers change
   everywhere. Sign-off's frozen placement does not count fill.
+
+Revision A1
+-----------
+
+Revision A1 (release 2.2) is a metal-only change of the routed A0 top, made with
+``make BASE=a0 ECO_NAME=a1``, which points the ECO folder at ``build/a0/a1``. The grade's
+synthesis keeps its own copy of the sources in ``build/a0/eco``. The steps above are the same
+but the layout step, which takes no cell from synthesis:
+
+1. The patches are applied and the top is synthesized from the copy. The synthesis gives the
+   sign-off its netlist for the equivalence check, and the layout takes nothing from it.
+2. ``flow/ecmp_classifier/spare_eco.tcl`` reads the routed A0 top and the mapping file
+   ``eco/a1_stash_high.spares``. It checks that every tapped net has the driver that the file
+   names, that every spare is fixed and unused (each input on its own tie net, each gate
+   output open), joins the pins, takes the wires off the cut tie nets and routes the changed nets
+   incrementally on M2 and M3, through the hook ``route_nets_on_layers`` in ``tools/``. It
+   stops on a router violation, a wiring fault or a cell added, moved or resized, and writes
+   ``spares_used.txt`` and ``eco_nets.txt`` beside its database.
+3. The finish stage, the GDS merge with the A0 tile and the views run as for the ECO of 1.1.
+
+``make BASE=a0 a1-signoff`` builds A1, runs the sign-off of ``ecmp_classifier_a1`` and the
+checks of the ECO layout, and adds the mask list (``scripts/mask_list.py``), the spare report
+with the used list, the paths through the used spares (``scripts/spare_paths.tcl``), the bench
+run ``stash_high`` on the final netlist and the hand-off of release 2.2. ``make BASE=a0
+signoff`` runs it after the A0 base. The bad copies of the patched RTL, one for each term of
+the bit, run in ``make BASE=a0 check-a1-bench-cases`` and in CI.
