@@ -1,9 +1,21 @@
 Release notes
 =============
 
-The classifier takes two search keys every core cycle from the parser and returns, exactly 14 cycles later, a hit flag, a 10-bit ECMP group and the key's tag. Each key has a 24-bit exact part and 16-bit source and destination L4 ports. The table is a four-way cuckoo hash table of 2,048 exact-plus-range entries in eight hardened bank tiles (``bank_tile``, seven SRAMs each), with a stash in flops and a move engine that inserts and deletes in the SRAM cycles that searches leave free. It is built on the ASAP7 kit with a reduced cell list, as one hard macro (``ecmp_classifier``) for chip integration. Releases 1.0 and 1.1 run the core clock at 1.1 GHz. Release 2.0 is the 1.2 GHz grade, and release 2.1, the A0 base, builds that grade again with spare cells for metal-only ECOs.
+The classifier takes two search keys every core cycle from the parser and returns, exactly 14 cycles later, a hit flag, a 10-bit ECMP group and the key's tag. Each key has a 24-bit exact part and 16-bit source and destination L4 ports. The table is a four-way cuckoo hash table of 2,048 exact-plus-range entries in eight hardened bank tiles (``bank_tile``, seven SRAMs each), with a stash in flops and a move engine that inserts and deletes in the SRAM cycles that searches leave free. It is built on the ASAP7 kit with a reduced cell list, as one hard macro (``ecmp_classifier``) for chip integration. Releases 1.0 and 1.1 run the core clock at 1.1 GHz. Release 2.0 is the 1.2 GHz grade, release 2.1, the A0 base, builds that grade again with spare cells for metal-only ECOs, and release 2.2, A1, is the first such ECO.
 
 The newest release comes first. Each release's run record holds its full figures.
+
+Release 2.2: A1
+---------------
+
+Release 2.2 is A1, the metal-only revision of the A0 top: STATUS bit 12, stash high, on eight spares of the top's cluster ``east_6`` (interface specification, section Stash high (A1); plan, section Metal-only revision A1; integration notes, section Release 2.2: A1). The A1 tile is the A0 tile, and ``make BASE=a0`` still builds A0 with its GDS sums. The level is ``ecmp_classifier_a1``, built with ``make BASE=a0 ECO_NAME=a1`` in build/a0/a1.
+
+* The bit: set after every core cycle with 10 or more of the 12 stash entries, held until a write of 1 or a core reset, the set winning over a clearing write. The RTL change is ``eco/a1_stash_high.patch`` on the grade's sources, with a synchronous clear from the core reset, as the spare flop needs.
+* Review of the change before the ECO stage was written: eleven findings, with what was done for each (design review, section Metal-only revision A1). The specification's set rule, the clearing write and unlisted bits were rewritten from it.
+* The bench and model as part of the patch: the phase ``stash_high``, alone and at the end of the ``registers`` run, and six hand-cut bad copies of the patched RTL (threshold 9 and 11, clear ignored, clear over set, no clear on reset, read term missing) that each fail it (``make BASE=a0 check-a1-bench-cases``, in CI).
+* The ECO stage ``flow/ecmp_classifier/spare_eco.tcl``: the mapping file ``eco/a1_stash_high.spares`` names eight taps of the A0 netlist with their drivers, seven new nets and 28 pin joins. No cell is added, removed, resized or moved, and the 24 changed nets are routed incrementally on M2 and M3 with no router violation.
+* Masks: M1, V1, M2, V2 and M3 gain and lose shapes, and V3 and M4 only lose them. The base layers and V4 upward are held, and the sign-off's frozen check holds them to A0. The mask list (``scripts/mask_list.py``, with made layouts that must fail) and the spare report with the used list (bad copies that must fail) are hand-off views.
+* The project's equivalence job proves the routed A1 netlist against the patched RTL with the spare flop compared under the synthesized register's name, and a bad copy in the read term fails.
 
 Release 2.1: A0 base
 --------------------

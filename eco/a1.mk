@@ -74,13 +74,23 @@ check-a1-equiv-read-term: $(ECO_FLOW)/6_final.v $(ECO_SYNTH)/synth.v $(ECO_DIR)/
 floorplan-check-a1: $(TOP_FLOW)/4_place.odb
 	$(call floorplan_check,ecmp_classifier,$<)
 
+# PICTURE OF THE CHANGE
+# The metal and via shapes that A1 adds to or takes from the A0 top, over the cell
+# outlines of the strip from the stash count to the register file's access registers.
+$(ECO_REPORTS_DIR)/change.png: scripts/change_picture.py $(TOP_FLOW)/6_final.gds $(ECO_FLOW)/6_final.gds
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) scripts/change_picture.py $(TOP_FLOW)/6_final.gds $(ECO_FLOW)/6_final.gds --top $(ECO_LEVEL) \
+	  --area 600 170 640 290 --width 400 --out $@
+
+a1-change-picture: $(ECO_REPORTS_DIR)/change.png
+
 # RUN
 A1_REPORTS := flat-timing-eco layout-report-eco cell-report-final-eco hold-classes-eco scan-shift-eco xcheck-eco \
   gate-workload-eco gate-starve-eco gate-built-eco gate-stash-high-a1 ir-picture-eco pin-map-eco floorplan-check-a1 \
   eco-equiv check-eco-equiv check-a1-equiv-read-term eco-equiv-synth check-eco-equiv-synth spare-report-a1 mask-list spare-paths-a1 \
   check-spare-paths-a1 handoff check-handoff-sdc handoff-read $(A1_CHECK_TARGETS)
 
-a1-flow: eco eco-views eco-picture
+a1-flow: eco eco-views eco-picture a1-change-picture
 
 a1-signoff:
 	$(MAKE) --no-print-directory a1-flow
@@ -88,7 +98,7 @@ a1-signoff:
 	$(MAKE) --no-print-directory $(A1_REPORTS)
 	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/$(ECO_LEVEL)_a1.log
 
-.PHONY: gate-stash-high-a1 check-a1-equiv-read-term spare-paths-a1 check-spare-paths-a1 floorplan-check-a1 a1-flow a1-signoff
+.PHONY: a1-change-picture gate-stash-high-a1 check-a1-equiv-read-term spare-paths-a1 check-spare-paths-a1 floorplan-check-a1 a1-flow a1-signoff
 
 else
 
