@@ -95,6 +95,22 @@ ecmp_classifier_a0,setup_slack_ns,0.065734
 ecmp_classifier_a0,synth_cells,16223
 ecmp_classifier_a0,timed_endpoints,24289
 ecmp_classifier_a0,wire_length_um,249742
+ecmp_classifier_a1,bench_insert_cycles,155
+ecmp_classifier_a1,bench_latency_cycles,14
+ecmp_classifier_a1,bench_lookups_per_cycle,2
+ecmp_classifier_a1,cell_area_um2,3422.03
+ecmp_classifier_a1,core_area_um2,208903
+ecmp_classifier_a1,die_area_um2,209952
+ecmp_classifier_a1,excepted_endpoints,344
+ecmp_classifier_a1,exceptions,23
+ecmp_classifier_a1,hold_slack_ns,0.010162
+ecmp_classifier_a1,max_delays_ns,4.833
+ecmp_classifier_a1,period_ns,0.833
+ecmp_classifier_a1,power_mw,297.12
+ecmp_classifier_a1,setup_slack_ns,0.065724
+ecmp_classifier_a1,synth_cells,16204
+ecmp_classifier_a1,timed_endpoints,24291
+ecmp_classifier_a1,wire_length_um,250077
 ecmp_classifier_eco,bench_insert_cycles,150
 ecmp_classifier_eco,bench_latency_cycles,14
 ecmp_classifier_eco,bench_lookups_per_cycle,2
