@@ -348,6 +348,16 @@ One row a run that decided something. Slack is at the SS corner with both modes'
      - 0 (router), deck clean on 114 of 224 and 1,633 of 2,145 windows in eight draws
      - 15,086 a tile, 23,410 top, and 4,218 spare and tie cells
      - 20,915 and 209,952 die
+   * - release 2.2, A1 top (working build at ``a0360a8``, --record)
+     - ecmp_classifier_a1
+     - SIGNOFF PASS
+     - +65.7, flat +41.2, +88.7 through the new logic
+     - 0
+     - +10.2, flat +10.2 at FF, +24.6 through the new logic
+     - 0
+     - 0 (router), deck clean on 429 windows with 25 of the 26 of the change
+     - 23,410 and 1,018 spare and tie cells, 8 spares joined, 24 nets rerouted
+     - 3,422
 
 Records:
 
@@ -367,3 +377,4 @@ Records:
 * Release 2.0: the clean rebuild that signs off the three levels of release 1.1 with their GDS and both levels of the 1.2 GHz grade under the release bars, and the DRC draws of the grade.
 * Release 2.0.1: the clean rebuild with the review case T3 in the bench, the new proofs and bench phases for the mutant survivors, the third mutant draw and the equivalence of the routed netlists.
 * Release 2.1: the A0 base with its spare cells, the flow fixes that its first runs found, the port-register clock attempts, the clean rebuild of all seven levels, the margins against release 2.0 and the DRC draws.
+* Release 2.2: A1 on the A0 top's spares, the mapping, the first ECO runs and what changed after them, the sign-off, the masks changed and the margins against A0.

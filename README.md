@@ -1,10 +1,12 @@
 # foredeck-cls: policy-ECMP classifier
 
-The classifier takes two search keys every core cycle from the parser and returns, exactly 14 cycles later, a hit flag, a 10-bit ECMP group and the key's tag. Each key has a 24-bit exact part and 16-bit source and destination L4 ports. The table is a four-way cuckoo hash table of 2,048 exact-plus-range entries in eight hardened bank tiles (`bank_tile`, seven SRAMs each), with a stash in flops and a move engine that inserts and deletes in the SRAM cycles that searches leave free. It is built on the ASAP7 kit with a reduced cell list, as one hard macro (`ecmp_classifier`) for chip integration. The current release is 2.1, the A0 base, which is the 1.2 GHz part of release 2.0 built again with spare cells for metal-only ECOs (levels `bank_tile_a0` and `ecmp_classifier_a0`). Release 1.1 remains the 1.1 GHz part.
+The classifier takes two search keys every core cycle from the parser and returns, exactly 14 cycles later, a hit flag, a 10-bit ECMP group and the key's tag. Each key has a 24-bit exact part and 16-bit source and destination L4 ports. The table is a four-way cuckoo hash table of 2,048 exact-plus-range entries in eight hardened bank tiles (`bank_tile`, seven SRAMs each), with a stash in flops and a move engine that inserts and deletes in the SRAM cycles that searches leave free. It is built on the ASAP7 kit with a reduced cell list, as one hard macro (`ecmp_classifier`) for chip integration. The current release is 2.2, A1: the metal-only revision of the A0 top, which adds STATUS bit 12 (stash high) on eight spare cells and changes metal and vias alone (level `ecmp_classifier_a1`, with the A0 tile). Release 2.1, the A0 base, is the 1.2 GHz part of release 2.0 built again with spare cells for such fixes (levels `bank_tile_a0` and `ecmp_classifier_a0`). Release 1.1 remains the 1.1 GHz part.
 
 ![Top level of the A0 base: eight tiles in two rows, the south row mirrored, with the east strip on the right](doc/images/ecmp_classifier_a0_routed.png)
 
-The picture is made by `make BASE=a0 flow-top-final` and copied here by hand, as are the A0 tile (doc/images/bank_tile_a0_routed.png) and the static IR drop across both A0 levels (doc/images/ir_drop_a0.png, from `make BASE=a0 ir-picture`).
+The picture is made by `make BASE=a0 flow-top-final` and copied here by hand, as are the A0 tile (doc/images/bank_tile_a0_routed.png) and the static IR drop across both A0 levels (doc/images/ir_drop_a0.png, from `make BASE=a0 ir-picture`). The A1 top looks the same at this scale (doc/images/ecmp_classifier_a1_routed.png). Its change is drawn below from the two GDS by `make BASE=a0 ECO_NAME=a1 a1-change-picture`: the strip x 600 to 640 um, y 170 to 290 um, with the stash count at the bottom, cluster `east_6` in the middle and the register file's access registers at the top, the new M2 (green) and M3 (orange) wire, and the removed shapes in red.
+
+<img src="doc/images/ecmp_classifier_a1_change.png" alt="A1 change: new M2 and M3 wires from cluster east_6 to the stash count and the register file" height="600">
 
 ## Targets and results
 
@@ -38,10 +40,29 @@ Figures of the A0 column come from the release run of release 2.1: a clean rebui
 
 Timing is at SS, 0.63 V, 100 C (hold also at FF) on extracted parasitics. The SRAM views are typical-only models, so every SRAM path is an estimate.
 
+### Revision A1 against the A0 top
+
+A1 keeps every target of the A0 column, and the tile is the A0 tile. Its figures come from the sign-off of `ecmp_classifier_a1` with `--record` in the working build at `a0360a8` and the project's checks on the A1 layout in the same build (run record Release 2.2). The A1 top's GDS has the sha256 sum `eb98406b8e75d7cefd465c6b19b6841b35230bdddc3578b6133802fe83c6eb3b`.
+
+| Figure | A0 top | A1 top | Run |
+|---|---|---|---|
+| Top setup, hold | +65.7 ps, +10.2 ps | +65.7 ps, +10.2 ps | top sign-off |
+| Flat setup, hold at SS, hold at FF | +41.2, +30.1, +10.2 ps | +41.2, +30.1, +10.2 ps | flat timing |
+| Worst path through the new logic | none | setup +88.7 ps at SS, `u_reg_file.access_addr[4]` through the read term's OAI22 to `u_reg_file.read_data[12]`; hold +24.6 ps at FF on the spare flop's scan hop, +45.9 ps on its own loop | paths through the used spares |
+| Cells added, removed, resized, moved | | 0, 0, 0, 0; 24 nets rerouted | sign-off (frozen, goals) |
+| Masks changed | | M1, V1, M2, V2, M3 (shapes added and removed), V3 and M4 (removed only); 36 layers held, the base layers among them | mask list; frozen check |
+| Spares used | none | 8 of cluster `east_6` (1 flop, 2 AOI22, 3 NOR2, OAI22, INV); the other 501 of the top tied as in A0 | spare report with the used list |
+| STATUS bit 12 | reads 0 | set at 10 stash entries, held, write-1-to-clear; RTL, final netlist and six bad copies | bench `stash_high`; gate-level run |
+| Equivalence, routed netlist | against the grade's RTL | against the patched RTL, a bad copy in the read term fails | project equivalence job |
+| Static IR drop, power | 0.69%, 297.1 mW | 0.69% (0.70% both levels), 297.1 mW | top sign-off; IR picture |
+| Mutants, coverage | 26 of 30, 20 of 20; 99.0%, 98.7% | 26 of 30, 20 of 20; 99.0%, 98.7% | sign-off |
+| Sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks (frozen and goals included) | sign-off |
+
 ## Status
 
 Signed off:
 
+- Release 2.2, A1, in the working build at `a0360a8`: SIGNOFF PASS of `ecmp_classifier_a1` with the A0 tile, and every project check on the A1 layout passing but the port-register clock spread that A1 keeps from A0, which is pending (run record Release 2.2).
 - Release 2.1, the A0 base, at `bc97ab8`: one clean rebuild gave SIGNOFF PASS under the release bars for all seven levels (`bank_tile`, `ecmp_classifier`, `ecmp_classifier_eco`, `bank_tile_1200`, `ecmp_classifier_1200`, `bank_tile_a0`, `ecmp_classifier_a0`), the five earlier GDS unchanged, and every project check on the A0 layouts passing but the top's port-register clock spread, which is pending (run record Release 2.1).
 - Release 2.0.1, at `5f771c5`: all five levels of releases 1.1 and 2.0 with their GDS (run record Release 2.0.1).
 - Release 2.0, at `b8de31c`: `bank_tile_1200` and `ecmp_classifier_1200` (run record Release 2.0).
@@ -72,6 +93,11 @@ Open:
 - The A0 tile's north bucket SRAM clocks lead by 12.5 and 13.7 ps, with a tap window of 14 ps (run record Release 2.1).
 - Fixes in repeated logic, gates added on the move engine's tightest paths and fixes at the west-strip input registers are beyond the spares (plan, section Spare cells (A0 base)).
 - DRC of the A0 base in 8 clean draws a level covers the top's windows 76.1% and the tile's 50.9%; the tile's last four draws added 2 to 6 windows each, and the other windows are unchecked (run record Release 2.1).
+- The A1 top keeps the A0 top's clock tree, so its port registers also lie 31.1 ps from the mean arrival at SS against 30 ps (signoff/pending; run record Release 2.2).
+- Sign-off's DRC draw of A1 was clean and covered 25 of the 26 windows of the strip that holds the change; the window at x 608 to 618 um, y 275 to 285 um and the windows beyond the draw are unchecked (run record Release 2.2).
+- The bench's check that a set wins over a clearing write in the same cycle rests on two timings that the interface specification does not promise (a read and a write that rise together are taken in one core cycle, and a fixed delay from the end of starvation to a delete's stash write). The run does not check a read in the very cycle in which the count reaches 10, the bit during a core reset, or a core reset with the stash at 10 or more (run record Release 2.2).
+- The project's equivalence job compares the spare flop under the synthesized register's name, given in the job's copy of the netlist, and its bad copy in the new logic changes the read term: a wrong set term shows only after ten stash inserts, beyond the job's search (run record Release 2.2).
+- The macro has no revision register, so a host learns A1 from the chip's own revision (integration notes, section Release 2.2: A1).
 
 ## Building and testing
 
@@ -88,13 +114,13 @@ CI runs six parts side by side, each into its own log in build/ci/, and names an
 | layout | cell list, synthesis of both levels, the tile's flow through global placement with its checks and equivalence, the early sign-off of the placed tile and the synthesized top, and the bad-input runs of the project's checks (`make check`) |
 | grade | the 1.2 GHz grade in build/grade_1200/: synthesis at 833 ps, the tile's flow through its clock tree, and the early sign-off of both levels (`make grade-early`) |
 | proofs | the formal proofs of tb/formal/ that take under a minute (`PROOF_TARGETS`) |
-| base | the A0 base in build/a0/: synthesis of the tile, its flow through global placement with the spare clusters, its floorplan check and the spare report of the placed tile with its bad copies (`make base-early`) |
+| base | the A0 base in build/a0/: synthesis of the tile, its flow through global placement with the spare clusters, its floorplan check, the spare report of the placed tile with its bad copies, and the six bad copies of the A1 RTL against the bench's `stash_high` run (`make base-early`) |
 
 A check added to `CHECK_TARGETS` joins CI, and must take its input from what CI builds. A clean clone of `a0c6abb` with an empty build and an empty HOME passed in 651 s on 15 cores (the base part in 35 s).
 
-`make signoff` rebuilds the tile and the 1.0 top from a clean checkout, runs the sign-off command on each and then the project's own checks on the final layouts. It then applies the functional ECO of release 1.1 to the routed top (`make eco`) and signs off the ECO level, and builds and signs off the 1.2 GHz grade in build/grade_1200/ (`make grade-signoff`). After the grade it builds and signs off the A0 base in build/a0/ with `make base-signoff` (levels `bank_tile_a0` and `ecmp_classifier_a0`). `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and took 168 minutes on 15 cores in the release 2.1 run, with DRC draws running beside it.
+`make signoff` rebuilds the tile and the 1.0 top from a clean checkout, runs the sign-off command on each and then the project's own checks on the final layouts. It then applies the functional ECO of release 1.1 to the routed top (`make eco`) and signs off the ECO level, and builds and signs off the 1.2 GHz grade in build/grade_1200/ (`make grade-signoff`). After the grade it builds and signs off the A0 base in build/a0/ with `make base-signoff` (levels `bank_tile_a0` and `ecmp_classifier_a0`), and then revision A1 on the routed A0 top in build/a0/a1/ with `make BASE=a0 a1-signoff` (level `ecmp_classifier_a1`, eco/README.rst). `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and took 168 minutes on 15 cores in the release 2.1 run, with DRC draws running beside it.
 
-`make handoff` writes the hand-off folders of releases 1.1, 2.0 and 2.1 (integration notes, section Hand-off views).
+`make handoff` writes the hand-off folders of releases 1.1, 2.0, 2.1 and 2.2 (integration notes, sections Hand-off views and Release 2.2: A1).
 
 Outside both, `make insert-distribution` measures insert time over 200 seeds and `make drc-draws` runs two further DRC draws of each level (`make BASE=a0 drc-draws-bank_tile drc-draws-ecmp_classifier` runs seven for the A0 base).
 
@@ -111,8 +137,8 @@ The project needs the machine's `signoff` command (the sign-off), the ASAP7 plat
 | constraints/ | SDC of both levels, functional and scan shift modes, and those of the 1.2 GHz grade (`_1200`) |
 | flow/ | layout scripts of both levels, from floorplan to GDS and views |
 | grade/ | the make steps of the speed grades: the grade's build, its checks, and the path classes |
-| eco/ | the release 1.1 patch on the 1.0 sources, the ECO's make steps and its checks on the ECO layout (the ECO stage itself is flow/ecmp_classifier/eco.tcl, the netlist difference scripts/eco_diff.py) |
-| scripts/ | cell list and report, floorplan check, flat timing, layout report, path classes, hold-buffer classes, scan shift, bump feed points, IR picture, hand-off constraints, insert-time distribution, DRC draws, pin map |
+| eco/ | the release 1.1 patch on the 1.0 sources, the A1 patch and its spare mapping, the ECO's make steps and its checks on the ECO layouts (the ECO stages themselves are flow/ecmp_classifier/eco.tcl and spare_eco.tcl, the netlist difference scripts/eco_diff.py) |
+| scripts/ | cell list and report, floorplan check, flat timing, layout report, path classes, hold-buffer classes, scan shift, bump feed points, IR picture, hand-off constraints, insert-time distribution, DRC draws, pin map, spare report, mask list, paths through the used spares, picture of a change |
 | signoff/ | sign-off configurations, locked limits, pending list, CI targets |
 | tools/ | tool include, synthesis script, equivalence job, tool notes |
 | doc/ | plan, interface, integration notes, constraints, design review, release notes |
