@@ -116,7 +116,7 @@ CI runs six parts side by side, each into its own log in build/ci/, and names an
 | proofs | the formal proofs of tb/formal/ that take under a minute (`PROOF_TARGETS`) |
 | base | the A0 base in build/a0/: synthesis of the tile, its flow through global placement with the spare clusters, its floorplan check, the spare report of the placed tile with its bad copies, and the six bad copies of the A1 RTL against the bench's `stash_high` run (`make base-early`) |
 
-A check added to `CHECK_TARGETS` joins CI, and must take its input from what CI builds. A clean clone of `a0c6abb` with an empty build and an empty HOME passed in 651 s on 15 cores (the base part in 35 s).
+A check added to `CHECK_TARGETS` joins CI, and must take its input from what CI builds. A clean clone of `a0360a8` with an empty build and an empty HOME passed all 61 targets in 656 s on 15 cores, beside a release run (the base part, with the A1 bad copies, in 57 s).
 
 `make signoff` rebuilds the tile and the 1.0 top from a clean checkout, runs the sign-off command on each and then the project's own checks on the final layouts. It then applies the functional ECO of release 1.1 to the routed top (`make eco`) and signs off the ECO level, and builds and signs off the 1.2 GHz grade in build/grade_1200/ (`make grade-signoff`). After the grade it builds and signs off the A0 base in build/a0/ with `make base-signoff` (levels `bank_tile_a0` and `ecmp_classifier_a0`), and then revision A1 on the routed A0 top in build/a0/a1/ with `make BASE=a0 a1-signoff` (level `ecmp_classifier_a1`, eco/README.rst). `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and took 168 minutes on 15 cores in the release 2.1 run, with DRC draws running beside it.
 
