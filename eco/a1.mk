@@ -51,6 +51,21 @@ check-spare-paths-a1: $(spare_paths_inputs)
 	fi
 	grep '^spare paths, SS corner: FAIL no timed max path through spare_east_6_02_nand2x1$$' $(ECO_REPORTS_DIR)/case/spare_paths.txt
 
+# BAD MAPPING
+# A mapping file whose tap names another driver must stop the stage before it edits.
+A1_EDIT_CASE := $(ECO_DIR)/case/edit
+
+check-spare-edit: $(eco_stage_inputs)
+	@mkdir -p $(A1_EDIT_CASE)
+	sed 's/^tap net6143 load_slew6243 Y$$/tap net6143 load_slew6244 Y/' $(ECO_SPARE_EDIT) > $(A1_EDIT_CASE)/edit.spares
+	! cmp -s $(ECO_SPARE_EDIT) $(A1_EDIT_CASE)/edit.spares
+	if $(eco_environment) STAGE_DIR=$(A1_EDIT_CASE) SPARE_EDIT=$(A1_EDIT_CASE)/edit.spares LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	    $(PNR) -no_init -threads $(FLOW_THREADS) -exit flow/$(ECO_LEVEL)/spare_eco.tcl > $(A1_EDIT_CASE)/stage.log 2>&1; then \
+	  echo "a tap with the wrong driver passed and must fail"; exit 1; \
+	fi
+	grep 'net net6143 is not driven by load_slew6244/Y' $(A1_EDIT_CASE)/stage.log
+	test ! -e $(A1_EDIT_CASE)/5_2_route.odb
+
 # BAD COPY IN THE NEW LOGIC
 # The read term's inverter takes the STATUS decode instead of the old read bit 12, so that
 # every read of another register returns bit 12 at 1. The equivalence job of the routed
@@ -88,7 +103,7 @@ a1-change-picture: $(ECO_REPORTS_DIR)/change.png
 A1_REPORTS := flat-timing-eco layout-report-eco cell-report-final-eco hold-classes-eco scan-shift-eco xcheck-eco \
   gate-workload-eco gate-starve-eco gate-built-eco gate-stash-high-a1 ir-picture-eco pin-map-eco floorplan-check-a1 \
   eco-equiv check-eco-equiv check-a1-equiv-read-term eco-equiv-synth check-eco-equiv-synth spare-report-a1 mask-list spare-paths-a1 \
-  check-spare-paths-a1 handoff check-handoff-sdc handoff-read $(A1_CHECK_TARGETS)
+  check-spare-paths-a1 check-spare-edit handoff check-handoff-sdc handoff-read $(A1_CHECK_TARGETS)
 
 a1-flow: eco eco-views eco-picture a1-change-picture
 
@@ -98,7 +113,7 @@ a1-signoff:
 	$(MAKE) --no-print-directory $(A1_REPORTS)
 	grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/$(ECO_LEVEL)_a1.log
 
-.PHONY: a1-change-picture gate-stash-high-a1 check-a1-equiv-read-term spare-paths-a1 check-spare-paths-a1 floorplan-check-a1 a1-flow a1-signoff
+.PHONY: a1-change-picture check-spare-edit gate-stash-high-a1 check-a1-equiv-read-term spare-paths-a1 check-spare-paths-a1 floorplan-check-a1 a1-flow a1-signoff
 
 else
 
