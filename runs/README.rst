@@ -355,7 +355,7 @@ One row a run that decided something. Slack is at the SS corner with both modes'
      - 0
      - +10.2, flat +10.2 at FF, +24.6 through the new logic
      - 0
-     - 0 (router), deck clean on 429 windows with 25 of the 26 of the change
+     - 0 (router), deck clean on 707 windows in two draws, all 19 with a change among them
      - 23,410 and 1,018 spare and tie cells, 8 spares joined, 24 nets rerouted
      - 3,422
 

@@ -74,7 +74,7 @@ The A1 level was signed off in the working build with ``--record`` at ``a0360a8`
    PASS  goals        9 of 9 items passed
    SIGNOFF PASS ecmp_classifier_a1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The frozen check found no change in the base layers, ports, pins, pin order and outline, and none on V4 to V9, M5 to M9 and Pad, against the routed A0 top. Its figures: 0 cells added, removed, resized or moved, and 24 nets rerouted, against the level's own goals of 0 and 24. The sign-off's equivalence and RTL comparison paired the spare flop with ``u_reg_file.stash_high`` and passed with no setting. Its DRC draw ran on 429 of the die's 2,145 windows, 25 of them among the 26 windows of the strip at x 612 to 626 um and y 174 to 290 um that holds the change, and found no marker beyond the rules that stock blocks break too. Mutants: 26 of 30 and 20 of 20, the survivors being those of A0 (6, 11, 13 and 21). Coverage: 99.0% of lines and 98.7% of branches. Power 297.1 mW, IR drop 0.69%.
+The frozen check found no change in the base layers, ports, pins, pin order and outline, and none on V4 to V9, M5 to M9 and Pad, against the routed A0 top. Its figures: 0 cells added, removed, resized or moved, and 24 nets rerouted, against the level's own goals of 0 and 24. The sign-off's equivalence and RTL comparison paired the spare flop with ``u_reg_file.stash_high`` and passed with no setting. Its DRC draw ran on 429 of the die's 2,145 windows and found no marker beyond the rules that stock blocks break too. Of the 19 windows that hold shapes added or removed by A1, it covered 18. A second draw (``--seed 1``, 52 minutes at 3 cores) covered the 19th, at x 608 to 618 um and y 275 to 285 um, where the new M3 wires reach the register file, and was clean too, so every changed window has been checked, 707 of the 2,145 windows in all. Mutants: 26 of 30 and 20 of 20, the survivors being those of A0 (6, 11, 13 and 21). Coverage: 99.0% of lines and 98.7% of branches. Power 297.1 mW, IR drop 0.69%.
 
 Project checks on the A1 layout
 -------------------------------
@@ -91,6 +91,7 @@ Run in the working build with ``make BASE=a0 ECO_NAME=a1`` and the targets of ``
 * the cell-list report (no cell off the approved list, SLVT 6.2%, spares included), the hold classes, the pin map equal to release 1.0's, and the floorplan check of the A0 top's placed database, which A1 keeps;
 * the IR picture (0.69% at the top, 0.70% across both levels);
 * the spare report with the used list (509 spares, the 8 listed joined to logic, the others tied off, gate outputs open, flops on the scan path) and its four bad copies;
+* the stage's tap check, which stops on a mapping file whose tap names another driver (``make BASE=a0 ECO_NAME=a1 check-spare-edit``, added after the release run's commit);
 * the mask list (below) and the hand-off of release 2.2, whose stand-alone constraints give sign-off's slack within 0.001 ps and read from their folders alone.
 
 Masks
@@ -169,7 +170,7 @@ The change costs no margin: the worst paths of the top are those of A0, and the 
 Unchecked or weak
 -----------------
 
-* The DRC window at x 608 to 618 um and y 275 to 285 um, where the new M3 wires reach the register file, was not drawn, and neither were the windows away from the change beyond those of the sign-off's draw.
+* DRC of A1 covers 707 of its 2,145 windows in two draws, every window with a changed shape among them. The others are as in A0, whose eight draws covered 76.1% of them.
 * The bench's check that a set wins over a clearing write rests on two timings that the specification does not promise, and the run leaves out a read in the cycle in which the count reaches 10, the bit during a core reset, and a core reset with the stash at 10 or more.
 * The project's equivalence job needs the spare flop under the synthesized register's name, and a wrong set term is beyond its search, so its bad copy in the new logic is in the read term.
 * A second equivalence job of A1 against the A0 netlist, which the review proposed, was not written. The frozen check and the mask list hold the rest of the layout.

@@ -94,7 +94,7 @@ Open:
 - Fixes in repeated logic, gates added on the move engine's tightest paths and fixes at the west-strip input registers are beyond the spares (plan, section Spare cells (A0 base)).
 - DRC of the A0 base in 8 clean draws a level covers the top's windows 76.1% and the tile's 50.9%; the tile's last four draws added 2 to 6 windows each, and the other windows are unchecked (run record Release 2.1).
 - The A1 top keeps the A0 top's clock tree, so its port registers also lie 31.1 ps from the mean arrival at SS against 30 ps (signoff/pending; run record Release 2.2).
-- Sign-off's DRC draw of A1 was clean and covered 25 of the 26 windows of the strip that holds the change; the window at x 608 to 618 um, y 275 to 285 um and the windows beyond the draw are unchecked (run record Release 2.2).
+- DRC of A1 in two clean draws (sign-off's and seed 1) covers 707 of the top's 2,145 windows, all 19 windows that hold changed shapes among them; the other windows are those of A0, whose eight draws covered 76.1% (run record Release 2.2).
 - The bench's check that a set wins over a clearing write in the same cycle rests on two timings that the interface specification does not promise (a read and a write that rise together are taken in one core cycle, and a fixed delay from the end of starvation to a delete's stash write). The run does not check a read in the very cycle in which the count reaches 10, the bit during a core reset, or a core reset with the stash at 10 or more (run record Release 2.2).
 - The project's equivalence job compares the spare flop under the synthesized register's name, given in the job's copy of the netlist, and its bad copy in the new logic changes the read term: a wrong set term shows only after ten stash inserts, beyond the job's search (run record Release 2.2).
 - The macro has no revision register, so a host learns A1 from the chip's own revision (integration notes, section Release 2.2: A1).
