@@ -16,6 +16,14 @@ Release 2.2 is A1, the metal-only revision of the A0 top: STATUS bit 12, stash h
 * The ECO stage ``flow/ecmp_classifier/spare_eco.tcl``: the mapping file ``eco/a1_stash_high.spares`` names eight taps of the A0 netlist with their drivers, seven new nets and 28 pin joins. No cell is added, removed, resized or moved, and the 24 changed nets are routed incrementally on M2 and M3 with no router violation.
 * Masks: M1, V1, M2, V2 and M3 gain and lose shapes, and V3 and M4 only lose them. The base layers and V4 upward are held, and the sign-off's frozen check holds them to A0. The mask list (``scripts/mask_list.py``, with made layouts that must fail) and the spare report with the used list (bad copies that must fail) are hand-off views.
 * The project's equivalence job proves the routed A1 netlist against the patched RTL with the spare flop compared under the synthesized register's name, and a bad copy in the read term fails.
+* The release run at commit ``a0360a8`` (a fresh clone with an empty build, ``make signoff SIGNOFF_FLAGS=--release``, 161 minutes, run record Release 2.2) gave SIGNOFF PASS for all eight levels, ``bank_tile``, ``ecmp_classifier``, ``ecmp_classifier_eco``, ``bank_tile_1200``, ``ecmp_classifier_1200``, ``bank_tile_a0``, ``ecmp_classifier_a0`` and ``ecmp_classifier_a1``, with the seven earlier GDS unchanged (A0 ``a0a36491...`` and ``4879f7e5...``), the A1 top GDS ``eb98406b...``, and every project check passing but the pending item below. A1 has the margins of A0 (top +65.7 and +10.2 ps, flat +41.2 ps at SS and +10.2 ps hold at FF), and its new logic's worst setup path has +88.7 ps.
+
+Open in release 2.2:
+
+* The A1 top keeps the A0 top's clock tree and its port-register spread of 31.1 ps against 30 ps (signoff/pending).
+* The bench's check of a set over a clearing write rests on timings that the specification does not promise, and a read in the cycle in which the count reaches 10, the bit during a core reset and a core reset with the stash at 10 or more are not run.
+* The macro has no revision register, so a host learns A1 from the chip's revision.
+* The open items of release 2.1 hold for A1.
 
 Release 2.1: A0 base
 --------------------

@@ -358,6 +358,16 @@ One row a run that decided something. Slack is at the SS corner with both modes'
      - 0 (router), deck clean on 707 windows in two draws, all 19 with a change among them
      - 23,410 and 1,018 spare and tie cells, 8 spares joined, 24 nets rerouted
      - 3,422
+   * - release 2.2, A1 (clean rebuild at ``a0360a8``, --release; the seven earlier levels also SIGNOFF PASS with their GDS)
+     - all eight levels
+     - SIGNOFF PASS, all eight
+     - +65.7 A1 top (sign-off), flat +41.2
+     - 0
+     - +10.2 A1 top (fast, sign-off), flat +10.2
+     - 0
+     - 0 (router)
+     - as release 2.1, 8 spares joined at the top
+     - as release 2.1
 
 Records:
 

@@ -66,7 +66,7 @@ A prototype of the stage routed the change in 5 seconds with no router violation
 Sign-off
 --------
 
-The A1 level was signed off in the working build with ``--record`` at ``a0360a8`` (whose figures runs/signoff.csv holds), after the A0 levels of release 2.1 in the same build:
+The A1 level was signed off in the working build with ``--record`` at ``a0360a8`` (whose figures runs/signoff.csv holds), after the A0 levels of release 2.1 in the same build, and again in the clean rebuild below:
 
 .. code-block:: text
 
@@ -93,6 +93,38 @@ Run in the working build with ``make BASE=a0 ECO_NAME=a1`` and the targets of ``
 * the spare report with the used list (509 spares, the 8 listed joined to logic, the others tied off, gate outputs open, flops on the scan path) and its four bad copies;
 * the stage's tap check, which stops on a mapping file whose tap names another driver (``make BASE=a0 ECO_NAME=a1 check-spare-edit``, added after the release run's commit);
 * the mask list (below) and the hand-off of release 2.2, whose stand-alone constraints give sign-off's slack within 0.001 ps and read from their folders alone.
+
+Clean rebuild
+-------------
+
+The release run took a fresh clone of commit ``a0360a8`` with an empty build, beside a copy of the locked limits, and ran ``make signoff SIGNOFF_FLAGS=--release``. It rebuilt all eight levels from synthesis, each with its whole sign-off and then the project's checks on its layouts, A1 last on the A0 top that the same run had built. It ended with exit status 0 after 161 minutes on 15 cores (2:41:11 wall clock), with a CI trial and one DRC draw of the working build beside it.
+
+.. code-block:: text
+
+   SIGNOFF PASS bank_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ecmp_classifier: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ecmp_classifier_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS bank_tile_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ecmp_classifier_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS bank_tile_a0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ecmp_classifier_a0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ecmp_classifier_a1: 31 passed; not applicable: antenna, rebuilt, faults
+
+.. list-table:: GDS of the release run (sha256, first 12 digits)
+   :header-rows: 1
+
+   * - Level
+     - GDS
+   * - ``bank_tile``, ``ecmp_classifier``, ``ecmp_classifier_eco``
+     - ``1da6f2d194bd``, ``734603d31493``, ``003c4fcfcb51``
+   * - ``bank_tile_1200``, ``ecmp_classifier_1200``
+     - ``08fa2a9faa57``, ``074e38b64065``
+   * - ``bank_tile_a0``, ``ecmp_classifier_a0``
+     - ``a0a36491f942``, ``4879f7e58845``
+   * - ``ecmp_classifier_a1``
+     - ``eb98406b8e75d7cefd465c6b19b6841b35230bdddc3578b6133802fe83c6eb3b``
+
+The seven earlier GDS keep their sums, and the A1 GDS is byte for byte that of the working build, so the figures of this record and of runs/signoff.csv hold for ``a0360a8``. Under the release bars the A1 level's record check matched the figures that the working build's run had written. Every project check on the A1 layout passed as listed above, the port-register spread again ending ``OPEN: pending layout_report_ecmp_classifier_a1``, and so did every check of the seven earlier levels. The tap check of the stage and the second DRC draw came after ``a0360a8`` and ran in the working build only.
 
 Masks
 -----

@@ -42,7 +42,7 @@ Timing is at SS, 0.63 V, 100 C (hold also at FF) on extracted parasitics. The SR
 
 ### Revision A1 against the A0 top
 
-A1 keeps every target of the A0 column, and the tile is the A0 tile. Its figures come from the sign-off of `ecmp_classifier_a1` with `--record` in the working build at `a0360a8` and the project's checks on the A1 layout in the same build (run record Release 2.2). The A1 top's GDS has the sha256 sum `eb98406b8e75d7cefd465c6b19b6841b35230bdddc3578b6133802fe83c6eb3b`.
+A1 keeps every target of the A0 column, and the tile is the A0 tile. Its figures come from the sign-off of `ecmp_classifier_a1` with `--record` in the working build at `a0360a8` and the project's checks on the A1 layout in the same build, and the clean rebuild at `a0360a8` gave the same GDS and figures (run record Release 2.2). The A1 top's GDS has the sha256 sum `eb98406b8e75d7cefd465c6b19b6841b35230bdddc3578b6133802fe83c6eb3b`.
 
 | Figure | A0 top | A1 top | Run |
 |---|---|---|---|
@@ -62,7 +62,7 @@ A1 keeps every target of the A0 column, and the tile is the A0 tile. Its figures
 
 Signed off:
 
-- Release 2.2, A1, in the working build at `a0360a8`: SIGNOFF PASS of `ecmp_classifier_a1` with the A0 tile, and every project check on the A1 layout passing but the port-register clock spread that A1 keeps from A0, which is pending (run record Release 2.2).
+- Release 2.2, A1, at `a0360a8`: one clean rebuild (`make signoff SIGNOFF_FLAGS=--release`, 161 minutes) gave SIGNOFF PASS under the release bars for all eight levels (the seven of release 2.1 and `ecmp_classifier_a1`), the seven earlier GDS unchanged, the A1 top differing from the A0 top on M1 to M4 and V1 to V3 alone, and every project check passing but the port-register clock spread that A1 keeps from A0, which is pending (run record Release 2.2).
 - Release 2.1, the A0 base, at `bc97ab8`: one clean rebuild gave SIGNOFF PASS under the release bars for all seven levels (`bank_tile`, `ecmp_classifier`, `ecmp_classifier_eco`, `bank_tile_1200`, `ecmp_classifier_1200`, `bank_tile_a0`, `ecmp_classifier_a0`), the five earlier GDS unchanged, and every project check on the A0 layouts passing but the top's port-register clock spread, which is pending (run record Release 2.1).
 - Release 2.0.1, at `5f771c5`: all five levels of releases 1.1 and 2.0 with their GDS (run record Release 2.0.1).
 - Release 2.0, at `b8de31c`: `bank_tile_1200` and `ecmp_classifier_1200` (run record Release 2.0).
@@ -118,7 +118,7 @@ CI runs six parts side by side, each into its own log in build/ci/, and names an
 
 A check added to `CHECK_TARGETS` joins CI, and must take its input from what CI builds. A clean clone of `a0360a8` with an empty build and an empty HOME passed all 61 targets in 656 s on 15 cores, beside a release run (the base part, with the A1 bad copies, in 57 s).
 
-`make signoff` rebuilds the tile and the 1.0 top from a clean checkout, runs the sign-off command on each and then the project's own checks on the final layouts. It then applies the functional ECO of release 1.1 to the routed top (`make eco`) and signs off the ECO level, and builds and signs off the 1.2 GHz grade in build/grade_1200/ (`make grade-signoff`). After the grade it builds and signs off the A0 base in build/a0/ with `make base-signoff` (levels `bank_tile_a0` and `ecmp_classifier_a0`), and then revision A1 on the routed A0 top in build/a0/a1/ with `make BASE=a0 a1-signoff` (level `ecmp_classifier_a1`, eco/README.rst). `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and took 168 minutes on 15 cores in the release 2.1 run, with DRC draws running beside it.
+`make signoff` rebuilds the tile and the 1.0 top from a clean checkout, runs the sign-off command on each and then the project's own checks on the final layouts. It then applies the functional ECO of release 1.1 to the routed top (`make eco`) and signs off the ECO level, and builds and signs off the 1.2 GHz grade in build/grade_1200/ (`make grade-signoff`). After the grade it builds and signs off the A0 base in build/a0/ with `make base-signoff` (levels `bank_tile_a0` and `ecmp_classifier_a0`), and then revision A1 on the routed A0 top in build/a0/a1/ with `make BASE=a0 a1-signoff` (level `ecmp_classifier_a1`, eco/README.rst). `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and took 161 minutes on 15 cores for all eight levels in the release 2.2 run.
 
 `make handoff` writes the hand-off folders of releases 1.1, 2.0, 2.1 and 2.2 (integration notes, sections Hand-off views and Release 2.2: A1).
 
