@@ -172,7 +172,7 @@ The specification change for release 1.1 (interface specification, section Comma
    * - T5
      - medium
      - A repair delete that timed out after a step, repeated by the general rule, removed the last copy.
-     - The specification says that such a repair removed one copy and must not be repeated.
+     - The specification says that such a repair removed one copy and is repeated only when STATUS bit 11 flags a key stored twice again.
      - ``cycle``: the first two second copies are repaired under starvation of the copy's tile, timing out at 1 step (bucket and bitmap copies held) and at 2 steps (bitmap copy held); the key is then found and COUNTS is exact
    * - T6
      - medium

@@ -73,14 +73,14 @@ Resets
      - Alone, it
    * - ``rst_core_n``
      - 32 ``clk_core`` cycles and 4 ``clk_reg`` cycles
-     - takes effect at the third ``clk_core`` edge, drops keys and results in flight, returns every core register to its reset value, leaves the SRAM contents undefined and sets STATUS bit 10. The core leaves reset three ``clk_core`` cycles after the release. Register accesses wait for it; a read in flight is performed afterwards and a write in flight is acknowledged without being performed.
+     - takes effect at the third ``clk_core`` edge, drops keys and results in flight, returns every core register to its reset value, leaves the SRAM contents undefined and sets STATUS bit 10. Keys sampled at the first four ``clk_core`` edges after the release are dropped, and the core leaves reset at the fifth. Register accesses wait for it; a read in flight is performed afterwards and a write in flight is acknowledged without being performed.
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles and 8 ``clk_core`` cycles
      - holds ``reg_ack`` low and clears the register side of the port. Lookups and commands in the core go on. A write in flight may or may not have been performed.
 
 The interface specification, section Resets, gives the cycle-exact behaviour, with both resets together. After a core reset the host brings the table up as follows:
 
-1. Leave CTRL.enable at 0 (its reset value). Keys still return results, all misses.
+1. Leave CTRL.enable at 0 (its reset value). It must stay 0 until the clear has ended. Keys still return results, all misses.
 2. Write COMMAND = clear and poll STATUS until busy is 0 and the outcome is cleared (about 300 core cycles).
 3. Write 1 to STATUS bit 10 to clear the reset flag.
 4. Insert the entries, then set CTRL.enable.
@@ -88,9 +88,9 @@ The interface specification, section Resets, gives the cycle-exact behaviour, wi
 Register port
 -------------
 
-The register port is a four-phase handshake in the ``clk_reg`` domain (interface specification, section Register port). The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The host then drops ``reg_req`` and waits for ``reg_ack`` to fall before the next request. An access takes about 8 ``clk_reg`` cycles.
+The register port is a four-phase handshake in the ``clk_reg`` domain (interface specification, section Register port). The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The host then drops ``reg_req`` and waits for ``reg_ack`` to fall before the next request. An access takes about 8 ``clk_reg`` cycles at the rated frequencies.
 
-The port's input and output registers are in the ``clk_reg`` domain and the register file is in the ``clk_core`` domain. The request level crosses into the core through a two-flop synchronizer, with address, write flag and data held stable beside it as qualified data, and the acknowledgement crosses back through a two-flop synchronizer. The chip needs no relation between the two clocks. Every path between them is bounded to one core period, so the macro's constraints hold for any phase.
+The port's input and output registers are in the ``clk_reg`` domain and the register file is in the ``clk_core`` domain. The request level crosses into the core through a two-flop synchronizer, with address, write flag and data held stable beside it as qualified data, and the acknowledgement crosses back through a two-flop synchronizer. Either clock may run at any frequency up to its rated one, with no relation between the two. Every path between them is bounded to one core period, so the macro's constraints hold for any phase.
 
 Scan
 ----

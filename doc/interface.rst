@@ -142,19 +142,21 @@ Ports
      - south
      - scan chain outputs
 
+Either clock may run at any frequency up to its rated one, with no relation between the two.
+
 Lookups
 -------
 
 A key is offered by setting ``keyN_valid`` with the key fields for one ``clk_core`` cycle. Both ports take a key in every cycle; there is no ready signal and no back-pressure. The result of a key sampled at rising edge ``n`` is driven after rising edge ``n + 13`` and is sampled by the member selector at edge ``n + 14``. This latency of 14 cycles is exact and the same for hits and misses, on both ports. ``resN_valid`` follows ``keyN_valid`` exactly, and ``resN_tag`` returns ``keyN_tag``. With ``resN_valid`` low the other result outputs are zero.
 
-``resN_hit`` is 1 when lookups are enabled and a stored entry matches: its key equals ``keyN_exact`` and at least one of its valid tails holds the selected port (source or destination, by the tail's port select) inside [low, high], bounds included. ``resN_group`` is then the group of the matching tail; if both tails match, the higher priority wins, and tail 0 wins a tie. While the enable bit is 0 every valid key returns ``resN_valid`` = 1 with ``resN_hit`` = 0 and its tag.
+``resN_hit`` is 1 when lookups are enabled and a stored entry matches: its key equals ``keyN_exact`` and at least one of its valid tails holds the selected port (source or destination, by the tail's port select) inside [low, high], bounds included. ``resN_group`` is then the group of the matching tail; if both tails match, the higher priority wins, and tail 0 wins a tie. While the enable bit is 0 every valid key returns ``resN_valid`` = 1 with ``resN_hit`` = 0 and its tag. Keys offered while a CTRL write is in flight see the old or the new enable bit, and every key offered after ``reg_ack`` rises sees the new one.
 
 A lookup sees every entry that was stored before it and not deleted, including while other entries are relocated by an insert. Two keys that search one bucket in the same cycle, on the two ports or on one port in consecutive cycles, get independent and correct results. The lookup of an entry that is being inserted, updated or deleted in the same cycles may see the old or the new content; the order is free. Once the command's steps have completed, every later lookup sees the new content. A command that ends with any outcome but timed out has completed its steps when busy falls; a timed-out command may leave steps queued in a tile (see Command time-out).
 
 Register port
 -------------
 
-The register port uses a four-phase handshake in the ``clk_reg`` domain. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The host then drops ``reg_req``, and ``reg_ack`` falls. The host must wait for ``reg_ack`` to fall before the next request. An access takes about 8 ``clk_reg`` cycles. The exact number is not specified, because it depends on the ratio of the clocks, on the synchronizers on both sides and on a core reset, so a host must wait for ``reg_ack`` and never count cycles. Reads of unmapped addresses return zero; writes to them and to read-only bits are ignored. Bits that the register table does not list read 0, and a later release may give them a meaning, so a host ignores them on read and writes them as 0. Registers and bits marked 1.1 were added in release 1.1, and release 1.0 reads them as zero. The bit marked A1 was added in release 2.2, the metal-only revision A1 of the A0 base, and A0 and every earlier release read it as zero.
+The register port uses a four-phase handshake in the ``clk_reg`` domain. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The host then drops ``reg_req``, and ``reg_ack`` falls. The host must wait for ``reg_ack`` to fall before the next request. An access takes about 8 ``clk_reg`` cycles at the rated frequencies. The exact number is not specified, because it depends on the ratio of the clocks, on the synchronizers on both sides and on a core reset, so a host must wait for ``reg_ack`` and never count cycles. Reads of unmapped addresses return zero; writes to them and to read-only bits are ignored. Bits that the register table does not list read 0, and a later release may give them a meaning, so a host ignores them on read and writes them as 0. Registers and bits marked 1.1 were added in release 1.1, and release 1.0 reads them as zero. The bit marked A1 was added in release 2.2, the metal-only revision A1 of the A0 base, and A0 and every earlier release read it as zero.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -230,7 +232,7 @@ Stash high (A1)
 
 STATUS bit 12 tells a host that the stash came near full. It is set after every core cycle in which the stash holds 10 or more of its 12 entries, which is COUNTS bits [19:16] at 10, 11 or 12, and it then stays 1 until the host writes 1 to it or a core reset. A host that inserts in batches writes 1 to it before a batch and reads STATUS after it: a 1 says that the stash held 10 entries or more at some moment of the batch, even if a later delete's refill took it below the mark again. The mark is fixed at 10; it has no register.
 
-* Set. The bit follows the stash count that COUNTS shows: if the count is 10 or more in core cycle n, the bit is 1 from cycle n + 1 on. The count rises by one when an insert that put an entry into the stash ends, in the cycle in which busy falls, and falls when a delete or a refill releases a stash entry. Bit 12 is therefore 1 by the time STATUS first shows busy at 0 after the insert that took the count to 10. An insert that is still running shows the old count, even where its stash write has already been made.
+* Set. The bit follows the stash count that COUNTS shows: if the count is 10 or more in core cycle n, the bit is 1 from cycle n + 1 on. The count rises by one two core cycles before STATUS shows busy at 0 at the end of an insert that put an entry into the stash, and falls when a delete or a refill releases a stash entry. Bit 12 is therefore 1 by the time STATUS first shows busy at 0 after the insert that took the count to 10. Until then the insert shows the old count, even where its stash write has already been made.
 * Hold. The bit keeps its value in every other cycle, whatever the stash holds, lookups and commands included.
 * Clear. A write to STATUS with bit 12 at 1 clears it in the core cycle in which the register file performs the write, which is before ``reg_ack`` rises. A write with bit 12 at 0 leaves it as it is, and no write sets it. The write's other bits act as before (bit 9 clears refused and bit 10 the core reset seen bit).
 * Write of 1 while the stash is high. After a clearing write, the bit is 1 from the next cycle on if the count was 10 or more in the write's cycle, and 0 otherwise. It never reads 0 in between, and the next read returns 1. A host therefore clears the bit before a batch, reads STATUS, and starts the batch with bit 12 at 0. If the bit is still 1, COUNTS gives the present level.
@@ -260,35 +262,35 @@ A write to COMMAND while busy is 1 is refused: the running command goes on uncha
      - an absent key was placed in the table; LOCATION gives its slot
    * - 2
      - updated
-     - insert of a present key: its tails (and groups) were rewritten in place, in the table or the stash
+     - insert of a present key: its tails (and groups) were rewritten in place, in the table or the stash; LOCATION gives the copy that was rewritten, a table slot or a stash index
    * - 3
      - stashed
-     - the insert completed, and the last displaced entry (or the new key) went to the stash
+     - the insert completed with eight moves, and the last displaced entry went to the stash; LOCATION gives the new key's table slot
    * - 4
      - full
-     - no path within eight moves and the stash is full; table and stash unchanged
+     - no path within eight moves and the stash is full; table and stash unchanged, LOCATION zero
    * - 5
      - deleted
      - the key was removed, or one copy of a key stored twice; LOCATION gives the slot that was cleared
    * - 6
      - not found
-     - delete or find of an absent key; nothing changed
+     - delete or find of an absent key; nothing changed, LOCATION zero
    * - 7
      - found
      - find of a present key; LOCATION gives where it is
    * - 8
      - cleared
-     - clear finished: every SRAM is zero, the stash is empty and both counts are zero
+     - clear finished: every SRAM is zero, the stash is empty and both counts are zero; LOCATION zero
    * - 9
      - refused
-     - clear written while lookups are enabled; nothing changed
+     - clear written while lookups are enabled, refused at once; nothing changed, LOCATION zero
    * - 10
      - timed out
      - the limit in TIMEOUT was reached while the command still needed a tile (release 1.1, see Command time-out)
 
 A find, a delete and an insert of a present key use the copy that the lookup finds first: a table copy before a stash copy, and of two table copies the one in the lower way. Two copies of one key are never in one way. Insert of a present key rewrites its slot in place and keeps the entry count. A delete of an absent key returns not found and changes nothing. After a delete the engine may move one stash entry back into the table before busy falls; COUNTS then shows it. A find changes nothing.
 
-The table is valid only after a clear. After a core reset the SRAM contents are undefined: the host clears the table with lookups disabled and then sets the enable bit.
+The table is valid only after a clear. After a core reset the SRAM contents are undefined: the host clears the table with lookups disabled and then sets the enable bit. The enable bit must stay 0 until a clear has ended.
 
 Command time-out
 ~~~~~~~~~~~~~~~~
@@ -302,9 +304,9 @@ Firing
 
 The command's count starts at 0 in the core cycle after the COMMAND write is accepted and rises by one each core cycle, in step with STATUS cycles. The count of the previous command plays no part. The time-out fires in the first cycle in which the count has reached a limit other than zero, and once fired it holds until the command ends. A write to TIMEOUT while busy is 1 therefore changes only a command whose time-out has not fired. If it writes a limit at or below the count already reached, the time-out fires two core cycles after the write reaches the core.
 
-From the firing cycle on, the engine sends no step to the tiles. It ends the command with outcome timed out in the first cycle in which it needs a tile to go on: a step to send, the answer of a step that was sent, a slot read or a round of key reads. Work that needs no tile goes on (a stash write, the evaluation of a finished lookup, the drain and stash release of a refill whose write has been answered). A command whose remaining work needs no tile ends with its normal outcome. This covers a find or a delete of an absent key whose lookup has ended, an update of a stash entry, and a delete whose refill write has been answered. A command that has sent every step but still waits for an answer ends timed out, and PROGRESS then shows the step count of a normal end.
+From the firing cycle on, the engine sends no step to the tiles. It ends the command with outcome timed out in the first cycle in which it needs a tile to go on: a step to send, the answer of a step that was sent, a slot read or a round of key reads. Work that needs no tile goes on (a stash write, a clear's clearing of the stash, the evaluation of a finished lookup, the drain and stash release of a refill whose write has been answered). A command whose remaining work needs no tile ends with its normal outcome. This covers a find or a delete of an absent key whose lookup has ended, an update of a stash entry, and a delete whose refill write has been answered. A command that has sent every step but still waits for an answer ends timed out, and PROGRESS then shows the step count of a normal end.
 
-Counted from the firing cycle's count, a timed-out command ends 3 to 9 cycles later and a command with its normal outcome at most 13 cycles later, as STATUS cycles shows. With the limit reached in the normal way this gives STATUS cycles from the limit plus 3 to the limit plus 9 for a time-out. STATUS cycles saturates at 65,535, so for limits above 65,526 a timed-out command shows 65,535.
+Counted from the firing cycle's count, a timed-out command ends 3 to 9 cycles later, a clear up to the stash depth plus 4 cycles later (16 with 12 entries), and a command with its normal outcome at most 13 cycles later, as STATUS cycles shows. With the limit reached in the normal way this gives STATUS cycles from the limit plus 3 to the limit plus 9 for a time-out, and to the limit plus 16 for a clear. STATUS cycles saturates at 65,535, and a time-out whose end lies beyond that shows 65,535.
 
 A step that was sent is never cut. Each tile completes the steps that it holds in its own order, writes each SRAM copy in a free cycle of that copy, and answers every step. A command accepted after a time-out first waits until every step of earlier commands has been answered, and only then sends its own, so an answer that arrives after its command has ended is never taken by a later command. This wait counts toward the later command's cycles and limit. While the traffic still holds the copy, later commands therefore time out with no step sent and nothing changed.
 
@@ -454,7 +456,7 @@ Second copy
 
 When STATUS bit 11 is 1, the key in PROGRESS is stored twice with equal tails and groups, in two table slots of different ways or in a table slot and a stash entry. Both copies are counted in the Bloom counters and in COUNTS, and lookups of the key are exact. The host repairs it with one delete of that key. The delete removes the copy that the lookup finds first (the table copy if the other is in the stash, else the copy in the lower way) and ends as deleted. The key stays stored with its tails and group in the other copy, with exact counters and COUNTS. Until the repair the host must not insert that key, because an update would rewrite only one copy. A find of the key reports the copy that the delete would remove.
 
-A repair delete that times out with 1 step or more has removed one copy, and the key is still stored once. It must not be repeated, since a second delete would remove the last copy. A repair that times out with 0 steps has changed nothing and is repeated.
+A repair delete that times out with 1 step or more has removed one copy. If STATUS bit 11 is then 1, the key in PROGRESS, which can be the same key, is stored twice and is repaired in the same way. Otherwise the repair is not repeated, since a second delete would remove the last copy. A repair that times out with 0 steps has changed nothing and is repeated.
 
 Host procedure
 ^^^^^^^^^^^^^^
@@ -463,7 +465,7 @@ After a time-out the host:
 
 * reads STATUS, COUNTS, LOCATION and PROGRESS;
 * repairs a second copy as above;
-* repeats the command if it still needs it, since an insert of a key that the time-out left stored rewrites it in place and a delete of a key that it removed reports not found, but never repeats a repair delete that sent a step;
+* repeats the command if it still needs it, since an insert of a key that the time-out left stored rewrites it in place and a delete of a key that it removed reports not found, but never repeats a repair delete that sent a step unless STATUS bit 11 is 1 again, as above;
 * after a clear that timed out, raises TIMEOUT as above and writes the clear again.
 
 Time-outs of inserts, deletes and finds that repeat with 0 steps show that the search traffic still takes every cycle of one SRAM copy. The waiting steps complete as soon as the traffic changes or lookups are disabled.
@@ -482,7 +484,7 @@ Resets
 
 ``rst_core_n`` must stay low for at least 32 ``clk_core`` cycles and at least 4 ``clk_reg`` cycles; ``rst_reg_n`` for at least 4 ``clk_reg`` cycles and 8 ``clk_core`` cycles. Both may be asserted at any time, alone or together, and are released synchronously inside the block.
 
-Core reset alone. The reset reaches the logic through a synchronizer and two timed flops, so it takes effect at the third ``clk_core`` edge after ``rst_core_n`` falls. From then on keys are dropped and results in flight are lost: ``resN_valid`` is 0 until 14 cycles after the first key that follows the release. The release also passes the synchronizer and the two timed flops, so the core leaves reset three ``clk_core`` cycles after ``rst_core_n`` rises. Keys offered in those three cycles are dropped. A key offered in the first cycle after them is searched and returns its result 14 cycles later (a miss, since the enable bit is 0). Every register returns to its reset value; STATUS shows the core reset seen bit. The SRAM contents become undefined. The register side sees the core reset up to four ``clk_reg`` cycles after ``rst_core_n`` falls. A read acknowledged before then returns the value read before the reset. Any other access that is waiting or in flight is held until the core is out of reset. A read that was in flight is then performed and returns the register's value after the reset. A write that was in flight is acknowledged without being performed; a write whose request rises within one ``clk_reg`` cycle of the reset may be performed after the reset or acknowledged without being performed, and STATUS bit 10 tells the host to check. An access that starts in the first ``clk_reg`` cycle after the core leaves reset completes normally.
+Core reset alone. The reset reaches the logic through a synchronizer and two timed flops, so it takes effect at the third ``clk_core`` edge after ``rst_core_n`` falls. From then on keys are dropped and results in flight are lost: ``resN_valid`` is 0 until 14 cycles after the first key that follows the release. The release also passes the synchronizer and the two timed flops, so keys sampled at the first four ``clk_core`` edges after ``rst_core_n`` rises are dropped, and the core leaves reset at the fifth. The key sampled at the fifth edge is searched and returns its result 14 cycles later (a miss, since the enable bit is 0). Every register returns to its reset value; STATUS shows the core reset seen bit. The SRAM contents become undefined. The register side sees the core reset up to four ``clk_reg`` cycles after ``rst_core_n`` falls. A read acknowledged before then returns the value read before the reset. Any other access that is waiting or in flight is held until the core is out of reset. A read that was in flight is then performed and returns the register's value after the reset. A write that was in flight is acknowledged without being performed; a write whose request rises within one ``clk_reg`` cycle of the fall of ``rst_core_n`` may be performed after the reset or acknowledged without being performed, and STATUS bit 10 tells the host to check. An access that starts in the first ``clk_reg`` cycle after the core leaves reset completes normally.
 
 Register reset alone. ``reg_ack`` falls and stays low during the reset, and lookups and commands in the core go on. A write in flight may or may not have been performed. A request that is high in the first ``clk_reg`` cycle after the release is taken as a new access and completes normally.
 

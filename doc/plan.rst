@@ -248,7 +248,7 @@ Insert
 
 The engine copies the key and both tails when it accepts a command, so the operand registers can be rewritten while it is busy. An insert first looks the key up: it sends read keys to the key's four candidate buckets and compares the stash. A present key has its slot rewritten in place (outcome updated). Otherwise the first free slot, by way and then by slot, takes the entry: a counter increment in that tile, then the slot write (outcome inserted).
 
-With the four buckets full, the engine searches a path of at most eight moves by key reads only. In each round it picks a victim slot among the buckets just read, never a slot already on the path, by a rotating choice, and reads the keys of the victim's three other candidate buckets. The path ends at the first free slot found. If the eighth victim has no free slot, it goes to the stash; with the stash full the insert fails (outcome full) and the table is left unchanged.
+With the four buckets full, the engine searches a path of at most eight moves by key reads only. In each round it picks a victim slot among the buckets just read, never a slot already on the path, by a rotating choice, and reads the keys of the victim's three other candidate buckets. The path ends in the first round that finds a free slot, and its last entry takes the first free slot of that round's buckets, by way and then by slot. If the eighth victim has no free slot, it goes to the stash; with the stash full the insert fails (outcome full) and the table is left unchanged.
 
 The moves are executed from the free end backwards, so that every entry stays findable. Each victim's full slot is read before it moves. One move of entry E from slot P to slot Q is done in this order:
 
@@ -264,7 +264,7 @@ The engine does not stop to wait for an acknowledgement. As soon as a slot write
 Delete, find and clear
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A delete looks the key up, clears its slot (a slot write of zeros), waits for the acknowledgement and then decrements the counters; a stash entry is simply invalidated. After a delete, if the stash holds an entry, the engine tries to move its lowest valid stash entry back into a free slot of one of that entry's four candidate buckets, under the same order (increment, write, acknowledgement, drain, then invalidate the stash entry). A find looks the key up and reports where it is.
+A delete looks the key up, clears its slot (a slot write of zeros), waits for the acknowledgement and then decrements the counters; a stash entry is simply invalidated. After a delete, if the stash holds an entry, the engine tries to move its lowest valid stash entry back into the first free slot, by way and then by slot, of that entry's four candidate buckets, under the same order (increment, write, acknowledgement, drain, then invalidate the stash entry). A find looks the key up and reports where it is.
 
 A clear writes zeros to every SRAM of every tile, invalidates every stash entry and sets the occupancy and stash counts to zero. It is refused while lookups are enabled, because searches would then take the SRAM cycles and read half-cleared buckets.
 
@@ -325,7 +325,7 @@ The tile is unchanged. It cannot drop a queued command and does not need to, bec
      - none
      - no
    * - ``CLEAR_START``, ``CLEAR``
-     - no earlier step outstanding, stash clearing, clear answers
+     - no earlier step outstanding, clear answers; the stash clearing needs no tile and runs on
      - 0
      - none, SRAMs and stash undefined
      - no
@@ -412,7 +412,7 @@ The tile is unchanged. It cannot drop a queued command and does not need to, bec
 
 The COUNTS column is taken against the value before the command in every row. In the last row the steps are all sent but an answer is still due, so the command ends timed out with the step count of a normal end.
 
-The write of a path into the stash needs no credit, so a path into the stash passes from 0 to 2 steps without a cycle in which it could end. The longest run of states that need no tile and end timed out starts with a lookup round of a delete that finds its key in the stash and ends at the next round (``ROUND``, ``EVALUATE``, ``DELETE_STASH``, ``REFILL_SETTLE``, ``REFILL_CHECK``, ``HASH``, ``ROUND``). With the cycle in ``FINISH`` and the done pulse, a timed-out command therefore shows STATUS cycles 3 to 9 above the count at firing. A refill whose write is answered in the firing cycle runs its drain (9 cycles), the release and ``FINISH``, and ends as deleted 13 above it.
+The write of a path into the stash needs no credit, so a path into the stash passes from 0 to 2 steps without a cycle in which it could end. The longest run of states that need no tile and end timed out starts with a lookup round of a delete that finds its key in the stash and ends at the next round (``ROUND``, ``EVALUATE``, ``DELETE_STASH``, ``REFILL_SETTLE``, ``REFILL_CHECK``, ``HASH``, ``ROUND``). With the cycle in ``FINISH`` and the done pulse, a timed-out command therefore shows STATUS cycles 3 to 9 above the count at firing. A clear is the exception. Its first STASH_DEPTH cycles in ``CLEAR`` clear the stash, one entry a cycle, and need no tile, so a clear that fires in ``CLEAR_START`` with nothing outstanding, or during those cycles, ends when they are done, up to STASH_DEPTH + 4 above the count at firing (16 at the depth of 12). A refill whose write is answered in the firing cycle runs its drain (9 cycles), the release and ``FINISH``, and ends as deleted 13 above it.
 
 Time of deletes and clears
 ^^^^^^^^^^^^^^^^^^^^^^^^^^

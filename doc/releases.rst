@@ -25,6 +25,8 @@ Open in release 2.2:
 * The macro has no revision register, so a host learns A1 from the chip's revision.
 * The open items of release 2.1 hold for A1.
 
+After the release the interface specification was corrected: a timed-out clear ends up to 16 cycles after the firing, a repair delete is repeated while STATUS bit 11 names a key, the stash count rises two cycles before STATUS shows busy at 0, and the new key never goes to the stash. Eight unstated cases were added, among them LOCATION after every outcome, the release of the core reset by edges and the clocks' frequency range. The design and the GDS did not change (run record Interface corrections after release 2.2).
+
 Release 2.1: A0 base
 --------------------
 

@@ -60,6 +60,8 @@ A1 keeps every target of the A0 column, and the tile is the A0 tile. Its figures
 
 ## Status
 
+After release 2.2 the interface specification was corrected in four statements that the design does not meet and in eight cases that it left unstated, with the plan and the integration notes where they repeat them. The RTL, the bench, the layouts and every GDS are unchanged, so every figure above still comes from the commit named with it (run record Interface corrections after release 2.2).
+
 Signed off:
 
 - Release 2.2, A1, at `a0360a8`: one clean rebuild (`make signoff SIGNOFF_FLAGS=--release`, 161 minutes) gave SIGNOFF PASS under the release bars for all eight levels (the seven of release 2.1 and `ecmp_classifier_a1`), the seven earlier GDS unchanged, the A1 top differing from the A0 top on M1 to M4 and V1 to V3 alone, and every project check passing but the port-register clock spread that A1 keeps from A0, which is pending (run record Release 2.2).
@@ -98,6 +100,8 @@ Open:
 - The bench's check that a set wins over a clearing write in the same cycle rests on two timings that the interface specification does not promise (a read and a write that rise together are taken in one core cycle, and a fixed delay from the end of starvation to a delete's stash write). The run does not check a read in the very cycle in which the count reaches 10, the bit during a core reset, or a core reset with the stash at 10 or more (run record Release 2.2).
 - The project's equivalence job compares the spare flop under the synthesized register's name, given in the job's copy of the netlist, and its bad copy in the new logic changes the read term: a wrong set term shows only after ten stash inserts, beyond the job's search (run record Release 2.2).
 - The macro has no revision register, so a host learns A1 from the chip's own revision (integration notes, section Release 2.2: A1).
+- The bench holds every timed-out command to the limit plus 9, a clear included, where the interface specification now allows a clear up to 16. It runs no clear that times out during its stash clearing, no second repair of a key whose first repair's refill took the key's own stash copy, and no COUNTS read in the last two busy cycles of a stashed insert (run record Interface corrections after release 2.2).
+- The bench is timed for the rated clocks. At a core clock of 8 ns or a register clock of 20 ns, the `workload` and `reset_reg` runs pass, while checks that rest on the rated timing fail (the KEY write across a core reset at 8 ns, the busy check at 20 ns, the stash high race, the timed phase of the `cycle` run and its 1 ms watchdog), and the bench's core reset of 32 core cycles is shorter than the four register cycles that the specification asks for at 20 ns. So the specification's statement that either clock may run slower is covered only in part (run record Interface corrections after release 2.2).
 
 ## Building and testing
 
