@@ -124,22 +124,18 @@ $(foreach level,bank_tile ecmp_classifier,$(eval $(REPORTS_DIR)/layout_$(level).
 
 .NOTPARALLEL: $(REPORTS_DIR)/layout_bank_tile.txt $(REPORTS_DIR)/layout_ecmp_classifier.txt
 
-# $(call layout_verdicts,LEVEL) fails on any corner's FAIL, unless the level's row
-# (layout_report_LEVEL, with the build's level suffix) stands in the pending list. A row
-# under which every corner passes fails too, since it must then be removed.
+# $(call layout_verdicts,LEVEL) fails on any corner's FAIL that no row of the pending list
+# names. A row names the level (layout_report_LEVEL, with the build's level suffix), the
+# report's check and one item with its bound, for example
+# layout_report_ecmp_classifier_a0:clocks:clk_core_port_spread_SS_31.1ps, and waives only that
+# failure at that corner up to the bound. A row under which nothing fails fails too.
 PENDING_FILE ?= signoff/pending
 LAYOUT_PENDING_SUFFIX ?= $(LEVEL_SUFFIX)
 
 define layout_verdicts
 	@cat $(REPORTS_DIR)/layout_$(1).txt
-	@key=layout_report_$(1)$(LAYOUT_PENDING_SUFFIX); row=$$(grep "^$$key " $(PENDING_FILE) || true); \
-	for corner in $(LAYOUT_CORNERS); do \
-	  report=$(REPORTS_DIR)/layout_$(1)_$$corner.txt; \
-	  tail -n 1 $$report | grep -q ': PASS$$' || { echo "$$report: $$(tail -n 1 $$report)"; failed=1; }; \
-	done; \
-	if [ -n "$${failed:-}" ] && [ -n "$$row" ]; then echo "OPEN: pending $$row"; exit 0; fi; \
-	if [ -z "$${failed:-}" ] && [ -n "$$row" ]; then echo "FAIL: $$key stands in $(PENDING_FILE), but every corner passes"; exit 1; fi; \
-	exit $${failed:-0}
+	python3 scripts/layout_verdict.py --key layout_report_$(1)$(LAYOUT_PENDING_SUFFIX) --pending $(PENDING_FILE) \
+	  $(foreach corner,$(LAYOUT_CORNERS),--report $(corner)=$(REPORTS_DIR)/layout_$(1)_$(corner).txt)
 endef
 
 layout-report-tile: $(REPORTS_DIR)/layout_bank_tile.txt
@@ -299,6 +295,44 @@ check-layout-pending: $(REPORTS_DIR)/layout_bank_tile.txt
 	    > $(REPORTS_DIR)/case_pending.txt 2>&1; then \
 	  echo "the pending row of a passing layout report passed and must fail"; exit 1; \
 	fi
-	grep '^FAIL: layout_report_bank_tile$(LEVEL_SUFFIX) stands in' $(REPORTS_DIR)/case_pending.txt
+	grep '^FAIL: layout_report_bank_tile$(LEVEL_SUFFIX):clocks:.* stands in .*$(comma) but nothing that it names fails' $(REPORTS_DIR)/case_pending.txt
 
-.PHONY: check-layout-pending
+# Made-up corner reports against the real pending list: only the SS spread of the A1 top up
+# to its bound passes, and every other failure, a row without a bound and a row that names
+# the level alone fail.
+comma := ,
+VERDICT_CASES := tests/cases/layout_verdict
+VERDICT_CASE_DIR := $(REPORTS_DIR)/verdict_cases
+verdict_case = python3 scripts/layout_verdict.py --key layout_report_ecmp_classifier_a1 --pending $(1) \
+  --report SS=$(VERDICT_CASES)/$(2) --report TT=$(VERDICT_CASES)/$(3) --report FF=$(VERDICT_CASES)/$(4) \
+  > $(VERDICT_CASE_DIR)/$(5).txt 2>&1
+
+define expect_verdict_failure
+	if $(call verdict_case,$(1),$(2),$(3),$(4),$(5)); then echo "layout verdict case $(5) passed and must fail"; exit 1; fi
+	grep -q '$(6)' $(VERDICT_CASE_DIR)/$(5).txt || \
+	  { echo "layout verdict case $(5) failed for another reason:"; cat $(VERDICT_CASE_DIR)/$(5).txt; exit 1; }
+	@echo "layout verdict case $(5): $$(grep -m 1 '$(6)' $(VERDICT_CASE_DIR)/$(5).txt)"
+endef
+
+check-layout-verdict: scripts/layout_verdict.py signoff/pending $(wildcard $(VERDICT_CASES)/*)
+	@rm -rf $(VERDICT_CASE_DIR)
+	@mkdir -p $(VERDICT_CASE_DIR)
+	$(call verdict_case,signoff/pending,spread_SS.txt,clean_TT.txt,clean_FF.txt,spread) || \
+	  { echo "the spread that the pending row names failed the verdict:"; cat $(VERDICT_CASE_DIR)/spread.txt; exit 1; }
+	grep -q '^layout verdict of layout_report_ecmp_classifier_a1: OPEN$$' $(VERDICT_CASE_DIR)/spread.txt
+	$(call expect_verdict_failure,signoff/pending,no_spef_SS.txt,no_parasitics_TT.txt,unloaded_FF.txt,unread,^FAIL: SS: FAIL read: parasitics)
+	grep -q '^FAIL: TT: FAIL parasitics: 24 driven nets' $(VERDICT_CASE_DIR)/unread.txt
+	grep -q '^FAIL: FF: FAIL cells: 3 cells drive no load' $(VERDICT_CASE_DIR)/unread.txt
+	$(call expect_verdict_failure,signoff/pending,spread_over_SS.txt,clean_TT.txt,clean_FF.txt,over,^FAIL: SS: .* lie 31.5 ps)
+	$(call expect_verdict_failure,signoff/pending,clean_SS.txt,spread_TT.txt,clean_FF.txt,other_corner,^FAIL: TT: .* lie 30.4 ps)
+	$(call expect_verdict_failure,signoff/pending,spread_no_tree_SS.txt,clean_TT.txt,clean_FF.txt,second_failure,^FAIL: SS: FAIL clocks: clk_core has no clock tree)
+	$(call expect_verdict_failure,signoff/pending,cut_SS.txt,clean_TT.txt,clean_FF.txt,cut,^FAIL: SS: report .* ends in an unparsed line)
+	$(call expect_verdict_failure,signoff/pending,pass_with_failure_SS.txt,clean_TT.txt,clean_FF.txt,pass_over_failure,^FAIL: SS: report .* ends in PASS with 1 FAIL lines)
+	$(call expect_verdict_failure,signoff/pending,absent_SS.txt,clean_TT.txt,clean_FF.txt,absent,^FAIL: SS: report .* can.t be read)
+	$(call expect_verdict_failure,signoff/pending,clean_SS.txt,clean_TT.txt,clean_FF.txt,unused_row,stands in signoff/pending$(comma) but nothing)
+	$(call expect_verdict_failure,$(VERDICT_CASES)/pending_level_alone.txt,spread_SS.txt,clean_TT.txt,clean_FF.txt,level_alone,names the level alone)
+	$(call expect_verdict_failure,$(VERDICT_CASES)/pending_no_bound.txt,spread_SS.txt,clean_TT.txt,clean_FF.txt,no_bound,names no item that this verdict can match)
+
+CHECK_TARGETS += check-layout-verdict
+
+.PHONY: check-layout-pending check-layout-verdict
