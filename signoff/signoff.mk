@@ -27,6 +27,44 @@ $(foreach level,bank_tile ecmp_classifier,$(eval $(call function_rules,$(level))
 function-tile: $(SIGNOFF_OUT)/function_bank_tile.passed
 function-top: $(SIGNOFF_OUT)/function_ecmp_classifier.passed
 
+# PATCHED SOURCES
+# The tops of releases 1.1, 2.0 and 2.1 are built from one source set, the 1.0 sources with
+# the time-out patch, and A1 adds its own patch. The grade's copy of the time-out set and
+# A1's copy are each benched after their patch step, A1, the top that ships, with mutants
+# and the time-out set with coverage alone. The patched files are hashed once the patch
+# step has written them.
+FUNCTION_CHECKS_ecmp_classifier_1200 ?= lock,design,bench,coverage
+FUNCTION_CHECKS_ecmp_classifier_a1 ?= lock,design,bench,coverage,mutants
+FUNCTION_DESIGN_ecmp_classifier_1200 := designs/ecmp_classifier_1200.json
+FUNCTION_DESIGN_ecmp_classifier_a1 := designs/ecmp_classifier_a1.json
+
+patched_function_files = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]+d["bench"]["files"]))' \
+  $(FUNCTION_DESIGN_$(1))) $(wildcard tb/macros/*.sv)
+patched_function_configs = signoff/$(1).toml signoff/ecmp_classifier_1200.limits.toml signoff/ecmp_classifier_power.toml \
+  signoff/pending $(FUNCTION_DESIGN_$(1))
+
+define patched_function_rules
+$(SIGNOFF_OUT)/function_$(1).sha256: $(call patched_function_configs,$(1)) FORCE
+	$$(call content_hash,$(call patched_function_files,$(1)) $(call patched_function_configs,$(1)),$(FUNCTION_CHECKS_$(1)) $(SIGNOFF_VERSION))
+
+$(SIGNOFF_OUT)/function_$(1).passed: $(SIGNOFF_OUT)/function_$(1).sha256
+	rm -f $$@
+	$(SIGNOFF) run signoff/$(1).toml --only $(FUNCTION_CHECKS_$(1)) -j $(FUNCTION_CORES) --out $(SIGNOFF_OUT)/function_$(1) \
+	  | tee $(SIGNOFF_OUT)/function_$(1).log
+	tail -n 1 $(SIGNOFF_OUT)/function_$(1).log | grep -q '^SIGNOFF PARTIAL '
+	touch $$@
+endef
+
+$(foreach level,ecmp_classifier_1200 ecmp_classifier_a1,$(eval $(call patched_function_rules,$(level))))
+
+function-grade:
+	$(MAKE) --no-print-directory GRADE=1200 eco-patch
+	$(MAKE) --no-print-directory $(SIGNOFF_OUT)/function_ecmp_classifier_1200.passed
+
+function-a1:
+	$(MAKE) --no-print-directory BASE=a0 ECO_NAME=a1 eco-patch
+	$(MAKE) --no-print-directory $(SIGNOFF_OUT)/function_ecmp_classifier_a1.passed
+
 # WHOLE SIGN-OFF
 # Every level is rebuilt to its GDS and views, the tile is signed off before the top,
 # whose levels check reads the tile's run, and the project's own reports follow. A
@@ -83,7 +121,7 @@ cell-report-placed-%: $(FLOW_DIR)/%/4_place.odb $(CELL_LISTS)
 # CONTINUOUS INTEGRATION
 # The README's test command. The parts run side by side, each one target after another
 # into its own log in build/ci, and they build no file in common, so they can't race on
-# one. The layout part takes the tile on through scan stitching and its clock tree only
+# one. Each patched source set is benched in the part that patches it. The layout part takes the tile on through scan stitching and its clock tree only
 # for the placed views and the check cases. Every check in CHECK_TARGETS runs there, so
 # it must take its input from what this part builds. Routing, GDS and the checks on the
 # final layouts run in make signoff alone.
@@ -91,8 +129,8 @@ CI_DIR := $(BUILD)/ci
 CI_PARTS := function-top function-tile layout grade proofs base
 CI_TARGETS_function-top := function-top
 CI_TARGETS_function-tile := function-tile
-CI_TARGETS_grade := grade-early
-CI_TARGETS_base := base-early
+CI_TARGETS_grade := grade-early function-grade
+CI_TARGETS_base := base-early function-a1
 CI_TARGETS_proofs = $(PROOF_TARGETS)
 CI_TARGETS_layout = cells synth-tile synth-top flow-tile-place floorplan-check-tile cell-report-placed-bank_tile \
   equiv-tile-placed early-tile flow-tile-cts flow-tile-placed-views early-top $(CHECK_TARGETS)
@@ -134,4 +172,4 @@ ci:
 clean::
 	rm -rf $(CI_DIR)
 
-.PHONY: ci function-tile function-top signoff signoff-tile signoff-top
+.PHONY: ci function-tile function-top function-grade function-a1 signoff signoff-tile signoff-top
