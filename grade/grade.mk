@@ -169,7 +169,8 @@ GRADE_REPORTS := flat-timing layout-report-tile layout-report-top scan-shift-til
 grade-flow: flow-tile-final flow-tile-views flow-top-final flow-top-views
 
 # CI takes both levels through synthesis and the tile through its tree, for the early
-# checks of both levels' constraints and the floorplan check of the placed tile.
+# checks of both levels' constraints and the floorplan check of the placed tile, and then
+# benches the grade's patched sources.
 grade-early: synth-tile synth-top flow-tile-place floorplan-check-tile early-tile flow-tile-cts flow-tile-placed-views early-top
 
 grade-signoff:
@@ -186,7 +187,7 @@ ifneq ($(BASE),)
 # A0 BASE
 # The grade's checks, the spare reports of both levels with their bad copies, the placed
 # tile's floorplan check and the further DRC draws, then revision A1 on the routed A0 top.
-# CI holds the placed tile's spares and the A1 bench's bad copies.
+# CI holds the placed tile's spares and the A1 bench's bad copies, and then benches A1.
 BASE_REPORTS := $(GRADE_REPORTS) floorplan-check-tile spare-report check-spare-report check-layout-pending
 
 base-early: synth-tile flow-tile-place floorplan-check-tile spare-report-placed-tile check-spare-report check-a1-bench-cases

@@ -62,6 +62,8 @@ A1 keeps every target of the A0 column, and the tile is the A0 tile. Its figures
 
 After release 2.2 the interface specification was corrected in four statements that the design does not meet and in eight cases that it left unstated, with the plan and the integration notes where they repeat them. The RTL, the bench, the layouts and every GDS are unchanged, so every figure above still comes from the commit named with it (run record Interface corrections after release 2.2).
 
+Two of the project's checks were made stricter after release 2.2, again with every GDS unchanged. The layout verdict waives a row of signoff/pending only for the one item that the row names (`layout_report_LEVEL:CHECK:ITEM`, with corner and bound), so the A0 and A1 tops pass as OPEN on their SS port-register spread of 31.1 ps alone. CI benches the patched sources of A1, with mutants, and the grade's copy of the time-out set, with coverage (run record Layout verdict and benches of the patched sources).
+
 Signed off:
 
 - Release 2.2, A1, at `a0360a8`: one clean rebuild (`make signoff SIGNOFF_FLAGS=--release`, 161 minutes) gave SIGNOFF PASS under the release bars for all eight levels (the seven of release 2.1 and `ecmp_classifier_a1`), the seven earlier GDS unchanged, the A1 top differing from the A0 top on M1 to M4 and V1 to V3 alone, and every project check passing but the port-register clock spread that A1 keeps from A0, which is pending (run record Release 2.2).
@@ -116,11 +118,13 @@ CI runs six parts side by side, each into its own log in build/ci/, and names an
 | function-top | bench, coverage and mutants of the top through the sign-off command (`--only`) |
 | function-tile | bench and coverage of the tile through the sign-off command |
 | layout | cell list, synthesis of both levels, the tile's flow through global placement with its checks and equivalence, the early sign-off of the placed tile and the synthesized top, and the bad-input runs of the project's checks (`make check`) |
-| grade | the 1.2 GHz grade in build/grade_1200/: synthesis at 833 ps, the tile's flow through its clock tree, and the early sign-off of both levels (`make grade-early`) |
+| grade | the 1.2 GHz grade in build/grade_1200/: synthesis at 833 ps, the tile's flow through its clock tree, and the early sign-off of both levels (`make grade-early`), then bench and coverage of the grade's patched sources through the sign-off command (`make function-grade`) |
 | proofs | the formal proofs of tb/formal/ that take under a minute (`PROOF_TARGETS`) |
-| base | the A0 base in build/a0/: synthesis of the tile, its flow through global placement with the spare clusters, its floorplan check, the spare report of the placed tile with its bad copies, and the six bad copies of the A1 RTL against the bench's `stash_high` run (`make base-early`) |
+| base | the A0 base in build/a0/: synthesis of the tile, its flow through global placement with the spare clusters, its floorplan check, the spare report of the placed tile with its bad copies, and the six bad copies of the A1 RTL against the bench's `stash_high` run (`make base-early`), then bench, coverage and mutants of the A1 top's patched sources through the sign-off command (`make function-a1`) |
 
-A check added to `CHECK_TARGETS` joins CI, and must take its input from what CI builds. A clean clone of `a0360a8` with an empty build and an empty HOME passed all 61 targets in 656 s on 15 cores, beside a release run (the base part, with the A1 bad copies, in 57 s).
+CI benches every source set that ships. The tile and the 1.0 top are built from rtl/. The tops of releases 1.1, 2.0 and 2.1 are built from the time-out set, rtl/ with eco/timeout.patch, which CI benches in the grade's copy; the ECO level's copy in build/eco/src is made by the same patch from the same files and is not benched again in CI. The A1 top adds eco/a1_stash_high.patch. Mutants are drawn in CI on the 1.0 top and on A1, whose sources hold the whole time-out set, and on the time-out set's own levels in `make signoff`. In a scratch clone, `make function-a1 ECO_PATCHES="eco/timeout.patch eco/a1_stash_high.patch tests/cases/timeout_fires_late.patch"` shows the A1 part failing on a time-out that fires a cycle late.
+
+A check added to `CHECK_TARGETS` joins CI, and must take its input from what CI builds. A clean clone of `8f586be` with an empty build and an empty HOME passed all 64 targets in 1,110 s on 15 cores with nothing beside it. The base part, which ends with the A1 bench and its mutants (1,013 s), is the longest, then function-top (922 s) and layout (895 s).
 
 `make signoff` rebuilds the tile and the 1.0 top from a clean checkout, runs the sign-off command on each and then the project's own checks on the final layouts. It then applies the functional ECO of release 1.1 to the routed top (`make eco`) and signs off the ECO level, and builds and signs off the 1.2 GHz grade in build/grade_1200/ (`make grade-signoff`). After the grade it builds and signs off the A0 base in build/a0/ with `make base-signoff` (levels `bank_tile_a0` and `ecmp_classifier_a0`), and then revision A1 on the routed A0 top in build/a0/a1/ with `make BASE=a0 a1-signoff` (level `ecmp_classifier_a1`, eco/README.rst). `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and took 161 minutes on 15 cores for all eight levels in the release 2.2 run.
 
