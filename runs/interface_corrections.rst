@@ -44,7 +44,7 @@ What was run and read
 
 Every item was traced in the RTL of release 2.2 (the 1.0 sources with the time-out and A1 patches), in the move engine, the register file, the register port, the key input and the reset synchronizers.
 
-The clear's bound was also simulated, because a clear that fires in ``CLEAR_START`` with nothing outstanding could have ended one cycle later than one that fires in ``CLEAR``. It does not, since the command start reaches the engine one cycle after the register file accepts the write. The runs used the bench's ``cycle`` run on the RTL in a copy outside the repository, with a phase that writes clears under low limits and with the bench's end check widened, at stash depth 12 and the rated clocks:
+The clear's bound was also simulated. By the RTL the worst case is a clear that fires in ``CLEAR_START`` with nothing outstanding, which goes on into ``CLEAR`` and ends 16 cycles after the firing count, while one that fires in ``CLEAR`` ends sooner. A clear at a limit of 1 is that case, because the command start reaches the engine a cycle after the register file accepts the write, and a clear at a limit of 2 fires in ``CLEAR`` and ends 15 cycles after it. The runs used the bench's ``cycle`` run on the RTL in a copy outside the repository, with a phase that writes clears under low limits and with the bench's end check widened, at stash depth 12 and the rated clocks:
 
 .. list-table::
    :header-rows: 1
