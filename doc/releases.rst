@@ -27,7 +27,7 @@ Open in release 2.2:
 
 After the release the interface specification was corrected: a timed-out clear ends up to 16 cycles after the firing, a repair delete is repeated while STATUS bit 11 names a key, the stash count rises two cycles before STATUS shows busy at 0, and the new key never goes to the stash. Eight unstated cases were added, among them LOCATION after every outcome, the release of the core reset by edges and the clocks' frequency range. The design and the GDS did not change (run record Interface corrections after release 2.2).
 
-Two project checks were made stricter after the release. The layout verdict waives a pending row only for the item, corner and bound that the row names, and CI benches the patched sources of A1 with mutants and the grade's copy of the time-out set with coverage. The A1 top still signs off, and its only open layout item is the SS port-register spread of 31.1 ps (run record Layout verdict and benches of the patched sources).
+Two project checks were made stricter after the release. The layout verdict waives a pending row only for the item, corner and bound that the row names, and CI benches the patched sources of A1 with mutants and the grade's copy of the time-out set with coverage. The A1 top still signs off, and its only open layout item is the SS port-register spread of 31.1 ps (run record Layout verdict and benches of the patched sources). The pending rows of the layout verdict were then keyed without a colon, as the project's own rows must be (run record Pending keys without a colon).
 
 Release 2.1: A0 base
 --------------------

@@ -8,7 +8,7 @@ Layout verdict
 
 The verdict looked the pending list up by the level's name alone. With the A0 or the A1 top's row in place, a corner report that ended in FAIL for any reason printed ``OPEN: pending ...`` and the target passed. The rows were meant for one item, the SS port-register spread of 31.1 ps against 30 ps.
 
-``scripts/layout_verdict.py`` now reads each row as ``layout_report_LEVEL:CHECK:ITEM``, in the form of the sign-off command's own keys, with the corner and the bound in the item. The two rows are ``layout_report_ecmp_classifier_a0:clocks:clk_core_port_spread_SS_31.1ps`` and the same for ``_a1``. The sign-off command reads them as the project's own, since their name is no configuration's. A row with the level's name as its whole key, as the command would read ``ecmp_classifier_a1:layout_report:...``, is refused by the command itself (``must name one check of this configuration``), so the level goes into the name. The verdict waives only a report line that is the named clock's port-spread failure at the named corner, at or under the bound. It fails on every other FAIL line, on a report that is missing, ends in an unparsed line or ends in PASS beside a FAIL line, on a row that names the level alone or no item that it can match, and on a row under which nothing fails.
+``scripts/layout_verdict.py`` now reads each row as ``layout_report_LEVEL:CHECK:ITEM``, in the form of the sign-off command's own keys, with the corner and the bound in the item. The two rows are ``layout_report_ecmp_classifier_a0:clocks:clk_core_port_spread_SS_31.1ps`` and the same for ``_a1``. The sign-off command reads them as the project's own, since their name is no configuration's. A row with the level's name as its whole key, as the command would read ``ecmp_classifier_a1:layout_report:...``, is refused by the command itself (``must name one check of this configuration``), so the level goes into the name. The verdict waives only a report line that is the named clock's port-spread failure at the named corner, at or under the bound. It fails on every other FAIL line, on a report that is missing, ends in an unparsed line or ends in PASS beside a FAIL line, on a row that names the level alone or no item that it can match, and on a row under which nothing fails. The rows have since been keyed without a colon (run record Pending keys without a colon).
 
 ``make check-layout-verdict`` (in ``make check``, so in CI's layout part) runs it on made-up corner reports against the real pending list:
 

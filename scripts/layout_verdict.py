@@ -9,10 +9,18 @@ SUMMARY = re.compile(r"^layout report of (\S+), (\S+) corner: (PASS|FAIL \(.*\))
 PORT_SPREAD = re.compile(r"^FAIL clocks: (\S+) registers on paths to and from the ports of \S+ lie (\d+\.\d) ps "
                          r"from the mean of all registers, more than \d+ ps$")
 PORT_SPREAD_ITEM = re.compile(r"^(\w+)_port_spread_([A-Z]{2})_(\d+\.\d)ps$")
+PREFIX = "layout_report_"
 
 
-def read_rows(path, key):
-    """Rows of this level as (key, check, item, reason), and the rows that can't stand."""
+def row_level(name, levels):
+    """The longest level that the row's name begins with, since one level's name can begin another's."""
+    owners = [level for level in levels if name == PREFIX + level or name.startswith(PREFIX + level + "_")]
+    return max(owners, key=len) if owners else None
+
+
+def read_rows(path, level, levels):
+    """Rows of this level as (name, item, reason), and the rows that can't stand."""
+    key = PREFIX + level
     rows = []
     problems = []
     with open(path) as handle:
@@ -23,20 +31,27 @@ def read_rows(path, key):
             fields = line.split(None, 1)
             name = fields[0]
             reason = fields[1] if len(fields) > 1 else ""
+            if not name.startswith(PREFIX):
+                continue
+            if ":" in name:
+                problems.append(f"{path}:{number}: row {name} carries a colon, so it reads as a key "
+                                f"of the sign-off command; key it as {key}_ITEM")
+                continue
+            owner = row_level(name, levels)
+            if owner is None:
+                problems.append(f"{path}:{number}: row {name} names no level of the project "
+                                f"({', '.join(sorted(levels))})")
+                continue
+            if owner != level:
+                continue
             if name == key:
                 problems.append(f"{path}:{number}: row {name} names the level alone; "
-                                f"name the check and item as {key}:CHECK:ITEM")
-                continue
-            if not name.startswith(key + ":"):
-                continue
-            parts = name.split(":")
-            if len(parts) != 3:
-                problems.append(f"{path}:{number}: row {name} is not {key}:CHECK:ITEM")
+                                f"name the item as {key}_CLOCK_port_spread_CORNER_N.Nps")
                 continue
             if not reason:
                 problems.append(f"{path}:{number}: row {name} gives no reason")
                 continue
-            rows.append((name, parts[1], parts[2], reason))
+            rows.append((name, name[len(key) + 1:], reason))
     return rows, problems
 
 
@@ -62,10 +77,10 @@ def read_report(corner, path):
 
 def waiver(row, corner, line):
     """The row's bound if it waives this failure line at this corner, else None."""
-    _, check, item, _ = row
+    _, item, _ = row
     item_match = PORT_SPREAD_ITEM.match(item)
     line_match = PORT_SPREAD.match(line)
-    if check != "clocks" or not item_match or not line_match:
+    if not item_match or not line_match:
         return None
     clock, row_corner, bound = item_match.group(1), item_match.group(2), float(item_match.group(3))
     if clock != line_match.group(1) or row_corner != corner or float(line_match.group(2)) > bound:
@@ -75,17 +90,19 @@ def waiver(row, corner, line):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--key", required=True, help="layout_report_LEVEL, the rows' NAME")
+    parser.add_argument("--level", required=True, help="the level whose reports these are")
+    parser.add_argument("--levels", nargs="+", required=True, help="every level of the project")
     parser.add_argument("--pending", required=True)
     parser.add_argument("--report", action="append", required=True, metavar="CORNER=PATH")
     args = parser.parse_args()
 
-    rows, problems = read_rows(args.pending, args.key)
+    key = PREFIX + args.level
+    rows, problems = read_rows(args.pending, args.level, set(args.levels) | {args.level})
     for row in rows:
-        if row[1] != "clocks" or not PORT_SPREAD_ITEM.match(row[2]):
+        if not PORT_SPREAD_ITEM.match(row[1]):
             problems.append(f"row {row[0]} names no item that this verdict can match "
-                            f"(clocks:CLOCK_port_spread_CORNER_N.Nps)")
-    rows = [row for row in rows if row[1] == "clocks" and PORT_SPREAD_ITEM.match(row[2])]
+                            f"({key}_CLOCK_port_spread_CORNER_N.Nps)")
+    rows = [row for row in rows if PORT_SPREAD_ITEM.match(row[1])]
 
     used = set()
     opened = []
@@ -103,7 +120,7 @@ def main():
             if taken:
                 row, bound = taken[0]
                 used.add(row[0])
-                opened.append(f"OPEN: {corner}: {line[5:]}; pending {row[0]} (at most {bound:.1f} ps): {row[3]}")
+                opened.append(f"OPEN: {corner}: {line[5:]}; pending {row[0]} (at most {bound:.1f} ps): {row[2]}")
             else:
                 problems.append(f"{corner}: {line}")
 
@@ -116,9 +133,9 @@ def main():
     for line in problems:
         print(f"FAIL: {line}")
     if problems:
-        print(f"layout verdict of {args.key}: FAIL")
+        print(f"layout verdict of {key}: FAIL")
         return 1
-    print(f"layout verdict of {args.key}: {'OPEN' if opened else 'PASS'}")
+    print(f"layout verdict of {key}: {'OPEN' if opened else 'PASS'}")
     return 0
 
 

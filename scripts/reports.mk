@@ -125,16 +125,18 @@ $(foreach level,bank_tile ecmp_classifier,$(eval $(REPORTS_DIR)/layout_$(level).
 .NOTPARALLEL: $(REPORTS_DIR)/layout_bank_tile.txt $(REPORTS_DIR)/layout_ecmp_classifier.txt
 
 # $(call layout_verdicts,LEVEL) fails on any corner's FAIL that no row of the pending list
-# names. A row names the level (layout_report_LEVEL, with the build's level suffix), the
-# report's check and one item with its bound, for example
-# layout_report_ecmp_classifier_a0:clocks:clk_core_port_spread_SS_31.1ps, and waives only that
-# failure at that corner up to the bound. A row under which nothing fails fails too.
+# names. A row is keyed layout_report_LEVEL_ITEM, with the build's level suffix in LEVEL and the
+# corner and bound in ITEM (layout_report_ecmp_classifier_a0_clk_core_port_spread_SS_31.1ps),
+# and waives only that failure at that corner up to the bound. A row under which nothing fails
+# fails too. The verdict is given every level of the project, because one level's name begins
+# another's (ecmp_classifier and ecmp_classifier_a1) and a row belongs to the longest.
 PENDING_FILE ?= signoff/pending
 LAYOUT_PENDING_SUFFIX ?= $(LEVEL_SUFFIX)
+LAYOUT_LEVELS := $(filter-out %.limits,$(basename $(notdir $(wildcard signoff/*.toml))))
 
 define layout_verdicts
 	@cat $(REPORTS_DIR)/layout_$(1).txt
-	python3 scripts/layout_verdict.py --key layout_report_$(1)$(LAYOUT_PENDING_SUFFIX) --pending $(PENDING_FILE) \
+	python3 scripts/layout_verdict.py --level $(1)$(LAYOUT_PENDING_SUFFIX) --levels $(LAYOUT_LEVELS) --pending $(PENDING_FILE) \
 	  $(foreach corner,$(LAYOUT_CORNERS),--report $(corner)=$(REPORTS_DIR)/layout_$(1)_$(corner).txt)
 endef
 
@@ -295,16 +297,17 @@ check-layout-pending: $(REPORTS_DIR)/layout_bank_tile.txt
 	    > $(REPORTS_DIR)/case_pending.txt 2>&1; then \
 	  echo "the pending row of a passing layout report passed and must fail"; exit 1; \
 	fi
-	grep '^FAIL: layout_report_bank_tile$(LEVEL_SUFFIX):clocks:.* stands in .*$(comma) but nothing that it names fails' $(REPORTS_DIR)/case_pending.txt
+	grep '^FAIL: layout_report_bank_tile$(LEVEL_SUFFIX)_clk_core_port_spread_.* stands in .*$(comma) but nothing that it names fails' $(REPORTS_DIR)/case_pending.txt
 
 # Made-up corner reports against the real pending list: only the SS spread of the A1 top up
-# to its bound passes, and every other failure, a row without a bound and a row that names
-# the level alone fail.
+# to its bound passes, the plain top takes no row of A0 or A1, and every other failure, a row
+# without a bound, a row that names the level alone, a row with a colon and a row that names
+# no level fail.
 comma := ,
 VERDICT_CASES := tests/cases/layout_verdict
 VERDICT_CASE_DIR := $(REPORTS_DIR)/verdict_cases
-verdict_case = python3 scripts/layout_verdict.py --key layout_report_ecmp_classifier_a1 --pending $(1) \
-  --report SS=$(VERDICT_CASES)/$(2) --report TT=$(VERDICT_CASES)/$(3) --report FF=$(VERDICT_CASES)/$(4) \
+verdict_case = python3 scripts/layout_verdict.py --level $(if $(6),$(6),ecmp_classifier_a1) --levels $(LAYOUT_LEVELS) \
+  --pending $(1) --report SS=$(VERDICT_CASES)/$(2) --report TT=$(VERDICT_CASES)/$(3) --report FF=$(VERDICT_CASES)/$(4) \
   > $(VERDICT_CASE_DIR)/$(5).txt 2>&1
 
 define expect_verdict_failure
@@ -320,6 +323,9 @@ check-layout-verdict: scripts/layout_verdict.py signoff/pending $(wildcard $(VER
 	$(call verdict_case,signoff/pending,spread_SS.txt,clean_TT.txt,clean_FF.txt,spread) || \
 	  { echo "the spread that the pending row names failed the verdict:"; cat $(VERDICT_CASE_DIR)/spread.txt; exit 1; }
 	grep -q '^layout verdict of layout_report_ecmp_classifier_a1: OPEN$$' $(VERDICT_CASE_DIR)/spread.txt
+	$(call verdict_case,signoff/pending,clean_SS.txt,clean_TT.txt,clean_FF.txt,plain_level,ecmp_classifier) || \
+	  { echo "the plain top took a row of another level:"; cat $(VERDICT_CASE_DIR)/plain_level.txt; exit 1; }
+	grep -q '^layout verdict of layout_report_ecmp_classifier: PASS$$' $(VERDICT_CASE_DIR)/plain_level.txt
 	$(call expect_verdict_failure,signoff/pending,no_spef_SS.txt,no_parasitics_TT.txt,unloaded_FF.txt,unread,^FAIL: SS: FAIL read: parasitics)
 	grep -q '^FAIL: TT: FAIL parasitics: 24 driven nets' $(VERDICT_CASE_DIR)/unread.txt
 	grep -q '^FAIL: FF: FAIL cells: 3 cells drive no load' $(VERDICT_CASE_DIR)/unread.txt
@@ -332,6 +338,8 @@ check-layout-verdict: scripts/layout_verdict.py signoff/pending $(wildcard $(VER
 	$(call expect_verdict_failure,signoff/pending,clean_SS.txt,clean_TT.txt,clean_FF.txt,unused_row,stands in signoff/pending$(comma) but nothing)
 	$(call expect_verdict_failure,$(VERDICT_CASES)/pending_level_alone.txt,spread_SS.txt,clean_TT.txt,clean_FF.txt,level_alone,names the level alone)
 	$(call expect_verdict_failure,$(VERDICT_CASES)/pending_no_bound.txt,spread_SS.txt,clean_TT.txt,clean_FF.txt,no_bound,names no item that this verdict can match)
+	$(call expect_verdict_failure,$(VERDICT_CASES)/pending_colon.txt,spread_SS.txt,clean_TT.txt,clean_FF.txt,colon,carries a colon)
+	$(call expect_verdict_failure,$(VERDICT_CASES)/pending_no_level.txt,spread_SS.txt,clean_TT.txt,clean_FF.txt,no_level,names no level of the project)
 
 CHECK_TARGETS += check-layout-verdict
 

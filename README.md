@@ -62,7 +62,7 @@ A1 keeps every target of the A0 column, and the tile is the A0 tile. Its figures
 
 After release 2.2 the interface specification was corrected in four statements that the design does not meet and in eight cases that it left unstated, with the plan and the integration notes where they repeat them. The RTL, the bench, the layouts and every GDS are unchanged, so every figure above still comes from the commit named with it (run record Interface corrections after release 2.2).
 
-Two of the project's checks were made stricter after release 2.2, again with every GDS unchanged. The layout verdict waives a row of signoff/pending only for the one item that the row names (`layout_report_LEVEL:CHECK:ITEM`, with corner and bound), so the A0 and A1 tops pass as OPEN on their SS port-register spread of 31.1 ps alone. CI benches the patched sources of A1, with mutants, and the grade's copy of the time-out set, with coverage (run record Layout verdict and benches of the patched sources).
+Two of the project's checks were made stricter after release 2.2, again with every GDS unchanged. The layout verdict waives a row of signoff/pending only for the one item that the row names, so the A0 and A1 tops pass as OPEN on their SS port-register spread of 31.1 ps alone. Such a row is the project's own and has a key without a colon, naming the level, the clock's item, the corner and the bound (`layout_report_ecmp_classifier_a1_clk_core_port_spread_SS_31.1ps`). A row keyed with a colon or naming no level of the project fails the verdict (run record Pending keys without a colon). CI benches the patched sources of A1, with mutants, and the grade's copy of the time-out set, with coverage (run record Layout verdict and benches of the patched sources).
 
 Signed off:
 
