@@ -124,7 +124,7 @@ CI runs six parts side by side, each into its own log in build/ci/, and names an
 
 CI benches every source set that ships. The tile and the 1.0 top are built from rtl/. The tops of releases 1.1, 2.0 and 2.1 are built from the time-out set, rtl/ with eco/timeout.patch, which CI benches in the grade's copy; the ECO level's copy in build/eco/src is made by the same patch from the same files and is not benched again in CI. The A1 top adds eco/a1_stash_high.patch. Mutants are drawn in CI on the 1.0 top and on A1, whose sources hold the whole time-out set, and on the time-out set's own levels in `make signoff`. In a scratch clone, `make function-a1 ECO_PATCHES="eco/timeout.patch eco/a1_stash_high.patch tests/cases/timeout_fires_late.patch"` shows the A1 part failing on a time-out that fires a cycle late.
 
-A check added to `CHECK_TARGETS` joins CI, and must take its input from what CI builds. A clean clone of `8f586be` with an empty build and an empty HOME passed all 64 targets in 1,110 s on 15 cores with nothing beside it. The base part, which ends with the A1 bench and its mutants (1,013 s), is the longest, then function-top (922 s) and layout (895 s).
+A check added to `CHECK_TARGETS` joins CI, and must take its input from what CI builds. A clean clone of `7871cec` with an empty build and an empty HOME passed all 64 targets in 833 s on 15 cores with nothing beside it. The base part, which ends with the A1 bench and its mutants, is the longest (833 s), then function-top (710 s) and layout (669 s).
 
 `make signoff` rebuilds the tile and the 1.0 top from a clean checkout, runs the sign-off command on each and then the project's own checks on the final layouts. It then applies the functional ECO of release 1.1 to the routed top (`make eco`) and signs off the ECO level, and builds and signs off the 1.2 GHz grade in build/grade_1200/ (`make grade-signoff`). After the grade it builds and signs off the A0 base in build/a0/ with `make base-signoff` (levels `bank_tile_a0` and `ecmp_classifier_a0`), and then revision A1 on the routed A0 top in build/a0/a1/ with `make BASE=a0 a1-signoff` (level `ecmp_classifier_a1`, eco/README.rst). `make signoff SIGNOFF_FLAGS=--release` applies the release bars, and took 161 minutes on 15 cores for all eight levels in the release 2.2 run.
 
